@@ -1,0 +1,46 @@
+# Foglia-CCP sign-off configuration
+include = "signoff/foglia_ccp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/foglia_ccp.synth.v"
+odb = "build/flow/final/foglia_ccp.odb"
+gds = "build/flow/final/foglia_ccp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/foglia_ccp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/foglia_ccp_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the eight chains are stitched by placement"
+
+# Reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously by the chip's reset controller and enters its domain through ccp_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the resets are controllable during test"
+
+[power]
+workload = "test=workload"
