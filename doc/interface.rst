@@ -173,7 +173,8 @@ the block computes, exactly as the design specification defines in bits:
    now.
 
 The first completion of a flow after a core reset starts its filter and takes
-the rate ``INIT_RATE``, and its next-send time is ``now + gap``.
+the rate ``INIT_RATE``, limited to ``MIN_RATE`` and ``MAX_RATE`` like every
+other rate, and its next-send time is ``now + gap``.
 
 A flow that is not in the calendar is inserted with one pending segment. A
 completion of a flow that is already in the calendar adds one pending segment
@@ -216,8 +217,11 @@ edge at which its flow is written into the calendar, without contention. At the
 ports it is seen as follows. With ``slot_shift`` = 0, the calendar empty, and a
 completion whose gap is 0 (``seg_len`` = 1 at a rate above 2^14), the
 descriptor's ``desc_valid`` rises exactly 26 + 5 = 31 cycles after the
-accepting edge when the completion is accepted in the first cycle of a frame
-(an even cycle, see below), and 32 cycles when it is accepted in the second.
+accepting edge when that edge ends the second cycle of a frame, so that the
+completion is admitted in the cycle right after it, and 32 cycles when the
+edge ends the first cycle of a frame. Frames count from the first cycle after
+the core leaves reset, which is not visible at the ports, so a testbench finds
+the phase from the smaller of the two.
 The 5 cycles are the release path: one to reach the linked slot, two for the
 flow word read, one to decide, and one into the descriptor register.
 
@@ -334,8 +338,8 @@ last written on the AXI side, not the active value.
      - ``HAI``
      - RW
      - 0x0505
-     - bits 3:0 hyperactive factor N, bits 10:8 run length (a value of 0 is
-       written as 1)
+     - bits 3:0 hyperactive factor N, bits 10:8 run length; a run length of
+       0 is written as 1
    * - 0x028
      - ``MIN_RATE``
      - RW

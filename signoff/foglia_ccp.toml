@@ -44,3 +44,14 @@ reason = "test_mode bypasses the reset synchronizers so that the resets are cont
 
 [power]
 workload = "test=workload"
+
+# Interface bits with no function
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]", "cmp_data[15]", "cmp_data[14]", "cmp_data[13]", "cmp_data[12]", "cmp_data[11]", "cmp_data[10]"]
+reason = "register addresses are word aligned, and the completion word's reserved bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10)"

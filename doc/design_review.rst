@@ -1,0 +1,178 @@
+Foglia-CCP design review
+========================
+
+The plan of Foglia-CCP was reviewed before design work by reading it against
+the requirements and working concrete cases through it. Each finding below
+has a failing case, and the plan was changed as its fix says. A second reading
+of the plan added the cases S1 to S4, and the findings D1 to D5 came up while
+the specification was written. Each row names the testbench run (``+test=``)
+or the flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A flow with completions every 4 cycles, gap 100 and a stored next-send
+       time of 10,000. Each follower reads the flow word before its
+       predecessor writes it back at LNK, so all compute 10,100 and ten
+       segments advance the time by two gaps.
+     - The gap travels down the pipeline and NS adds it to the newest flow
+       word, which the ordered B port holds and merges.
+     - ``same_flow``: distances 4, 10, 18, 19 and 22 cycles against the model
+   * - R2
+     - high
+     - Flows 1 and 5 share bank A1. Admitted 4 cycles apart, the read of one
+       and the write-back of the other fall on one edge of a single-port
+       macro.
+     - Admission in phase 0 only, reads and write-backs in fixed, opposite
+       phases, and a hold for a flow admitted in the previous frame.
+     - ``workload``: every filter result checked; RTL assertions on every bank
+   * - R3
+     - high
+     - A 4-bit pending count at a slot width of 128 cycles and one completion
+       every 4 cycles loses 17 of 32 segments a visit, while the next-send
+       time still advances for all of them.
+     - Pending is 8 bits. A completion at 255 is dropped, counted, and leaves
+       the next-send time alone.
+     - ``calendar``: more than 255 completions to one linked flow
+   * - R4
+     - high
+     - Pops once every two cycles plus a two-cycle slot read give 0.485
+       descriptors a cycle at a slot width of 64, below the 0.5 needed.
+     - The engine walks a chain at up to one flow a cycle and reads the next
+       slot word ahead.
+     - ``workload``: ``descriptor_interval`` under backlog
+   * - R5
+     - high
+     - Only the gap was clamped. Five merges take the next-send time
+       100,000 cycles ahead, beyond the calendar span of 65,536, and the flow
+       lands in a slot a whole span early.
+     - Slots are placed relative to the release pointer within 1 to 1,023
+       slots, and a popped flow with one pending segment that is not yet due
+       is inserted again.
+     - ``calendar``: a gap beyond the span and a long ``desc_ready`` stall
+   * - R6
+     - high
+     - A 30-bit next-send time wraps after 1.29 s, so a flow idle for 1.0 s
+       sees its old time as 0.29 s ahead.
+     - 26-bit times compared as signed differences, clamped to 2^24 ahead,
+       and a scrub that raises every passed time.
+     - ``calendar``: a flow idle past a full scrub pass; the 2^25-cycle wrap
+       itself is too long to simulate
+   * - R7
+     - high
+     - Linking at the old tail needs a read-modify-write without a write
+       mask, and up to 30% of links land after cycle 28.
+     - Insertion at the slot head, with the link carried in the new flow's own
+       write. Order within a slot is free.
+     - ``workload``: ``link_latency``
+   * - R8
+     - high
+     - The core read the AXI registers directly. An AXI reset alone changes
+       ``slot_shift`` under a running calendar, and a threshold written
+       between NRM and BETA mixes two settings.
+     - The core works from its own copy, loaded by a core reset and by a
+       commit. An AXI reset leaves it.
+     - ``commit`` and the reset runs
+   * - R9
+     - medium
+     - A registered ready output still shows 1 on the edge at which its logic
+       is reset, so a transfer is accepted and lost.
+     - Ready outputs fall one cycle before the logic enters reset.
+     - the reset runs, each reset at its minimum length with valid held high
+   * - R10
+     - high
+     - 7,500 scan flip-flops alone take 2,734 um2, so the planned core would
+       sit at 60 to 62% utilization, not 54%.
+     - The outline is derived from the area measured at synthesis.
+     - the floorplan check in CI
+   * - R11
+     - high
+     - A north-row macro at R0 has its clock pin 42 um from the band, with
+       about 100 ps of clock slew and 90 ps of hold padding on each input.
+     - The north row is mirrored about the x axis, and every macro clock pin
+       hangs on the register tree with its own buffer.
+     - the floorplan check in CI; clock-slew script and sign-off timing once
+       routed
+   * - R12
+     - medium
+     - An RTT difference in integer nanoseconds with a shift of 3 has a fixed
+       point at -1 on a flat RTT, so hyperactive increase runs on every
+       completion.
+     - Fraction bits in the EWMA, and see D3.
+     - ``calendar``: a constant RTT settles to additive increase
+   * - S1
+     - high
+     - At a slot shift of 4, a flow with a gap of about 100,000 cycles takes
+       two completions 4 cycles apart. It is placed at the limit and popped at
+       about cycle 16,368 with two pending segments, so both are released
+       about 84,000 cycles early.
+     - Open. The fix needs the due time of the first pending segment beside
+       the accumulated next-send time, and the 64-bit flow word has no free
+       bit. It needs a memory change (a wider flow set) and its own review.
+     - ``slow_pending``, a listed miss
+   * - S2
+     - high
+     - A linked flow due at N while ``desc_ready`` is low for 50 ms (41.5
+       million cycles) is skipped by a scrub of unlinked flows, so its time
+       wraps and it is reinserted for about 31 ms instead of released.
+     - The scrub visits every flow, linked or not, through the ordered B
+       port, also while the descriptor port is stalled.
+     - ``calendar``: a full scrub pass under a stall; the wrap itself is too
+       long to simulate
+   * - S3
+     - high
+     - Once taken, ``enable`` can never be cleared, because it was taken only
+       while the pacer was disabled, so ``slot_shift`` can never change again.
+     - ``enable`` is taken at every commit. Only ``slot_shift`` waits for a
+       disabled, empty pacer.
+     - ``commit``
+   * - S4
+     - high
+     - A commit loaded every field at one frame boundary, so a completion past
+       NRM read the old ``T_HIGH`` and the new beta.
+     - The commit is a marker frame in the pipeline, and each stage loads its
+       fields as the marker passes.
+     - ``commit``
+   * - D1
+     - high
+     - A marker admitted while completions wait in the intake buffer would
+       overtake them, and a disabling commit would then strand them.
+     - The intake lowers ``cmp_ready`` and admits the buffer before the
+       marker.
+     - ``commit``
+   * - D2
+     - medium
+     - A completion dropped at 255 pending segments still passed its rate to
+       a close follower through the pipeline bypass, while the stored rate
+       stayed old, so the rate depended on the distance.
+     - A dropped completion writes its rate. Only the segment is lost.
+     - ``calendar``: the burst of R3 checks every rate
+   * - D3
+     - medium
+     - With 4 fraction bits and an arithmetic shift, the EWMA of a flat RTT
+       still settles at -1 to -(2^shift - 1) units, which is negative.
+     - The gradient is zero inside a dead band of 1 ns, wider than the
+       shift's rounding error for shifts up to 4.
+     - ``calendar``: the constant-RTT flow of R12
+   * - D4
+     - low
+     - A transfer accepted on the edge before a reset takes hold enters the
+       pipeline and is then cleared.
+     - Stated in the interface as a transfer discarded with the logic.
+     - the reset runs
+   * - D5
+     - medium
+     - A commit written while the core is in reset could be seen by the core
+       as soon as it leaves reset, or an AXI reset could flip the request
+       toggle and start a commit of the reset values.
+     - While either domain is in reset the core's copy of the toggle follows
+       the AXI side, so a reset starts no commit.
+     - the reset runs
