@@ -15,24 +15,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "axi_clk", "period_ns": 2.4094, "target_ns": 2.4094}
+    {
+      "port": "clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.4094,
+      "target_ns": 2.4094
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "foglia_ccp_tb",
-    "files": ["tb/ccp_model.sv", "tb/foglia_ccp_tb.sv"],
+    "files": [
+      "tb/ccp_model.sv",
+      "tb/foglia_ccp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_flow",
+      "+test=commit",
+      "+test=drop_scrub",
+      "+test=slow_pending",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ccp_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/foglia_ccp_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/foglia_ccp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -184,8 +184,11 @@ still take effect, but its next-send time does not move and no segment is added.
 
 The calendar releases each flow once its next-send time has come, within the
 slot resolution of 2^``slot_shift`` cycles. A released flow leaves the calendar
-with all its pending segments in one descriptor, which carries the rate and the
-next-send time of the last completion counted in it.
+with all its pending segments in one descriptor. The descriptor carries the
+next-send time of the last completion counted in it, and the flow's rate at the
+release, which is the rate of the last completion of the flow that reached the
+calendar before the release. That is the rate of the last completion counted
+in it, unless a completion dropped after it has written a newer rate.
 
 Observable rules
 ~~~~~~~~~~~~~~~~
@@ -456,8 +459,9 @@ logic is in reset.
        accepted before and descriptors not yet sent are lost. After release
        the core clears its memories for 256 cycles, then raises ``cmp_ready``.
        The AXI side keeps working. Its registers keep their values, a commit
-       written while the core is in reset is lost, and ``COMMIT.busy`` reads 0
-       after the core leaves reset.
+       that reaches the core while ``STATUS.core_reset`` reads 1 (in reset or
+       clearing its memories) is lost, and ``COMMIT.busy`` reads 0 after the
+       core leaves reset.
    * - ``axi_rst_n`` alone
      - 3 ``axi_clk`` cycles
      - Clears the AXI registers to their reset values and ends any AXI

@@ -412,12 +412,13 @@ module ccp_regs (
   // Take a commit
   // The core copy follows the AXI toggle in every cycle, and a difference is
   // taken at once. Neither reset can start a commit, because the AXI reset
-  // blocks the take and a core reset clears what it would load.
+  // blocks the take and a core reset clears what it would load. A commit that
+  // arrives while the core is in reset or clearing its memories is dropped.
   always_ff @(posedge clk) begin
     core_toggle <= axi_toggle;
   end
 
-  assign commit_take = axi_toggle != core_toggle && !axi_rst;
+  assign commit_take = axi_toggle != core_toggle && !axi_rst && !sweep;
   assign commit_busy = axi_toggle != core_toggle || commit_req || marker_age != '0;
 
   ccp_clock_gate u_commit_gate (
