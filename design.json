@@ -52,7 +52,6 @@
       "+test=same_flow",
       "+test=commit",
       "+test=drop_scrub",
-      "+test=slow_pending",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",

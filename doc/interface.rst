@@ -201,7 +201,11 @@ completions into consecutive groups.
 A descriptor with ``count`` of 1 is never released earlier than 2^``slot_shift``
 cycles before its ``next_send``. With ``desc_ready`` high and the release engine
 keeping up, it is released no later than 2 x 2^``slot_shift`` + 16 cycles after
-``next_send``.
+``next_send``. The engine keeps up at a ``slot_shift`` of 2 or more under full
+load. At 0 and 1 the release pointer moves at most one slot a cycle, so under
+load, and after a ``desc_ready`` stall at any load, it can fall behind the time
+and release flows up to about 1,024 slots late, though never early. Use a
+``slot_shift`` of 2 or more where stalls are expected.
 
 A flow is released at most once while it holds pending segments, and a flow
 with no pending segments is never released.

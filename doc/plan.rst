@@ -117,7 +117,7 @@ edge that accepted the completion.
    * - SRD
      - 2
      - 23-24
-     - slot word read in set C
+     - slot word read in set C (address taken on the edge that ends X + 24)
    * - LNK
      - 1
      - 25
@@ -376,3 +376,1388 @@ Sizing parameter
 
 ``RELEASE_QUEUE_DEPTH`` sets the release queue between 8 and 32 entries. It is
 the one parameter that moves the cell count without changing throughput.
+
+Intake unit
+-----------
+
+``ccp_intake`` owns the core reset, the frame phase and the memory sweep, and
+it feeds the pipeline from a two-entry completion buffer. It admits at most one
+completion a frame, always in phase 0, and it places the marker frame of a
+commit between the completions accepted before and after it.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - register
+     - bits
+     - reset
+     - content
+   * - ``u_rst_sync``
+     - 2
+     - none
+     - two-stage synchronizer of ``rst_n``
+   * - ``core_rst``
+     - 1
+     - none
+     - the core reset, active high, loaded every cycle
+   * - ``phase``
+     - 1
+     - 0
+     - frame phase, toggles every cycle
+   * - ``sweep``, ``sweep_addr``
+     - 1, 8
+     - 1, 0
+     - memory clear and its address
+   * - ``head``, ``tail``
+     - 122 each
+     - none
+     - buffer entries (both timestamps, ``seg_len``, ``flow_id``), each on
+       its own clock gate
+   * - ``head_valid``, ``tail_valid``
+     - 1 each
+     - 0
+     - buffer occupancy
+   * - ``last_valid``, ``last_flow``
+     - 1, 10
+     - 0, none
+     - the completion admitted in the previous frame
+   * - ``cmp_ready``
+     - 1
+     - 0
+     - port ready
+   * - ``ev_cmp``
+     - 1
+     - 0
+     - one pulse per accepting edge, a cycle after it
+
+Reset, phase and sweep
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes ``u_rst_sync``, and with ``test_mode`` high the port itself
+replaces the synchronizer output. The selected level is registered in
+``core_rst``, the synchronous reset of every unit in the core. When the port
+falls, the synchronizer output is low after the second edge, so the third edge
+sets ``core_rst`` and clears ``cmp_ready`` together. The fourth edge is the
+first at which the core is reset, and ``cmp_ready`` is already low at it.
+
+Let C be the first cycle in which ``core_rst`` is low. Phase 0 falls on the
+cycles C + 2n. ``sweep`` is high from reset through cycle C + 255, with
+``sweep_addr`` counting 0 to 255 from cycle C, and every bank of the core
+writes zeros at that address. Note that ``sweep`` is also high while
+``core_rst`` is, so set A writes word 0 during reset. ``cmp_ready`` can first
+be high in cycle C + 256, which is a phase-0 cycle.
+
+Completion buffer
+~~~~~~~~~~~~~~~~~
+
+An accepted completion enters ``head`` if the buffer is empty or the head
+leaves on the same edge, and ``tail`` otherwise. When the head leaves, the
+tail moves up. The entries keep both timestamps, and the RTT is formed from
+``head`` at IN. The ``cmp_data`` inputs spend 480 ps of the cycle outside the
+block, which leaves too little time for a 48-bit subtract ahead of the buffer.
+
+``cmp_ready`` for the next cycle is high when all of these hold after the edge:
+
+- the synchronizer output and ``core_rst`` show no reset,
+- the sweep has ended or ends on this edge,
+- ``cfg_enable`` is 1 and ``commit_req`` is 0,
+- ``tail`` is empty.
+
+So the buffer holds at most one completion in a cycle in which ``cmp_ready`` is
+high, and the accepted one always has room.
+
+Admission
+~~~~~~~~~
+
+In a phase-0 cycle the head is admitted (``adm_valid`` high in cycle X) unless
+one of these holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - effect
+   * - the head's flow was admitted in the previous frame
+     - held for one frame, ``ev_hold`` high in this cycle
+   * - ``cal_room`` is 0
+     - held
+   * - ``cfg_enable`` is 0
+     - held (the buffer is empty then, see below)
+
+``adm_flow``, ``adm_seg_len`` and ``adm_rtt`` are driven from ``head``
+whether or not ``adm_valid`` is high, and they are meaningful only with it.
+``adm_rtt`` is ``ack_ts`` - ``send_ts`` modulo 2^48, set to 2^20 - 1 when any
+of bits 47:20 of the difference is 1. A held completion is counted once in
+``ev_hold``, because the frame that held it admitted nothing, so the rule
+cannot hold it again.
+
+With room in the calendar and no same-flow holds, one completion leaves every
+two cycles and the port accepts one every two cycles without end. A completion
+accepted on the edge that ends a phase-1 cycle is admitted in the next cycle,
+26 edges before its link write. One accepted at the end of a phase-0 cycle
+waits one cycle more.
+
+Commit marker
+~~~~~~~~~~~~~
+
+While ``commit_req`` is high, ``cmp_ready`` is low from the next cycle on, and
+the buffer drains by the normal rules. ``marker_admit`` is high in the first
+phase-0 cycle in which ``commit_req`` is high, the buffer is empty,
+``cmp_ready`` is low and the sweep has ended. This is cycle M, and no
+completion is admitted in it. Because ``cmp_ready`` must already be low, M is
+at least two cycles after ``commit_req`` rises. ``ccp_regs`` clears
+``commit_req`` and loads ``cfg_enable`` on the edge that ends M, so
+``cmp_ready`` rises in M + 2 when the new ``enable`` is 1. After a commit that
+clears ``enable`` the buffer is empty and ``cmp_ready`` stays low, so no
+completion waits in the intake while admission is stopped.
+
+Assertions
+~~~~~~~~~~
+
+The assertions are disabled while ``core_rst`` is high. Before the first reset
+reaches ``core_rst`` the state is undefined, so a testbench that starts from
+random state must keep them off (``$assertoff``) until ``core_rst`` has risen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - assertion
+     - meaning
+   * - no acceptance while ``tail`` is full
+     - the buffer never overflows
+   * - no acceptance in cycle M
+     - no completion can overtake the marker
+   * - ``commit_req`` is low in M + 1
+     - ``ccp_regs`` clears the request on the marker edge, so one commit gives
+       one marker
+
+Filter unit
+-----------
+
+``ccp_filter`` owns set A. For each admitted completion it reads the flow's
+filter word, takes a newer word from the pipeline where the read missed one,
+updates the EWMA, minimum RTT and negative count, writes the word back, and
+forms the region and the term ``m`` of multiply 1. The unit never stalls, and
+its results are valid in cycle X + 9.
+
+Pipeline
+~~~~~~~~
+
+Each stage register is loaded only when the valid bit entering it is high,
+through its own ``ccp_clock_gate``. The valid bits themselves run on ``clk``
+and are reset by ``core_rst``. The register of stage k holds the completion in
+cycle X + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - k
+     - registers
+     - work in cycle X + k
+   * - 0
+     - none
+     - ``adm_*`` from the intake
+   * - 1
+     - flow, length, ``rtt``
+     - set A read, address taken on the edge that ends X + 1
+   * - 2
+     - flow, length, ``rtt``
+     - read data of the flow's bank
+   * - 3
+     - read word (64), flow, length, ``rtt``
+     - BYP compares the flow with stage 7 and selects the word
+   * - 4
+     - filter word (64), flow, length, ``rtt``
+     - EWMA step with ``cfg_ewma_shift``, new minimum, count step
+   * - 5
+     - step (26), ``rtt_diff``, minimum, count step, first, flow, length,
+       ``rtt``
+     - sum and clamp of ``rtt_diff'``, dead band, leading one of ``rtt`` and
+       of ``min_rtt'``
+   * - 6
+     - write-back word (64), first, gradient, reciprocal indices and shifts,
+       flow, length
+     - set A write taken on the edge that ends X + 6, region from
+       ``cfg_t_low`` and ``cfg_t_high``, both reciprocals, factor select
+   * - 7
+     - region, gradient, count, first, factor (20), reciprocal (17), shift,
+       flow, length
+     - two products, factor times each half of the reciprocal
+   * - 8
+     - region, gradient, count, first, products (29 and 27), shift, flow,
+       length
+     - sum of the products, shift and saturation
+   * - 9
+     - ``nrm_*``
+     - outputs to ``ccp_rate``
+
+Configuration reads
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - field
+     - k
+     - use
+   * - ``cfg_ewma_shift``
+     - 4
+     - shift of the EWMA step, in the logic of X + 4 only
+   * - ``cfg_t_low``, ``cfg_t_high``
+     - 6
+     - region compares in X + 6, and ``cfg_t_high`` is registered as the
+       factor of a HIGH completion
+
+No field is sampled in any other cycle. ``ccp_regs`` loads a field on the edge
+that ends M + k, so a completion admitted before the marker reads the old value
+and one admitted after it reads the new one.
+
+Set A schedule
+~~~~~~~~~~~~~~
+
+Reads take the edges that end phase-1 cycles (X + 1) and write-backs the edges
+that end phase-0 cycles (X + 6), so no bank sees a read and a write on one
+edge. All four banks share the address, write enable and write data, and each
+has its own ``ce``. The address is an AND-OR of the sweep, write and read
+addresses under their own enables, so it is 0 when the banks are idle, and
+``ce`` is low then. The read data is selected by ``flow_id[1:0]`` and
+registered at the end of X + 2. During the sweep every bank writes zeros at
+``sweep_addr``, so a cleared word has ``valid`` = 0.
+
+Same-flow bypass
+~~~~~~~~~~~~~~~~
+
+The intake never admits a flow two cycles after itself. A predecessor admitted
+four cycles earlier (X - 4) writes back on the edge that ends X + 2, one edge
+after the read of X, so that is the only write the read can miss. From six
+cycles on, the write comes first. In X + 3 the predecessor is in stage 7, and
+BYP takes its word when the stage 7 valid bit is high and the flows match.
+
+The word is taken from the write-back register of stage 6 and not from a copy.
+That register loads only with a valid completion, and the next completion
+after X - 4 can load it at the end of X + 3 at the earliest, so it still holds
+the predecessor's word in X + 3.
+
+Filter arithmetic
+~~~~~~~~~~~~~~~~~
+
+In X + 4 the step is formed as one 26-bit sum, 16 x ``rtt`` - 16 x
+``prev_rtt`` - ``rtt_diff``, shifted right arithmetically by
+``cfg_ewma_shift``. Its magnitude is below 2^24 + 2^19. For a first completion
+(``valid`` = 0) the step and the old ``rtt_diff`` enter stage 5 as zeros, so
+the sum gives ``rtt_diff'`` = 0 and a zero gradient without a separate path.
+The new minimum is ``rtt`` for a first completion, else min(``min_rtt``,
+``rtt``), and 0 is raised to 1.
+
+In X + 5 the 27-bit sum ``rtt_diff`` + step is clamped to the 20-bit signed
+range. The dead band is decided on the unclamped sum. The clamp limits are far
+outside ±16, so the gradient is the same as on the clamped value, and the
+decision stays off the clamp path.
+
+Region and multiply 1
+~~~~~~~~~~~~~~~~~~~~~
+
+Both reciprocal indices are found in X + 5, one from ``rtt`` and one from
+``min_rtt'``. The leading one gives ``p``, and the seven bits below it, padded
+with zeros, give ``i``. The table holds r = floor(2^23 / (128 + i)), which
+lies between 32,896 and 65,536 and needs 17 bits. It is built by a generate
+loop at elaboration. In X + 6 both entries are looked up beside the threshold
+compares, so the compare path ends in a 2:1 select.
+
+The region is LOW when ``rtt`` < ``T_LOW``, else HIGH when ``rtt`` >
+``T_HIGH``, else MID. So LOW wins when ``T_LOW`` is above ``T_HIGH``. The
+multiply operands are then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - case
+     - factor
+     - reciprocal
+     - shift
+   * - HIGH
+     - ``T_HIGH``
+     - r(``rtt``)
+     - ``p`` of ``rtt``, 0 to 19
+   * - MID, positive gradient
+     - ``rtt_diff'``
+     - r(``min_rtt'``)
+     - 4 + ``p`` of ``min_rtt'``, 4 to 23
+   * - otherwise
+     - 0
+     - either
+     - either
+
+A zero factor gives ``m`` = 0 without a select at the end. For a first
+completion ``m`` follows the same rule, and ``ccp_rate`` ignores it.
+
+The product is below 2^36. Multiply 1 is split over X + 7 and X + 8. In X + 7
+the factor is multiplied by the reciprocal's bits 8:0 and 16:9, and the two
+products are registered. In X + 8 they are added, and ``m`` is the sum shifted
+right by the shift, or 65,535 when any bit at or above shift + 16 is set. That
+test uses a mask decoded from the shift, beside the shifter.
+
+Outputs
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - bits
+     - value in X + 9
+   * - ``nrm_valid``
+     - 1
+     - the completion is present
+   * - ``nrm_flow``, ``nrm_seg_len``
+     - 10, 16
+     - as admitted
+   * - ``nrm_first``
+     - 1
+     - the filter word read had ``valid`` = 0
+   * - ``nrm_region``
+     - 2
+     - ``2'b00`` LOW, ``2'b01`` MID, ``2'b10`` HIGH
+   * - ``nrm_grad_pos``
+     - 1
+     - ``rtt_diff'`` is 16 or more
+   * - ``nrm_neg_count``
+     - 3
+     - ``neg_count'``
+   * - ``nrm_term``
+     - 16
+     - ``m``
+
+Assertions
+~~~~~~~~~~
+
+The assertions are disabled while ``core_rst`` is high, and the note on random
+start states in the intake section applies here too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - assertion
+     - meaning
+   * - no bank has a read and a write on one edge
+     - the phase schedule holds
+   * - no read or write of set A during the sweep
+     - the sweep owns the banks
+   * - no admission one cycle after another
+     - admissions are at least two cycles apart, which the bypass register
+       relies on
+   * - no admission of the flow in stage 2
+     - the intake holds a flow for a frame
+   * - ``cfg_ewma_shift`` is at most 4 in X + 4
+     - ``ccp_regs`` limits the field
+
+Rate unit
+---------
+
+``ccp_rate`` turns the filter result of a completion into the new rate of its
+flow. It takes the completion from the filter in cycle X + 9, forms the
+decrease term in BETA (X + 9 and X + 10) and the new rate in RATE (X + 11 to
+X + 13), and gives ``seg_len`` and the rate to the divider in X + 14. A side
+pipeline of eight stages carries the flow, the new rate and the first flag
+alongside the divider, so that they reach the calendar in X + 22 together with
+the gap. The unit never stalls and holds no memory.
+
+Cycles
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - work
+   * - X + 9
+     - Decodes the region, reduces multiply 2 to two carry-save rows and
+       forms the carry out of their low 16 bits. ``BETA`` is read here.
+   * - X + 10
+     - Adds the upper rows to give ``d``. Compares the flow with side stages
+       0, 2, 4 and 6, selects the bypass rate and decodes the source of the
+       starting rate.
+   * - X + 11
+     - Selects the starting rate, reduces multiply 3 to two rows with their
+       low carry, forms the increase step and the lower clamp bound. The rate
+       fields are read here.
+   * - X + 12
+     - Adds the upper rows of multiply 3, adds the step to the starting rate
+       and keeps the one that the region asks for.
+   * - X + 13
+     - Clamps the rate.
+   * - X + 14
+     - ``div_valid``, ``div_seg_len`` and ``div_rate`` are valid. This
+       register is also stage 0 of the side pipeline.
+   * - X + 15 to X + 22
+     - Side stages 1 to 8. Stage 8 drives ``ns_valid``, ``ns_flow``,
+       ``ns_rate`` and ``ns_first``.
+
+Registers
+~~~~~~~~~
+
+Each stage has a valid bit on ``clk`` with the synchronous ``core_rst``. Its
+data registers are on a clock from ``ccp_clock_gate`` whose enable is the valid
+bit of the stage before, and they have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 56 10
+
+   * - registers
+     - valid in
+     - contents
+     - data bits
+   * - ``x10_*``
+     - X + 10
+     - flow, ``seg_len``, first, LOW, decrease, negative count, upper 20 bits
+       of both rows of multiply 2, low carry
+     - 73
+   * - ``x11_*``
+     - X + 11
+     - flow, ``seg_len``, first, LOW, decrease, negative count, ``d``, source
+       select (bypass or held), bypass rate
+     - 70
+   * - ``x12_*``
+     - X + 12
+     - flow, ``seg_len``, first, decrease, starting rate, step, upper 20 bits
+       of both rows of multiply 3, low carry, lower bound, ``MAX_RATE``
+     - 149
+   * - ``x13_*``
+     - X + 13
+     - flow, ``seg_len``, first, rate before the clamp (21 bits), lower bound,
+       ``MAX_RATE``
+     - 88
+   * - ``div_*``
+     - X + 14
+     - ``seg_len``, rate, flow, first
+     - 47
+   * - ``gen_side[1..8]``
+     - X + 15 to X + 22
+     - flow, rate, first in each stage
+     - 8 x 31
+
+Synthesis drops the top 4 bits of both multiply 2 rows, because ``d`` uses
+only bits 31:16 of that product.
+
+Arithmetic
+~~~~~~~~~~
+
+Both multiplies have the form a x b + a with a 16-bit b, because
+``BETA`` x (65,536 - ``m``) = ``BETA`` x ~``m`` + ``BETA`` and ``rate`` x
+(65,536 - ``d``) = ``rate`` x ~``d`` + ``rate``. The function
+``csa_multiply`` builds the 17 rows and reduces them three into two with full
+adders, six levels deep. The carry out of the low 16 bits is formed in the same
+cycle, so the next cycle only adds the upper 20 bits of the two rows. Every
+carry chain is then at most 21 bits long.
+
+For MID with a positive gradient, b is ``m`` and no extra row is added. For
+LOW and for MID with a zero or negative gradient, ``d`` is computed from ``m``
+as well but is never used, because the rate then takes the increase path.
+
+The increase step is 0 for a first completion. Otherwise it is ``ADD_STEP`` x
+``N`` when the region is not LOW and the negative count is at least the run
+length, and ``ADD_STEP`` in every other case. The step is only used for LOW and
+for MID with a zero or negative gradient.
+
+A first completion starts from ``INIT_RATE`` with a zero step, so its rate is
+``INIT_RATE`` after the clamp. The clamp uses the lower bound min(``MIN_RATE``,
+``MAX_RATE``), formed in X + 11. A rate below that bound becomes the bound, a
+rate above ``MAX_RATE`` becomes ``MAX_RATE``, and any other rate is kept. This
+gives exactly the result of the three steps in Rate arithmetic, because
+``MAX_RATE`` is at most 2^20 - 1 and because ``MAX_RATE`` wins when it is
+below ``MIN_RATE``.
+
+Configuration reads
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - field
+     - read in
+     - carried as
+   * - ``BETA``
+     - X + 9
+     - part of the multiply 2 rows
+   * - ``ADD_STEP``, ``HAI`` factor and run length
+     - X + 11
+     - the step, ``x12_step``
+   * - ``MIN_RATE``, ``MAX_RATE``
+     - X + 11
+     - lower bound and ``MAX_RATE`` to X + 13
+   * - ``INIT_RATE``
+     - X + 11
+     - the starting rate, ``x12_start``
+
+Rate bypass
+~~~~~~~~~~~
+
+The rate of a completion starts from the newest earlier completion of its flow.
+A predecessor at distance D is admitted in X' = X - D, and its rate is final in
+``div_rate`` from its own X' + 14. At distance 4 that is your X + 10, so the
+unit compares flows and selects the bypass rate in X + 10, against the side
+stage that each predecessor holds then, and registers the result. Because DIV
+never stalls, this takes the same value as a select in X + 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - distance
+     - predecessor in your X + 10
+     - compared stage
+     - source
+   * - 4
+     - X' + 14
+     - 0
+     - ``div_rate``
+   * - 6
+     - X' + 16
+     - 2
+     - side stage 2
+   * - 8
+     - X' + 18
+     - 4
+     - side stage 4
+   * - 10
+     - X' + 20
+     - 6
+     - side stage 6
+   * - 12 or more
+     -
+     -
+     - ``held_rate`` in X + 11
+
+The nearest hit wins. A distance of 2 cannot occur, because the intake holds
+such a completion, and odd distances cannot occur, because admissions are made
+in phase 0 only. ``held_rate`` must include every completion of the flow that
+was at NS in cycle X + 10 or earlier, which covers distance 12 and more. A
+first completion uses neither source.
+
+``held_rate`` enters the X + 11 path in front of multiply 3, so the calendar
+should drive it from a flip-flop.
+
+Assertions
+~~~~~~~~~~
+
+Every assertion is off while ``core_rst`` is asserted and is qualified by a
+valid bit, so unknown data after reset cannot fire it.
+Before the first reset reaches ``core_rst`` the valid bits are undefined, so a
+testbench that starts from random state must keep the assertions off until
+``core_rst`` has risen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - assertion
+     - condition
+   * - admission spacing
+     - ``nrm_valid`` is never high in two consecutive cycles.
+   * - region
+     - ``nrm_region`` is never 2'b11 while ``nrm_valid`` is high.
+   * - final bypassed rate
+     - In X + 10 no completion of the same flow is valid in X + 11, X + 12 or
+       X + 13, so the newest predecessor is already in DIV when its rate is
+       taken.
+   * - clamp bounds
+     - ``MIN_RATE`` and ``MAX_RATE`` are not 0 when they are read.
+   * - rate
+     - ``div_rate`` is not 0 while ``div_valid`` is high.
+
+Gap divider
+-----------
+
+``ccp_gap`` computes ``gap`` = min(floor(``seg_len`` x 2^14 / ``rate``),
+2^24 - 1). It is a restoring radix-8 divider of eight stages. Each stage
+compares the partial remainder with all seven multiples of the rate at once and
+produces one quotient digit of three bits, so the 24 quotient bits take the
+cycles X + 14 to X + 21. The operands are valid in X + 14, and ``out_valid``
+and ``out_gap`` are valid in X + 22. The divider never stalls and can take a
+new operand pair in every cycle.
+
+Cycles
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - work
+   * - X + 14
+     - Forms 3, 5 and 7 times the rate, the saturation flag and digit 7.
+   * - X + 15 to X + 21
+     - Digits 6 to 0, one in each cycle.
+   * - X + 22
+     - ``out_gap`` holds the quotient, or all ones when the saturation flag
+       is set.
+
+Division step
+~~~~~~~~~~~~~
+
+With ``R`` the remainder from the stage before and ``n`` the next three bits of
+the dividend ``seg_len`` x 2^14, a stage forms ``P`` = 8 x ``R`` + ``n`` and
+subtracts each of 1 to 7 times the rate from it in parallel. The largest
+multiple that does not borrow gives the digit and the new remainder. 2, 4 and
+6 times the rate are shifts, so only 3, 5 and 7 times the rate are added in
+X + 14 and carried. The remainder stays below the rate, so ``P`` fits in 23
+bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - digit
+     - dividend bits taken
+   * - 7
+     - ``seg_len[15:7]`` as the whole partial remainder
+   * - 6
+     - ``seg_len[6:4]``
+   * - 5
+     - ``seg_len[3:1]``
+   * - 4
+     - ``seg_len[0]`` and two zeros
+   * - 3 to 0
+     - zeros
+
+Saturation, ``seg_len`` x 2^14 >= ``rate`` x 2^24, is the same as
+``seg_len[15:10]`` >= ``rate``, so the flag is one compare in X + 14. Without
+saturation ``seg_len[15:10]`` is below the rate, which is why digit 7 can start
+from ``seg_len[15:7]``. That partial remainder has only 9 bits, so a rate of
+512 or more gives a zero digit, and for a smaller rate every multiple fits in
+12 bits. Digit 7 therefore uses only the low 12 bits of the multiples, which
+keeps X + 14 about as short as the other stages.
+
+Registers
+~~~~~~~~~
+
+Stage s (``gen_stage[s]``, s = 1 to 7) is valid in cycle X + 14 + s. Its valid
+bit is on ``clk`` with the synchronous ``core_rst``. Its data registers are on
+the clock of its own ``ccp_clock_gate``, whose enable is the valid bit of the
+stage before (``in_valid`` for stage 1), and they have no reset. The output
+register ``out_gap`` is gated by the valid bit of stage 7 in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - register
+     - contents
+     - bits
+   * - ``sat``
+     - saturation flag
+     - 1
+   * - ``rem``
+     - partial remainder, below the rate
+     - 20 (9 in stage 1)
+   * - ``quot``
+     - digits found so far
+     - 3 x s
+   * - ``dividend``
+     - ``seg_len`` bits not yet taken
+     - 7, 4 and 1 in stages 1 to 3
+   * - ``rate1``, ``rate3``, ``rate5``, ``rate7``
+     - 1, 3, 5 and 7 times the rate
+     - 20, 22, 23, 23
+
+The registers are declared at full width in every stage, and synthesis removes
+the bits that are constant.
+
+Assertions
+~~~~~~~~~~
+
+Both assertions are off while ``core_rst`` is asserted and are qualified by a
+valid bit.
+Before the first reset reaches ``core_rst`` the valid bits are undefined, so a
+testbench that starts from random state must keep the assertions off until
+``core_rst`` has risen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - assertion
+     - condition
+   * - rate
+     - ``in_rate`` is not 0 while ``in_valid`` is high.
+   * - remainder
+     - In every valid stage without saturation, ``rem`` is below the rate.
+
+Calendar unit
+-------------
+
+``ccp_calendar`` holds sets B and C, the time count, the 1,024 linked flags, the
+release engine, the scrub, the release queue and the descriptor port. Every
+completion that is admitted owns an entry of a 20-entry table from its
+admission until its flow word is written back. The entry holds the flow word
+that the completion read and follows every later update of that flow, so the
+table is the ordered B port of the Foglia-CCP design specification. The
+release engine walks the slot chains in set C and set B at up to one flow a
+cycle, and it waits for the insertion path only when an insertion is still open
+in the slot that it is about to walk.
+
+Completion timeline
+~~~~~~~~~~~~~~~~~~~
+
+X is the admission cycle (phase 0). The unit keeps a frame pipeline of twelve
+positions that carry the entry index of each completion, and it advances on
+every phase-0 edge. The values of k are those of the design specification, and
+the unit's own registers are listed for each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - k
+     - registers loaded at the end of the cycle
+     - work
+   * - 0
+     - frame position 0 (valid, entry, flow), entry flow
+     - lowest free entry allocated
+   * - 1
+     -
+     - set B read of the flow word, taken on the phase-1 edge
+   * - 2
+     - entry word
+     - word copied from a table entry of the same flow if there is one, else
+       from the macro, with the updates of this edge merged in
+   * - 3 to 21
+     - entry word
+     - the word takes every update of its flow (see Held flow words)
+   * - 10
+     - ``held_rate``
+     - rate of the entry word, or ``ns_rate`` when the same flow is at NS in
+       this cycle, so ``held_rate`` in X + 11 includes every completion of the
+       flow at NS in X + 10 or earlier
+   * - 20
+     - stored time, stored count, flow
+     - fetched from the entry. Both are final from X + 19, because the
+       previous completion of the same flow is at least four cycles ahead.
+   * - 21
+     - room to now + 2^24, offset in the slot, base, count, linked flag
+     - stored time compared with now of X + 22 (26-bit signed), flag read and
+       corrected for a release decided in this cycle
+   * - 22
+     - entry word, slot offset, insert flag, linked flag and count
+     - NS (see Next-send time), update broadcast to all held words
+   * - 23
+     - entry target, slot read register
+     - slot placed against the pointer of X + 23
+   * - 24
+     - slot write register
+     - set C read of the slot word, taken on the phase-0 edge
+   * - 25
+     -
+     - set C head write and set B flow write, both taken on the edge that ends
+       X + 25 (edge 26 after the accepting edge) when nothing contends
+
+The slot word read of the design specification (SRD, cycles 23 and 24) is
+placed one cycle later here. The address is taken at the end of X + 24 and the
+read data is used directly in X + 25 for the head write, the link and the flow
+write. Insertion reads then always fall on phase-0 edges and head writes on
+phase-1 edges, so one insertion a frame never meets its predecessor on a bank,
+and every insertion read sees the write of the one before. The link latency at
+the ports is unchanged.
+
+Configuration
+^^^^^^^^^^^^^
+
+The unit reads no configuration field at a fixed k of a completion.
+``cfg_slot_shift`` is taken only on ``cfg_slot_shift_load``, which the
+registers unit gives only while the calendar is empty, and the active value
+resets to 4. The load also moves the pointer to the slot of now. The scrub
+reads ``cfg_scrub_shift`` in every cycle, and the registers unit changes it at
+M + 22 as the design specification requires.
+
+Next-send time
+~~~~~~~~~~~~~~
+
+In X + 21 the unit forms, against now of X + 22, the base (the later of the
+stored time and now), the room left below now + 2^24, and the offset of the
+base from the start of the slot of now. In X + 22 it adds ``ns_gap`` to both
+the first and the later case and ``ns_first`` picks one. The clamp compares the
+gap with the room, so the clamp to now + 2^24 does not wait for the sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 32 28
+
+   * - case
+     - when
+     - written into every held word of the flow
+     - also
+   * - insertion
+     - flag clear
+     - pending 1, ``next_send``, ``rate``
+     - flag set, linked count + 1
+   * - merge
+     - flag set, pending below 255
+     - pending + 1, ``next_send``, ``rate``
+     - ``ev_merge`` in the next cycle
+   * - drop
+     - flag set, pending 255
+     - ``rate``
+     - ``ev_drop`` in the next cycle
+
+The slot of an insertion is
+
+  slot = P + clamp(floor(o / 2^slot_shift) + lag, 1, 1023) mod 1024
+
+where o is ``next_send`` less the start of the slot of now in X + 22, lag is
+the distance from P to that slot of now, and P is the pointer in X + 23. While
+the engine keeps up, lag is 0 and this is P + clamp(slot of ``next_send`` -
+slot of now, 1, 1023). A reinsertion uses the same rule with the times of its
+W2 cycle.
+
+Held flow words
+~~~~~~~~~~~~~~~
+
+A flow word can change after a completion has read it and before it is written
+back. The unit keeps the copies consistent as follows.
+
+- Every entry, the walk stages W2 and W3 and the scrub keep their word and take
+  each update of their flow. The updates are the NS result (rate, time and
+  count), the link of an insertion (from the slot word read in X + 25) and a
+  scrub write (time). An update that falls on the edge where a word is loaded
+  or moved is merged into it.
+- A read of set B copies the word of any table entry of the same flow. All held
+  words of one flow are equal, so an OR of the matching entries is used. The
+  macro is read only when no entry of the flow is held. The completion read
+  and the walk read each have such a copy path.
+- A write-back writes the whole held word. Because all held words of a flow are
+  equal, write-backs of one flow may be taken in any order, and the last one
+  leaves the newest word in the macro.
+
+A merge or drop is eligible for write-back from X + 23. An insertion or a
+reinsertion is eligible from its head write, and on that edge the link comes
+straight from the set C read data. One write-back is chosen a cycle ahead,
+round robin over the entries. It keeps its place when it loses its bank, and
+the entry is freed on the edge of its write.
+
+``cal_room`` is high while the free entries exceed the pops in W1 to W3 that
+may become reinsertions. At one admission every two cycles, 13 completions are
+in flight (26 cycles each) and up to 3 pops hold a reservation, so the 20
+entries leave room for write-backs that wait for a bank.
+
+Release engine
+~~~~~~~~~~~~~~
+
+The pointer P counts slots. The engine keeps one slot word for each bank of set
+C, which holds the word of P and the read-ahead words of P + 1 to P + 3. An
+insertion head write into one of these slots also updates the held word. The
+engine walks slot P once
+the slot word is held and no open insertion targets P, and it clears slot P in
+set C before it moves on. Each entry keeps a flip-flop that tells whether its
+target is the pointer, updated one cycle ahead.
+
+The lag counts slot starts that the pointer has not passed and saturates at
+2,047. The pointer moves to P + 1 once slot P is drained, its clear is taken,
+the lag is above 0 and the word of P + 1 is held. While no flow is linked and
+no insertion is open, the pointer follows the slot of now directly (the lag is
+taken back to 0).
+
+The walk has four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - W0
+     - address of the next flow, from the link in the W1 read data, from the
+       head of a new slot, or from a retry register. A read is issued only with
+       room for every pop in flight, both in the release queue and among the
+       free entries. It loses its edge only to the completion read of set B or
+       to a scrub that has waited 15 cycles, and then retries.
+   * - W1
+     - read data, copied from a held entry of the flow if there is one. The
+       link drives the next W0 address in the same cycle, unless this flow is
+       the tail that the slot word names.
+   * - W2
+     - decision. A flow with pending 1 whose ``next_send`` is more than
+       2^slot_shift after now is reinserted. Every other flow is released,
+       and its linked flag is cleared.
+   * - W3
+     - the descriptor {flow, pending, rate, next_send} is pushed into the
+       release queue, or the flow takes a free entry as a reinsertion with its
+       slot already placed.
+
+The release queue holds ``RELEASE_QUEUE_DEPTH`` descriptors and feeds the
+descriptor register. With ``slot_shift`` = 0, an empty calendar and a gap of 0,
+the pointer moves onto the target slot at the end of X + 23 and the release
+path takes the five cycles below, so ``desc_valid`` rises on the edge that ends
+X + 30, 31 edges after the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - work
+   * - X + 26
+     - walk start, head address to set B
+   * - X + 27
+     - read data (W1)
+   * - X + 28
+     - decision (W2)
+   * - X + 29
+     - push into the release queue (W3)
+   * - X + 30
+     - descriptor register loaded
+
+A release clears the flag only. The count in the macro of an unlinked flow is
+never read, because the next insertion writes pending 1.
+
+Scrub
+~~~~~
+
+A visit starts every 2^cfg_scrub_shift cycles (a late visit is not lost,
+it is only delayed). The scrub reads the next flow in order 0 to 1,023 through
+the same copy path as the walk. It then writes ``next_send`` = now if the held
+time is before now, and the write is also an update of every held word of the
+flow. An NS result for the flow in between cancels the write. A scrub that has
+waited 15 cycles for a bank goes ahead of the write-back and of the walk.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 20 30
+
+   * - set
+     - access
+     - edge
+     - order on one bank
+   * - B
+     - completion read, k = 1
+     - phase 1, fixed
+     - first
+   * - B
+     - walk read
+     - any
+     - second
+   * - B
+     - write-back of an entry
+     - any
+     - third, after an urgent scrub
+   * - B
+     - scrub read and write
+     - any
+     - last unless urgent
+   * - C
+     - insertion read, k = 24
+     - phase 0, fixed
+     - first
+   * - C
+     - insertion head write, k = 25
+     - phase 1, fixed
+     - first
+   * - C
+     - clear of the walked slot
+     - any
+     - second
+   * - C
+     - read-ahead of P + 1 to P + 3
+     - any
+     - third
+
+The scrub write and a write-back can go to two different banks on one edge.
+The walk's bank arrives from the macro late in the cycle, so the owners of each
+bank are chosen from registered state and the walk's bank only gates the
+enables and the last mux level.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - handling
+   * - merge at NS before the pop reads the flow
+     - the pop copies the merged word from the table
+   * - merge at NS on the edge of the W1 load or the W2 decision
+     - the merge reaches the pop as an update and is counted in the
+       descriptor. If the decision was a reinsertion, the flow stays linked
+       with pending 2 and is released later.
+   * - merge at NS after the release
+     - the flag is already clear, so the completion inserts the flow again
+   * - write-back of a merge after the release
+     - no effect, because the count of an unlinked flow is not read
+   * - scrub against a completion
+     - both update the held words. At NS the result is the same either way,
+       because the scrub only raises a time that has passed.
+   * - scrub on the edge of the W2 decision
+     - the descriptor carries the scrubbed time, which is not later than the
+       release
+   * - insertion into a slot read ahead
+     - the held word of the slot takes the head write, and the slot is walked
+       with it
+   * - insertion still open when the pointer reaches its slot
+     - the walk of that slot waits until the head and flow writes are taken
+   * - stall at the descriptor port
+     - the walk stops, the lag grows, and the scrub goes on
+
+Assertions
+~~~~~~~~~~
+
+The assertions are immediate assertions in the RTL, checked while
+``core_rst`` is low. Synthesis must read the RTL with assertions ignored,
+because Yosys otherwise keeps each check as a cell with its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - assertion
+     - checks that
+   * - ``a_b_port``, ``a_c_port``
+     - no bank of set B or set C takes two accesses on one edge, including the
+       sweep
+   * - ``a_ahead_copy``
+     - a held slot word equals the macro word read by an insertion into it
+   * - ``a_adm_phase``, ``a_adm_room``
+     - admissions come in phase 0, with ``cal_room`` high and not during the
+       sweep
+   * - ``a_ns_valid``, ``a_ns_flow``
+     - ``ns_valid`` and ``ns_flow`` arrive in X + 22 for the completion
+       admitted in X
+   * - ``a_alloc_free``, ``a_rein_free``, ``a_free_count``
+     - every allocation takes a free entry and the free count is exact
+   * - ``a_linked_count``
+     - the linked count equals the number of set flags
+   * - ``a_insert_unlinked``, ``a_merge_linked``, ``a_pop_merge``
+     - an insertion finds the flag clear, a merge or drop finds it set, and a
+       flow being popped is never inserted
+   * - ``a_pop_linked``, ``a_slot_linked``
+     - a popped flow and a flow written into a slot are linked, and a popped
+       flow has pending above 0
+   * - ``a_place_ahead``, ``a_rein_ahead``
+     - no insertion is placed at the pointer
+   * - ``a_at_ptr``, ``a_walked_closed``
+     - the open-insertion flag of the pointer is exact, and no insertion lands
+       in a slot whose walk has started
+   * - ``a_loader_shared``, ``a_release_room``
+     - the walk and the scrub never load on one edge, and the release queue
+       never overflows
+   * - ``a_shift_load_empty``
+     - a new ``slot_shift`` is taken only while the calendar is empty
+
+Storage
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - store
+     - flip-flops
+     - made of
+   * - linked flags
+     - 1,024
+     - one per flow
+   * - entry table
+     - 1,840
+     - 20 entries of flow 10, word 64, target 10 and state 8
+   * - release queue and port
+     - 64 x depth + 65
+     - descriptors and the descriptor register
+   * - walk, NS and scrub registers
+     - about 880
+     - W1 to W3, stages 20 to 23, scrub word, slot words
+
+Limits
+~~~~~~
+
+At ``slot_shift`` = 0 the pointer moves at most one slot a cycle, which is the
+rate of time. After a stall of the descriptor port under continued load it
+therefore stays behind until the calendar empties, and flows placed meanwhile
+go to P + 1023, so they are released up to about 1,024 cycles late. At
+``slot_shift`` of 1 or more the pointer catches up. No flow is released early
+in either case, because the release decision compares ``next_send`` with now.
+
+Registers and configuration
+---------------------------
+
+``ccp_regs`` holds the AXI4-Lite slave and the configuration registers on
+``axi_clk``, and the committed copy, the active copy and the event counters on
+``clk``. The two sides share no synchronizer for data. The core samples the AXI
+registers and the commit toggle directly, and the read path samples the core's
+state directly. Every path between them is timed as a single-cycle path of
+``clk``.
+
+Below, an edge is named by the core cycle that it ends. The edge that ends
+cycle ``w`` is the AXI edge on which a write is performed, and ``M`` is the
+cycle in which the intake admits the marker.
+
+Flip-flops
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 18 14 28
+
+   * - group
+     - bits
+     - clock
+     - reset
+     - loaded
+   * - AXI reset register
+     - 1
+     - ``axi_clk``
+     - none
+     - every cycle, from ``u_axi_rst_sync``
+   * - ``awready``, ``wready``, ``arready``
+     - 3
+     - ``axi_clk``
+     - see Resets
+     - every cycle
+   * - ``bvalid``, ``rvalid``, address held, data held
+     - 4
+     - ``axi_clk``
+     - AXI
+     - every cycle
+   * - write address, bits 11:2
+     - 10
+     - ``axi_clk``
+     - none
+     - AW handshake
+   * - write data and strobes
+     - 36
+     - ``u_wdata_gate``
+     - none
+     - W handshake
+   * - write response bit 1
+     - 1
+     - ``axi_clk``
+     - none
+     - write
+   * - read data and response bit 1
+     - 33
+     - ``u_rdata_gate``
+     - none
+     - AR handshake
+   * - configuration registers
+     - 151
+     - ``u_settings_gate``
+     - AXI
+     - write or AXI reset
+   * - commit toggle
+     - 1
+     - ``axi_clk``
+     - AXI
+     - accepted commit write
+   * - core copy of the toggle
+     - 1
+     - ``clk``
+     - none
+     - every cycle
+   * - committed copy
+     - 151
+     - ``u_commit_gate``
+     - core
+     - take or core reset
+   * - ``commit_req``, marker age
+     - 6
+     - ``clk``
+     - core
+     - every cycle
+   * - active ``enable``, ``EWMA_SHIFT``, ``SCRUB_SHIFT``, ``SLOT_SHIFT``
+     - 12
+     - ``clk``
+     - core
+     - M, M + 4, M + 22, shift load
+   * - active ``T_LOW``, ``T_HIGH``
+     - 40
+     - ``u_threshold_gate``
+     - core
+     - M + 6
+   * - active ``BETA``
+     - 16
+     - ``u_beta_gate``
+     - core
+     - M + 9
+   * - active ``ADD_STEP``, ``HAI``, ``MIN_RATE``, ``MAX_RATE``, ``INIT_RATE``
+     - 83
+     - ``u_rate_gate``
+     - core
+     - M + 11
+   * - waiting ``slot_shift``
+     - 4
+     - ``clk``
+     - none
+     - M + 22
+   * - ``shift_pending``, ``cfg_slot_shift_load``
+     - 2
+     - ``clk``
+     - core
+     - every cycle
+   * - five event counters
+     - 160
+     - ``clk``
+     - core
+     - their event
+
+Each clock gate is a ``ccp_clock_gate`` with ``scan_en`` on its test enable.
+A gate's enable is the load condition of its registers together with the reset
+that clears them, and the registers behind it need no hold multiplexer.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The write address and the write data are taken into holding registers
+independently. In the cycle after both are held the write is performed, and
+``s_axi_bvalid`` rises on the same edge. ``s_axi_awready`` and
+``s_axi_wready`` fall on their own handshake and rise again on the edge of the
+response handshake. A read address is decoded straight from ``s_axi_araddr``,
+and the read data, the response and ``s_axi_rvalid`` are loaded on the edge
+that takes it. ``s_axi_arready`` rises again on the edge of the read data
+handshake.
+
+A write merges ``s_axi_wstrb`` byte lanes into the register's value first and
+saturates the merged value second. For example, a write of 0 to byte 0 of
+``MIN_RATE`` holding 25 leaves 1, and a write of 0 to byte 1 leaves 25.
+
+The address is mapped when bits 11:7 are zero and bits 6:2 name one of the
+registers in the register table. Bits 1:0 are not read. The response bit 0 is
+tied low, because only OKAY and SLVERR are returned.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``COMMIT`` bit 0 (with ``s_axi_wstrb[0]`` set) flips the commit
+toggle when ``busy`` is 0 and returns SLVERR when it is 1. The core copy of the
+toggle follows the AXI toggle in every cycle, and the cycle in which they
+differ is the take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - what happens on the edge that ends it
+   * - ``w``
+     - The commit write flips the toggle, and ``s_axi_bvalid`` rises.
+   * - ``w`` + 1
+     - The core copies every configuration register into the committed copy
+       and raises ``commit_req``. This is the first core edge after the write
+       edge, and ``commit_req`` is high from cycle ``w`` + 2.
+   * - ``M``
+     - ``marker_admit`` is high. ``commit_req`` falls and the active
+       ``enable`` is loaded.
+   * - ``M`` + 4
+     - ``EWMA_SHIFT`` is loaded.
+   * - ``M`` + 6
+     - ``T_LOW`` and ``T_HIGH`` are loaded.
+   * - ``M`` + 9
+     - ``BETA`` is loaded.
+   * - ``M`` + 11
+     - ``ADD_STEP``, ``HAI``, ``MIN_RATE``, ``MAX_RATE`` and ``INIT_RATE`` are
+       loaded.
+   * - ``M`` + 22
+     - ``SCRUB_SHIFT`` is loaded and the committed ``SLOT_SHIFT`` becomes the
+       waiting value. The commit is complete.
+
+``busy`` is the OR of the toggles differing, ``commit_req`` and a marker age
+of 1 to 22. It reads 1 in every cycle from ``w`` + 1 to ``M`` + 22 and 0 from
+``M`` + 23. Because a commit write is refused while ``busy`` is 1, a new take
+cannot occur before ``M`` + 22 has passed.
+
+A marker age counter replaces a 22-stage delay line. It is set to 1 on the
+edge that ends ``M``, counts up to 22 and returns to 0.
+
+Slot shift
+~~~~~~~~~~
+
+On the edge that ends ``M`` + 22, ``shift_pending`` is set if the committed
+``SLOT_SHIFT`` differs from the active value and cleared if it equals it. So a
+later commit that brings back the active value cancels a waiting value. In any
+cycle in which ``shift_pending`` is 1, the active ``enable`` is 0 and
+``cal_empty`` is 1, the waiting value is loaded into ``cfg_slot_shift`` and
+``cfg_slot_shift_load`` is high for the next cycle. A waiting value is not
+applied on the edge that ends ``M`` + 22 of another commit, because the
+comparison on that edge must use the value that stays active.
+
+Counters and status
+~~~~~~~~~~~~~~~~~~~
+
+Each counter adds 1 on every edge at which its ``ev_*`` input is high, and is
+cleared only by ``core_rst``. A read returns the count, ``now`` and the
+``STATUS`` fields as they are on the AXI edge that takes the read address.
+``STATUS.core_reset`` is ``core_rst`` or ``sweep``, and ``STATUS.empty`` is
+``cal_empty``.
+
+Resets
+~~~~~~
+
+``axi_rst_n`` passes ``u_axi_rst_sync``, then the ``test_mode`` multiplexer,
+then the AXI reset register. The ready outputs are cleared while either the
+multiplexer output or the register shows reset. You can expect the edges below,
+counted from the first ``axi_clk`` edge after ``axi_rst_n`` changes as edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - ``test_mode`` = 0
+     - ``test_mode`` = 1
+   * - readies low after edge
+     - 3
+     - 1
+   * - AXI state cleared on edge
+     - 4
+     - 2
+   * - after release, AXI state runs from edge
+     - 4
+     - 2
+   * - after release, readies high after edge
+     - 4
+     - 2
+
+An AXI reset clears the configuration registers, the toggle and any transfer
+in progress. While the AXI reset register is set, the core copy follows the
+toggle and no take occurs. The AXI reset therefore neither starts a commit nor
+stops one that the core has already taken.
+
+A core reset loads the reset values into the committed and active copies,
+clears ``commit_req``, the marker age, ``shift_pending`` and the counters. It
+overrides a take in the same cycle, and a commit is lost when ``core_rst`` is
+high in cycle ``w`` + 1.
+
+Assertions
+~~~~~~~~~~
+
+The assertions are immediate assertions on ``clk`` and are disabled while
+``core_rst`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - assertion
+     - fails when
+   * - commit taken while a marker is in flight
+     - a take occurs while ``commit_req`` is high or the marker age is not 0
+   * - marker admitted without a commit request
+     - ``marker_admit`` is high while ``commit_req`` is low
+   * - slot shift loaded while the calendar is not empty
+     - ``cfg_slot_shift_load`` is high while ``cal_empty`` is low

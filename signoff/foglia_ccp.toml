@@ -1,7 +1,14 @@
 # Foglia-CCP sign-off configuration
 include = "signoff/foglia_ccp.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 4
+
+name = "foglia_ccp$variant"
+
+# The open case S1 runs as its own variant: -D variant=-s1 -D design=designs/foglia_ccp_s1.json
+[vars]
+variant = ""
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/foglia_ccp.synth.v"
