@@ -1152,7 +1152,15 @@ module ccp_calendar #(
     desc_data <= queue_data[queue_read];
   end
 
-  assign ev_desc = desc_valid & desc_ready;
+  // Count a descriptor one cycle after its transfer, so that desc_ready
+  // drives only the queue and the descriptor register
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ev_desc <= 1'b0;
+    end else begin
+      ev_desc <= desc_valid & desc_ready;
+    end
+  end
 
   // Status
 

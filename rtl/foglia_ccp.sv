@@ -1,7 +1,7 @@
 // Foglia-CCP transmit pacer
 
 module foglia_ccp #(
-  parameter int RELEASE_QUEUE_DEPTH = 16
+  parameter int RELEASE_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
