@@ -16,10 +16,10 @@ bench:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/foglia_ccp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Everything that CI runs
-ci: test flow-ci early floorplan-check
+ci: test flow-ci early check-floorplan
 
 # Full sign-off from a clean checkout
 signoff: place

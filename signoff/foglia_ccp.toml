@@ -11,7 +11,7 @@ variant = ""
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/foglia_ccp.synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/foglia_ccp.odb"
 gds = "build/flow/final/foglia_ccp.gds"
 
@@ -62,3 +62,39 @@ reason = "register addresses are word aligned, and the completion word's reserve
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10)"
+
+# Port drivers and loads
+# The chip's clock buffers drive the clock ports.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+# Registers of the abutting blocks drive every other input through a medium
+# buffer, and every output sees a register pin and the wire to it.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Port budgets in the shift mode, as in the functional mode
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.08]
+output_ns = [0.0, 1.08]
