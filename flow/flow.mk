@@ -1,0 +1,204 @@
+# Foglia-CCP physical flow through placement
+
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_OVERRIDE ?=
+FLOW_CONSTRAINTS ?= constraints
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+FLOW_TIMEOUT_SYNTH ?= 3600
+FLOW_TIMEOUT_PLACE ?= 5400
+FLOW_TIMEOUT_STAGE ?= 1800
+
+flow_scripts := flow/scripts
+flow_hash := $(FLOW_BUILD)/hash
+flow_logs := $(FLOW_BUILD)/logs
+flow_kit = $(FLOW_HOME)/platforms/asap7
+flow_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
+  FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) DESIGN_JSON=$(DESIGN_JSON)
+flow_common := $(flow_scripts)/common.tcl $(FLOW_SETTINGS) $(FLOW_OVERRIDE)
+flow_session := $(flow_common) $(flow_scripts)/load.tcl $(FLOW_BUILD)/platform/platform.tcl
+flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
+flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
+  check-floorplan check-floorplan-detects flow-ci-detects FORCE
+FORCE:
+
+# Write a stage's input hash only when it differs from the last one, so that a
+# stage reruns when the content of its inputs changes and never on dates alone.
+define flow_update_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one OpenROAD stage, print its progress lines and keep its log.
+# $(1) stage name, $(2) time-out in seconds
+define flow_openroad
+	@mkdir -p $(flow_logs)
+	@echo "flow: $(1) started, log $(flow_logs)/$(1).log"
+	@$(flow_env) timeout $(2) $(OPENROAD) -no_init -exit $(flow_scripts)/$(1).tcl > $(flow_logs)/$(1).log 2>&1; \
+	  status=$$?; grep -E '^$(1): ' $(flow_logs)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(flow_logs)/$(1).log; echo "flow: $(1) failed with status $$status"; exit 1; fi
+endef
+
+# Platform lists
+$(flow_hash)/platform.sha256: $(flow_scripts)/platform.tcl $(FLOW_SETTINGS) $(FLOW_OVERRIDE) \
+  $(wildcard $(flow_kit)/lef/*.lef) $(wildcard $(flow_kit)/lib/NLDM/*.lib*) FORCE
+	@test -n "$(FLOW_HOME)" || { echo "flow: FLOW_HOME must name the OpenROAD flow installation"; exit 1; }
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/platform/platform.tcl: $(flow_hash)/platform.sha256
+	@mkdir -p $(flow_logs)
+	@$(flow_env) tclsh $(flow_scripts)/platform.tcl > $(flow_logs)/platform.log 2>&1 || { cat $(flow_logs)/platform.log; exit 1; }
+	@cat $(flow_logs)/platform.log
+
+# Synthesis
+$(flow_hash)/synth.sha256: $(DESIGN_JSON) $(flow_rtl) $(flow_scripts)/synth.tcl $(flow_scripts)/abc.script \
+  $(flow_common) $(FLOW_BUILD)/platform/platform.tcl FORCE
+	@test -n "$(flow_rtl)" || { echo "flow: $(DESIGN_JSON) lists no files"; exit 1; }
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/synth.v: $(flow_hash)/synth.sha256
+	@mkdir -p $(flow_logs)
+	@echo "flow: synth started, log $(flow_logs)/synth.log"
+	@$(flow_env) timeout $(FLOW_TIMEOUT_SYNTH) $(YOSYS) -c $(flow_scripts)/synth.tcl > $(flow_logs)/synth.log 2>&1; \
+	  status=$$?; grep -E '^synth: ' $(flow_logs)/synth.log | sort -u; \
+	  if [ $$status -ne 0 ]; then grep -E 'ERROR' $(flow_logs)/synth.log | head -n 20; echo "flow: synth failed with status $$status"; exit 1; fi
+
+synth: $(FLOW_BUILD)/synth.v
+
+# Scan flip-flop swap
+$(flow_hash)/scan_swap.sha256: $(FLOW_BUILD)/synth.v $(flow_scripts)/scan_swap.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/scan.odb: $(flow_hash)/scan_swap.sha256
+	$(call flow_openroad,scan_swap,$(FLOW_TIMEOUT_STAGE))
+
+scan: $(FLOW_BUILD)/scan.odb
+
+# Floorplan, tap cells and power grid
+$(flow_hash)/floorplan.sha256: $(FLOW_BUILD)/scan.odb $(flow_scripts)/floorplan.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/floorplan.odb: $(flow_hash)/floorplan.sha256
+	$(call flow_openroad,floorplan,$(FLOW_TIMEOUT_STAGE))
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(flow_hash)/tapcell.sha256: $(FLOW_BUILD)/floorplan.odb $(flow_scripts)/tapcell.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/tapcell.odb: $(flow_hash)/tapcell.sha256
+	$(call flow_openroad,tapcell,$(FLOW_TIMEOUT_STAGE))
+
+tapcell: $(FLOW_BUILD)/tapcell.odb
+
+$(flow_hash)/pdn.sha256: $(FLOW_BUILD)/tapcell.odb $(flow_scripts)/pdn.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/pdn.odb: $(flow_hash)/pdn.sha256
+	$(call flow_openroad,pdn,$(FLOW_TIMEOUT_STAGE))
+
+pdn grid: $(FLOW_BUILD)/pdn.odb
+
+# Placement
+$(flow_hash)/place.sha256: $(FLOW_BUILD)/pdn.odb $(flow_scripts)/place.tcl $(flow_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/place.odb: $(flow_hash)/place.sha256
+	$(call flow_openroad,place,$(FLOW_TIMEOUT_PLACE))
+
+place: $(FLOW_BUILD)/place.odb
+
+# Timing reports at the setup corner
+define flow_report
+$$(flow_hash)/report_$(1).sha256: $(2) $$(flow_scripts)/report.tcl $$(flow_session) $$(flow_sdc) FORCE
+	$$(flow_update_hash)
+
+$$(FLOW_BUILD)/reports/$(1)_timing.txt: $$(flow_hash)/report_$(1).sha256
+	@mkdir -p $$(flow_logs)
+	@echo "flow: report after $(1), log $$(flow_logs)/report_$(1).log"
+	@$$(flow_env) FLOW_REPORT_STAGE=$(1) timeout $$(FLOW_TIMEOUT_STAGE) $$(OPENROAD) -no_init -exit \
+	  $$(flow_scripts)/report.tcl > $$(flow_logs)/report_$(1).log 2>&1 || { tail -n 20 $$(flow_logs)/report_$(1).log; exit 1; }
+	@grep -E '^report: ' $$(flow_logs)/report_$(1).log
+endef
+$(eval $(call flow_report,synth,$(FLOW_BUILD)/synth.v))
+$(eval $(call flow_report,floorplan,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/reports/synth_timing.txt))
+$(eval $(call flow_report,place,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/floorplan_timing.txt))
+
+place-report: $(FLOW_BUILD)/reports/place_timing.txt
+
+# Placement picture
+FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(flow_hash)/image.sha256: $(FLOW_BUILD)/place.odb $(flow_scripts)/image.tcl $(flow_scripts)/image.py $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/place.png: $(flow_hash)/image.sha256
+	$(call flow_openroad,image,$(FLOW_TIMEOUT_STAGE))
+	@$(flow_env) timeout $(FLOW_TIMEOUT_STAGE) $(FLOW_PYTHON) $(flow_scripts)/image.py
+
+place-image: $(FLOW_BUILD)/place.png
+
+# CI checks on the placed block
+# They run on every call, because a check that passed once proves nothing
+# about the inputs of the next run.
+flow-ci-checks: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(flow_logs)
+	@for mode in func shift; do \
+	  echo "flow: ci_checks in $$mode mode, log $(flow_logs)/ci_checks_$$mode.log"; \
+	  $(flow_env) CHECK_MODE=$$mode timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
+	    $(flow_scripts)/ci_checks.tcl > $(flow_logs)/ci_checks_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^ci_checks: ' $(flow_logs)/ci_checks_$$mode.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/ci_checks_$$mode.log; exit 1; fi; \
+	done
+
+check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(flow_logs)
+	@echo "flow: check_floorplan on $(FLOW_BUILD)/place.odb"
+	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/place.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_logs)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/check_floorplan.log; exit 1; fi
+
+# Show that check_floorplan catches a misplaced database
+check-floorplan-detects: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	@echo "flow: writing a misplaced copy of the placed block"
+	@$(flow_env) CASE_IN=$(FLOW_BUILD)/place.odb CASE_OUT=$(FLOW_BUILD)/tests/misplaced.odb \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/floorplan_misplaced.tcl \
+	  > $(flow_logs)/floorplan_misplaced.log 2>&1 || { tail -n 20 $(flow_logs)/floorplan_misplaced.log; exit 1; }
+	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/tests/misplaced.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_logs)/check_floorplan_misplaced.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan_misplaced.log; \
+	  if [ $$status -eq 0 ]; then echo "flow: check_floorplan passed a misplaced block"; exit 1; fi; \
+	  for expected in 'orientation of' 'cmp_valid is on the north edge'; do \
+	    grep -q "FAIL.*$$expected" $(flow_logs)/check_floorplan_misplaced.log || \
+	      { echo "flow: check_floorplan missed '$$expected'"; exit 1; }; \
+	  done; echo "flow: check_floorplan caught the misplaced block"
+
+# Show that the CI checks catch faulty constraints and a faulty database
+flow-ci-detects: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
+	@echo "flow: writing a faulty copy of the placed block"
+	@$(flow_env) CASE_IN=$(FLOW_BUILD)/place.odb CASE_OUT=$(FLOW_BUILD)/tests/faulty.odb \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/ci_faults.tcl \
+	  > $(flow_logs)/ci_faults.log 2>&1 || { tail -n 20 $(flow_logs)/ci_faults.log; exit 1; }
+	@$(flow_env) FLOW_CONSTRAINTS=tests/cases/ci_constraints CHECK_DB=$(FLOW_BUILD)/tests/faulty.odb CHECK_MODE=func \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit $(flow_scripts)/ci_checks.tcl \
+	  > $(flow_logs)/ci_checks_faulty.log 2>&1; status=$$?; \
+	  grep -E '^ci_checks: ' $(flow_logs)/ci_checks_faulty.log; \
+	  if [ $$status -eq 0 ]; then echo "flow: ci_checks passed a faulty block"; exit 1; fi; \
+	  for expected in 'FAIL func sdc:.*cmp_vaild' 'FAIL func unconstrained:.*desc_valid' 'FAIL func macros:.*overlaps' \
+	    'FAIL func placement:.*DPL' 'FAIL func supplies:.*VDD'; do \
+	    grep -q "$$expected" $(flow_logs)/ci_checks_faulty.log || { echo "flow: ci_checks missed '$$expected'"; exit 1; }; \
+	  done; echo "flow: ci_checks caught every planted fault"
+
+flow-ci: place place-report flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects

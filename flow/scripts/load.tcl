@@ -1,0 +1,46 @@
+# OpenROAD session setup
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
+
+proc read_kit {corner flavors} {
+  read_lef $::tech_lef
+  foreach lef [concat [cell_lefs_of $flavors] $::macro_lefs] {
+    read_lef $lef
+  }
+  source $::suppress_script
+  read_libs $corner $flavors
+}
+
+proc read_libs {corner flavors} {
+  # Cells first, so that their ps and fF become the session's units
+  set files [lib_files_of $corner $flavors]
+  foreach file [concat [lsearch -all -inline -not $files *fakeram*] [lsearch -all -inline $files *fakeram*]] {
+    read_liberty $file
+  }
+}
+
+proc set_flow_dont_use {flavors} {
+  set_dont_use $::dont_use
+  foreach vt $::vt_flavors {
+    if {$vt ni $flavors} {
+      set_dont_use [get_lib_cells */*_ASAP7_75t_$::vt_tag($vt)]
+    }
+  }
+}
+
+proc set_flow_rc {} {
+  source $::rc_script
+  foreach layer {M8 M9} {
+    set_layer_rc -layer $layer -resistance $::layer_resistance($layer)
+  }
+}
+
+proc read_mode_sdc {mode} {
+  read_sdc [file join $::env(FLOW_CONSTRAINTS) foglia_ccp_$mode.sdc]
+}
+
+proc stage_done {stage} {
+  puts "$stage: done in [expr {([clock milliseconds] - $::stage_start) / 1000.0}] s"
+}
+set stage_start [clock milliseconds]

@@ -1,0 +1,44 @@
+# Placement
+
+source [file join [file dirname [info script]] load.tcl]
+read_kit $corner_setup $vt_flavors
+read_db [file join $build pdn.odb]
+read_mode_sdc func
+set_flow_rc
+set_flow_dont_use $place_vt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_max_fanout $place_max_fanout [current_design]
+
+# Leave the test pins free
+# The functional constraints hold scan_en and test_mode constant, and
+# repair_design skips constant nets, so the scan enable with a load on every
+# flip-flop would stay one unbuffered net.
+unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
+
+# Place without pins, then pins against the placed cells
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "place: pins placed against the first placement"
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+puts "place: global placement done"
+
+# Buffer ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt_tag([lindex $place_vt 0])
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_tie_fanout -separation 2 $tie_low/L
+repair_tie_fanout -separation 2 $tie_high/H
+
+# Connect the supplies of the new buffers
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: legal"
+
+write_db [file join $build place.odb]
+stage_done place

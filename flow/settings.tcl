@@ -1,0 +1,92 @@
+# Foglia-CCP flow settings
+
+# Design
+set top foglia_ccp
+set threads 8
+set macro_masters {fakeram_256x64 fakeram7_256x32}
+
+# Platform
+# LVT gives the flip-flops, clock buffers and every first mapping. SLVT is
+# listed too, so that a later stage can swap to it where timing needs it,
+# within 28% of the instances.
+set vt_flavors {LVT SLVT}
+set vt_tag(LVT) L
+set vt_tag(RVT) R
+set vt_tag(SLVT) SL
+set corners {SS TT FF}
+set corner_setup SS
+
+# Weak cells as the stock platform bars them, the flip-flops without a scan
+# twin (DFFHQx4 is what Yosys picks first) and the asynchronous-reset flop.
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set clock_buffer_drives {4 8 12 16}
+
+# Setup margins in ps: the most WNS that a stage may lose to the next one
+# The scan swap costs about 18 ps of mux delay on every register path, and
+# neither synthesis nor the floorplan sees any wire.
+set margin(synth) 40
+# Placed wires and repair_design buffering on long nets, estimated from the
+# platform's per-layer RC at 54% starting utilization.
+set margin(floorplan) 180
+# The clock tree trades ideal clocks for about 30 ps of skew and the macros'
+# hold buffers sit on their input paths.
+set margin(place) 70
+# Global-route parasitics replace the placement estimate, and detours round
+# the macro rows lengthen the band's nets.
+set margin(cts) 40
+# Detailed routing and extraction have been within 25 ps of global route.
+set margin(groute) 30
+
+# Synthesis
+# ABC maps for delay against the period less uncertainty and every later
+# margin, so that later stages start with the slack they will lose.
+set synth_vt {LVT}
+set setup_uncertainty 36
+set synth_abc_load_ff 3.9
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_prefix scan_in
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.4
+# A multiple of the row height, the site width and the M4 pitch, so that both
+# macro rows sit on M4 tracks.
+set core_margin 2.16
+set macro_channel 6.48
+set macro_halo 1.08
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Tap cells
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_width(M8) 1.2
+set strap_pitch(M8) 10.8
+set strap_offset(M8) 3.0
+set strap_width(M9) 1.2
+set strap_pitch(M9) 10.8
+set strap_offset(M9) 3.0
+set supply_pin_layer M9
+# The kit's spacing rules need these via pitches between the upper layers.
+set cut_pitch_rails {0.114 0.114}
+set cut_pitch_straps {0.114 0.114}
+# Narrow stacks leave the signal tracks under each strap mostly free.
+set rail_via_columns 4
+set macro_via_columns 8
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+set layer_resistance(M8) 8.4e-3
+set layer_resistance(M9) 8.9e-3
+
+# Placement
+set place_density 0.62
+set place_vt {LVT}
+set place_max_fanout 24
+set place_slew_margin 10
+set place_cap_margin 10

@@ -1,0 +1,33 @@
+# Misplaced copy of the placed block
+
+read_db $::env(CASE_IN)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# Turn the first macro of set A upside down in place
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *bank_a0* [$inst getName]]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIRM
+    puts "case: [$inst getName] turned to R180"
+    break
+  }
+}
+
+# Move cmp_valid to the middle of the north edge
+set bterm [$block findBTerm cmp_valid]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [[ord::get_db_tech] findLayer M5]
+set width [expr {[$box yMax] - [$box yMin]}]
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $width}] [$die yMax]
+$bpin setPlacementStatus PLACED
+puts "case: cmp_valid moved to the north edge"
+
+write_db $::env(CASE_OUT)
