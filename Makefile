@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/foglia_ccp.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all test bench early ci signoff clean
+.PHONY: all test bench open-cases early ci signoff clean
 
 all: place
 
@@ -14,12 +14,17 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+# Open cases, each a variant with its pending row
+open-cases:
+	signoff run $(SIGNOFF_CONFIG) -D variant=-s1 -D design=designs/foglia_ccp_s1.json --only bench -j $(SIGNOFF_JOBS) --out build/signoff/open_s1
+	signoff run $(SIGNOFF_CONFIG) -D variant=-bank -D design=designs/foglia_ccp_bank.json --only bench -j $(SIGNOFF_JOBS) --out build/signoff/open_bank
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Everything that CI runs
-ci: test flow-ci early check-floorplan
+ci: test open-cases flow-ci early check-floorplan
 
 # Full sign-off from a clean checkout
 signoff: place

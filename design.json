@@ -55,7 +55,10 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=narrow_slots",
+      "+test=reinsertion",
+      "+test=entry_pressure"
     ],
     "timescale": "1ns/1ps"
   },

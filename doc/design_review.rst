@@ -41,7 +41,7 @@ or the flow check that covers it.
        time still advances for all of them.
      - Pending is 8 bits. A completion at 255 is dropped, counted, and leaves
        the next-send time alone.
-     - ``calendar``: more than 255 completions to one linked flow
+     - ``drop_scrub``: more than 255 completions to one linked flow
    * - R4
      - high
      - Pops once every two cycles plus a two-cycle slot read give 0.485
@@ -57,14 +57,15 @@ or the flow check that covers it.
      - Slots are placed relative to the release pointer within 1 to 1,023
        slots, and a popped flow with one pending segment that is not yet due
        is inserted again.
-     - ``calendar``: a gap beyond the span and a long ``desc_ready`` stall
+     - ``commit``: gaps beyond the span at 16-cycle slots; ``workload``: a
+       long ``desc_ready`` stall
    * - R6
      - high
      - A 30-bit next-send time wraps after 1.29 s, so a flow idle for 1.0 s
        sees its old time as 0.29 s ahead.
      - 26-bit times compared as signed differences, clamped to 2^24 ahead,
        and a scrub that raises every passed time.
-     - ``calendar``: a flow idle past a full scrub pass; the 2^25-cycle wrap
+     - ``drop_scrub``: a flow idle past a full scrub pass; the 2^25-cycle wrap
        itself is too long to simulate
    * - R7
      - high
@@ -80,13 +81,14 @@ or the flow check that covers it.
        between NRM and BETA mixes two settings.
      - The core works from its own copy, loaded by a core reset and by a
        commit. An AXI reset leaves it.
-     - ``commit`` and the reset runs
+     - ``commit``, ``reset_axi``
    * - R9
      - medium
      - A registered ready output still shows 1 on the edge at which its logic
        is reset, so a transfer is accepted and lost.
      - Ready outputs fall one cycle before the logic enters reset.
-     - the reset runs, each reset at its minimum length with valid held high
+     - ``reset_core``, ``reset_axi``, ``reset_both``: each reset at its
+       minimum length with valid held high
    * - R10
      - high
      - 7,500 scan flip-flops alone take 2,734 um2, so the planned core would
@@ -107,7 +109,7 @@ or the flow check that covers it.
        point at -1 on a flat RTT, so hyperactive increase runs on every
        completion.
      - Fraction bits in the EWMA, and see D3.
-     - ``calendar``: a constant RTT settles to additive increase
+     - ``same_flow``: a constant RTT settles to additive increase
    * - S1
      - high
      - At a slot shift of 4, a flow with a gap of about 100,000 cycles takes
@@ -117,7 +119,7 @@ or the flow check that covers it.
      - Open. The fix needs the due time of the first pending segment beside
        the accumulated next-send time, and the 64-bit flow word has no free
        bit. It needs a memory change (a wider flow set) and its own review.
-     - ``slow_pending``, a listed miss
+     - ``slow_pending`` in the variant ``foglia_ccp-s1``, a listed miss
    * - S2
      - high
      - A linked flow due at N while ``desc_ready`` is low for 50 ms (41.5
@@ -125,7 +127,7 @@ or the flow check that covers it.
        wraps and it is reinserted for about 31 ms instead of released.
      - The scrub visits every flow, linked or not, through the ordered B
        port, also while the descriptor port is stalled.
-     - ``calendar``: a full scrub pass under a stall; the wrap itself is too
+     - ``drop_scrub``: a full scrub pass under a stall; the wrap itself is too
        long to simulate
    * - S3
      - high
@@ -154,20 +156,20 @@ or the flow check that covers it.
        a close follower through the pipeline bypass, while the stored rate
        stayed old, so the rate depended on the distance.
      - A dropped completion writes its rate. Only the segment is lost.
-     - ``calendar``: the burst of R3 checks every rate
+     - ``drop_scrub``: the burst of R3 checks every rate
    * - D3
      - medium
      - With 4 fraction bits and an arithmetic shift, the EWMA of a flat RTT
        still settles at -1 to -(2^shift - 1) units, which is negative.
      - The gradient is zero inside a dead band of 1 ns, wider than the
        shift's rounding error for shifts up to 4.
-     - ``calendar``: the constant-RTT flow of R12
+     - ``same_flow``: the constant-RTT flow of R12
    * - D4
      - low
      - A transfer accepted on the edge before a reset takes hold enters the
        pipeline and is then cleared.
      - Stated in the interface as a transfer discarded with the logic.
-     - the reset runs
+     - ``reset_core``, ``reset_axi``, ``reset_both``
    * - D5
      - medium
      - A commit written while the core is in reset could be seen by the core
@@ -175,4 +177,15 @@ or the flow check that covers it.
        toggle and start a commit of the reset values.
      - While either domain is in reset the core's copy of the toggle follows
        the AXI side, so a reset starts no commit.
-     - the reset runs
+     - ``reset_core``, ``reset_axi``, ``reset_both``
+   * - D6
+     - high
+     - Every flow in one set B bank at one completion every two cycles. Each
+       completion takes a read and a write-back in that bank, admissions take
+       the last free entry of the in-flight table while the release walk waits
+       for two, so the walk does not restart while the load lasts. The port
+       takes one completion every 2.9 cycles, and after a 400-cycle stall
+       single-segment flows leave up to about 3,000 cycles late.
+     - Open. The walk needs an entry of its own in the table, or admission
+       must leave it one.
+     - ``single_bank`` in the variant ``foglia_ccp-bank``, a listed miss

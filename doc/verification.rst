@@ -23,9 +23,10 @@ for an absolute cycle, a distance from the previous acceptance or a distance
 from the previous acceptance of its flow. A load generator keeps the queue
 filled at full rate or at one completion every two cycles. It never places one
 flow within four queue positions of itself and keeps each flow's gap under
-1,500 cycles at its present rate, so that every run drains. The descriptor
-monitor drives ``desc_ready`` high, low or random, and an AXI4-Lite master
-runs one write engine and one read engine.
+1,500 cycles at its present rate, so that every run drains. It can also be
+restricted to every fourth flow, which puts every flow word in one set B bank
+(bank 0). The descriptor monitor drives ``desc_ready`` high, low or random,
+and an AXI4-Lite master runs one write engine and one read engine.
 
 Model
 ~~~~~
@@ -45,9 +46,12 @@ admitted in its accepting cycle and the other one cycle later, which gives the
 phase and the offset of the time count. Each later completion is admitted in
 the first phase-0 cycle that is at or after its accepting edge and at least
 two cycles after the previous admission, or four cycles when both are of one
-flow (a hold). The model can also carry an interval of admission cycles where
-the insertion queue may hold the intake back, but no run needed it, and every
-admission in every run was checked exactly.
+flow (a hold). The room rule of the insertion queue can hold the intake back
+for a few cycles, which the ports do not show. Where a run drives that case,
+the model carries an interval of admission cycles and checks ``next_send``
+against the range it gives: 16 cycles in ``reinsertion`` and
+``entry_pressure``, and 64 in ``single_bank``. Every admission in the other
+runs is checked exactly.
 
 A flow's descriptors must split its undropped completions into consecutive
 groups in acceptance order. For each descriptor the bench checks:
@@ -59,7 +63,10 @@ groups in acceptance order. For each descriptor the bench checks:
 - a count of 1 is not shown before ``next_send`` - 2^``slot_shift``,
 - a count of 1 is shown no later than ``next_send`` + 2 x 2^``slot_shift``
   + 16 in phases where ``desc_ready`` is high and the engine keeps up,
-- no descriptor appears for a flow with no pending segments.
+- no descriptor appears for a flow with no pending segments,
+- in ``slow_pending`` and the first phase of ``narrow_slots``, no descriptor
+  is shown more than 2^``slot_shift`` cycles before the next-send time of its
+  first segment.
 
 After a run drains, ``CMP_COUNT``, ``DESC_COUNT`` and ``DROP_COUNT`` must equal
 the model's counts, ``MERGE_COUNT`` must equal the sum of count - 1 over the
@@ -89,7 +96,8 @@ bench counts them from the cycle in which the port changes:
    * - ``rst_n``
      - no completion accepted on edges c + 4 to j + 259
      - ``desc_valid`` low on edges c + 5 to j + 4, ``cmp_ready`` high by
-       j + 276
+       j + 276, ``COMMIT.busy`` 0 and ``STATUS.core_reset`` 1 in reads taken
+       on edges j + 5 to j + 7 (``reset_core``)
    * - ``axi_rst_n``
      - with E and R the first ``axi_clk`` edges after the changes, every AXI
        ready low on edges E + 6 to R + 4
@@ -115,11 +123,15 @@ supplies the kit's cell and macro models. You run it with::
     signoff run signoff/foglia_ccp.toml --only design,bench
 
 Its plusargs entries are ``+test=workload``, ``+test=same_flow``,
-``+test=commit``, ``+test=drop_scrub``, ``+test=slow_pending``, ``+test=axi``,
-``+test=reset_core``, ``+test=reset_axi`` and ``+test=reset_both``. For a run
-of your own, build ``tb/ccp_model.sv``, ``tb/foglia_ccp_tb.sv`` and
-``rtl/*.sv`` with a behavioural ``ICGx1_ASAP7_75t_L`` and with copies of
-``fakeram_256x64`` and ``fakeram7_256x32`` placed under ``build/``. Note that
+``+test=commit``, ``+test=drop_scrub``, ``+test=axi``, ``+test=reset_core``,
+``+test=reset_axi``, ``+test=reset_both``, ``+test=narrow_slots``,
+``+test=reinsertion`` and ``+test=entry_pressure``. The variant
+``designs/foglia_ccp_s1.json`` holds ``+test=slow_pending`` alone. The run
+``+test=single_bank`` fails on the RTL as it stands (see Results), so it is in
+neither list, and you run it by hand. For a run of your own, build
+``tb/ccp_model.sv``, ``tb/foglia_ccp_tb.sv`` and ``rtl/*.sv`` with a
+behavioural ``ICGx1_ASAP7_75t_L`` and with copies of ``fakeram_256x64`` and
+``fakeram7_256x32`` placed under ``build/``. Note that
 the kit's RAM models OR a write into the old word, so the copies must write
 plainly. The bench also takes ``+seed=N``, ``+watchdog=N`` (200,000 cycles by
 default), ``+verbose`` for every model result and descriptor, and
@@ -194,10 +206,14 @@ Runs
      - ``rst_n`` low for 3 cycles under full load with a completion held
        valid and ``desc_ready`` random, AXI accesses during the reset, then
        38 trials with ``rst_n`` falling -4 to +33 cycles from a ``COMMIT``
-       write and a ``CMP_COUNT`` read taken on the same edge.
-     - The reset windows, the AXI registers kept, ``COMMIT.busy`` 0 after
-       the reset, counters 0 and ``STATUS.core_reset`` 1 during the clear,
-       the reset configuration active, the read giving the count or 0.
+       write and a ``CMP_COUNT`` read taken on the same edge. In each trial
+       ``COMMIT`` and ``STATUS`` are read as soon as the core has left reset
+       and the commit response has been taken.
+     - The reset windows, the AXI registers kept, ``COMMIT.busy`` 0 from the
+       first read after the reset (a marker in flight when the reset took
+       hold is gone), counters 0 and ``STATUS.core_reset`` 1 during the
+       clear, the reset configuration active, the read giving the count or
+       0.
    * - ``reset_axi``
      - ``axi_rst_n`` low for 3 ``axi_clk`` cycles under full load with a
        write and a read held valid through it, 40 trials with ``axi_rst_n``
@@ -215,6 +231,40 @@ Runs
        ``axi_rst_n`` rises.
      - Reset values after a random start, a write held through both resets,
        every result after each reset with a reset model.
+   * - ``narrow_slots``
+     - Slot width 1 cycle. 400 first completions one every two cycles with
+       gaps of 100 to 1,000 cycles, every other flow with a second completion
+       8 cycles after its first, so that flows are linked into slots up to
+       900 apart at once. Then ``MAX_RATE`` 32 and three flows with
+       ``seg_len`` 32,767, 32,768 and 65,535, each followed by a completion
+       with ``seg_len`` 0.
+     - Every release of the first phase, including the due time of its first
+       segment. For the saturated gap, one descriptor of 2 segments per flow
+       within 3,000 cycles, whose ``next_send`` lies 2^24 - 512 cycles after
+       the first completion's ``now`` for 32,767 and 2^24 - 1 cycles for the
+       other two.
+   * - ``reinsertion``
+     - Rates 100,000 to 200,000, slot width 2 cycles. Four rounds of 64 flows
+       whose gaps (3,300 to 5,300 cycles) exceed the 2,048-cycle span, each
+       round with 3,000 cycles of full load on flows 0 to 255. The slow flows
+       are reinserted in bursts, which back up the insertion queue.
+     - Every result within the admission interval, every release against the
+       early bound, the counters.
+   * - ``entry_pressure``
+     - Rates fixed at 100,000 and every flow in set B bank 0. 32 pairs linked
+       into shared slots, the second flow at the head. Six times a backlog
+       of 100 due flows with ``desc_ready`` low, then 60 units, each of one
+       head flow twice at a distance of 4 cycles with a merge of a partner
+       flow between, and two due flows. Write-backs wait behind the walk of
+       the backlog, which fills the entry table up to its top entries.
+     - Every result within the admission interval, every descriptor, the
+       counters.
+   * - ``single_bank``
+     - Full load on flows 0 to 1,020 in steps of 4, all in set B bank 0, for
+       4,000 cycles, then ``desc_ready`` low for 400 cycles and high again
+       under the same load for 3,000 cycles.
+     - ``completion_interval`` at most 2.0, the late bound on every
+       single-segment release from 1,000 cycles after ``desc_ready`` rose.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -253,7 +303,7 @@ Review findings
    * - R12
      - ``same_flow``, with flow 7.
    * - Second review, case 1
-     - ``slow_pending``.
+     - ``slow_pending``, and the first phase of ``narrow_slots``.
    * - Second review, case 2
      - ``drop_scrub``, with the 64 overdue flows.
    * - Second review, cases 3 and 4
@@ -262,8 +312,10 @@ Review findings
 Results
 -------
 
-These are the results of the runs on the RTL as it stands, with Verilator
-5.046 and ``+verilator+noassert`` (see below).
+These are the results of the runs on the RTL as it stands, built by the
+sign-off command with Verilator 5.046, assertions enabled and
+``+verilator+seed+1``. ``slow_pending`` and ``single_bank`` were run by hand
+from the same build. No assertion fired in any run.
 
 .. list-table::
    :header-rows: 1
@@ -273,41 +325,59 @@ These are the results of the runs on the RTL as it stands, with Verilator
      - wall time (s)
      - result
    * - ``workload``
-     - 19,480
-     - 0.21
+     - 18,312
+     - 0.27
      - pass
    * - ``same_flow``
-     - 13,032
-     - 0.13
+     - 12,712
+     - 0.24
      - pass
    * - ``commit``
      - 10,584
-     - 0.12
+     - 0.25
      - pass
    * - ``drop_scrub``
-     - 25,352
-     - 0.24
-     - fail
+     - 27,512
+     - 0.51
+     - pass
    * - ``slow_pending``
      - 16,990
-     - 0.21
+     - 0.29
      - fail, expected
    * - ``axi``
-     - 3,650
-     - 0.04
+     - 3,822
+     - 0.10
      - pass
    * - ``reset_core``
-     - 19,118
-     - 0.25
-     - fail
+     - 18,718
+     - 0.28
+     - pass
    * - ``reset_axi``
-     - 20,316
-     - 0.22
+     - 20,716
+     - 0.48
      - pass
    * - ``reset_both``
-     - 7,926
-     - 0.09
+     - 7,912
+     - 0.18
      - pass
+   * - ``narrow_slots``
+     - 4,042
+     - 0.08
+     - pass
+   * - ``reinsertion``
+     - 16,694
+     - 0.32
+     - pass
+   * - ``entry_pressure``
+     - 8,894
+     - 0.21
+     - pass
+   * - ``single_bank``
+     - 13,652
+     - 0.26
+     - fail
+
+The eleven runs of the sign-off list take 2.9 s together.
 
 .. list-table::
    :header-rows: 1
@@ -337,26 +407,86 @@ The failures are these:
   while its first segment is due at 100,386. The calendar releases a flow with
   more than one pending segment when its slot comes up, and the first
   insertion is clamped to 1,023 slots ahead.
-- In ``drop_scrub``, the overdue flows released after ``desc_ready`` returns
-  keep their old ``next_send`` (for example flow 141 shows 5,464 at
-  ``now`` 9,724), although ``desc_ready`` was low for two scrub passes. The
-  Foglia-CCP design specification, Calendar, states that the scrub runs while
-  the descriptor port is stalled.
-- In ``reset_core``, a ``COMMIT`` write taken on the edge at which the core reset
-  takes hold (``rst_n`` falling four cycles before it) is carried out after
-  the memory clear. ``COMMIT.busy`` reads 1 after the clear and the first
-  completions get ``INIT_RATE`` 499,996 instead of the reset value 986,900.
-  Foglia-CCP ports and registers, Resets, states that a commit written while
-  the core is in reset is lost and that ``COMMIT.busy`` reads 0 after the core
-  leaves reset.
+- In ``single_bank``, the completion port takes one completion every 2.90
+  cycles while every flow lies in set B bank 0. After ``desc_ready`` has been
+  low for 400 cycles, no descriptor at all is released in the 3,000 cycles
+  that follow with ``desc_ready`` high, while 1,844 segments are pending.
+  Once the load stops, single-segment flows come out up to 2,977 cycles after
+  their ``next_send`` (for example flow 152 at ``now`` 7,922, due by 4,993).
+  Of eight local runs with ``+seed`` 1 to 8, the engine stayed stopped in
+  three, and in the other five it resumed but released flows up to 475
+  cycles after ``next_send``, against the bound of 48. Foglia-CCP ports
+  and registers, Observable rules and Throughput and latency, state that the
+  port sustains one completion every two cycles and that the engine keeps up
+  at a ``slot_shift`` of 2 or more under full load, with no condition on the
+  flows' banks. Every completion takes a read and a write-back of its flow's
+  bank in set B, so at one completion every two cycles a single bank has no
+  edge left for the walk. The run stays out of the sign-off list until the
+  specification or the design is changed.
 
-With assertions enabled every run stops at 1 ns on the assertion
-``a_free_count`` of ``ccp_calendar``, before any reset can have acted, so the
-runs above were made with ``+verilator+noassert``.
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off command catches 27 of the 30 mutants of its
+draw over all modules (26 are needed) and 19 of the 20 in control logic (14
+are needed). It ran for 324 s with ``-j 6``. The runs added for it catch these
+mutants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - mutant caught
+   * - ``narrow_slots``
+     - the gap saturation flag stuck at 0, and a set C address bit of bank 0
+       stuck at 1
+   * - ``reinsertion``
+     - the slotted flag of an entry inverted, so that an insertion is written
+       back before its link is known
+   * - ``entry_pressure``
+     - the link update of a held flow word taken without a slot write, in a
+       high entry of the table
+   * - ``reset_core``
+     - the marker age kept through a core reset
+
+Four mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why it survives
+   * - ``writeback_rr`` wraps to 20 instead of 0 after entry 19
+     - A round-robin start of 20 masks no request, so the pick is the lowest
+       request, exactly as from a start of 0. No output changes.
+   * - ``slot_read_entry`` also loaded in phase-0 cycles
+     - Its readers are ``slot_write_entry``, which samples it on the same
+       phase-0 edge, and the write-back request, which uses it only with
+       ``slot_read_valid``, and that is high only in phase-0 cycles. No
+       output changes.
+   * - bit 5 of the scrub's held ``next_send`` set by a dropped completion
+     - It can only skip the scrub write of a flow whose ``next_send`` is less
+       than 32 cycles behind ``now``, while that write waits for its bank and
+       a drop of the same flow reaches NS. The descriptor then shows the
+       older ``next_send``, which the ports allow, and the next visit raises
+       it. The visit cycle cannot be seen at the ports.
+   * - ``walk_start`` inverted in the drained term (control)
+     - The pointer leaves a slot whose only flow was issued in its start
+       cycle one cycle later. No check of the bench resolves a release to
+       one cycle, and the specification gives none.
 
 What is not covered
 -------------------
 
+- The saturated gap is seen only through a descriptor of two segments, which
+  the calendar releases when its slot comes up, 1,023 slots ahead (Foglia-CCP
+  design specification, Calendar). If that rule changes for the second-review
+  case 1, the flows of ``narrow_slots`` come out 2^24 cycles later and the
+  check must be moved.
+- A scrub write that waits for its bank while a drop of the same flow reaches
+  NS is not checked (see Mutants).
 - The 26-bit wrap of stored times needs 2^25 cycles and is not reached. R6
   and the second-review case 2 are checked only through what the scrub
   writes within a run.

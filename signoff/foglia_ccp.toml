@@ -5,7 +5,9 @@ patience = 4
 
 name = "foglia_ccp$variant"
 
-# The open case S1 runs as its own variant: -D variant=-s1 -D design=designs/foglia_ccp_s1.json
+# Open cases run as variants of their own:
+#   S1: -D variant=-s1 -D design=designs/foglia_ccp_s1.json
+#   D6: -D variant=-bank -D design=designs/foglia_ccp_bank.json
 [vars]
 variant = ""
 design = "design.json"

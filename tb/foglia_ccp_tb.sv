@@ -440,6 +440,7 @@ module foglia_ccp_tb;
   int  load_seg_hi  = 1500;
   int  load_spacing = -1;
   int  load_mix     = 0;   // 0 all regions, 1 around T_HIGH
+  int  load_stride  = 1;
   int  recent [4]   = '{-1, -1, -1, -1};
   longint flow_rtt [FLOWS];
 
@@ -481,8 +482,8 @@ module foglia_ccp_tb;
     if (load_on && cmp_items.size() < 4) begin
       int f;
       int seg;
-      f = load_lo + $urandom_range(load_hi - load_lo);
-      while (recent_flow(f)) f = load_lo + $urandom_range(load_hi - load_lo);
+      f = load_lo + load_stride * $urandom_range((load_hi - load_lo) / load_stride);
+      while (recent_flow(f)) f = load_lo + load_stride * $urandom_range((load_hi - load_lo) / load_stride);
       recent[3] = recent[2];
       recent[2] = recent[1];
       recent[1] = recent[0];
@@ -837,6 +838,16 @@ module foglia_ccp_tb;
     model.slot_shift = v[11:8];
   endtask
 
+  // Change the slot width on an idle calendar
+  task automatic set_slot_shift(input int shift);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_SLOT_SHIFT, 32'(shift));
+    commit_config();
+    wait_slot_shift(shift);
+    reg_write(REG_CTRL, 32'h1);
+    commit_config();
+  endtask
+
   //--------------------------------------------------------------------------
   // AXI protocol monitor
 
@@ -1138,12 +1149,7 @@ module foglia_ccp_tb;
     // Set slot width 0 on an idle calendar
     stop_load();
     drain();
-    reg_write(REG_CTRL, 32'h0);
-    reg_write(REG_SLOT_SHIFT, 32'h0);
-    commit_config();
-    wait_slot_shift(0);
-    reg_write(REG_CTRL, 32'h1);
-    commit_config();
+    set_slot_shift(0);
 
     for (int phase = 0; phase < 2; phase++) begin
       wait_cycles(40);
@@ -1170,12 +1176,7 @@ module foglia_ccp_tb;
     $display("FIGURE link_latency_second_cycle %0d", latency[1] - 5);
 
     // Restore the default slot width
-    reg_write(REG_CTRL, 32'h0);
-    reg_write(REG_SLOT_SHIFT, 32'h4);
-    commit_config();
-    wait_slot_shift(4);
-    reg_write(REG_CTRL, 32'h1);
-    commit_config();
+    set_slot_shift(4);
   endtask
 
   task automatic run_workload();
@@ -1816,10 +1817,16 @@ module foglia_ccp_tb;
     bit          ok;
     longint      base;
     longint      count;
+    int          busy_reads;
+    longint      busy_near;
+    longint      busy_far;
 
     start_run();
     wait_ready();
     calibrate();
+    busy_reads = 0;
+    busy_near  = NEVER;
+    busy_far   = 0;
     reg_write(REG_INIT_RATE, 32'd600000);
     reg_write(REG_ADD_STEP, 32'd100);
     reg_write(REG_T_LOW, 32'd60000);
@@ -1866,10 +1873,15 @@ module foglia_ccp_tb;
 
     // Reset the core in each commit cycle
     for (int offset = -4; offset <= 33; offset++) begin
+      bit     written;
+      longint left_reset;
       count = model.accepted;
       reg_write(REG_INIT_RATE, 32'(500000 + offset));
       axi_tick();
       base = cycle + 10;
+      written = 0;
+      // Find the last reset cycle, three after rst_n rises
+      left_reset = base + 2 + offset + 3 + 3;
       if (verbose) note($sformatf("reset_core: rst_n falls %0d cycles after the commit write", offset));
       fork
         core_reset_at(base + 2 + offset, 3);
@@ -1879,12 +1891,25 @@ module foglia_ccp_tb;
           while (cycle < base) @(posedge clk);
           reg_write(REG_COMMIT, 32'h1);
           arm_commit_on_write = 0;
+          written = 1;
         end
         begin
           while (cycle < base) @(posedge clk);
           axi_read_full(REG_CMP_COUNT, 0, 0, rdata, resp, ok);
           if (rdata != 0 && rdata != count)
             fail($sformatf("CMP_COUNT read as rst_n fell %0d cycles after it, expected %0d or 0, got %0d", offset, count, rdata));
+
+          // Read COMMIT as soon as the core has left reset, while it clears its memories
+          wait (written);
+          while (cycle <= left_reset) @(posedge clk);
+          reg_read(REG_COMMIT, v);
+          busy_reads++;
+          if (axi_last_read - left_reset < busy_near) busy_near = axi_last_read - left_reset;
+          if (axi_last_read - left_reset > busy_far) busy_far = axi_last_read - left_reset;
+          check_value($sformatf("COMMIT.busy %0d cycles after the core left reset (rst_n fell %0d cycles after the commit)",
+                                axi_last_read - left_reset, offset), 0, v[0]);
+          reg_read(REG_STATUS, v);
+          check_value($sformatf("STATUS.core_reset %0d cycles after the core left reset", axi_last_read - left_reset), 1, v[3]);
         end
       join
       wait_ready();
@@ -1894,7 +1919,8 @@ module foglia_ccp_tb;
       calibrate();
       drain();
     end
-    note("reset_core: 38 commit and read offsets done");
+    note($sformatf("reset_core: 38 commit and read offsets done, COMMIT read %0d times during the clear, %0d to %0d cycles after the core left reset",
+                   busy_reads, busy_near, busy_far));
     load_on = 1;
     wait_cycles(800);
     final_checks();
@@ -2143,6 +2169,209 @@ module foglia_ccp_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Run: narrow_slots
+
+  task automatic run_narrow_slots();
+    int          flows [3] = '{500, 501, 502};
+    int          lengths [3] = '{32767, 32768, 65535};
+    int          found;
+    longint      start;
+    int          prior;
+
+    start_run();
+    wait_ready();
+    calibrate();
+    note("narrow_slots: slot width 1 cycle");
+    set_slot_shift(0);
+
+    // Spread flows over most of the span, every other one with a second segment
+    // Every release is also checked against its first segment's due time, which holds here
+    // because no flow is placed at the limit.
+    note("narrow_slots: 400 flows with gaps of 100 to 1,000 cycles, 200 of them with a second completion");
+    model.first_segment_check = 1;
+    for (int f = 0; f < 402; f++) begin
+      if (f < 400) push(make_cmp(f, 6000 + $urandom_range(54000), 20000), 0, 2);
+      if (f >= 2 && f % 2 == 0) push(make_cmp(f - 2, 600, 20000), 0, 2);
+    end
+    wait_cmp_idle();
+    drain();
+    model.first_segment_check = 0;
+    note($sformatf("narrow_slots: %0d descriptors, latest single release %0d cycles after next_send",
+                   model.descriptors, model.worst_late));
+
+    // Saturate the gap at rate 32
+    // At rate 32 a seg_len of 32767 gives a gap of 2^24 - 512, 32768 gives exactly 2^24 and
+    // 65535 nearly twice that, so the last two must both read 2^24 - 1.
+    note("narrow_slots: MAX_RATE 32 with seg_len 32767, 32768 and 65535, then seg_len 0");
+    reg_write(REG_MAX_RATE, 32'd32);
+    commit_config();
+    prior = desc_log.size();
+    foreach (flows[i]) push(make_cmp(flows[i], lengths[i], 20000), 0, 2);
+    foreach (flows[i]) push(make_cmp(flows[i], 0, 20000), 0, 2);
+    wait_cmp_idle();
+    reg_write(REG_MAX_RATE, 32'd986900);
+    commit_config();
+
+    // Wait for the releases
+    // Each flow is released with both segments when its slot, 1,023 ahead, comes up. The second
+    // completion adds a gap of 0, so the descriptor's next_send shows the first gap.
+    start = cycle;
+    found = 0;
+    while (found < 3 && cycle < start + 3000) begin
+      @(posedge clk);
+      found = 0;
+      for (int i = prior; i < desc_log.size(); i++)
+        if (desc_log[i].data[63:54] inside {flows}) found++;
+    end
+    for (int i = prior; i < desc_log.size(); i++)
+      if (desc_log[i].data[63:54] inside {flows}) begin
+        note($sformatf("narrow_slots: flow %0d count %0d rate %0d next_send %0d, %0d cycles ahead",
+                       desc_log[i].data[63:54], desc_log[i].data[53:46], desc_log[i].data[45:26],
+                       desc_log[i].data[25:0], 26'(desc_log[i].data[25:0] - 26'(desc_log[i].shown - model.offset))));
+        check_value($sformatf("count of flow %0d after two completions", desc_log[i].data[63:54]), 2,
+                    desc_log[i].data[53:46]);
+      end
+    check_value("descriptors of the saturated flows within 3,000 cycles", 3, found);
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run: reinsertion
+
+  task automatic run_reinsertion();
+    start_run();
+    wait_ready();
+    calibrate();
+    // The room rule of the insertion queue can hold admissions back, so the
+    // admission cycle, and with it now at NS, is known only within a window.
+    model.admit_slack = 16;
+    note("reinsertion: rates 100,000 to 200,000, slot width 2 cycles");
+    reg_write(REG_INIT_RATE, 32'd200000);
+    reg_write(REG_MAX_RATE, 32'd200000);
+    reg_write(REG_MIN_RATE, 32'd100000);
+    commit_config();
+    set_slot_shift(1);
+
+    // Place slow flows at the limit under full load
+    for (int r = 0; r < 4; r++) begin
+      note($sformatf("reinsertion: round %0d, 64 flows with gaps of 3,300 to 5,300 cycles and full load on flows 0 to 255", r));
+      for (int i = 0; i < 64; i++) push(make_cmp(512 + (64 * r + i) % 500, 40000 + $urandom_range(25000), 20000), 0, 2);
+      load_lo      = 0;
+      load_hi      = 255;
+      load_stride  = 1;
+      load_mix     = 0;
+      load_seg_lo  = 64;
+      load_seg_hi  = 3000;
+      load_spacing = -1;
+      load_on      = 1;
+      wait_cycles(3000);
+      load_on = 0;
+      wait_cmp_idle();
+      note($sformatf("reinsertion: %0d completions, %0d descriptors, %0d segments pending",
+                     model.accepted, model.descriptors, model.outstanding()));
+    end
+    load_on = 1;
+    wait_cycles(3000);
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run: entry_pressure
+
+  task automatic run_entry_pressure();
+    int due_next;
+    int partner;
+    int head;
+
+    start_run();
+    wait_ready();
+    calibrate();
+    model.admit_slack = 16;
+    note("entry_pressure: rates fixed at 100,000, every flow in set B bank 0");
+    reg_write(REG_INIT_RATE, 32'd100000);
+    reg_write(REG_MAX_RATE, 32'd100000);
+    commit_config();
+
+    // Link 32 pairs, each into one slot with the second flow at the head
+    // The second flow has a gap about 2 cycles shorter, so both are due together.
+    for (int k = 0; k < 32; k++) begin
+      int seg;
+      seg = 30000 + $urandom_range(20000);
+      push(make_cmp(400 + 8 * k, seg, 20000), 0, 2);
+      push(make_cmp(404 + 8 * k, seg - 12, 20000), 0, 2);
+    end
+    wait_cmp_idle();
+
+    // Merge heads at distance 4 while the engine walks a backlog of the same bank
+    // Write-backs then wait behind the walk, which fills the entry table to its top entries.
+    due_next = 0;
+    partner  = 0;
+    for (int s = 0; s < 6; s++) begin
+      note($sformatf("entry_pressure: stall %0d, 100 due flows, then 60 head pairs at distance 4", s));
+      desc_ready_mode = 1;
+      for (int i = 0; i < 100; i++) push(make_cmp(4 * i, 64, 20000), 0, 2);
+      wait_cmp_idle();
+      wait_cycles(50);
+      desc_ready_mode = 0;
+      for (int u = 0; u < 60; u++) begin
+        head = 404 + 8 * $urandom_range(31);
+        push(make_cmp(head, 0, 20000), 0, 2 + $urandom_range(4));
+        push(make_cmp(400 + 8 * (partner++ % 32), 0, 20000), 0, 2);
+        push(make_cmp(head, 0, 20000), 0, 2, 4);
+        for (int d = 0; d < 2; d++) push(make_cmp(4 * (due_next++ % 100), 64, 20000), 0, 2);
+      end
+      wait_cmp_idle();
+      wait_cycles(300);
+    end
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run: single_bank
+
+  task automatic run_single_bank();
+    real    interval;
+    int     prior;
+
+    start_run();
+    wait_ready();
+    calibrate();
+    model.admit_slack = 64;
+
+    // Load one set B bank at the full rate of the port
+    note("single_bank: full load on flows 0 to 1,020 in steps of 4, all in set B bank 0");
+    load_lo      = 0;
+    load_hi      = 1020;
+    load_stride  = 4;
+    load_mix     = 0;
+    load_seg_lo  = 64;
+    load_seg_hi  = 1500;
+    load_spacing = -1;
+    load_on      = 1;
+    window_from  = cycle + 500;
+    window_to    = cycle + 3500;
+    wait_cycles(4000);
+    interval = (window_count > 1) ? real'(window_last - window_first) / real'(window_count - 1) : 99.0;
+    note($sformatf("single_bank: completion interval %.3f", interval));
+    if (interval > 2.0) fail($sformatf("completion interval %.3f above 2.0 with every flow in one bank", interval));
+
+    // Stall the port, then expect the late bound once the backlog is walked
+    note("single_bank: desc_ready low for 400 cycles");
+    desc_ready_mode = 1;
+    wait_cycles(400);
+    desc_ready_mode = 0;
+    prior = desc_log.size();
+    wait_cycles(1000);
+    note($sformatf("single_bank: %0d descriptors in the 1,000 cycles after desc_ready rose", desc_log.size() - prior));
+    model.late_check = 1;
+    prior = desc_log.size();
+    wait_cycles(2000);
+    note($sformatf("single_bank: %0d descriptors in the next 2,000 cycles, %0d segments pending",
+                   desc_log.size() - prior, model.outstanding()));
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   always @(posedge clk)
@@ -2162,7 +2391,8 @@ module foglia_ccp_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("[0] foglia_ccp_tb: run %s, clock period %.4f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "same_flow", "commit", "drop_scrub", "slow_pending", "axi",
-                            "reset_core", "reset_axi", "reset_both"})) begin
+                            "reset_core", "reset_axi", "reset_both", "narrow_slots", "reinsertion", "entry_pressure",
+                            "single_bank"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -2177,5 +2407,9 @@ module foglia_ccp_tb;
   initial if ($test$plusargs("test=reset_core")) begin run_reset_core(); finish_run(); end
   initial if ($test$plusargs("test=reset_axi")) begin run_reset_axi(); finish_run(); end
   initial if ($test$plusargs("test=reset_both")) begin run_reset_both(); finish_run(); end
+  initial if ($test$plusargs("test=narrow_slots")) begin run_narrow_slots(); finish_run(); end
+  initial if ($test$plusargs("test=reinsertion")) begin run_reinsertion(); finish_run(); end
+  initial if ($test$plusargs("test=entry_pressure")) begin run_entry_pressure(); finish_run(); end
+  initial if ($test$plusargs("test=single_bank")) begin run_single_bank(); finish_run(); end
 
 endmodule
