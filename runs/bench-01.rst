@@ -26,8 +26,8 @@ faults showed with the checks switched off:
 
    * - figure
      - limit
-     - before (d0938e0's parent)
-     - after (d0938e0)
+     - before (c3711a2)
+     - after (cc5a3c6)
    * - ``bench_completion_interval``
      - 2.0
      - 2.000
@@ -35,7 +35,7 @@ faults showed with the checks switched off:
    * - ``bench_descriptor_interval``
      - 2.0
      - 1.123
-     - 1.150
+     - 1.133
    * - ``bench_same_flow_interval``
      - 4.0
      - 4.0
@@ -45,7 +45,12 @@ faults showed with the checks switched off:
      - 26
      - 26
 
-The "after" column is the release queue depth of 8 with the registered
-descriptor event. ``slow_pending`` (second-review case S1) fails as expected
-and runs as the variant ``foglia_ccp-s1``, open. The first mutant draw caught
-22 of 30 over all modules (at least 26 needed) and passed the control draw.
+Both columns come from ``signoff run`` with ``--only bench``: "before" at
+commit c3711a2 (queue depth 16), "after" from ``make test`` on the content of
+cc5a3c6 in a fresh clone (queue depth 8, registered descriptor event, eleven
+runs). ``slow_pending`` (second-review case S1) fails as expected
+and runs as the variant ``foglia_ccp-s1``, open. The first mutant draw (c3711a2) caught
+22 of 30 over all modules (at least 26 needed) and 18 of 20 in control logic.
+With the runs narrow_slots, reinsertion and entry_pressure and the new reads
+in reset_core, ``make test`` on cc5a3c6 caught 27 of 30 and 19 of 20, and
+passed. The four survivors are explained in the verification document.

@@ -28,6 +28,15 @@ did not produce the figure.
      - -
      - 54.4%
      - 212.112 x 152.280
+   * - ``place-02``
+     - placement
+     - +74.0
+     - 0
+     - +20.7 (no repair)
+     - -
+     - -
+     - 54.2%
+     - 211.248 x 152.280
 
-``place-01`` is recorded in place-01.rst, and the bench figures of the same
-RTL in bench-01.rst.
+Each run has its record in this folder (place-01.rst, place-02.rst), and the
+bench runs are in bench-01.rst.
