@@ -371,11 +371,67 @@ is a toggle on the AXI side, and the core takes it when its own copy of the
 toggle differs. While either domain is in reset the core's copy follows the
 toggle, so no commit is started by a reset.
 
-Sizing parameter
-----------------
+Sizing parameter and sizes
+--------------------------
 
 ``RELEASE_QUEUE_DEPTH`` sets the release queue between 8 and 32 entries. It is
-the one parameter that moves the cell count without changing throughput.
+the one parameter that moves the cell count without changing throughput. It is
+set to 8.
+
+The plan counted about 50,000 placed instances, 7,500 flip-flops and
+6,300 um2 of cells. The run ``place-02`` measured 7,565 flip-flops, 9,391 um2
+of cells and 81,689 placed instances, of which 6,396 are tap cells and 8,640
+inverters. The kit's flip-flops have only an inverted output, which adds about
+one inverter to each, and at a tap distance of 25 um the 548 rows of the core
+need about twelve taps each. The corrected planned size is therefore about
+82,000 placed instances. The macros take 7,022 um2.
+
+Floorplan
+---------
+
+The outline is 1.4:1 with the long side west to east. The core is sized at
+the floorplan stage for 54% utilization of cells, taps and macros, from the
+area measured after synthesis, so it follows the RTL. In ``place-02`` it is
+206.928 x 147.960 um inside a 2.16 um margin.
+
+The twelve macros stand in two rows flush with the south and north core
+edges. Banks 0 and 1 of each set are in the south row and banks 2 and 3 in the
+north row, west to east in the order of the data flow: set A, then B, then C.
+Set A is packed from the west edge with its pins facing west (R0 in the south
+row, MX in the north row), and sets B and C from the east edge with their pins
+facing east (MY and R180). Each macro has a 6.48 um channel of its own on its
+pin edge, wide enough for rows with taps. No macro is rotated. Mirroring the
+north row about the x axis brings its clock, address and enable pins to the
+band between the rows, where the datapath is placed. The gap between sets A
+and B holds no macro pins. In the north row it takes the AXI4-Lite pins and
+the register unit, in the south row the clock, reset and test pins.
+
+Pins are on M4 and M5 on their edges by prefix: ``cmp_`` on the west,
+``desc_`` on the east, ``s_axi_`` on the north, and the clocks, resets and
+scan ports on the south. Signals are routed on M2 to M7.
+
+Power grid
+----------
+
+The standard-cell rails are followpins on M1 and M2. Straps of 1.2 um at a
+10.8 um pitch run on M8 and M9, with via stacks down to the rails and onto
+each macro's M4 supply pins. The block's supply pins are on M9. The
+specification allows 3% of static IR drop per rail at SS, with 4.0 mW for each
+256x64 macro and 2.5 mW for each 256x32 macro. The drop has not been analysed
+yet, because the block has not been routed.
+
+Clock trees and scan
+--------------------
+
+``core_clk`` drives about 7,500 flip-flops and the twelve macro clock pins,
+which hang on the register tree, each behind a buffer of its own. ``axi_clk``
+drives the AXI side of the register unit. The two trees are built separately
+and must be matched within 20 ps at SS and FF. Pipeline registers are gated by
+stage through ``ccp_clock_gate``, whose test enable is ``scan_en``. Every
+flip-flop is swapped for the kit's scan flip-flop after synthesis. The eight
+chains, of equal length, are stitched by placement in later work, with a
+lock-up latch wherever a chain crosses between the clocks and no chain ending
+on a synchronizer's first stage.
 
 Intake unit
 -----------
