@@ -58,7 +58,8 @@
       "+test=reset_both",
       "+test=narrow_slots",
       "+test=reinsertion",
-      "+test=entry_pressure"
+      "+test=entry_pressure",
+      "+test=model_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -367,6 +367,8 @@ ends phase 1. A completion has a gap of 0 when ``seg_len`` is 1 at a rate above
    set A read after the write-back, the end of the DIV window, the first rate
    merged at LNK and the set B read in the cycle of the first's LNK.
 
+The testbench run ``+test=model_cases`` holds these seven tests.
+
 Results
 -------
 

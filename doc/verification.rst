@@ -125,7 +125,7 @@ supplies the kit's cell and macro models. You run it with::
 Its plusargs entries are ``+test=workload``, ``+test=same_flow``,
 ``+test=commit``, ``+test=drop_scrub``, ``+test=axi``, ``+test=reset_core``,
 ``+test=reset_axi``, ``+test=reset_both``, ``+test=narrow_slots``,
-``+test=reinsertion`` and ``+test=entry_pressure``. The variant
+``+test=reinsertion``, ``+test=entry_pressure`` and ``+test=model_cases``. The variant
 ``designs/foglia_ccp_s1.json`` holds ``+test=slow_pending`` alone. The run
 ``+test=single_bank`` fails on the RTL as it stands (see Results), so it is in
 neither list, and you run it by hand. For a run of your own, build
@@ -259,6 +259,18 @@ Runs
        the backlog, which fills the entry table up to its top entries.
      - Every result within the admission interval, every descriptor, the
        counters.
+   * - ``model_cases``
+     - The seven bench tests of the protocol models, one after the other,
+       with a watchdog of 60,000 cycles. Flows 1 and 5 and flow 9 twice at a
+       distance of 24 cycles. Two gap-0 flows 2 cycles apart at each of the 8
+       frame offsets of a 16-cycle slot. One flow at a HIGH and then a LOW
+       RTT at distances of 4 to 24 cycles. At slot width 1 cycle, one gap-0
+       flow twice at distances 4 and 6 from both frame phases, and one lone
+       completion from both phases. Rates pinned at 2^14 and ``SCRUB_SHIFT``
+       1, every flow idle, then one completion with a gap of 1,000 cycles to
+       flow ``n`` in cycle 4 ``n``.
+     - Every result exactly, and for each case a line ``model case N`` that
+       reads pass or FAIL. The checks are listed below.
    * - ``single_bank``
      - Full load on flows 0 to 1,020 in steps of 4, all in set B bank 0, for
        4,000 cycles, then ``desc_ready`` low for 400 cycles and high again
@@ -308,6 +320,50 @@ Review findings
      - ``drop_scrub``, with the 64 overdue flows.
    * - Second review, cases 3 and 4
      - ``commit``.
+
+Model cases
+~~~~~~~~~~~
+
+The run ``model_cases`` holds the bench tests of the calendar's protocol
+models. Each case prints its number as it starts and as it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - case
+     - checked
+   * - 1
+     - The acceptance distance is 24 cycles, and flow 9's ``next_send`` after
+       the pair equals the first completion's time plus the second's gap. The
+       RTL assertions ``a_b_port`` and ``a_c_port`` watch the macro ports in
+       this case and the next.
+   * - 2
+     - Both flows are released once, with count 1, and shown less than one
+       slot (16 cycles) apart, in either order.
+   * - 3
+     - Exactly one descriptor with a count of 2 and no step of
+       ``DROP_COUNT``.
+   * - 4
+     - 2 segments in total and no step of ``DROP_COUNT``. Two descriptors
+       must be 6 cycles apart. The RTL gives one descriptor with a count of
+       2, shown 31 or 32 cycles after the first acceptance, which the ports
+       allow.
+   * - 5
+     - ``desc_valid`` rises 31 or 32 cycles after the accepting edge, as in
+       ``workload``.
+   * - 6
+     - 1,024 descriptors, none with a ``next_send`` below the completion's
+       unless raised by the scrub, and none shown more than one slot before
+       its ``next_send``.
+   * - 7
+     - The HIGH completion lowers the rate, and the descriptor shows the LOW
+       completion's rate built on it, at distances 4, 6, 10, 12, 14, 16 and
+       24 cycles.
+
+A bench copy that built case 7's expected rate on the rate before the HIGH
+completion failed at every distance (``model case 7: FAIL, 7 errors``), and
+``+watchdog=5000`` stops the run with ``BENCH FAIL``.
 
 Results
 -------
@@ -372,12 +428,16 @@ from the same build. No assertion fired in any run.
      - 8,894
      - 0.21
      - pass
+   * - ``model_cases``
+     - 13,408
+     - 0.27
+     - pass
    * - ``single_bank``
      - 13,652
      - 0.26
      - fail
 
-The eleven runs of the sign-off list take 2.9 s together.
+The twelve runs of the sign-off list take 3.0 s together.
 
 .. list-table::
    :header-rows: 1

@@ -54,3 +54,8 @@ and runs as the variant ``foglia_ccp-s1``, open. The first mutant draw (c3711a2)
 With the runs narrow_slots, reinsertion and entry_pressure and the new reads
 in reset_core, ``make test`` on cc5a3c6 caught 27 of 30 and 19 of 20, and
 passed. The four survivors are explained in the verification document.
+
+The run model_cases then added the seven counterexamples of the protocol
+models as checks. ``make test`` with it, in a fresh clone, passed 16 of 16
+bench items with the same four figures and again caught 27 of 30 and 19 of 20
+mutants.

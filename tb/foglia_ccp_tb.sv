@@ -1138,40 +1138,43 @@ module foglia_ccp_tb;
   //--------------------------------------------------------------------------
   // Run: workload
 
-  task automatic measure_link_latency();
+  // One gap-0 completion on an idle calendar at slot width 0
+  task automatic link_trial(input int phase, output longint latency);
     int     f;
     longint a;
     longint shown;
-    longint latency [2];
     longint start;
     int     prior;
+    wait_cycles(40);
+    f = fresh_flow();
+    prior = desc_log.size();
+    push(make_cmp(f, 1, 20000), next_phase0_edge(cycle + 4) + phase);
+    start = cycle;
+    while (desc_log.size() == prior) begin
+      @(posedge clk);
+      if (cycle > start + 500) break;
+    end
+    if (desc_log.size() == prior) begin
+      fail($sformatf("link latency: no descriptor for flow %0d", f));
+      latency = 999;
+      return;
+    end
+    a       = acc_log[acc_log.size() - 1].at;
+    shown   = desc_log[desc_log.size() - 1].shown;
+    latency = shown - a;
+    note($sformatf("link latency: accepted in phase %0d at %0d, desc_valid high from %0d", phase, a, shown));
+    check_value($sformatf("desc_valid rise after a phase-%0d acceptance", phase), 31 + phase, shown - a);
+  endtask
+
+  task automatic measure_link_latency();
+    longint latency [2];
 
     // Set slot width 0 on an idle calendar
     stop_load();
     drain();
     set_slot_shift(0);
 
-    for (int phase = 0; phase < 2; phase++) begin
-      wait_cycles(40);
-      f = fresh_flow();
-      prior = desc_log.size();
-      push(make_cmp(f, 1, 20000), next_phase0_edge(cycle + 4) + phase);
-      start = cycle;
-      while (desc_log.size() == prior) begin
-        @(posedge clk);
-        if (cycle > start + 500) break;
-      end
-      if (desc_log.size() == prior) begin
-        fail($sformatf("link latency: no descriptor for flow %0d", f));
-        latency[phase] = 999;
-        continue;
-      end
-      a     = acc_log[acc_log.size() - 1].at;
-      shown = desc_log[desc_log.size() - 1].shown;
-      latency[phase] = shown - a;
-      note($sformatf("link latency: accepted in phase %0d at %0d, desc_valid high from %0d", phase, a, shown));
-      check_value($sformatf("desc_valid rise after a phase-%0d acceptance", phase), 31 + phase, shown - a);
-    end
+    for (int phase = 0; phase < 2; phase++) link_trial(phase, latency[phase]);
     $display("FIGURE link_latency %0d", latency[0] - 5);
     $display("FIGURE link_latency_second_cycle %0d", latency[1] - 5);
 
@@ -2327,6 +2330,253 @@ module foglia_ccp_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Run: model_cases
+
+  int case_errors_from;
+
+  task automatic case_begin(input int number, input string what);
+    case_errors_from = errors + model.errors + model.misses;
+    note($sformatf("model case %0d: %s", number, what));
+  endtask
+
+  task automatic case_end(input int number);
+    int found;
+    found = errors + model.errors + model.misses - case_errors_from;
+    if (found == 0) note($sformatf("model case %0d: pass", number));
+    else note($sformatf("model case %0d: FAIL, %0d errors", number, found));
+  endtask
+
+  // Wait until flow f has shown at least total descriptors
+  task automatic wait_flow_descriptors(input int f, input int total, input int limit);
+    longint start;
+    start = cycle;
+    while (desc_count_of[f] < total && cycle < start + limit) @(posedge clk);
+  endtask
+
+  // Index of the latest descriptor of flow f after index from, or -1
+  function automatic int last_descriptor(int f, int from);
+    int found;
+    found = -1;
+    for (int i = from; i < desc_log.size(); i++)
+      if (desc_log[i].data[63:54] == f) found = i;
+    return found;
+  endfunction
+
+  function automatic longint last_accept_distance();
+    return acc_log[acc_log.size() - 1].at - acc_log[acc_log.size() - 2].at;
+  endfunction
+
+  task automatic run_model_cases();
+    int          f;
+    int          fa;
+    int          fb;
+    int          prior;
+    int          index;
+    int          segments;
+    int          shown [$];
+    longint      x;
+    longint      slot_cycles;
+    longint      first_ns;
+    longint      expected_ns;
+    longint      first_accept;
+    string       slots;
+    longint      latency;
+    longint      now_shown;
+    int          early;
+    int          stale;
+    int          distances [7] = '{12, 14, 4, 6, 10, 16, 24};
+    logic [19:0] base_rate;
+    logic [127:0] high_word;
+    logic [127:0] low_word;
+    result_t     high;
+    result_t     low;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    if (!$test$plusargs("watchdog=")) watchdog = 60000;
+    start_run();
+    wait_ready();
+    calibrate();
+    model.late_check = 1;
+
+    // Case 1
+    case_begin(1, "flow write and flow read of one set B bank 24 cycles apart");
+    for (int round = 0; round < 2; round++) begin
+      push(make_cmp(1, 60000, 20000), next_phase0_edge(cycle + 6));
+      push(make_cmp(5, 60000, 20000), 0, 24);
+      wait_cmp_idle();
+      check_value("model case 1: distance of flows 1 and 5", 24, last_accept_distance());
+    end
+    f = 9;
+    push(make_cmp(f, 60000, 20000), next_phase0_edge(cycle + 6));
+    wait_cmp_idle();
+    prior = desc_log.size();
+    push(make_cmp(f, 60000, 20000), next_phase0_edge(cycle + 6));
+    push(make_cmp(f, 61000, 20000), 0, -1, 24);
+    wait_cmp_idle();
+    check_value("model case 1: distance of flow 9 to itself", 24, last_accept_distance());
+    first_ns    = model.pending[f][model.pending[f].size() - 2].ns_lo;
+    expected_ns = model.pending[f][model.pending[f].size() - 1].ns_lo;
+    drain();
+    index = last_descriptor(f, prior);
+    if (index < 0) fail("model case 1: no descriptor for flow 9");
+    else begin
+      check_value("model case 1: next_send of flow 9 after the second completion", expected_ns[25:0],
+                  desc_log[index].data[25:0]);
+      note($sformatf("model case 1: flow %0d next_send %0d, the first completion's %0d plus a gap of %0d", f,
+                     desc_log[index].data[25:0], first_ns[25:0], expected_ns - first_ns));
+    end
+    case_end(1);
+
+    // Case 2
+    case_begin(2, "slot write and slot read of two gap-0 flows 2 cycles apart");
+    slot_cycles = 64'd1 << model.slot_shift;
+    for (int k = 0; k < slot_cycles / 2; k++) begin
+      fa = fresh_flow();
+      fb = fresh_flow();
+      x = next_phase0_edge(cycle + 6);
+      while (((((x + NS_STAGE - model.offset) % slot_cycles) + slot_cycles) % slot_cycles) / 2 != k) x += 2;
+      push(make_cmp(fa, 1, 20000), x);
+      push(make_cmp(fb, 1, 20000), 0, 2);
+      wait_cmp_idle();
+      check_value("model case 2: distance of the two flows", 2, last_accept_distance());
+      wait_flow_descriptors(fa, 1, 300);
+      wait_flow_descriptors(fb, 1, 300);
+      if (desc_count_of[fa] != 1 || desc_count_of[fb] != 1) begin
+        fail($sformatf("model case 2: frame offset %0d, flows %0d and %0d gave %0d and %0d descriptors", k, fa, fb,
+                       desc_count_of[fa], desc_count_of[fb]));
+        continue;
+      end
+      fa = last_descriptor(fa, 0);
+      fb = last_descriptor(fb, 0);
+      slots = (k < slot_cycles / 2 - 1) ? "one slot" : "adjacent slots";
+      note($sformatf("model case 2: frame offset %0d, NS in %s, descriptors shown at %0d and %0d", k, slots,
+                     desc_log[fa].shown, desc_log[fb].shown));
+
+      // Flows of one slot may come out in either order
+      if (desc_log[fb].shown - desc_log[fa].shown >= slot_cycles || desc_log[fa].shown - desc_log[fb].shown >= slot_cycles)
+        fail($sformatf("model case 2: frame offset %0d, flows shown %0d cycles apart, expected under %0d", k,
+                       desc_log[fb].shown - desc_log[fa].shown, slot_cycles));
+    end
+    case_end(2);
+
+    // Case 7
+    case_begin(7, "rate of a LOW completion right after a HIGH one");
+    foreach (distances[i]) begin
+      f = fresh_flow();
+      push(make_cmp(f, 100, 200000), next_phase0_edge(cycle + 6));
+      wait_cmp_idle();
+      wait_cycles(60);
+      base_rate = model.rate[f];
+      high_word = make_cmp(f, 100, 700000);
+      low_word  = make_cmp(f, 100, 30000);
+      high = compute(high_word, model.filter[f], base_rate, model.cfg);
+      low  = compute(low_word, high.filter, high.rate, model.cfg);
+      if (high.region != REGION_HIGH || low.region != REGION_LOW || high.rate >= base_rate)
+        fail($sformatf("model case 7: RTTs give regions %0d and %0d and rate %0d from %0d", high.region, low.region,
+                       high.rate, base_rate));
+      prior = desc_log.size();
+      push(high_word, next_phase0_edge(cycle + 6));
+      push(low_word, 0, -1, distances[i]);
+      wait_cmp_idle();
+      check_value($sformatf("model case 7: distance of flow %0d to itself", f), distances[i], last_accept_distance());
+      drain();
+      index = last_descriptor(f, prior);
+      if (index < 0) fail($sformatf("model case 7: no descriptor for flow %0d", f));
+      else begin
+        check_value($sformatf("model case 7: rate at distance %0d", distances[i]), low.rate, desc_log[index].data[45:26]);
+        note($sformatf("model case 7: distance %0d, rate %0d, then %0d in HIGH, then %0d in LOW, descriptor rate %0d",
+                       distances[i], base_rate, high.rate, low.rate, desc_log[index].data[45:26]));
+      end
+    end
+    case_end(7);
+
+    // Cases 3 to 5 at slot width 0
+    set_slot_shift(0);
+    for (int c = 3; c <= 4; c++) begin
+      case_begin(c, (c == 3) ? "release in the cycle of a merge, second completion 4 cycles behind"
+                             : "release between NS and LNK, second completion 6 cycles behind");
+      for (int phase = 0; phase < 2; phase++) begin
+        wait_cycles(40);
+        reg_read(REG_DROP_COUNT, drops_before);
+        f = fresh_flow();
+        prior = desc_log.size();
+        push(make_cmp(f, 1, 20000), next_phase0_edge(cycle + 6) + phase);
+        push(make_cmp(f, 1, 20000), 0, -1, (c == 3) ? 4 : 6);
+        wait_cmp_idle();
+        check_value($sformatf("model case %0d: distance of flow %0d to itself", c, f), (c == 3) ? 4 : 6,
+                    last_accept_distance());
+        first_accept = acc_log[acc_log.size() - 2].at;
+        wait_cycles(100);
+        reg_read(REG_DROP_COUNT, drops_after);
+        check_value($sformatf("model case %0d: DROP_COUNT step", c), 0, drops_after - drops_before);
+        segments = 0;
+        shown.delete();
+        for (int i = prior; i < desc_log.size(); i++)
+          if (desc_log[i].data[63:54] == f) begin
+            segments += desc_log[i].data[53:46];
+            shown.push_back(int'(desc_log[i].shown - first_accept));
+          end
+        check_value($sformatf("model case %0d: segments released for flow %0d", c, f), 2, segments);
+        if (c == 3) begin
+          check_value($sformatf("model case 3: descriptors for flow %0d", f), 1, shown.size());
+          note($sformatf("model case 3: phase %0d, flow %0d, %0d descriptor with %0d segments, shown %0d cycles after the first acceptance",
+                         phase, f, shown.size(), segments, (shown.size() > 0) ? shown[0] : -1));
+        end else begin
+          if (shown.size() == 2) begin
+            check_value("model case 4: distance of the two descriptors", 6, shown[1] - shown[0]);
+            note($sformatf("model case 4: phase %0d, flow %0d, two descriptors shown %0d and %0d cycles after the first acceptance",
+                           phase, f, shown[0], shown[1]));
+          end else begin
+            note($sformatf("model case 4: phase %0d, flow %0d, %0d descriptor with %0d segments, shown %0d cycles after the first acceptance",
+                           phase, f, shown.size(), segments, (shown.size() > 0) ? shown[0] : -1));
+          end
+        end
+      end
+      case_end(c);
+    end
+
+    case_begin(5, "pointer against an insertion on an idle calendar");
+    for (int phase = 0; phase < 2; phase++) link_trial(phase, latency);
+    case_end(5);
+    set_slot_shift(4);
+
+    // Case 6
+    // A gap of 1,000 cycles needs a rate of 2^14 at seg_len 1,000, so the
+    // rate is pinned there for the rest of the run.
+    case_begin(6, "scrub against a completion, one flow every 4 cycles with a gap of 1,000");
+    reg_write(REG_INIT_RATE, 32'd16384);
+    reg_write(REG_MAX_RATE, 32'd16384);
+    reg_write(REG_SCRUB_SHIFT, 32'd1);
+    commit_config();
+    for (int n = 0; n < FLOWS; n++) push(make_cmp(n, 1, 20000), 0, 2);
+    wait_cmp_idle();
+    drain();
+    wait_cycles(2100);
+    prior = desc_log.size();
+    x = next_phase0_edge(cycle + 8);
+    for (int n = 0; n < FLOWS; n++) push(make_cmp(n, 1000, 20000), x + 4 * n);
+    wait_cmp_idle();
+    drain();
+    slot_cycles = 64'd1 << model.slot_shift;
+    early = 0;
+    stale = 0;
+    for (int i = prior; i < desc_log.size(); i++) begin
+      now_shown = desc_log[i].shown - model.offset;
+      if (desc_log[i].data[25:0] != desc_log[i].expected[25:0] && !desc_log[i].raised) stale++;
+      if (now_shown < desc_log[i].expected - slot_cycles) early++;
+    end
+    check_value("model case 6: descriptors", FLOWS, desc_log.size() - prior);
+    check_value("model case 6: next_send below the completion's", 0, stale);
+    check_value("model case 6: flows released more than one slot early", 0, early);
+    note($sformatf("model case 6: %0d flows released, %0d early, %0d with a stale next_send", desc_log.size() - prior,
+                   early, stale));
+    case_end(6);
+
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run: single_bank
 
   task automatic run_single_bank();
@@ -2392,7 +2642,7 @@ module foglia_ccp_tb;
     $display("[0] foglia_ccp_tb: run %s, clock period %.4f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "same_flow", "commit", "drop_scrub", "slow_pending", "axi",
                             "reset_core", "reset_axi", "reset_both", "narrow_slots", "reinsertion", "entry_pressure",
-                            "single_bank"})) begin
+                            "model_cases", "single_bank"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -2410,6 +2660,7 @@ module foglia_ccp_tb;
   initial if ($test$plusargs("test=narrow_slots")) begin run_narrow_slots(); finish_run(); end
   initial if ($test$plusargs("test=reinsertion")) begin run_reinsertion(); finish_run(); end
   initial if ($test$plusargs("test=entry_pressure")) begin run_entry_pressure(); finish_run(); end
+  initial if ($test$plusargs("test=model_cases")) begin run_model_cases(); finish_run(); end
   initial if ($test$plusargs("test=single_bank")) begin run_single_bank(); finish_run(); end
 
 endmodule

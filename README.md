@@ -53,12 +53,12 @@ checkouts.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| completion interval | at most 2.0 cycles | 2.0 | `make test`, cc5a3c6 |
-| descriptor interval under backlog | at most 2.0 cycles (0.55 a cycle: 1.82) | 1.133 | `make test`, cc5a3c6 |
-| same-flow interval | at most 4.0 cycles | 4.0 | `make test`, cc5a3c6 |
-| link latency | at most 28 cycles | 26 | `make test`, cc5a3c6 |
-| mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, cc5a3c6 |
-| mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, cc5a3c6 |
+| completion interval | at most 2.0 cycles | 2.0 | `make test`, final commit |
+| descriptor interval under backlog | at most 2.0 cycles (0.55 a cycle: 1.82) | 1.133 | `make test`, final commit |
+| same-flow interval | at most 4.0 cycles | 4.0 | `make test`, final commit |
+| link latency | at most 28 cycles | 26 | `make test`, final commit |
+| mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, final commit |
+| mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, final commit |
 | setup WNS after placement, SS, func, OCV, scan flip-flops and clock gates in | within about 60 ps of 0 | +74.0 ps, TNS 0 | `place-02`, 6c47e0b |
 | starting utilization | 54% | 54.04% | `place-02`, 6c47e0b |
 | outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40) | `place-02`, 6c47e0b |
@@ -66,7 +66,9 @@ checkouts.
 | placed instances | about 50,000 planned | 81,689, of them 6,396 taps | `place-02`, 6c47e0b |
 | `signoff run --early` on the placed database | constraints and taps | PARTIAL, 5 checks pass, none fail | `place-01` database, 8560c18 |
 
-The bench figures are estimates in one sense only: the SRAMs are simulated by
+The "final commit" rows come from `make test` in a fresh clone of the last
+commit's bench and RTL (twelve runs, 16 of 16 bench items). The bench figures
+are estimates in one sense only: the SRAMs are simulated by
 the kit's behavioural models. The timing figures use the SRAMs' single,
 typical-only Liberty view with a 10% derate, so they are estimates too.
 
