@@ -3,6 +3,7 @@
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_LAYOUT_SETTINGS ?= flow/settings_layout.tcl
 FLOW_OVERRIDE ?=
 FLOW_CONSTRAINTS ?= constraints
 OPENROAD ?= openroad
@@ -10,21 +11,25 @@ YOSYS ?= yosys
 PYTHON ?= python3
 
 FLOW_TIMEOUT_SYNTH ?= 3600
-FLOW_TIMEOUT_PLACE ?= 5400
+FLOW_TIMEOUT_PLACE ?= 7200
 FLOW_TIMEOUT_STAGE ?= 1800
+FLOW_TIMEOUT_ROUTE ?= 14400
 
 flow_scripts := flow/scripts
 flow_hash := $(FLOW_BUILD)/hash
 flow_logs := $(FLOW_BUILD)/logs
 flow_kit = $(FLOW_HOME)/platforms/asap7
-flow_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
+flow_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_LAYOUT_SETTINGS=$(FLOW_LAYOUT_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
   FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) DESIGN_JSON=$(DESIGN_JSON)
 flow_common := $(flow_scripts)/common.tcl $(FLOW_SETTINGS) $(FLOW_OVERRIDE)
 flow_session := $(flow_common) $(flow_scripts)/load.tcl $(FLOW_BUILD)/platform/platform.tcl
+# Stages after placement also read the layout settings, which the earlier
+# stages source but never use.
+flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
+.PHONY: stitch tree cts groute route final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
   check-floorplan check-floorplan-detects flow-ci-detects FORCE
 FORCE:
 
@@ -115,9 +120,65 @@ $(FLOW_BUILD)/place.odb: $(flow_hash)/place.sha256
 
 place: $(FLOW_BUILD)/place.odb
 
+# Scan chains
+$(flow_hash)/stitch.sha256: $(FLOW_BUILD)/place.odb $(flow_scripts)/stitch.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/stitch.odb: $(flow_hash)/stitch.sha256
+	$(call flow_openroad,stitch,$(FLOW_TIMEOUT_STAGE))
+
+stitch: $(FLOW_BUILD)/stitch.odb
+
+# Clock trees, then repair against the propagated clocks
+$(flow_hash)/tree.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/tree.tcl $(flow_layout_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/tree.odb: $(flow_hash)/tree.sha256
+	$(call flow_openroad,tree,$(FLOW_TIMEOUT_STAGE))
+
+tree: $(FLOW_BUILD)/tree.odb
+
+$(flow_hash)/cts.sha256: $(FLOW_BUILD)/tree.odb $(flow_scripts)/cts.tcl $(flow_layout_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/cts.odb: $(flow_hash)/cts.sha256
+	$(call flow_openroad,cts,$(FLOW_TIMEOUT_PLACE))
+
+cts: $(FLOW_BUILD)/cts.odb
+
+# Routing
+$(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(flow_scripts)/groute.tcl $(flow_scripts)/repair.tcl \
+  $(flow_scripts)/stage_report.tcl $(flow_layout_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256
+	$(call flow_openroad,groute,$(FLOW_TIMEOUT_PLACE))
+
+groute: $(FLOW_BUILD)/groute.odb
+
+$(flow_hash)/route.sha256: $(FLOW_BUILD)/groute.odb $(flow_scripts)/route.tcl $(flow_layout_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/route.odb: $(flow_hash)/route.sha256
+	$(call flow_openroad,route,$(FLOW_TIMEOUT_ROUTE))
+
+route: $(FLOW_BUILD)/route.odb
+
+# Fill, netlist and GDS
+$(flow_hash)/final.sha256: $(FLOW_BUILD)/route.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/final/foglia_ccp.odb: $(flow_hash)/final.sha256
+	$(call flow_openroad,final,$(FLOW_TIMEOUT_STAGE))
+	@$(flow_env) timeout $(FLOW_TIMEOUT_STAGE) $(FLOW_PYTHON) $(flow_scripts)/gds.py > $(flow_logs)/gds.log 2>&1; \
+	  status=$$?; grep -E '^gds: ' $(flow_logs)/gds.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(flow_logs)/gds.log; rm -f $@; exit 1; fi
+
+final gds: $(FLOW_BUILD)/final/foglia_ccp.odb
+
 # Timing reports at the setup corner
 define flow_report
-$$(flow_hash)/report_$(1).sha256: $(2) $$(flow_scripts)/report.tcl $$(flow_session) $$(flow_sdc) FORCE
+$$(flow_hash)/report_$(1).sha256: $(2) $$(flow_scripts)/report.tcl $$(flow_scripts)/stage_report.tcl $$(flow_layout_session) $$(flow_sdc) FORCE
 	$$(flow_update_hash)
 
 $$(FLOW_BUILD)/reports/$(1)_timing.txt: $$(flow_hash)/report_$(1).sha256
@@ -130,6 +191,7 @@ endef
 $(eval $(call flow_report,synth,$(FLOW_BUILD)/synth.v))
 $(eval $(call flow_report,floorplan,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/reports/synth_timing.txt))
 $(eval $(call flow_report,place,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/floorplan_timing.txt))
+$(eval $(call flow_report,cts,$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/reports/place_timing.txt))
 
 place-report: $(FLOW_BUILD)/reports/place_timing.txt
 
@@ -158,20 +220,20 @@ flow-ci-checks: $(FLOW_BUILD)/place.odb
 	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/ci_checks_$$mode.log; exit 1; fi; \
 	done
 
-check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+check-floorplan: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
 	@mkdir -p $(flow_logs)
-	@echo "flow: check_floorplan on $(FLOW_BUILD)/place.odb"
-	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/place.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
+	@echo "flow: check_floorplan on $(FLOW_BUILD)/stitch.odb"
+	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/stitch.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
 	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(flow_logs)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan.log; \
 	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/check_floorplan.log; exit 1; fi
 
 # Show that check_floorplan catches a misplaced database
-check-floorplan-detects: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+check-floorplan-detects: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
 	@mkdir -p $(FLOW_BUILD)/tests
-	@echo "flow: writing a misplaced copy of the placed block"
-	@$(flow_env) CASE_IN=$(FLOW_BUILD)/place.odb CASE_OUT=$(FLOW_BUILD)/tests/misplaced.odb \
+	@echo "flow: writing a misplaced copy of the stitched block"
+	@$(flow_env) CASE_IN=$(FLOW_BUILD)/stitch.odb CASE_OUT=$(FLOW_BUILD)/tests/misplaced.odb \
 	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/floorplan_misplaced.tcl \
 	  > $(flow_logs)/floorplan_misplaced.log 2>&1 || { tail -n 20 $(flow_logs)/floorplan_misplaced.log; exit 1; }
 	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/tests/misplaced.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
@@ -179,7 +241,7 @@ check-floorplan-detects: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
 	  > $(flow_logs)/check_floorplan_misplaced.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan_misplaced.log; \
 	  if [ $$status -eq 0 ]; then echo "flow: check_floorplan passed a misplaced block"; exit 1; fi; \
-	  for expected in 'orientation of' 'cmp_valid is on the north edge'; do \
+	  for expected in 'orientation of' 'cmp_valid is on the north edge' 'without a lock-up latch'; do \
 	    grep -q "FAIL.*$$expected" $(flow_logs)/check_floorplan_misplaced.log || \
 	      { echo "flow: check_floorplan missed '$$expected'"; exit 1; }; \
 	  done; echo "flow: check_floorplan caught the misplaced block"
@@ -201,4 +263,4 @@ flow-ci-detects: $(FLOW_BUILD)/place.odb
 	    grep -q "$$expected" $(flow_logs)/ci_checks_faulty.log || { echo "flow: ci_checks missed '$$expected'"; exit 1; }; \
 	  done; echo "flow: ci_checks caught every planted fault"
 
-flow-ci: place place-report flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects
+flow-ci: place place-report stitch flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects

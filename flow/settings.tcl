@@ -25,9 +25,9 @@ set clock_buffer_drives {4 8 12 16}
 # The scan swap costs about 18 ps of mux delay on every register path, and
 # neither synthesis nor the floorplan sees any wire.
 set margin(synth) 40
-# Placed wires and repair_design buffering on long nets, estimated from the
-# platform's per-layer RC at 54% starting utilization.
-set margin(floorplan) 180
+# Placed wires and repair_design buffering. The first full run lost 226 ps
+# here, on the wires from the north macros' read data into the band.
+set margin(floorplan) 240
 # The clock tree trades ideal clocks for about 30 ps of skew and the macros'
 # hold buffers sit on their input paths.
 set margin(place) 70
@@ -87,6 +87,9 @@ set layer_resistance(M9) 8.9e-3
 # Placement
 set place_density 0.62
 set place_vt {LVT}
+# Setup repair after placement may swap to SLVT, up to the share below.
+set place_repair_vt {LVT SLVT}
+set slvt_limit 0.28
 set place_max_fanout 24
 set place_slew_margin 10
 set place_cap_margin 10

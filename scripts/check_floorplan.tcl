@@ -246,8 +246,27 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flip-flops, [llength $plain] plain ones[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
 
-# A chain starts where a scan input drives SI and ends at a scan output
+# Trace each chain from its scan input to its scan output
+# Buffers and lock-up latches pass the chain on. A change of clock port
+# between neighbours needs a lock-up latch, and no chain may end on a
+# synchronizer's first stage.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
 set lengths {}
+set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "$scan_in_prefix\[$chain\]"]
   if {$bterm eq "NULL"} {
@@ -257,18 +276,52 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$bterm getNet]
   set length 0
   set seen {}
+  set previous ""
+  set latched 0
+  set last ""
+  set ended ""
   while {$net ne "NULL"} {
     set next "NULL"
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { set ended [$bterm getName] }
+    }
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SI" || [$iterm isOutputSignal]} continue
+      if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} break
-      dict set seen [$inst getName] 1
-      incr length
-      set next [[$inst findITerm QN] getNet]
-      break
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $seen [$inst getName]]} continue
+      if {$pin eq "SI" && [string match SDFH* $master]} {
+        dict set seen [$inst getName] 1
+        incr length
+        if {$previous ne "" && [clock_port_of $previous] ne [clock_port_of $inst] && !$latched} {
+          lappend chain_faults "chain $chain changes clock at [$inst getName] without a lock-up latch"
+        }
+        set previous $inst
+        set last $inst
+        set latched 0
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
+      if {$pin eq "D" && [string match DLL* $master]} {
+        dict set seen [$inst getName] 1
+        set latched 1
+        set next [[$inst findITerm Q] getNet]
+        break
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+        dict set seen [$inst getName] 1
+        set next [[$inst findITerm Y] getNet]
+        break
+      }
     }
     set net $next
+  }
+  if {$length && $ended ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at '$ended', not at scan_out\[$chain\]"
+  }
+  if {$last ne "" && [string match *_sync.stage1* [$last getName]]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
   }
   lappend lengths $length
 }
@@ -280,6 +333,8 @@ if {!$stitched} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   verdict scan_chains [expr {$stitched == $scan_chains && $longest - $shortest <= 1 && [tcl::mathop::+ {*}$lengths] == [llength $scan_flops]}] \
     "$stitched of $scan_chains chains stitched, lengths $shortest to $longest, [tcl::mathop::+ {*}$lengths] of [llength $scan_flops] flip-flops"
+  verdict scan_chain_order [expr {![llength $chain_faults]}] \
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "every chain ends at its scan output, with a lock-up latch at each change of clock"}]
 }
 
 puts "check_floorplan: $passes passed, $failures failed, $unchecked not checked"

@@ -65,6 +65,11 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lock-up latch where a scan chain passes from axi_clk to clk flip-flops, transparent only while its launching clock is low"
+
 # Port drivers and loads
 # The chip's clock buffers drive the clock ports.
 [[timing.port]]

@@ -7,7 +7,6 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file joi
 puts "ci_checks: $mode mode on $database"
 read_db $database
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
 set passes 0
 

@@ -1,6 +1,11 @@
 # Flow settings and platform lists
 
 source $::env(FLOW_SETTINGS)
+if {[info exists ::env(FLOW_LAYOUT_SETTINGS)]} {
+  source $::env(FLOW_LAYOUT_SETTINGS)
+} else {
+  source [file join [file dirname $::env(FLOW_SETTINGS)] settings_layout.tcl]
+}
 if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
   source $::env(FLOW_OVERRIDE)
 }

@@ -20,13 +20,33 @@ proc read_libs {corner flavors} {
   }
 }
 
-proc set_flow_dont_use {flavors} {
-  set_dont_use $::dont_use
-  foreach vt $::vt_flavors {
-    if {$vt ni $flavors} {
-      set_dont_use [get_lib_cells */*_ASAP7_75t_$::vt_tag($vt)]
+# Read several corners into one session
+# Setup repair reads the slow corner and hold repair the fast one.
+proc read_kit_corners {corners flavors} {
+  read_lef $::tech_lef
+  foreach lef [concat [cell_lefs_of $flavors] $::macro_lefs] {
+    read_lef $lef
+  }
+  source $::suppress_script
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [lib_files_of $corner $flavors]
+    foreach file [concat [lsearch -all -inline -not $files *fakeram*] [lsearch -all -inline $files *fakeram*]] {
+      read_liberty -corner $corner $file
     }
   }
+}
+
+proc set_flow_dont_use {flavors} {
+  foreach vt $::vt_flavors {
+    set cells [get_lib_cells */*_ASAP7_75t_$::vt_tag($vt)]
+    if {$vt in $flavors} {
+      unset_dont_use $cells
+    } else {
+      set_dont_use $cells
+    }
+  }
+  set_dont_use $::dont_use
 }
 
 proc set_flow_rc {} {

@@ -31,6 +31,24 @@ repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_tie_fanout -separation 2 $tie_low/L
 repair_tie_fanout -separation 2 $tie_high/H
 
+# Repair setup to the margins of the later stages
+set setup_target [expr {$margin(place) + $margin(cts) + $margin(groute)}]
+set_flow_dont_use $place_repair_vt
+repair_timing -setup -setup_margin $setup_target
+puts "place: setup repaired towards $setup_target ps of slack"
+
+# Hold SLVT to its share of the instances
+set logic 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr logic
+  if {[string match *_ASAP7_75t_$vt_tag(SLVT) [$master getName]]} { incr slvt }
+}
+puts [format "place: %d of %d cells are SLVT, %.1f%%" $slvt $logic [expr {100.0 * $slvt / $logic}]]
+if {$slvt > $slvt_limit * $logic} { error "place: SLVT above [expr {100 * $slvt_limit}]% of the cells" }
+
 # Connect the supplies of the new buffers
 global_connect
 

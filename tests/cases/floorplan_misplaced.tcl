@@ -1,4 +1,4 @@
-# Misplaced copy of the placed block
+# Misplaced copy of the stitched block
 
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
@@ -29,5 +29,19 @@ set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $width}] [$die yMax]
 $bpin setPlacementStatus PLACED
 puts "case: cmp_valid moved to the north edge"
+
+# Bypass the lock-up latch of the chain that changes clock
+set latch [$block findInst scan_lockup_0]
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} { set latch $inst }
+}
+set input [[$latch findITerm D] getNet]
+set output [[$latch findITerm Q] getNet]
+foreach iterm [$output getITerms] {
+  if {[$iterm getInst] eq $latch} continue
+  $iterm disconnect
+  $iterm connect $input
+}
+puts "case: [$latch getName] bypassed"
 
 write_db $::env(CASE_OUT)

@@ -1,0 +1,44 @@
+# Repair after the clock tree
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join $scripts repair.tcl]
+read_kit_corners $tree_corners $vt_flavors
+read_db [file join $build tree.odb]
+
+# Read the constraints against the built tree
+# The port budgets take their reference pins from the tree here.
+set ::clock_tree_built 1
+read_mode_sdc func
+set_flow_rc
+set_wire_rc -clock -layer $tree_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_max_fanout $place_max_fanout [current_design]
+unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
+estimate_parasitics -placement
+report_stage_slack cts "after the tree"
+
+# Repair the chain nets and the tree's fanout
+set_flow_dont_use $place_vt
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+report_stage_slack cts "after design repair"
+
+# Repair setup, then hold
+set setup_target [expr {$margin(cts) + $margin(groute)}]
+set_flow_dont_use $place_repair_vt
+repair_timing -setup -setup_margin $setup_target -skip_pin_swap
+report_stage_slack cts "after setup repair"
+set_flow_dont_use $place_vt
+repair_timing -hold -hold_margin $hold_margin
+report_stage_slack cts "after hold repair"
+check_slvt_share cts
+
+# Legalize
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_slack cts "legal"
+
+write_db [file join $build cts.odb]
+stage_done cts

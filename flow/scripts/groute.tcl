@@ -1,0 +1,44 @@
+# Global routing
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join $scripts repair.tcl]
+source [file join $scripts stage_report.tcl]
+read_kit_corners $tree_corners $vt_flavors
+read_db [file join $build cts.odb]
+set ::clock_tree_built 1
+read_mode_sdc func
+set_flow_rc
+unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
+
+# Route signals and clocks on M2 to M7
+# M1 carries only the cells' own pins, and M8 and M9 the supply straps.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file [file join $build groute.guide] -congestion_iterations $groute_iterations \
+  -congestion_report_file [file join $build reports groute_congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_slack groute "after global route"
+
+# Repair what the routed wires cost
+# Changed nets are routed again incrementally.
+global_route -start_incremental
+set_flow_dont_use $place_repair_vt
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_timing -setup -setup_margin $margin(groute) -skip_pin_swap
+set_flow_dont_use $place_vt
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -guide_file [file join $build groute.guide] \
+  -congestion_report_file [file join $build reports groute_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_stage_slack groute "after repair"
+check_slvt_share groute
+check_placement -verbose
+
+# Report at the setup corner and save
+write_stage_report groute $corner_setup $tree_corners
+write_db [file join $build groute.odb]
+stage_done groute

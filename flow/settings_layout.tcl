@@ -1,0 +1,27 @@
+# Foglia-CCP flow settings after placement
+
+# Clock trees
+# Both trees are measured at the setup and the hold corner.
+set tree_corners {SS FF}
+set tree_layer M5
+set tree_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+# The AXI root is delayed by buffers of this size until the trees match.
+set tree_match_buffer BUFx4_ASAP7_75t_L
+set tree_match_limit 20
+
+# Repair after the tree
+# Hold is repaired with a margin because the fast corner's hold has read
+# a few ps worse after extraction than on the placement estimate.
+set hold_margin 10
+
+# Global routing
+# Clocks stay off M2 and M3, which the cells' pins crowd.
+set min_clock_layer M4
+# Part of each layer is held back for the detailed router's pin access,
+# more on M2, where most pins are reached.
+set groute_adjustment {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set groute_iterations 60
+
+# Detailed routing
+set route_iterations 64
