@@ -4,8 +4,8 @@ Foglia-CCP design review
 The plan of Foglia-CCP was reviewed before design work by reading it against
 the requirements and working concrete cases through it. Each finding below
 has a failing case, and the plan was changed as its fix says. A second reading
-of the plan added the cases S1 to S4, and the findings D1 to D5 came up while
-the specification was written. Each row names the testbench run (``+test=``)
+of the plan added the cases S1 to S4, and the findings D1 to D7 came up while
+the specification was written and the block was laid out. Each row names the testbench run (``+test=``)
 or the flow check that covers it.
 
 .. list-table::
@@ -189,3 +189,17 @@ or the flow check that covers it.
      - Open. The walk needs an entry of its own in the table, or admission
        must leave it one.
      - ``single_bank`` in the variant ``foglia_ccp-bank``, a listed miss
+   * - D7
+     - low
+     - The plan's port rule has every input go straight into a flip-flop, but
+       ``desc_ready`` also decides the release queue's pop and count in the
+       cycle it is sampled. Under the valid and ready rule a descriptor is
+       taken on each edge where both are high, so the output register must
+       load the next descriptor on that same edge, and ``desc_ready`` has to
+       steer it. A flip-flop on ``desc_ready`` alone would show the last
+       descriptor twice.
+     - None in the RTL, which is frozen as it stands. The path from
+       ``desc_ready`` is the port's only logic, and it meets its 600 ps input
+       budget (312.3 ps of slack in the synthesis report of ``route-02``).
+     - ``workload`` (release under full load with ``desc_ready`` toggling),
+       the port budgets in the sign-off timing

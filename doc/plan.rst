@@ -423,15 +423,42 @@ yet, because the block has not been routed.
 Clock trees and scan
 --------------------
 
-``core_clk`` drives about 7,500 flip-flops and the twelve macro clock pins,
-which hang on the register tree, each behind a buffer of its own. ``axi_clk``
-drives the AXI side of the register unit. The two trees are built separately
-and must be matched within 20 ps at SS and FF. Pipeline registers are gated by
-stage through ``ccp_clock_gate``, whose test enable is ``scan_en``. Every
-flip-flop is swapped for the kit's scan flip-flop after synthesis. The eight
-chains, of equal length, are stitched by placement in later work, with a
-lock-up latch wherever a chain crosses between the clocks and no chain ending
-on a synchronizer's first stage.
+``core_clk`` drives 7,335 flip-flops, 72 clock gates and the twelve macro
+clock pins. ``axi_clk`` drives the 230 flip-flops of the AXI side of the
+register unit. Pipeline registers are gated by stage through
+``ccp_clock_gate``, whose test enable is ``scan_en``. The trees are built from
+LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, with the clock
+wires estimated on M5.
+
+The macro clock pins are taken off the clock nets before the tree is built,
+because the tree builder would otherwise give the macros a tree of their own,
+clocked well ahead of the registers. Afterwards each macro gets a ``BUFx12``
+of its own beside its clock pin, fed from the net above the nearest ungated
+leaf buffer of the register tree, so that it is clocked about when its
+registers are. A macro's clock pin takes about 25 fF, which a ``BUFx4`` drove
+with 85 ps of slew at SS.
+
+The two trees are built separately, and the AXI tree, with a thirtieth of the
+sinks, comes out about 105 ps shallower at SS. The flow delays its root with
+``BUFx4`` buffers, one at a time, until the mean register insertion delays are
+closest at SS, and the target is a match within 20 ps at SS and at FF. In
+``route-02`` three buffers gave 310.1 ps for ``core_clk`` and 321.0 ps for
+``axi_clk`` at SS (an offset of 10.9 ps) and 192.1 and 192.4 ps at FF, on the
+placement estimate.
+
+Every flip-flop is swapped for the kit's scan flip-flop after synthesis
+(``SDFH``, whose only output is ``QN``, so every stage inverts). The eight
+chains are stitched after the clock tree, so that neighbours in a chain share
+a leaf clock net wherever they can and the shift path from ``QN`` to ``SI``
+sees no skew. The leaves follow serpentine columns across the core, the
+registers of each leaf do too, and the order is cut into chains of 945 or 946
+flip-flops. The 230 ``axi_clk`` flip-flops come first, so exactly one chain
+passes from ``axi_clk`` to ``clk``, through one lock-up latch (``DLLx1``,
+clocked by the last ``axi_clk`` flip-flop's clock and open while it is low).
+No chain ends on a synchronizer's first stage. The chain list is written to
+``build/flow/scan_chains.json`` for the scan shift simulation. Stitching
+after the tree cut the hold buffers of the post-tree repair from 5,061
+(chains stitched before the tree, ``route-01``) to 1,661 (``route-02``).
 
 Intake unit
 -----------

@@ -29,7 +29,7 @@ flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: stitch tree cts groute route final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
+.PHONY: stitch tree cts cts-report groute route final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
   check-floorplan check-floorplan-detects flow-ci-detects FORCE
 FORCE:
 
@@ -120,17 +120,8 @@ $(FLOW_BUILD)/place.odb: $(flow_hash)/place.sha256
 
 place: $(FLOW_BUILD)/place.odb
 
-# Scan chains
-$(flow_hash)/stitch.sha256: $(FLOW_BUILD)/place.odb $(flow_scripts)/stitch.tcl $(flow_session) FORCE
-	$(flow_update_hash)
-
-$(FLOW_BUILD)/stitch.odb: $(flow_hash)/stitch.sha256
-	$(call flow_openroad,stitch,$(FLOW_TIMEOUT_STAGE))
-
-stitch: $(FLOW_BUILD)/stitch.odb
-
-# Clock trees, then repair against the propagated clocks
-$(flow_hash)/tree.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/tree.tcl $(flow_layout_session) $(flow_sdc) FORCE
+# Clock trees
+$(flow_hash)/tree.sha256: $(FLOW_BUILD)/place.odb $(flow_scripts)/tree.tcl $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/tree.odb: $(flow_hash)/tree.sha256
@@ -138,7 +129,17 @@ $(FLOW_BUILD)/tree.odb: $(flow_hash)/tree.sha256
 
 tree: $(FLOW_BUILD)/tree.odb
 
-$(flow_hash)/cts.sha256: $(FLOW_BUILD)/tree.odb $(flow_scripts)/cts.tcl $(flow_layout_session) $(flow_sdc) FORCE
+# Scan chains, ordered by leaf clock net
+$(flow_hash)/stitch.sha256: $(FLOW_BUILD)/tree.odb $(flow_scripts)/stitch.tcl $(flow_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/stitch.odb: $(flow_hash)/stitch.sha256
+	$(call flow_openroad,stitch,$(FLOW_TIMEOUT_STAGE))
+
+stitch: $(FLOW_BUILD)/stitch.odb
+
+# Repair against the propagated clocks
+$(flow_hash)/cts.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/cts.tcl $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/cts.odb: $(flow_hash)/cts.sha256
@@ -151,7 +152,8 @@ $(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(flow_scripts)/groute.tcl $(f
   $(flow_scripts)/stage_report.tcl $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
-$(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256
+# The cts report goes first, since the groute report reads its slack.
+$(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256 | $(FLOW_BUILD)/reports/cts_timing.txt
 	$(call flow_openroad,groute,$(FLOW_TIMEOUT_PLACE))
 
 groute: $(FLOW_BUILD)/groute.odb
@@ -194,6 +196,8 @@ $(eval $(call flow_report,place,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/fl
 $(eval $(call flow_report,cts,$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/reports/place_timing.txt))
 
 place-report: $(FLOW_BUILD)/reports/place_timing.txt
+
+cts-report: $(FLOW_BUILD)/reports/cts_timing.txt
 
 # Placement picture
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -5,7 +5,9 @@
 set tree_corners {SS FF}
 set tree_layer M5
 set tree_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# A macro's clock pin takes about 25 fF, which a BUFx4 drove with 85 ps of
+# slew at SS.
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 # The AXI root is delayed by buffers of this size until the trees match.
 set tree_match_buffer BUFx4_ASAP7_75t_L
 set tree_match_limit 20

@@ -226,6 +226,9 @@ module foglia_ccp_tb;
   longint axi_vblock_to   = NEVER;
   int     axi_resets      = 0;
 
+  // Synchronizer stages on each reset path, none while test_mode bypasses them
+  int     sync_stages     = 2;
+
   function automatic longint next_axi_edge(longint c);
     return (c % 2 == 0) ? c + 2 : c + 1;
   endfunction
@@ -234,19 +237,19 @@ module foglia_ccp_tb;
   task automatic core_reset_at(longint fall_at, int length);
     do @(posedge clk); while (cycle < fall_at);
     rst_n           <= #(DRIVE) 1'b0;
-    core_hold       = cycle + 4;
-    cmp_block_from  = cycle + 4;
+    core_hold       = cycle + 2 + sync_stages;
+    cmp_block_from  = cycle + 2 + sync_stages;
     cmp_block_to    = NEVER;
-    desc_block_from = cycle + 5;
+    desc_block_from = cycle + 3 + sync_stages;
     desc_block_to   = NEVER;
     ready_due       = NEVER;
     note($sformatf("rst_n low for %0d cycles", length));
     repeat (length) @(posedge clk);
     rst_n         <= #(DRIVE) 1'b1;
     core_rise     = cycle;
-    cmp_block_to  = cycle + 3 + CLEAR_CYCLES;
-    desc_block_to = cycle + 4;
-    ready_due     = cycle + 4 + CLEAR_CYCLES + 16;
+    cmp_block_to  = cycle + 1 + sync_stages + CLEAR_CYCLES;
+    desc_block_to = cycle + 2 + sync_stages;
+    ready_due     = cycle + 2 + sync_stages + CLEAR_CYCLES + 16;
     ready_seen    = 0;
   endtask
 
@@ -256,17 +259,17 @@ module foglia_ccp_tb;
     do @(posedge clk); while (cycle < fall_at);
     axi_rst_n       <= #(DRIVE) 1'b0;
     first_edge      = next_axi_edge(cycle);
-    axi_hold        = first_edge + 6;
-    axi_block_from  = first_edge + 6;
+    axi_hold        = first_edge + 2 + 2 * sync_stages;
+    axi_block_from  = first_edge + 2 + 2 * sync_stages;
     axi_block_to    = NEVER;
-    axi_vblock_from = first_edge + 8;
+    axi_vblock_from = first_edge + 4 + 2 * sync_stages;
     axi_vblock_to   = NEVER;
     note($sformatf("axi_rst_n low for %0d axi_clk cycles", length));
     repeat (2 * length) @(posedge clk);
     axi_rst_n     <= #(DRIVE) 1'b1;
     first_edge    = next_axi_edge(cycle);
-    axi_block_to  = first_edge + 4;
-    axi_vblock_to = first_edge + 4;
+    axi_block_to  = first_edge + 2 * sync_stages;
+    axi_vblock_to = first_edge + 2 * sync_stages;
   endtask
 
   // Next rising edge of axi_clk, which rises on even core edges
@@ -1581,6 +1584,28 @@ module foglia_ccp_tb;
     model.late_check = 1;
     paced_load(0, 63, 0);
     wait_cycles(1500);
+
+    // Walk a backlog under full load
+    // The walk asks for set B in nearly every cycle, so scrub reads wait until they are urgent
+    // and then meet completion reads of their own bank.
+    stop_load();
+    model.late_check = 0;
+    for (int r = 0; r < 4; r++) begin
+      note($sformatf("drop_scrub: round %0d, backlog of 300 flows with desc_ready low, released under full load on flows 700 to 1,023", r));
+      desc_ready_mode = 1;
+      for (int f = 400; f < 700; f++) push(make_cmp(f, 64, 20000));
+      wait_cmp_idle();
+      wait_cycles(200);
+      load_lo      = 700;
+      load_hi      = 1023;
+      load_spacing = -1;
+      load_on      = 1;
+      wait_cycles(20);
+      desc_ready_mode = 0;
+      wait_cycles(600);
+      stop_load();
+      drain();
+    end
     final_checks();
   endtask
 
@@ -2168,6 +2193,24 @@ module foglia_ccp_tb;
     calibrate();
     load_on = 1;
     wait_cycles(1000);
+
+    // Bypass the synchronizers
+    // With test_mode high each reset port drives its reset register directly, so every window
+    // opens and closes two cycles of its clock earlier.
+    note("reset_both: both resets with test_mode high");
+    reg_write(REG_ADD_STEP, 32'd777);
+    commit_config();
+    wait_cycles(300);
+    load_on = 0;
+    test_mode <= #(DRIVE) 1'b1;
+    sync_stages = 0;
+    wait_cycles(4);
+    both_resets_at(cycle + 3, 3);
+    wait_ready();
+    reg_expect(REG_ADD_STEP, 32'd25, " after both resets with test_mode high");
+    calibrate();
+    load_on = 1;
+    wait_cycles(1000);
     final_checks();
   endtask
 
@@ -2175,8 +2218,9 @@ module foglia_ccp_tb;
   // Run: narrow_slots
 
   task automatic run_narrow_slots();
-    int          flows [3] = '{500, 501, 502};
-    int          lengths [3] = '{32767, 32768, 65535};
+    int          flows [4] = '{500, 501, 502, 503};
+    int          lengths [4] = '{32767, 32768, 65535, 65535};
+    int          second_lengths [4] = '{0, 0, 0, 64};
     int          found;
     longint      start;
     int          prior;
@@ -2205,22 +2249,25 @@ module foglia_ccp_tb;
     // Saturate the gap at rate 32
     // At rate 32 a seg_len of 32767 gives a gap of 2^24 - 512, 32768 gives exactly 2^24 and
     // 65535 nearly twice that, so the last two must both read 2^24 - 1.
-    note("narrow_slots: MAX_RATE 32 with seg_len 32767, 32768 and 65535, then seg_len 0");
+    // Flow 503 follows with seg_len 64, a gap of over 32,000 cycles, which pushes its time past
+    // now + 2^24 and so is clamped there.
+    note("narrow_slots: MAX_RATE 32 with seg_len 32767, 32768, 65535 and 65535, then seg_len 0, 0, 0 and 64");
     reg_write(REG_MAX_RATE, 32'd32);
     commit_config();
     prior = desc_log.size();
     foreach (flows[i]) push(make_cmp(flows[i], lengths[i], 20000), 0, 2);
-    foreach (flows[i]) push(make_cmp(flows[i], 0, 20000), 0, 2);
+    foreach (flows[i]) push(make_cmp(flows[i], second_lengths[i], 20000), 0, 2);
     wait_cmp_idle();
     reg_write(REG_MAX_RATE, 32'd986900);
     commit_config();
 
     // Wait for the releases
     // Each flow is released with both segments when its slot, 1,023 ahead, comes up. The second
-    // completion adds a gap of 0, so the descriptor's next_send shows the first gap.
+    // completion adds a gap of 0, so the descriptor's next_send shows the first gap, except for
+    // flow 503, whose time is clamped.
     start = cycle;
     found = 0;
-    while (found < 3 && cycle < start + 3000) begin
+    while (found < 4 && cycle < start + 3000) begin
       @(posedge clk);
       found = 0;
       for (int i = prior; i < desc_log.size(); i++)
@@ -2234,7 +2281,24 @@ module foglia_ccp_tb;
         check_value($sformatf("count of flow %0d after two completions", desc_log[i].data[63:54]), 2,
                     desc_log[i].data[53:46]);
       end
-    check_value("descriptors of the saturated flows within 3,000 cycles", 3, found);
+    check_value("descriptors of the saturated flows within 3,000 cycles", 4, found);
+
+    // Hold the pointer until its lag saturates
+    // With desc_ready low the walk stops in the first slot that it cannot empty, so at 1-cycle
+    // slots the lag passes 1,023 and then saturates at 2,047. Flows inserted after 1,023 are
+    // placed at the limit, one slot behind the pointer.
+    note("narrow_slots: 40 flows due at once, then desc_ready low for 2,600 cycles");
+    desc_ready_mode = 1;
+    for (int f = 600; f < 640; f++) push(make_cmp(f, 0, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_cycles(1300);
+    note("narrow_slots: 20 flows inserted with the lag above 1,023 slots");
+    for (int f = 640; f < 660; f++) push(make_cmp(f, 2000, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_cycles(1300);
+    desc_ready_mode = 0;
+    drain();
+    note($sformatf("narrow_slots: %0d descriptors after the stall", model.descriptors));
     final_checks();
   endtask
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join $scripts repair.tcl]
 read_kit_corners $tree_corners $vt_flavors
-read_db [file join $build tree.odb]
+read_db [file join $build stitch.odb]
 
 # Read the constraints against the built tree
 # The port budgets take their reference pins from the tree here.
@@ -17,7 +17,7 @@ unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 estimate_parasitics -placement
 report_stage_slack cts "after the tree"
 
-# Repair the chain nets and the tree's fanout
+# Repair the chain nets
 set_flow_dont_use $place_vt
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 report_stage_slack cts "after design repair"

@@ -16,7 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $groute_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -guide_file [file join $build groute.guide] -congestion_iterations $groute_iterations \
+global_route -guide_file [file join $build groute.guide] -congestion_iterations $groute_iterations -verbose \
   -congestion_report_file [file join $build reports groute_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage_slack groute "after global route"

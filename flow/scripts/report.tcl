@@ -18,6 +18,9 @@ if {$stage eq "synth"} {
 }
 read_mode_sdc func
 set_flow_rc
+if {$stage ni {synth floorplan place}} {
+  set_wire_rc -clock -layer $tree_layer
+}
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 }

@@ -2,28 +2,29 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_kit $corner_setup $vt_flavors
-read_db [file join $build place.odb]
+read_db [file join $build tree.odb]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the clock port behind a register
-# Clock nets run from the port to the registers directly or through one
-# clock gate, since the tree is not built yet.
+# The trace climbs the tree through buffers and clock gates.
 proc clock_port_of {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
     set driver ""
     foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver $term }
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
     }
     if {$driver eq ""} { return "" }
-    set net [[[$driver getInst] findITerm CLK] getNet]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    set net [$input getNet]
   }
   return ""
 }
@@ -39,23 +40,48 @@ foreach inst [$block getInsts] {
 }
 puts "stitch: [llength $flops(clk)] flip-flops on clk, [llength $flops(axi_clk)] on axi_clk"
 
-# Order each domain along serpentine columns
-# Columns run south to north and back, so that neighbours in a chain are
-# neighbours on the die.
+# Order each domain by leaf clock net
+# Neighbours in a chain share a leaf buffer wherever they can, so that the
+# shift path from QN to SI sees no skew and needs no hold buffer. The leaves
+# follow serpentine columns, and so do the registers of each leaf.
 set core [$block getCoreArea]
 set column_width [expr {int(([$core xMax] - [$core xMin]) / 24)}]
-proc serpentine {insts origin width} {
+proc serpentine {items origin width} {
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach item $items {
+    lassign $item x y
     set column [expr {($x - $origin) / $width}]
     set key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
+    lappend keyed [list $column $key [lindex $item 2]]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
-set order [concat [serpentine $flops(axi_clk) [$core xMin] $column_width] \
-  [serpentine $flops(clk) [$core xMin] $column_width]]
+proc leaf_order {insts origin width} {
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $leaf]
+  }
+  set order {}
+  foreach leaf [serpentine $centres $origin $width] {
+    set items [lmap inst [dict get $leaves $leaf] { list {*}[$inst getLocation] $inst }]
+    lappend order {*}[serpentine $items $origin [expr {$width / 4}]]
+  }
+  return $order
+}
+set order [concat [leaf_order $flops(axi_clk) [$core xMin] $column_width] \
+  [leaf_order $flops(clk) [$core xMin] $column_width]]
+puts "stitch: [llength [lsort -unique [lmap inst $order { [[$inst findITerm CLK] getNet] getName }]]] leaf clock nets"
 
 # Cut the order into chains of equal length
 set total [llength $order]

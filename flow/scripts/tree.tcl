@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_kit_corners $tree_corners $vt_flavors
-read_db [file join $build stitch.odb]
+read_db [file join $build place.odb]
 read_mode_sdc func
 set_flow_rc
 set_flow_dont_use $place_vt
@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 puts "tree: [llength $leaves] ungated leaf buffers on clk"
 set macro_buffer [$db findMaster $macro_clock_buffer]
+if {$macro_buffer eq "NULL"} { error "tree: no $macro_clock_buffer" }
 dict for {name old_net} $macro_clocks {
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
