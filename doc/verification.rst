@@ -16,7 +16,8 @@ Testbench
 ``clk``, so it rises on even core edges. The bench counts core cycles on the
 falling edge of ``clk``, so every process reads one cycle number throughout a
 rising edge. Inputs driven from tasks change 0.1 ns after an edge, and
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is 0 except in
+the last phase of ``reset_both``.
 
 The completion driver offers a queue of completion words. Each word can wait
 for an absolute cycle, a distance from the previous acceptance or a distance
@@ -103,6 +104,11 @@ bench counts them from the cycle in which the port changes:
        ready low on edges E + 6 to R + 4
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` low on edges E + 8 to R + 4
 
+With ``test_mode`` high the synchronizers are bypassed (Foglia-CCP design
+specification, Reset, phase and sweep, and Resets), and the bench moves every
+``rst_n`` window two cycles earlier and every ``axi_rst_n`` window two
+``axi_clk`` cycles earlier.
+
 A core reset resets the model and clears its counts on edge c + 4, and the
 traffic after it is checked once a new calibration has fixed the time base. An AXI reset returns the
 bench's copy of the registers to the reset values and leaves the model's
@@ -128,12 +134,9 @@ Its plusargs entries are ``+test=workload``, ``+test=same_flow``,
 ``+test=reinsertion``, ``+test=entry_pressure`` and ``+test=model_cases``. The variant
 ``designs/foglia_ccp_s1.json`` holds ``+test=slow_pending`` alone. The run
 ``+test=single_bank`` fails on the RTL as it stands (see Results), so it is in
-neither list, and you run it by hand. For a run of your own, build
-``tb/ccp_model.sv``, ``tb/foglia_ccp_tb.sv`` and ``rtl/*.sv`` with a
-behavioural ``ICGx1_ASAP7_75t_L`` and with copies of ``fakeram_256x64`` and
-``fakeram7_256x32`` placed under ``build/``. Note that
-the kit's RAM models OR a write into the old word, so the copies must write
-plainly. The bench also takes ``+seed=N``, ``+watchdog=N`` (200,000 cycles by
+neither list, and you run it by hand. The sign-off command builds the bench with its own
+models of ``ICGx1_ASAP7_75t_L``, ``fakeram_256x64`` and ``fakeram7_256x32``.
+The bench also takes ``+seed=N``, ``+watchdog=N`` (200,000 cycles by
 default), ``+verbose`` for every model result and descriptor, and
 ``+trace_axi`` for every AXI cycle. Every run prints its steps as it goes,
 ends with a summary and prints ``BENCH PASS`` or ``BENCH FAIL`` last.
@@ -180,12 +183,15 @@ Runs
      - ``SCRUB_SHIFT`` 1 (a pass every 2,048 cycles), rates fixed at 200,000.
        Flow 40 idle for 2,600 cycles. Flows 41 to 48 due 4,900 cycles ahead.
        64 overdue flows and 300 completions to flow 200 every four cycles
-       while ``desc_ready`` is low for 4,300 cycles.
+       while ``desc_ready`` is low for 4,300 cycles. Then four rounds of 300
+       due flows with ``desc_ready`` low, walked under full load on flows 700
+       to 1,023, so that scrub reads wait until they are urgent.
      - Flow 40 takes ``now``, the future times are not raised, flow 200
        gives one descriptor of 255 with the 255th completion's next-send
        time, ``DROP_COUNT`` is 45, the 64 flows are released within 600
        cycles of ``desc_ready`` rising, and those after the 40th descriptor
-       carry a time raised by the scrub.
+       carry a time raised by the scrub. Every result and descriptor of the
+       backlog rounds.
    * - ``slow_pending``
      - Slot width 16 cycles, ``INIT_RATE`` 9,830, flow 9 with two
        completions four cycles apart and a gap of about 100,000 cycles.
@@ -228,21 +234,27 @@ Runs
        ``axi_clk`` cycles. Both under paced load with ``cmp_valid`` withdrawn
        in a quarter of the cycles, ``rst_n`` inside ``axi_rst_n``,
        ``axi_rst_n`` during the memory clear, ``rst_n`` falling as
-       ``axi_rst_n`` rises.
+       ``axi_rst_n`` rises. Last, both resets with ``test_mode`` high.
      - Reset values after a random start, a write held through both resets,
-       every result after each reset with a reset model.
+       every result after each reset with a reset model, the windows of
+       both resets with the synchronizers bypassed.
    * - ``narrow_slots``
      - Slot width 1 cycle. 400 first completions one every two cycles with
        gaps of 100 to 1,000 cycles, every other flow with a second completion
        8 cycles after its first, so that flows are linked into slots up to
        900 apart at once. Then ``MAX_RATE`` 32 and three flows with
        ``seg_len`` 32,767, 32,768 and 65,535, each followed by a completion
-       with ``seg_len`` 0.
+       with ``seg_len`` 0, and a fourth with 65,535 followed by one with
+       ``seg_len`` 64. Last, 40 due flows and ``desc_ready`` low for 2,600
+       cycles, which holds the release pointer until its lag saturates at
+       2,047 slots, with 20 flows inserted while the lag is above 1,023.
      - Every release of the first phase, including the due time of its first
        segment. For the saturated gap, one descriptor of 2 segments per flow
        within 3,000 cycles, whose ``next_send`` lies 2^24 - 512 cycles after
        the first completion's ``now`` for 32,767 and 2^24 - 1 cycles for the
-       other two.
+       next two, and 2^24 cycles after the second completion's ``now`` for
+       the fourth (the clamp of the next-send time). Every result and
+       descriptor of the stall.
    * - ``reinsertion``
      - Rates 100,000 to 200,000, slot width 2 cycles. Four rounds of 64 flows
        whose gaps (3,300 to 5,300 cycles) exceed the 2,048-cycle span, each
@@ -393,8 +405,8 @@ from the same build. No assertion fired in any run.
      - 0.25
      - pass
    * - ``drop_scrub``
-     - 27,512
-     - 0.51
+     - 57,356
+     - 0.75
      - pass
    * - ``slow_pending``
      - 16,990
@@ -413,12 +425,12 @@ from the same build. No assertion fired in any run.
      - 0.48
      - pass
    * - ``reset_both``
-     - 7,912
-     - 0.18
+     - 9,596
+     - 0.19
      - pass
    * - ``narrow_slots``
-     - 4,042
-     - 0.08
+     - 7,828
+     - 0.10
      - pass
    * - ``reinsertion``
      - 16,694
@@ -437,7 +449,9 @@ from the same build. No assertion fired in any run.
      - 0.26
      - fail
 
-The twelve runs of the sign-off list take 3.0 s together.
+The rows of ``drop_scrub``, ``reset_both`` and ``narrow_slots`` come from a
+later sign-off run, made after the phases for coverage were added to them, in
+which the twelve runs of the sign-off list took 3.2 s together.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +551,395 @@ Four mutants survive:
        cycle one cycle later. No check of the bench resolves a release to
        one cycle, and the specification gives none.
 
+Coverage
+--------
+
+Line and branch coverage is measured by the sign-off command's coverage check
+on the RTL, over all twelve runs together. You run it with::
+
+    make coverage
+
+which calls ``signoff run --only coverage`` into ``build/signoff/coverage``,
+where ``coverage/uncovered.txt`` lists every point that no run reaches. The
+specification's bar is 90% of the lines and 90% of the branches (both arms of
+every ``if`` and ``?:``, every ``case`` item). The check leaves out code in
+constant functions and code that constants switch off, and no exclusion is
+listed. CI runs it with the other function checks.
+
+Figures
+~~~~~~~
+
+Measured by ``make coverage`` on the twelve runs (``signoff run --only coverage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - lines
+     - branches
+   * - ``ccp_calendar``
+     - 431 of 431
+     - 225 of 225
+   * - ``ccp_filter``
+     - 97 of 97
+     - 33 of 33
+   * - ``ccp_gap``
+     - 36 of 36
+     - 8 of 8
+   * - ``ccp_intake``
+     - 45 of 45
+     - 25 of 25
+   * - ``ccp_rate``
+     - 122 of 122
+     - 42 of 42
+   * - ``ccp_regs``
+     - 188 of 188
+     - 111 of 111
+   * - ``ccp_sync``
+     - 3 of 3
+     - none
+   * - total
+     - 922 of 922 (100%)
+     - 444 of 444 (100%)
+
+Before the phases below were added, the runs reached every line and 436 of
+the 444 branches (98.2%). The eight branches that no run took are now taken
+in phases at the end of three runs. The sign-off command accepts at most
+twelve runs, and ``design.json`` has twelve, so no run was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - branch
+     - behaviour
+     - run
+   * - ``ccp_calendar``, the clamp arms of ``ns_later_time`` and
+       ``ns_later_offset``
+     - a next-send time beyond ``now`` + 2^24, clamped there
+     - ``narrow_slots``, flow 503
+   * - ``ccp_calendar``, the saturated arms of ``lag_up``, ``limit_now`` and
+       ``limit_down``
+     - a release pointer 1,023, 1,024 and 2,047 slots behind
+     - ``narrow_slots``, the stall
+   * - ``ccp_calendar``, the scrub in ``SCRUB_READ`` while urgent and not
+       granted
+     - an urgent scrub read that meets a completion read of its bank
+     - ``drop_scrub``, the backlog rounds
+   * - ``ccp_intake`` and ``ccp_regs``, the ``test_mode`` arm of the reset
+       select
+     - both resets with the synchronizers bypassed
+     - ``reset_both``, the last phase
+
+The urgent scrub read is the rarest of them. It was reached 11 times with the
+default seed and 14 to 20 times with ``+seed=2`` to ``+seed=6``.
+
+Physical checks of the project
+------------------------------
+
+The sign-off command judges placement, routing, timing slack, IR drop, DRC and
+LVS. A few targets of the physical design lie outside its checks, and the
+scripts in ``scripts/checks`` measure them on the layout once it is built. You
+run all of them with::
+
+    make own-checks
+
+or one of them by its target name. Each check prints its figures as it runs
+and ends with ``PASS`` or ``FAIL`` and the target name, followed for a failure
+by the reason, and it exits non-zero when it fails. A missing database,
+report or setting, an unparsed line, a tool error and a time-out are failures.
+The checks read ``build/flow/final/foglia_ccp.odb`` unless you name another
+database with ``CHECK_FINAL``, and keep their logs in ``build/checks/logs``.
+OpenROAD runs with two threads (``CHECK_THREADS``) and one session at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - target
+     - source of the target
+   * - ``check-slvt``
+     - SLVT cells (``*_ASAP7_75t_SL``) are at most 28% of the placed
+       standard cells.
+     - ``slvt_limit`` in the flow settings
+   * - ``check-utilization``
+     - Cells, taps and macros cover 54% of the core area, within one point,
+       in the floorplan database, and at most ``utilization_end_limit`` in
+       the final database.
+     - Foglia-CCP design specification, Floorplan, and the flow settings
+   * - ``check-instances``
+     - The placed instances are within 15% of 82,000 and below the
+       specification's ceiling ``cells``.
+     - Foglia-CCP design specification, Sizing parameter and sizes, and the
+       specification's limits
+   * - ``check-clocks``
+     - The mean insertion delays of ``core_clk`` and ``axi_clk`` at their
+       registers differ by at most 20 ps at SS and FF in both modes. Each
+       macro clock pin is driven by a buffer of its own on the register
+       tree. No pin of a tree is over a clock-path maximum transition that
+       the constraints set.
+     - Foglia-CCP design specification, Clock trees and scan, and the mode
+       constraints
+   * - ``check-stage-margins``
+     - The setup WNS that each stage loses to the next is at most that
+       stage's ``margin(STAGE)``.
+     - flow settings
+
+Fill means the filler and decap cells, which are of LEF class CORE SPACER in
+the kit. ``check-slvt`` counts the placed standard cells, so macros, tap
+cells and fill are left out. ``check-instances`` counts every placed instance
+except fill, so tap cells and macros are counted, as they are in the planned
+size. ``check-utilization`` leaves out fill only and counts every instance,
+because the cells of the floorplan database are not placed yet.
+
+``check-clocks`` runs one OpenROAD session for each corner (SS and FF) and
+mode (func and shift), because a session with several corners mixes their
+latencies. Clocks are propagated, and parasitics are read from
+``foglia_ccp_SS.spef`` and ``foglia_ccp_FF.spef`` in ``build/flow/final`` or,
+where they are not there, in ``build/views``. A SPEF older than the database
+is a failure. Where neither folder holds the files, parasitics are estimated
+from placement with the clock wires on ``tree_layer``, as in the clock tree
+stage, and the output says so. Each tree is traced from its port through
+buffers, inverters and clock gates. The insertion delay of a clock pin is the
+arrival of the rising edge there, less the time of its source edge, taken
+midway between the early and the late arrival so that the derates cancel. The
+script prints the minimum, mean and maximum at the register clock pins and,
+separately, at the twelve macro clock pins, the skew (maximum less minimum at
+the registers), and the offset between the two trees' register means. The
+worst slew over every pin of each tree is printed. It is compared with a
+clock-path maximum transition only where the constraints, as read back from
+the timer, set one. In the shift mode the timer stops the clock at a clock
+gate whose SE is held high, so the gates' SE pins are held low for the
+measurement.
+
+``check-stage-margins`` reads the setup WNS lines of the stage reports in
+``build/flow/reports`` for synth, floorplan, place, cts and groute, and prints
+the loss between each pair of neighbours beside the margin. The margin of
+groute covers detailed routing, which this check does not measure.
+
+You can see each check fail with::
+
+    make own-checks-detects
+
+It writes bad inputs into ``build/checks/cases`` and passes only where every
+check fails with the expected reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - bad input
+     - expected failure
+   * - ``check-slvt``
+     - a copy of the final block with every other standard cell swapped to
+       its SLVT twin and 25,000 LVT buffers added
+     - above the limit of 28%
+   * - ``check-instances``
+     - the same copy
+     - off the planned size, and not below the ceiling
+   * - ``check-utilization``
+     - the same copy as the start database, and settings with an end limit
+       of 50%
+     - both the start and the end figure
+   * - ``check-clocks``
+     - a copy whose macro ``u_bank_a0`` is clocked from the net of
+       ``u_bank_a1``, and constraints with a clock-path maximum transition of
+       10 ps and 60 ps of source latency on ``axi_clk``, at SS in func
+     - shared macro clock net, slew over the limit, and the offset
+   * - ``check-stage-margins``
+     - generated reports and settings with ``margin(synth)`` set to 5 ps,
+       then reports with a malformed setup line
+     - the synthesis loss, then the unparsed line
+
+Gate-level simulations
+----------------------
+
+Two simulations of the project's own run on the block's netlist in Icarus
+Verilog 13: a scan shift through every chain and a four-state reset. Both read
+the netlist named by the make variable ``GATE_NETLIST``, which is the flow's
+final netlist by default. While that netlist does not exist you can point the
+variable at ``build/flow/stitch.v`` or ``build/flow/synth.v``. A missing
+netlist, chain file or kit model, a compile error, a time-out (``GATE_TIMEOUT``,
+1,800 s by default) or a run without its closing ``PASS`` line fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - runs
+   * - ``make scan-sim``
+     - the chain trace and the shift simulation
+   * - ``make scan-sim-detects``
+     - ``scan-sim`` on a copy of the netlist with two broken chains, which
+       must fail with the expected messages
+   * - ``make xsim``
+     - the reset simulation
+   * - ``make xsim-detects``
+     - ``xsim`` on a copy of the netlist whose core reset synchronizer gives
+       X, which must fail with the expected messages
+
+The kit has Verilog models for its RVT cells only, so a wrapper generated at
+build time maps each LVT and SLVT cell of the netlist onto the RVT model of
+the same function. The SRAM macros are replaced by stubs with their LEF pins. A
+stub's write replaces the word, its read shows the word from before the edge,
+and its read data is unknown after an edge with ``ce_in`` low. Every gate has
+zero delay, except that flip-flop, latch and macro outputs change 20 ps after
+the clock edge. The delay keeps a register on a deeper branch of the clock
+tree from taking data launched on the same edge, whatever order the simulator
+evaluates events in. No timing check is run, since setup and hold are left to
+static timing analysis.
+
+Scan shift
+~~~~~~~~~~
+
+When the flow stitches the chains it writes a chain file, which lists each
+chain's flip-flops and lock-up latches in shift order with its length in
+flip-flops and its number of inversions. Before the simulation, a trace
+follows each ``scan_out`` back through buffers, inverters, the ``SI`` pins of
+the scan flip-flops and the ``D`` pins of the lock-up latches to an input
+port. It compares the result with the chain file (the ``scan_in`` port, the
+number of flip-flops, the parity of the inversions and the order of the cells)
+and fails if a scan flip-flop is on no chain.
+
+The simulation holds ``scan_en`` and ``test_mode`` high, drives ``clk`` and
+``axi_clk`` from one clock and keeps both resets low. It shifts 2L + 48 cycles
+into the eight ``scan_in`` inputs, where L is the longest chain: a 24-bit
+marker, different for each chain, then runs of 1 to 16 equal bits of random
+length. The runs toggle the flip-flops about a quarter as often as random
+bits, which cut the simulation of the stitched netlist from 11 minutes to
+under 4, and their random lengths leave no period that a reordered chain
+could match. From cycle L of a chain of L flip-flops on, ``scan_out`` must
+equal the input of L cycles earlier, inverted when the chain has an odd
+number of inversions. An unknown output counts as wrong. Each chain's line gives the bits checked and the cycle
+in which the marker came out, which is the chain's length as simulated.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+Every flip-flop, latch and macro word starts unknown. ``scan_en``,
+``test_mode`` and every valid input are low, and ``desc_ready``,
+``s_axi_bready`` and ``s_axi_rready`` are high. Both resets are held low for 16
+``clk`` cycles (8 ``axi_clk`` cycles, against the minimum of 3 in Foglia-CCP
+ports and registers, Resets) and released together. The run goes on for 400
+cycles, past the 256-cycle memory clear, then writes ``T_LOW`` with its reset
+value and reads ``STATUS``. The outputs are sampled on every falling edge of
+``clk`` from the release to the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - output
+     - must be 0 or 1
+   * - ``cmp_ready``, ``desc_valid``, ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - in every cycle
+   * - ``s_axi_bresp``
+     - while ``s_axi_bvalid`` is high
+   * - ``s_axi_rresp``, ``s_axi_rdata``
+     - while ``s_axi_rvalid`` is high
+   * - ``desc_data``
+     - while ``desc_valid`` is high
+
+``scan_out`` and data outside its valid are not checked, because pipeline data
+registers have no reset. ``cmp_ready`` must also have risen by the end. The run
+prints for each control output the first cycle in which it is known and the
+first in which it is high.
+
+Gate-level results
+~~~~~~~~~~~~~~~~~~
+
+The final netlist did not exist yet when these runs were made, so
+``GATE_NETLIST`` named three earlier netlists of the flow: the synthesized
+one, the stitched one, and one written with ``write_verilog`` from the
+clock-tree database, which has the clock buffers and the buffers added by
+repair. Times are wall times of the make target on the shared machine, with
+Icarus Verilog 13.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - instances
+     - target
+     - wall time
+     - result
+   * - stitched
+     - 81,682
+     - ``scan-sim``
+     - 4 min 17 s
+     - pass
+   * - stitched
+     - 81,682
+     - ``xsim``
+     - 47 s
+     - pass
+   * - after the clock tree
+     - 88,582
+     - ``scan-sim``
+     - 4 min 7 s to 5 min 2 s
+     - pass
+   * - after the clock tree
+     - 88,582
+     - ``xsim``
+     - 43 s to 45 s
+     - pass
+   * - synthesized
+     - 77,579
+     - ``xsim``
+     - 43 s
+     - pass
+
+Every chain's marker came out after exactly its length in the chain file
+(946 or 945 cycles), and 994 or 995 bits were checked on each. After the clock
+tree the trace passes 281 to 611 buffers on each chain and no inverter. A run
+on the same netlist with the 20 ps output delay left out also passed.
+
+The reset run gave the same cycles on all three netlists. Cycles are counted on
+the falling edges of ``clk`` from 0, and the resets are released in cycle 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - known from cycle
+     - first high in cycle
+   * - ``cmp_ready``
+     - 2
+     - 274
+   * - ``desc_valid``
+     - 3
+     - never
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 4
+     - 22
+   * - ``s_axi_bvalid``
+     - 6
+     - 420, the write
+   * - ``s_axi_rvalid``
+     - 0
+     - 426, the read
+
+``cmp_ready`` rises 258 cycles after the release, after the memory clear. The
+write returned OKAY and ``STATUS`` read 0x403 (``enable`` 1, ``empty`` 1,
+``slot_shift`` 4) with OKAY.
+
+Both checks were seen to fail. For ``scan-sim-detects`` the generator swaps
+the ``SI`` pins of flip-flops 100 and 400 of chain 2 and ties the ``SI`` pin
+of flip-flop 300 of chain 5 to 0. The trace reports chain 2 with 646
+flip-flops against 946 and chain 5 as tied to a constant. In the simulation,
+chain 2 has 441 of 994 bits wrong with its marker after 646 cycles, chain 5 has
+464 of 995 bits wrong and no marker, and the other six chains pass. For
+``xsim-detects`` the generator ties the ``D`` pin of the core reset
+synchronizer's output flip-flop to X. ``cmp_ready`` and ``desc_valid`` are
+then X in every cycle from the release, ``STATUS`` reads 0x00000x0x, and the
+run ends with 827 errors. A missing netlist or chain file and a
+``GATE_TIMEOUT`` shorter than the compile or the run each failed the target
+with its own message.
+
 What is not covered
 -------------------
 
@@ -567,6 +970,8 @@ What is not covered
   32 entries.
 - ``TIME`` is checked within a window because the cycle in which the AXI side
   samples it is not specified.
-- Scan shift, ``test_mode`` and ``scan_out`` are not exercised. The runs are
-  functional, and unknown values are left to the gate-level runs of the
-  sign-off command, since Verilator simulates two states.
+- The bench runs do not exercise scan shift or ``scan_out``, and
+  ``test_mode`` only through its reset bypass. The runs are functional and
+  Verilator simulates two states, so scan shift and unknown values after
+  reset are left to the gate-level simulations above and to the gate-level
+  runs of the sign-off command.

@@ -61,6 +61,11 @@ names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[
 reason = "register addresses are word aligned, and the completion word's reserved bits are ignored"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]", "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies above bit 19, so the upper write data and the strobe of byte 3 are ignored"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10)"
