@@ -12,6 +12,12 @@ descriptors on the east edge. The ports, registers and the behaviour seen at
 them are given in Foglia-CCP ports and registers. This document gives the
 design behind them.
 
+The RTL is frozen as of commit d0938e0 (``rtl/`` unchanged since). The first
+full layout pass asked for no RTL change: its timing misses, if any, are
+closed in the layout, and the two open cases (S1 and D6 in Foglia-CCP design
+review) stay open against the frozen RTL. A change to the RTL from here on is
+an ECO with its own sign-off configuration.
+
 Units
 -----
 

@@ -26,4 +26,7 @@ set groute_adjustment {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_iterations 60
 
 # Detailed routing
-set route_iterations 64
+# The router reached 29 violations at its seventh iteration in route-02 and
+# made no progress in three more, so it stops after eight, and what is left
+# goes to an ECO on the routed database.
+set route_iterations 8

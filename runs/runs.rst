@@ -37,6 +37,34 @@ did not produce the figure.
      - -
      - 54.2%
      - 211.248 x 152.280
+   * - ``place-03``
+     - placement
+     - +133.7
+     - 0
+     - +20.7 (no repair)
+     - -
+     - -
+     - 54.2%
+     - 211.248 x 152.280
+   * - ``route-01``
+     - global route
+     - +30.5
+     - 0
+     - +5.9 (FF)
+     - not printed
+     - -
+     - 56.7%
+     - 211.248 x 152.280
+   * - ``route-02``
+     - detailed route, stopped
+     - +28.5 (global route)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 29 at iteration 7
+     - 55.8%
+     - 211.248 x 152.280
 
-Each run has its record in this folder (place-01.rst, place-02.rst), and the
-bench runs are in bench-01.rst.
+Each run has its record in this folder (place-01.rst to place-03.rst,
+route-01.rst and route-02.rst, rcfit-01.rst), and the bench runs are in
+bench-01.rst. From the clock tree on, hold is given at FF after repair.

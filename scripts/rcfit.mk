@@ -1,0 +1,80 @@
+# Layer RC fit and the global-route estimate check
+
+FLOW_BUILD ?= build/flow
+PYTHON ?= python3
+RCFIT_BUILD ?= build/rcfit
+RCFIT_THREADS ?= 2
+RCFIT_ROUTED ?= $(FLOW_BUILD)/route.odb
+RCFIT_GROUTED ?= $(FLOW_BUILD)/groute.odb
+RCFIT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+RCFIT_PLATFORM_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+RCFIT_RC ?= flow/layer_rc.tcl
+RCFIT_PATHS ?= 500
+RCFIT_RUN ?=
+RCFIT_TIMEOUT ?= 3600
+
+rcfit_scripts := scripts/rcfit
+rcfit_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
+  FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) DESIGN_JSON=$(DESIGN_JSON) RCFIT_THREADS=$(RCFIT_THREADS) \
+  RCFIT_BUILD=$(RCFIT_BUILD) RCFIT_ROUTED=$(RCFIT_ROUTED) RCFIT_GROUTED=$(RCFIT_GROUTED) \
+  RCFIT_RULES=$(RCFIT_RULES) RCFIT_SPEF=$(RCFIT_BUILD)/foglia_ccp.spef RCFIT_PATHS=$(RCFIT_PATHS)
+
+.PHONY: rc-fit rc-check rc-check-detects rcfit-force
+rcfit-force:
+
+# Run one OpenROAD step of the fit or the check, keeping its log
+# $(1) script, $(2) log, $(3) extra environment
+define rcfit_openroad
+	@echo "rcfit: $(1) started, log $(2)"
+	@$(rcfit_env) $(3) timeout $(RCFIT_TIMEOUT) openroad -no_init -exit $(rcfit_scripts)/$(1).tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^$(1): ' $(2); \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "rcfit: $(1) failed with status $$status"; exit 1; fi
+endef
+
+# Extract again only when the routed block or the rules change
+$(RCFIT_BUILD)/hash/extract.sha256: rcfit-force
+	@test -f $(RCFIT_ROUTED) || { echo "rcfit: $(RCFIT_ROUTED) is missing"; exit 1; }
+	@test -f $(RCFIT_RULES) || { echo "rcfit: $(RCFIT_RULES) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(RCFIT_ROUTED) $(RCFIT_RULES) $(rcfit_scripts)/extract.tcl > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "rcfit: routed block or rules changed"; fi
+
+$(RCFIT_BUILD)/foglia_ccp.spef: $(RCFIT_BUILD)/hash/extract.sha256
+	@rm -f $@ $(RCFIT_BUILD)/nets.tsv
+	$(call rcfit_openroad,extract,$(RCFIT_BUILD)/extract.log)
+
+# Fit the layers and write the flow's layer RC
+rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef
+	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --platform-rc $(RCFIT_PLATFORM_RC) \
+	  --routed $(RCFIT_ROUTED) --run "$(RCFIT_RUN)" --output flow/layer_rc.tcl --report $(RCFIT_BUILD)/fit.txt
+
+# Compare the global-route estimate with extraction on the worst paths
+# $(1) layer RC file, $(2) output folder
+define rcfit_check
+	@test -f $(RCFIT_GROUTED) || { echo "rc-check: FAIL $(RCFIT_GROUTED) is missing"; exit 1; }
+	@test -f $(1) || { echo "rc-check: FAIL $(1) is missing"; exit 1; }
+	@mkdir -p $(2)
+	@rm -f $(2)/estimated.json $(2)/pairs.tsv $(2)/extracted.txt $(2)/paths.tsv $(2)/rc_check.txt
+	$(call rcfit_openroad,estimate,$(2)/estimate.log,RCFIT_RC=$(1) RCFIT_OUT=$(2))
+	@$(PYTHON) $(rcfit_scripts)/paths.py select --out $(2) --count $(RCFIT_PATHS)
+	$(call rcfit_openroad,extracted,$(2)/extracted.log,RCFIT_OUT=$(2))
+	@$(PYTHON) $(rcfit_scripts)/paths.py compare --out $(2) --count $(RCFIT_PATHS) --rc $(1)
+endef
+
+rc-check: $(RCFIT_BUILD)/foglia_ccp.spef
+	$(call rcfit_check,$(RCFIT_RC),$(RCFIT_BUILD)/check)
+
+# Show that the check fails on a layer RC scaled by 1.5
+rc-check-detects: $(RCFIT_BUILD)/foglia_ccp.spef
+	@mkdir -p $(RCFIT_BUILD)/tests
+	@$(PYTHON) tests/cases/rc_scaled.py $(RCFIT_RC) 1.5 $(RCFIT_BUILD)/tests/layer_rc_scaled.tcl
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rcfit-scaled-check > $(RCFIT_BUILD)/tests/check.log 2>&1; status=$$?; \
+	  grep -E '^rc-check: ' $(RCFIT_BUILD)/tests/check.log; \
+	  if [ $$status -eq 0 ]; then echo "rcfit: rc-check passed a layer RC scaled by 1.5"; exit 1; fi; \
+	  grep -q '^rc-check: FAIL [0-9]* of [0-9]* paths are more than' $(RCFIT_BUILD)/tests/check.log || \
+	    { tail -n 20 $(RCFIT_BUILD)/tests/check.log; echo "rcfit: rc-check failed for another reason"; exit 1; }; \
+	  echo "rcfit: rc-check caught the scaled layer RC"
+
+.PHONY: rcfit-scaled-check
+rcfit-scaled-check:
+	$(call rcfit_check,$(RCFIT_BUILD)/tests/layer_rc_scaled.tcl,$(RCFIT_BUILD)/tests)

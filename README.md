@@ -21,8 +21,9 @@ between them.
 | `doc/interface.rst` | ports, registers and the behaviour seen at them |
 | `doc/plan.rst` | the design specification: arithmetic, pipeline, memories, calendar, configuration, resets, unit designs |
 | `doc/design_review.rst` | the review table, R1 to R12, the second review's S1 to S4 and later findings |
-| `doc/verification.rst` | the testbench runs and what each one checks |
+| `doc/verification.rst` | the testbench runs, coverage, the gate-level simulations and the project's own physical checks |
 | `doc/models.rst` | the Murphi models of the calendar and what they decided |
+| `doc/integration.rst` | the hand-off views and what an integrator needs to know |
 | `runs/runs.rst` | the table of runs, with a record for each run that decided something |
 
 ## Tools
@@ -36,18 +37,27 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command: `signoff run` on the lock, design, bench and mutants |
-| `make bench` | lock, design and bench only |
+| `make test` | the test command: `signoff run` on the lock, design, bench, coverage and mutants |
+| `make bench`, `make coverage` | lock, design and bench; coverage alone |
 | `make place` | synthesis, scan flip-flop swap, floorplan, taps, power grid and placement into `build/flow` |
-| `make flow-ci` | placement plus the CI checks of the placed block |
+| `make tree`, `make stitch`, `make cts` | clock trees, scan chains by leaf clock net, repair at SS and FF |
+| `make groute`, `make route`, `make final` | global and detailed routing, fill, netlist, DEF and GDS |
+| `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
+| `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails |
+| `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
+| `make scan-sim`, `make xsim` | scan shift through all eight chains, and the four-state reset simulation, on the final netlist |
+| `make rc-fit`, `make rc-check` | layer RC fit against OpenRCX, and the 500-worst-path check after global route |
+| `make flow-ci` | placement and scan stitching plus the CI checks of the placed block |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the placed block to the floorplan and scan targets |
+| `make check-floorplan` | holds the stitched block to the floorplan and scan targets |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything that `.ci/run` runs |
 
 Every stage redoes itself when the content of its inputs changes. Make
 `build/` a link to a folder outside the checkout to keep results between
-checkouts.
+checkouts. Each own check, simulation and the views check has a `-detects`
+target that runs it on a damaged input from `tests/cases` and expects it to
+fail.
 
 ## Targets and results
 
@@ -59,12 +69,19 @@ checkouts.
 | link latency | at most 28 cycles | 26 | `make test`, final commit |
 | mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, final commit |
 | mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, final commit |
-| setup WNS after placement, SS, func, OCV, scan flip-flops and clock gates in | within about 60 ps of 0 | +74.0 ps, TNS 0 | `place-02`, 6c47e0b |
-| starting utilization | 54% | 54.04% | `place-02`, 6c47e0b |
-| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40) | `place-02`, 6c47e0b |
-| SLVT share | at most 28% | 0% | `place-02`, 6c47e0b |
-| placed instances | about 50,000 planned | 81,689, of them 6,396 taps | `place-02`, 6c47e0b |
-| `signoff run --early` on the placed database | constraints and taps | PARTIAL, 5 checks pass, none fail | `place-01` database, 8560c18 |
+| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +133.7 ps, TNS 0 | `place-03`, CI run of c98168a |
+| setup WNS at SS after global route (propagated clocks, estimate) | met at sign-off | +28.5 ps, TNS 0 | `route-02`, 6a5b18a |
+| hold at FF after global route (estimate) | met at sign-off | +2.3 ps | `route-02`, 6a5b18a |
+| clock trees matched | within 20 ps at SS and FF | 10.9 ps at SS, 0.2 ps at FF (placement estimate) | `route-02`, 6a5b18a |
+| scan | eight chains of equal length | 945 to 946 flip-flops, one lock-up latch | `route-02`, 6a5b18a |
+| starting utilization | 54% | 54.04% | `place-03` |
+| utilization after global route | | 55.81% | `route-02` |
+| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `place-03` |
+| SLVT share | at most 28% | 50 of 78,953 cells (0.1%) after global route | `route-02` |
+| placed instances | about 82,000 (corrected plan), at most 100,000 | 85,361 after global route, 6,396 of them taps | `route-02` |
+| detailed routing | no violation | 29 violations left at iteration 7, run stopped | `route-02` |
+| coverage | 90% of lines and branches | 922 of 922 lines, 444 of 444 branches | `make test`, c98168a |
+| `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of c98168a |
 
 The "final commit" rows come from `make test` in a fresh clone of the last
 commit's bench and RTL (twelve runs, 16 of 16 bench items). The bench figures
@@ -82,11 +99,21 @@ size is about 82,000 placed instances, below the specification's ceiling of
 
 ## What is closed and what is open
 
-The block is not signed off. It has been taken through placement, and not yet
-through the clock tree, routing, GDS or the hand-off views, so most sign-off
-checks have not run. Closed so far: the bench with its four figures, the
-mutant check, the placed timing at SS with ideal clocks, and the early
-constraint check. Open items stand in `signoff/pending`:
+The block is not signed off, and no full sign-off run has been made. The
+first full layout pass (`route-02`) went through the clock trees, the repair
+at SS and FF and global routing with timing met on the estimates, but the
+detailed router stopped improving at 29 violations (shorts and spacing on M3
+and M2) after seven iterations, and the run was stopped before it wrote a
+routed database. So the GDS, the hand-off views, the full `signoff run`, the
+project's own checks on the final block, the scan shift and four-state
+simulations of the final netlist and the RC fit on the whole block have not
+been made. Each of these has a make target, and each was run on earlier
+databases or netlists (see the verification document and `runs/`). The route
+stage now stops after eight iterations, and the violations left are for a
+scripted ECO on the routed database.
+
+The RTL is frozen (see the design specification). Open items stand in
+`signoff/pending`:
 
 - Second-review case S1. A flow placed at the calendar limit with two pending
   segments is released before its first segment is due. The fix needs a
@@ -94,14 +121,19 @@ constraint check. Open items stand in `signoff/pending`:
   memory has to change. The check runs as the variant `foglia_ccp-s1`.
 - Finding D6. With every flow in one set B bank at full load, the release
   walk is starved by admissions. It runs as the variant `foglia_ccp-bank`.
+- The project's own checks, the gate-level simulations, the RC check and the
+  views, each under its make target's name, until they have run on a routed
+  block.
 
 `make open-cases` runs both variants, which stay open (exit 0) while their
 rows stand. The 26-bit time wrap of review finding R6 and case S2 needs 2^25
-cycles and is not simulated. The floorplan to placement loss of `place-02`
-(225.8 ps) is above its 180 ps margin, so the stage-margin target is not met
-yet.
+cycles and is not simulated. Every session that times the design warns that
+the generated clock `axi_clk` has no path from `core_clk` (STA-1062),
+because it is defined on its own port with `clk` as its source. The timing
+between the two clocks is then taken from their waveforms, aligned at the
+ports, which is what the chip provides.
 
 CI (`.ci/run`) installs its Debian packages, then runs `make test`, `make
-open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. The flow
-through placement takes most of its time, about an hour on this machine,
-above the 20 minutes aimed at.
+open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. It took
+63 minutes in a clean clone of c98168a, most of it in placement, above the 20
+minutes aimed at.
