@@ -176,6 +176,9 @@ $(FLOW_BUILD)/final/foglia_ccp.odb: $(flow_hash)/final.sha256
 	  status=$$?; grep -E '^gds: ' $(flow_logs)/gds.log; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(flow_logs)/gds.log; rm -f $@; exit 1; fi
 
+# The GDS is written by the same recipe, after the database.
+$(FLOW_BUILD)/final/foglia_ccp.gds: $(FLOW_BUILD)/final/foglia_ccp.odb ;
+
 final gds: $(FLOW_BUILD)/final/foglia_ccp.odb
 
 # Timing reports at the setup corner
