@@ -75,7 +75,7 @@ fail.
 | clock trees matched | within 20 ps at SS and FF | 10.9 ps at SS, 0.2 ps at FF (placement estimate) | `route-02`, 6a5b18a |
 | scan | eight chains of equal length | 945 to 946 flip-flops, one lock-up latch | `route-02`, 6a5b18a |
 | starting utilization | 54% | 54.04% | `place-03` |
-| utilization after global route | | 55.81% | `route-02` |
+| utilization after global route | no end limit set yet | 55.81% | `route-02` |
 | outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `place-03` |
 | SLVT share | at most 28% | 50 of 78,953 cells (0.1%) after global route | `route-02` |
 | placed instances | about 82,000 (corrected plan), at most 100,000 | 85,361 after global route, 6,396 of them taps | `route-02` |
