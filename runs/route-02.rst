@@ -67,8 +67,11 @@ views and the full sign-off run were therefore not made in this pass.
 
 The route stage now stops after eight iterations, and the violations that
 are left are to be fixed by a scripted ECO on the routed database. A second
-detailed route of the same global route, stopped after five iterations, was
-started on 14 threads to locate them. The locations of the 29 violations are
-not known yet, since the router writes its report only at its end. The shorts
+detailed route of the same global route, set to stop after five iterations,
+was started on 14 threads to locate them. It gave the same counts (30,287
+after the first iteration, 6,919 after the second), and it was stopped in its
+third iteration when the working time ran out. The locations of the 29
+violations are therefore not known yet, since the router writes its report
+only at its end. The shorts
 on M3 may lie at the supply via stacks that join the M2 rails to the M9 straps
 through every layer between, which is the first thing to look at.
