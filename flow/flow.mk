@@ -29,7 +29,7 @@ flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: stitch tree cts cts-report groute route final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
+.PHONY: stitch tree cts cts-report groute route eco final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
   check-floorplan check-floorplan-detects flow-ci-detects FORCE
 FORCE:
 
@@ -166,8 +166,16 @@ $(FLOW_BUILD)/route.odb: $(flow_hash)/route.sha256
 
 route: $(FLOW_BUILD)/route.odb
 
+$(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(flow_scripts)/eco.tcl $(flow_layout_session) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/eco.odb: $(flow_hash)/eco.sha256
+	$(call flow_openroad,eco,$(FLOW_TIMEOUT_ROUTE))
+
+eco: $(FLOW_BUILD)/eco.odb
+
 # Fill, netlist and GDS
-$(flow_hash)/final.sha256: $(FLOW_BUILD)/route.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE
+$(flow_hash)/final.sha256: $(FLOW_BUILD)/eco.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/final/foglia_ccp.odb: $(flow_hash)/final.sha256

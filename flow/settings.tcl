@@ -77,8 +77,11 @@ set supply_pin_layer M9
 # The kit's spacing rules need these via pitches between the upper layers.
 set cut_pitch_rails {0.114 0.114}
 set cut_pitch_straps {0.114 0.114}
-# Narrow stacks leave the signal tracks under each strap mostly free.
-set rail_via_columns 4
+# The rails join the M9 straps through a via stack at each crossing, whose
+# pads on M3 and M7 run across those layers' tracks. With four cuts a stack
+# (about 0.4 um wide, some 8,800 stacks) the detailed router of route-02 was
+# left with 27 violations, all on M2 and M3, so each stack has one cut.
+set rail_via_columns 1
 set macro_via_columns 8
 # The platform gives M8 and M9 no resistance, which stops drop analysis.
 set layer_resistance(M8) 8.4e-3

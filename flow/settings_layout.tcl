@@ -27,6 +27,7 @@ set groute_iterations 60
 
 # Detailed routing
 # The router reached 29 violations at its seventh iteration in route-02 and
-# made no progress in three more, so it stops after eight, and what is left
-# goes to an ECO on the routed database.
+# made no progress in three more, so it stops after eight, and the nets that
+# are left are rerouted on the routed database.
 set route_iterations 8
+set eco_rounds 3

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_kit $corner_setup $vt_flavors
-read_db [file join $build route.odb]
+read_db [file join $build eco.odb]
 
 # Fill the empty sites
 # Decap cells are left out, since after routing they can break spacing to
