@@ -31,3 +31,8 @@ set groute_iterations 60
 # are left are rerouted on the routed database.
 set route_iterations 8
 set eco_rounds 3
+
+# Routed block
+# The placer spreads cells to a density of 0.62, so a routed block above that
+# utilization has grown by repair beyond what its placement allowed for.
+set utilization_end_limit 0.62
