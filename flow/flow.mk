@@ -29,7 +29,7 @@ flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: stitch tree cts cts-report groute route eco final gds synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
+.PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
   check-floorplan check-floorplan-detects flow-ci-detects FORCE
 FORCE:
 
@@ -188,6 +188,12 @@ $(FLOW_BUILD)/final/foglia_ccp.odb: $(flow_hash)/final.sha256
 $(FLOW_BUILD)/final/foglia_ccp.gds: $(FLOW_BUILD)/final/foglia_ccp.odb ;
 
 final gds: $(FLOW_BUILD)/final/foglia_ccp.odb
+
+# Routed layout picture
+$(FLOW_BUILD)/final/foglia_ccp.png: $(FLOW_BUILD)/final/foglia_ccp.gds $(flow_scripts)/layout_image.py
+	@$(flow_env) timeout $(FLOW_TIMEOUT_STAGE) $(FLOW_PYTHON) $(flow_scripts)/layout_image.py
+
+layout-image: $(FLOW_BUILD)/final/foglia_ccp.png
 
 # Timing reports at the setup corner
 define flow_report

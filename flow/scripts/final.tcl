@@ -6,8 +6,16 @@ read_db [file join $build eco.odb]
 
 # Fill the empty sites
 # Decap cells are left out, since after routing they can break spacing to
-# the wires above them.
-set fillers [lsearch -all -inline $fill_cells FILLER*]
+# the wires above them. The placer fills beside each cell with fillers of
+# its own Vt, so every flavor's fillers are offered.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER" && [string match FILLER* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
