@@ -5,6 +5,9 @@ read_kit $corner_setup $vt_flavors
 read_db [file join $build route.odb]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# Mend the supply vias that the deck rejects
+source [file join $scripts grid_repair.tcl]
+
 # Read the markers of a router report and the signal nets they name
 # Supply nets keep their wires, so a marker between a signal and a strap is
 # mended by moving the signal.
