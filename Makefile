@@ -30,7 +30,7 @@ early: place
 ci: test open-cases flow-ci early check-floorplan
 
 # Layout, views and the full sign-off
-layout: final views
+layout: final layout-image views
 
 signoff-run: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full

@@ -41,7 +41,8 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | `make bench`, `make coverage` | lock, design and bench; coverage alone |
 | `make place` | synthesis, scan flip-flop swap, floorplan, taps, power grid and placement into `build/flow` |
 | `make tree`, `make stitch`, `make cts` | clock trees, scan chains by leaf clock net, repair at SS and FF |
-| `make groute`, `make route`, `make final` | global and detailed routing, fill, netlist, DEF and GDS |
+| `make groute`, `make route`, `make eco`, `make final` | global and detailed routing, the repair of supply vias and of the nets that the router left with violations, fill, netlist, DEF and GDS |
+| `make layout-image` | a picture of the routed GDS, `build/flow/final/foglia_ccp.png` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
 | `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails |
 | `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
