@@ -40,8 +40,12 @@ proc marked_nets {report} {
 }
 
 # Reroute the marked nets until no marker is left
-# The nets keep their global-route guides in the database, and the router
-# takes the other nets' wires as they stand.
+# The marked nets keep their global-route guides, and every other net keeps
+# its wires but loses its guides, so that the router's first pass routes the
+# marked nets alone and later passes rip up only around their markers. With
+# all guides kept, the router routes the whole block again. A net that has
+# lost its guides keeps its wires in a later round too, and the router's
+# repair passes mend it in place.
 set report [file join $build reports route_drc.rpt]
 lassign [marked_nets $report] markers nets
 puts "eco: $markers markers after detailed routing, on [llength $nets] signal nets"
@@ -52,8 +56,13 @@ for {set round 1} {$markers > 0 && $round <= $eco_rounds} {incr round} {
   }
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
       odb::dbWire_destroy $wire
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {$net ni $nets} {
+      $net clearGuides
     }
   }
   set report [file join $build reports eco_drc_$round.rpt]
