@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/foglia_ccp.toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?=
 
 .PHONY: all test bench coverage open-cases early ci signoff signoff-run layout clean
 
@@ -33,7 +34,7 @@ ci: test open-cases flow-ci early check-floorplan
 layout: final layout-image views
 
 signoff-run: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 # Run every check even when one fails, and fail at the end
 signoff: layout

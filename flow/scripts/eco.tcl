@@ -8,20 +8,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Mend the supply vias that the deck rejects
 source [file join $scripts grid_repair.tcl]
 
-# Read the markers of a router report and the signal nets they name
-# Supply nets keep their wires, so a marker between a signal and a strap is
-# mended by moving the signal.
-proc marked_nets {report} {
+# Read the markers of a router report
+# Each marker is a list of its layer, its box in database units and its nets.
+proc read_markers {report} {
   if {![file exists $report]} {
     error "eco: router report $report is missing"
   }
   set block [ord::get_db_block]
-  set markers 0
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
   set nets {}
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" $line]} {
-      incr markers
+      set nets {}
     } elseif {[regexp {^\s*srcs:} $line]} {
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
@@ -29,27 +29,107 @@ proc marked_nets {report} {
           close $file
           error "eco: net $name of $report is not in the database"
         }
-        if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-          lappend nets $net
-        }
+        lappend nets $net
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+        match x1 y1 x2 y2 layer]} {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      lappend markers [list $layer $box $nets]
+    } elseif {[string trim $line] ne ""} {
+      close $file
+      error "eco: unparsed line in $report: $line"
     }
   }
   close $file
-  return [list $markers $nets]
+  return $markers
 }
 
-# Reroute the marked nets until no marker is left
+# Find the shapes of one net's rail stacks near a box
+# Rail stacks are a via on each cut from V2 to V8, with small patches on the
+# layers between, while rails and straps run far longer than any patch.
+proc stack_shapes {net box reach} {
+  lassign $box x1 y1 x2 y2
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} continue
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M1"} continue
+      } else {
+        if {[$shape xMax] < $x1 - $reach || [$shape xMin] > $x2 + $reach} continue
+        if {[$shape yMax] < $y1 - $reach || [$shape yMin] > $y2 + $reach} continue
+        if {[[$shape getTechLayer] getName] in {M1 M2 M9}} continue
+        if {[$shape getDX] > $::stack_patch_limit || [$shape getDY] > $::stack_patch_limit} continue
+      }
+      lappend shapes $shape
+    }
+  }
+  return $shapes
+}
+
+# Drop each rail stack that a marker names
+# A marker between a signal and a patch of a rail stack is cleared by
+# removing that whole stack. The rail still reaches its straps through the
+# stacks at the other straps, 10.8 um away on either side.
+set block [ord::get_db_block]
+set stack_patch_limit [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set markers [read_markers [file join $build reports route_drc.rpt]]
+set left {}
+set dropped 0
+foreach marker $markers {
+  lassign $marker layer box nets
+  set shapes {}
+  foreach net $nets {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set near [stack_shapes $net $box 60]
+    set patches {}
+    foreach shape $near {
+      if {![$shape isVia]} {
+        lappend patches $shape
+      }
+    }
+    if {[llength $patches] == 0} continue
+    set patch [lindex $patches 0]
+    set x [expr {([$patch xMin] + [$patch xMax]) / 2}]
+    set y [expr {([$patch yMin] + [$patch yMax]) / 2}]
+    lappend shapes {*}[stack_shapes $net [list $x $y $x $y] 40]
+  }
+  if {[llength $shapes] == 0} {
+    lappend left $marker
+    continue
+  }
+  foreach shape [lsort -unique $shapes] {
+    odb::dbSBox_destroy $shape
+  }
+  puts "eco: dropped a rail stack of [llength [lsort -unique $shapes]] shapes at $x $y for a marker on $layer"
+  incr dropped
+}
+puts "eco: [llength $markers] markers after detailed routing, $dropped cleared by dropping a rail stack"
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Reroute the nets of the markers that are left
 # The marked nets keep their global-route guides, and every other net keeps
 # its wires but loses its guides, so that the router's first pass routes the
 # marked nets alone and later passes rip up only around their markers. With
-# all guides kept, the router routes the whole block again. A net that has
-# lost its guides keeps its wires in a later round too, and the router's
-# repair passes mend it in place.
-set report [file join $build reports route_drc.rpt]
-lassign [marked_nets $report] markers nets
-puts "eco: $markers markers after detailed routing, on [llength $nets] signal nets"
-for {set round 1} {$markers > 0 && $round <= $eco_rounds} {incr round} {
+# all guides kept, the router routes the whole block again. Each pass still
+# takes about as long as a pass of the full route.
+set nets {}
+foreach marker $left {
+  foreach net [lindex $marker 2] {
+    if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
+puts "eco: [llength $left] markers left for rerouting, on [llength $nets] signal nets"
+for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
   if {[llength $nets] == 0} {
     puts "eco: the markers name no signal net"
     break
@@ -60,7 +140,7 @@ for {set round 1} {$markers > 0 && $round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {$net ni $nets} {
       $net clearGuides
     }
@@ -70,8 +150,16 @@ for {set round 1} {$markers > 0 && $round <= $eco_rounds} {incr round} {
   if {![file exists $report]} {
     close [open $report w]
   }
-  lassign [marked_nets $report] markers nets
-  puts "eco: round $round rerouted nets, $markers markers left, on [llength $nets] signal nets"
+  set left [read_markers $report]
+  set nets {}
+  foreach marker $left {
+    foreach net [lindex $marker 2] {
+      if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "eco: round $round rerouted nets, [llength $left] markers left, on [llength $nets] signal nets"
 }
 check_antennas -report_file [file join $build reports antenna.rpt]
 
