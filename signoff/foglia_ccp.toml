@@ -39,17 +39,13 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the eight chains are stitched by placement"
 
 # Reset ports
+# In the shift mode test_mode bypasses the synchronizers and the SDC times
+# both resets as inputs, so they cross only in the functional mode.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously by the chip's reset controller and enters its domain through ccp_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the resets are controllable during test"
 
 [power]
 workload = "test=workload"
@@ -110,3 +106,19 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 1.08]
 output_ns = [0.0, 1.08]
+
+# Scan ports, which the specification gives no budget
+# The tester drives scan_in and samples scan_out a quarter of the core period
+# from the clock edge in the functional mode, and a fifth of the shift period
+# in the shift mode, as the SDC of each mode sets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
