@@ -423,8 +423,11 @@ The standard-cell rails are followpins on M1 and M2. Straps of 1.2 um at a
 10.8 um pitch run on M8 and M9, with via stacks down to the rails and onto
 each macro's M4 supply pins. The block's supply pins are on M9. The
 specification allows 3% of static IR drop per rail at SS, with 4.0 mW for each
-256x64 macro and 2.5 mW for each 256x32 macro. The drop has not been analysed
-yet, because the block has not been routed.
+256x64 macro and 2.5 mW for each 256x32 macro. Each rail stack has one cut
+a layer. Where a rail runs under an M8 strap of the other net, the strap has
+a hole around the rail's stack, since the straps run along the rows. On the
+routed block of ``route-03`` the drop is 4.49% on VDD and 7.62% on VSS, at
+the macros, so the grid misses the limit and has to change.
 
 Clock trees and scan
 --------------------

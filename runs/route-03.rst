@@ -66,6 +66,16 @@ M8 to M9 array. The repair stage narrows the 276 macro arrays to four cuts
 and drops the 1,057 rail stack V8 vias inside strap crossings. drc and grid
 then passed on the same copy.
 
+The first full sign-off run of this block (``signoff-01`` below) then
+found VDD shorted to VSS on M8, in lvs and in routing. The M8 straps run
+along the rows, so a rail under an M8 strap of the other net has no way up
+but through that strap, and pdngen ran its stacks straight through it, at
+1,008 places. Dropping those stacks left the rails under the straps
+unconnected (PSM-0069). The repair stage now cuts a hole with 80 nm of
+clearance around each such stack's M8 patch instead, and the strap keeps its
+own M9 crossings between the holes. ``check_power_grid`` passes on both
+supplies after all of these edits.
+
 Result
 ------
 
@@ -89,3 +99,70 @@ stopped with DPL-0050 beside SLVT cells when it had only the LVT ones.
      - 50 of 78,986 cells (0.06%)
    * - signal wire
      - 553,370 um (M2 115,329, M3 191,812, M4 136,181, M5 62,188, M6 39,880, M7 7,978), 927,264 vias
+
+Sign-off
+--------
+
+``signoff-01`` was ``signoff run signoff/foglia_ccp.toml --record`` on the
+block as the repair stage of commit 494ea6e left it. It failed lvs and
+routing (VDD shorted to VSS on M8, above), sdc (the scan ports had no
+budget), crossings (a shift-mode entry for the resets that matched nothing),
+rtl, ir and electrical. ``signoff-02`` is the same command on the block of
+commit e9808d5, after the M8 holes, the scan port budgets and the crossing
+entry. Its verdict is FAIL, with 25 checks passed and rtl, ir and electrical
+failed, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup
+     - worst hold
+   * - func, SS
+     - +4.9 ps (macro B0 write data ``wd_in[19]``)
+     - +15.7 ps
+   * - func, TT
+     - +277.3 ps
+     - +9.6 ps
+   * - func, FF
+     - +344.6 ps
+     - +3.6 ps
+   * - shift, SS
+     - +2,201.6 ps
+     - +15.7 ps
+   * - shift, TT
+     - +2,282.6 ps
+     - +9.6 ps
+   * - shift, FF
+     - +2,327.2 ps
+     - +3.6 ps
+
+TNS is 0 in every mode and corner. The worst paths are in
+``route-03-paths.txt``. Setup at SS fell from +29.5 ps on the global-route
+estimate to +4.9 ps extracted. The other figures of ``signoff-02``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lvs, routing, drc (71 of 352 windows), grid, placement, macros
+     - pass; no router marker, no short or open
+   * - electrical
+     - 12 pins over the 320 ps slew limit at SS, worst 328.4 ps
+   * - ir
+     - 4.49% (28.3 mV) on VDD at macro A2, 7.62% (48.0 mV) on VSS at macro B2, limit 3%
+   * - power
+     - 83.37 mW
+   * - rtl
+     - 2,398 of 7,582 registers and 308 of 772 macro inputs differ from the RTL in the random runs, while equiv against the synthesized netlist passes
+   * - bench, coverage, mutants, gatesim, equiv, crossings, sdc, clocks
+     - pass
+
+The project's own checks on the same block: SLVT 0.06%, utilization 54.04%
+and 55.82%, 85,394 placed instances and the clock script (offset between
+the trees +2.0 ps at SS and -5.0 ps at FF, skew at the core registers 60.2
+ps at SS) pass, as do the scan shift and four-state simulations of the final
+netlist and the views check. The stage-margin check fails (49.5 ps lost from
+the tree stage to global route, margin 40), and so does the RC check
+(``rcfit-02``).

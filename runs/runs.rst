@@ -64,7 +64,16 @@ did not produce the figure.
      - 29 at iteration 7
      - 55.8%
      - 211.248 x 152.280
+   * - ``route-03``
+     - GDS and full sign-off (``signoff-02``)
+     - +4.9 (extracted)
+     - 0
+     - +3.6 (FF, extracted)
+     - 0
+     - 0 after repair (2 at pass 8)
+     - 55.8%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-03.rst,
-route-01.rst and route-02.rst, rcfit-01.rst), and the bench runs are in
+route-01.rst to route-03.rst, rcfit-01.rst and rcfit-02.rst), and the bench runs are in
 bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -9,7 +9,7 @@ foglia_ccp,core_area_um2,30617.1
 foglia_ccp,die_area_um2,32168.8
 foglia_ccp,excepted_endpoints,24
 foglia_ccp,exceptions,8
-foglia_ccp,hold_slack_ns,0.003647
+foglia_ccp,hold_slack_ns,0.003646
 foglia_ccp,max_delays_ns,6.2047
 foglia_ccp,period_ns,1.2047
 foglia_ccp,power_mw,83.3702

@@ -44,7 +44,7 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | `make groute`, `make route`, `make eco`, `make final` | global and detailed routing, the repair of supply vias and of the nets that the router left with violations, fill, netlist, DEF and GDS |
 | `make layout-image` | a picture of the routed GDS, `build/flow/final/foglia_ccp.png` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
-| `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails |
+| `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
 | `make scan-sim`, `make xsim` | scan shift through all eight chains, and the four-state reset simulation, on the final netlist |
 | `make rc-fit`, `make rc-check` | layer RC fit against OpenRCX, and the 500-worst-path check after global route |
@@ -71,16 +71,22 @@ fail.
 | mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, final commit |
 | mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, final commit |
 | setup WNS at SS, func, after placement (ideal clocks) | stage margins | +133.7 ps, TNS 0 | `place-03`, CI run of c98168a |
-| setup WNS at SS after global route (propagated clocks, estimate) | met at sign-off | +28.5 ps, TNS 0 | `route-02`, 6a5b18a |
-| hold at FF after global route (estimate) | met at sign-off | +2.3 ps | `route-02`, 6a5b18a |
-| clock trees matched | within 20 ps at SS and FF | 10.9 ps at SS, 0.2 ps at FF (placement estimate) | `route-02`, 6a5b18a |
-| scan | eight chains of equal length | 945 to 946 flip-flops, one lock-up latch | `route-02`, 6a5b18a |
-| starting utilization | 54% | 54.04% | `place-03` |
-| utilization after global route | no end limit set yet | 55.81% | `route-02` |
-| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `place-03` |
-| SLVT share | at most 28% | 50 of 78,953 cells (0.1%) after global route | `route-02` |
-| placed instances | about 82,000 (corrected plan), at most 100,000 | 85,361 after global route, 6,396 of them taps | `route-02` |
-| detailed routing | no violation | 29 violations left at iteration 7, run stopped | `route-02` |
+| setup WNS after global route (estimate) | met at sign-off | +29.5 ps at SS, TNS 0 | `route-03`, e9808d5 |
+| setup WNS, extracted, func | met | +4.9 ps at SS, +277.3 ps at TT, +344.6 ps at FF, TNS 0 | `signoff-02`, e9808d5 |
+| setup WNS, extracted, shift | met | +2,201.6 ps at SS, +2,282.6 ps at TT, +2,327.2 ps at FF, TNS 0 | `signoff-02`, e9808d5 |
+| hold, extracted, both modes | met | +15.7 ps at SS, +9.6 ps at TT, +3.6 ps at FF | `signoff-02`, e9808d5 |
+| clock trees matched | within 20 ps at SS and FF | +2.0 ps at SS, -5.0 ps at FF (extracted) | `make check-clocks` on `route-03` |
+| scan | eight chains of equal length | 945 to 946 flip-flops, one lock-up latch; shift simulation of the final netlist passes | `route-03` |
+| starting utilization | 54% | 54.04% | `route-03` |
+| end utilization | at most 62% (flow settings) | 55.82% | `route-03` |
+| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `route-03` |
+| SLVT share | at most 28% | 50 of 78,986 cells (0.06%) | `route-03` |
+| placed instances | about 82,000 (corrected plan), at most 100,000 | 85,394 (78,986 cells, 6,396 taps, 12 macros), fill not counted | `route-03` |
+| detailed routing | no violation | 2 markers after 8 passes, 0 after the repair stage; routing, lvs and drc pass | `route-03`, `signoff-02` |
+| static IR drop | at most 3% a rail | 4.49% on VDD, 7.62% on VSS, at the macros | `signoff-02` (open) |
+| slew at SS | at most 320 ps (SDC) | 12 pins over, worst 328.4 ps | `signoff-02` (open) |
+| layer RC estimate after global route | 500 worst paths within 5% | 75 of 500 over, worst +6.39% | `rcfit-02` (open) |
+| power at SS | no limit | 83.37 mW | `signoff-02` |
 | coverage | 90% of lines and branches | 922 of 922 lines, 444 of 444 branches | `make test`, c98168a |
 | `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of c98168a |
 
@@ -100,18 +106,31 @@ size is about 82,000 placed instances, below the specification's ceiling of
 
 ## What is closed and what is open
 
-The block is not signed off, and no full sign-off run has been made. The
-first full layout pass (`route-02`) went through the clock trees, the repair
-at SS and FF and global routing with timing met on the estimates, but the
-detailed router stopped improving at 29 violations (shorts and spacing on M3
-and M2) after seven iterations, and the run was stopped before it wrote a
-routed database. So the GDS, the hand-off views, the full `signoff run`, the
-project's own checks on the final block, the scan shift and four-state
-simulations of the final netlist and the RC fit on the whole block have not
-been made. Each of these has a make target, and each was run on earlier
-databases or netlists (see the verification document and `runs/`). The route
-stage now stops after eight iterations, and the violations left are for a
-scripted ECO on the routed database.
+The block is routed and streamed, and a full sign-off run has been made on
+it, but it does not pass. `route-03` routed it with 2 router markers left after eight passes,
+which the repair stage cleared, and `signoff-02` (`signoff run
+signoff/foglia_ccp.toml --record`, commit e9808d5) passed 25 checks, among
+them slack in both modes at SS, TT and FF, lvs, routing, drc, grid, power,
+equiv, crossings and gatesim. It failed three, which stand in
+`signoff/pending`: static IR drop at the macros, 12 pins over the slew limit
+at SS, and the rtl check, whose random runs find registers and macro inputs
+of the final netlist that differ from the RTL although equiv against the
+synthesized netlist passes. The cause of that last one is not found yet.
+
+The repair stage (`make eco`) mends what the router and pdngen left. It
+narrows the macro grid's via arrays, drops rail stack V8 cuts inside the
+strap grid's arrays, cuts holes in the M8 straps where the other net's rail
+stacks pass (1,008 places, which pdngen had shorted), and removes a rail
+stack where a router marker names it. Rerouting marked signal nets is in the
+stage too, but one pass of it takes as long as a pass of the full route.
+drc is sampled by `signoff` on 71 of the die's 352 windows. The routed
+layout is drawn in `doc/layout.png` by `make layout-image`.
+
+`make signoff` has not yet been run from an empty build folder. Its parts
+were run one at a time on the build of `route-03`, whose detailed route ran
+on 14 threads by a direct call of the stage (the settings give 8); a
+detailed route of the same global route on 8 and on 14 threads gave the same
+marker counts in `route-02`.
 
 The RTL is frozen (see the design specification). Open items stand in
 `signoff/pending`:
@@ -122,9 +141,11 @@ The RTL is frozen (see the design specification). Open items stand in
   memory has to change. The check runs as the variant `foglia_ccp-s1`.
 - Finding D6. With every flow in one set B bank at full load, the release
   walk is starved by admissions. It runs as the variant `foglia_ccp-bank`.
-- The project's own checks, the gate-level simulations, the RC check and the
-  views, each under its make target's name, until they have run on a routed
-  block.
+- The stage-margin check: the repair after the tree loses 49.5 ps to global
+  route, against its margin of 40 ps.
+- The RC check: the layer fit on the routed block leaves 75 of the 500 worst
+  paths more than 5% off the extracted delay.
+- IR drop, slew at SS and the rtl check, as above.
 
 `make open-cases` runs both variants, which stay open (exit 0) while their
 rows stand. The 26-bit time wrap of review finding R6 and case S2 needs 2^25
@@ -137,4 +158,5 @@ ports, which is what the chip provides.
 CI (`.ci/run`) installs its Debian packages, then runs `make test`, `make
 open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. It took
 63 minutes in a clean clone of c98168a, most of it in placement, above the 20
-minutes aimed at.
+minutes aimed at, and 95 minutes in a clean clone of 8f7a2d0, run at a lower
+priority beside a detailed route.
