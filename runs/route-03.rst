@@ -166,3 +166,8 @@ ps at SS) pass, as do the scan shift and four-state simulations of the final
 netlist and the views check. The stage-margin check fails (49.5 ps lost from
 the tree stage to global route, margin 40), and so does the RC check
 (``rcfit-02``).
+
+``make own-checks-detects``, ``scan-sim-detects`` and ``xsim-detects`` were
+run on this final block too, and every check failed on its bad input with
+the expected reason. ``make test`` and ``make open-cases`` passed in a fresh
+clone of the commit that records this run, with an empty HOME.
