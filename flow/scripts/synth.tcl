@@ -26,8 +26,20 @@ hierarchy -check -top $top
 # Map generic logic
 # Carry chains map to Kogge-Stone trees and the kit's full and half adders
 # are left out, because a ripple of them misses this clock by far.
-set synth_args [list -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v]
-synth {*}$synth_args -run :fine
+# Register arrays become one flip-flop per element at once, named after the
+# element as in the RTL. Left to the memory passes, the frame pipeline's
+# twelve 5-bit entries were widened into three 20-bit words whose bit names
+# no longer matched the RTL's elements. State machines keep the RTL's
+# encoding (-nofsm) for the same reason: the one-hot recoding gave
+# registers of the RTL's names but other widths and meanings.
+set synth_args [list -flatten -top $top -noabc -nofsm -booth -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run :coarse
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+synth {*}$synth_args -run coarse:fine
 synth {*}$synth_args -run fine:check
 opt_clean -purge
 
