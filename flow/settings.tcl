@@ -26,14 +26,15 @@ set clock_buffer_drives {4 8 12 16}
 # neither synthesis nor the floorplan sees any wire.
 set margin(synth) 40
 # Placed wires and repair_design buffering. The first full run lost 226 ps
-# here, on the wires from the north macros' read data into the band.
-set margin(floorplan) 240
+# here, on the wires from the north macros' read data into the band, and
+# route-03 lost 166 ps.
+set margin(floorplan) 220
 # The clock tree trades ideal clocks for about 30 ps of skew and the macros'
 # hold buffers sit on their input paths.
 set margin(place) 70
 # Global-route parasitics replace the placement estimate, and detours round
-# the macro rows lengthen the band's nets.
-set margin(cts) 40
+# the macro rows lengthen the band's nets. Route-03 lost 49.5 ps here.
+set margin(cts) 60
 # Detailed routing and extraction have been within 25 ps of global route.
 set margin(groute) 30
 
@@ -82,7 +83,18 @@ set cut_pitch_straps {0.114 0.114}
 # (about 0.4 um wide, some 8,800 stacks) the detailed router of route-02 was
 # left with 27 violations, all on M2 and M3, so each stack has one cut.
 set rail_via_columns 1
-set macro_via_columns 8
+# The macros' supply pins are 56 M4 strips a net, which run along the M8
+# straps, so that only the strips right under a strap met one. In route-03
+# that left each macro's current on a few one-cut stacks, and the macros
+# dropped 28 mV (VDD) and 48 mV (VSS) against 3 to 5 mV for the cells. M5
+# straps across each macro meet every strip with a cut, and reach each M8
+# strap above them through a stack of four cuts a layer, which keeps the
+# stack's M6 and M7 pads within the deck's width across those layers. They
+# stay 1 um clear of the macro's pin edge.
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 1.08
+set macro_stack_rows 4
 # The platform gives M8 and M9 no resistance, which stops drop analysis.
 set layer_resistance(M8) 8.4e-3
 set layer_resistance(M9) 8.9e-3

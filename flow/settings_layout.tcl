@@ -24,6 +24,10 @@ set min_clock_layer M4
 # more on M2, where most pins are reached.
 set groute_adjustment {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_iterations 60
+# Slew is repaired against the Liberty's 320 ps limit less this share. At 10%
+# (288 ps) twelve pins of route-03 came out of detailed routing over the
+# limit at SS, the worst at 328 ps, 14% above the repair's target.
+set groute_slew_margin 20
 
 # Detailed routing
 # The router reached 29 violations at its seventh iteration in route-02 and

@@ -25,7 +25,7 @@ report_stage_slack groute "after global route"
 # Changed nets are routed again incrementally.
 global_route -start_incremental
 set_flow_dont_use $place_repair_vt
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_design -slew_margin $groute_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $margin(groute) -skip_pin_swap
 set_flow_dont_use $place_vt
 repair_timing -hold -hold_margin $hold_margin

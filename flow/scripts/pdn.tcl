@@ -28,9 +28,13 @@ add_pdn_stripe -grid straps -layer M8 -width $strap_width(M8) -pitch $strap_pitc
   -offset $strap_offset(M8) -spacing [expr {$strap_pitch(M8) / 2.0 - $strap_width(M8)}]
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $cut_pitch_straps
 
-# Join the macros' M4 pins to the M8 straps above them
+# Join the macros' M4 pins to the M8 straps above them through M5 straps
+# across each macro
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $cut_pitch_rails -max_columns $macro_via_columns
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_rails -max_rows $macro_stack_rows
 
 pdngen
 
