@@ -31,7 +31,7 @@ early: place
 ci: test open-cases flow-ci early check-floorplan
 
 # Layout, views and the full sign-off
-layout: final layout-image views
+layout: final layout-image views route-report
 
 signoff-run: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full

@@ -153,3 +153,20 @@ views-check-detects: $(views_files)
 	    'FAIL sdc foglia_ccp_func.sdc: .*cmp_vaild'; do \
 	    grep -q -E "$$expected" $(views_logs)/damaged.log || { echo "views: views-check missed '$$expected'"; exit 1; }; \
 	  done; echo "views: views-check caught every damaged view"
+
+# Timing of the routed block on the extracted parasitics, for the stage
+# margin check
+$(flow_hash)/report_route.sha256: $(VIEWS_DB) $(VIEWS_BUILD)/foglia_ccp_SS.spef $(VIEWS_BUILD)/foglia_ccp_FF.spef \
+  $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/report.tcl $(flow_scripts)/stage_report.tcl \
+  $(flow_layout_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/reports/route_timing.txt: $(flow_hash)/report_route.sha256
+	@mkdir -p $(flow_logs)
+	@echo "flow: report after route, log $(flow_logs)/report_route.log"
+	@$(views_env) FLOW_REPORT_STAGE=route timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
+	  $(flow_scripts)/report.tcl > $(flow_logs)/report_route.log 2>&1 || { tail -n 20 $(flow_logs)/report_route.log; exit 1; }
+	@grep -E '^report: ' $(flow_logs)/report_route.log
+
+.PHONY: route-report
+route-report: $(FLOW_BUILD)/reports/route_timing.txt

@@ -28,12 +28,19 @@ if {[llength $macros] != 12} { error "floorplan: expected 12 macros, found [llen
 # the top edge and mirrored, keeps its M4 pins on track like the south row.
 set row_height 0.27
 set site_width 0.054
-set width_step 0.432
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set height_target [expr {sqrt($core_target / $core_aspect)}]
 set rows [expr {8 * round(($height_target / $row_height - 4) / 8.0) + 4}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$width_step * round($core_target / $core_height / $width_step)}]
+# The width keeps one phase against the M9 strap pitch. Sets B and C are
+# packed from the east edge, and the 4.3 um of rows in each channel between
+# two of their macros meet a strap of each supply only at some phases: with
+# a core 0.432 um narrower than route-03's, the rows between C0 and C1 met
+# no VSS strap and the power grid check stopped (PSM-0069). The phase is
+# route-03's, whose channels all reached both supplies.
+set width_pitch 10.8
+set width_phase 1.728
+set core_width [expr {$width_phase + $width_pitch * round(($core_target / $core_height - $width_phase) / $width_pitch)}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.2f%%, aspect %.3f" \
   $core_width $core_height $rows [expr {100 * $utilization}] [expr {$core_width / $core_height}]]

@@ -14,7 +14,7 @@ foreach variable {FLOW_SETTINGS FLOW_BUILD CHECK_REPORTS} {
 if {[catch {source [file join [file dirname [file normalize [info script]]] .. .. flow scripts common.tcl]} message]} {
   fail_now "the flow settings do not read: $message"
 }
-set stages {synth floorplan place cts groute}
+set stages {synth floorplan place cts groute route}
 
 # Read the setup WNS of each stage
 # Every line that starts like a setup figure must parse in full, so that a
@@ -67,7 +67,6 @@ foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
     lappend faults [format "%s lost %.1f ps to %s, more than its margin of %s ps" $stage $loss $next $margin($stage)]
   }
 }
-puts "$::check: margin(groute) covers detailed routing, which has no report among these stages"
 
 if {[llength $faults]} { fail_now [join $faults "; "] }
 puts "PASS $check"
