@@ -89,8 +89,8 @@ set rail_via_columns 1
 # dropped 28 mV (VDD) and 48 mV (VSS) against 3 to 5 mV for the cells. M5
 # straps across each macro meet every strip with a cut, and reach each M8
 # strap above them through a stack of four cuts a layer, which keeps the
-# stack's M6 and M7 pads within the deck's width across those layers. They
-# stay 1 um clear of the macro's pin edge.
+# stack's M6 and M7 pads within the deck's width across those layers. The
+# first strap starts 1.02 um inside a macro's west edge.
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set macro_strap_offset 1.08

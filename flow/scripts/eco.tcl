@@ -1,8 +1,9 @@
 # Routing repair
 
 source [file join [file dirname [info script]] load.tcl]
-read_kit $corner_setup $vt_flavors
+read_kit_corners $tree_corners $vt_flavors
 read_db [file join $build route.odb]
+source [file join $scripts repair.tcl]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Mend the supply vias that the deck rejects
@@ -162,6 +163,9 @@ for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
   puts "eco: round $round rerouted nets, [llength $left] markers left, on [llength $nets] signal nets"
 }
 check_antennas -report_file [file join $build reports antenna.rpt]
+
+# Repair the last setup misses on the extracted block
+source [file join $scripts eco_timing.tcl]
 
 write_db [file join $build eco.odb]
 stage_done eco
