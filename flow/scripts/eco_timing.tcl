@@ -14,11 +14,19 @@ if {![file exists $eco_rules]} {
 }
 set eco_spef [file join $build eco_extracted.spef]
 
-# Extract once and read the same parasitics at both corners; the kit has one
-# rule set and no scale is applied at any corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $eco_rules
-write_spef $eco_spef
+# Extract a copy of the block in a session of its own, and read the same
+# parasitics at both corners; the kit has one rule set and no scale is
+# applied at any corner.
+set eco_copy [file join $build eco_extract.odb]
+write_db $eco_copy
+set ::env(ECO_EXTRACT_DB) $eco_copy
+set ::env(ECO_EXTRACT_RULES) $eco_rules
+set ::env(ECO_EXTRACT_SPEF) $eco_spef
+if {[catch {exec openroad -no_init -exit [file join $scripts eco_extract.tcl] \
+    > [file join $build logs eco_extract.log] 2>@1} message]} {
+  error "eco: the extraction session failed, see [file join $build logs eco_extract.log]: $message"
+}
+file delete $eco_copy
 foreach corner $tree_corners {
   read_spef -corner $corner $eco_spef
 }
