@@ -398,7 +398,12 @@ Floorplan
 The outline is 1.4:1 with the long side west to east. The core is sized at
 the floorplan stage for 54% utilization of cells, taps and macros, from the
 area measured after synthesis, so it follows the RTL. In ``place-02`` it is
-206.928 x 147.960 um inside a 2.16 um margin.
+206.928 x 147.960 um inside a 2.16 um margin. The width is 1.728 um plus a
+multiple of the 10.8 um M9 strap pitch, so that the rows in the channels
+between the east macros always meet a strap of each supply: a core 0.432 um
+narrower left the rows between C0 and C1 without a VSS strap. The width then
+moves in steps of 10.8 um, and the utilization at the start lies within
+about 2.7 points of the target (53.87% in ``route-04``).
 
 The twelve macros stand in two rows flush with the south and north core
 edges. Banks 0 and 1 of each set are in the south row and banks 2 and 3 in the
@@ -420,14 +425,22 @@ Power grid
 ----------
 
 The standard-cell rails are followpins on M1 and M2. Straps of 1.2 um at a
-10.8 um pitch run on M8 and M9, with via stacks down to the rails and onto
-each macro's M4 supply pins. The block's supply pins are on M9. The
-specification allows 3% of static IR drop per rail at SS, with 4.0 mW for each
-256x64 macro and 2.5 mW for each 256x32 macro. Each rail stack has one cut
-a layer. Where a rail runs under an M8 strap of the other net, the strap has
-a hole around the rail's stack, since the straps run along the rows. On the
-routed block of ``route-03`` the drop is 4.49% on VDD and 7.62% on VSS, at
-the macros, so the grid misses the limit and has to change.
+10.8 um pitch run on M8 and M9, with via stacks down to the rails. The
+block's supply pins are on M9. The specification allows 3% of static IR drop
+per rail at SS, with 4.0 mW for each 256x64 macro and 2.5 mW for each 256x32
+macro. Each rail stack has one cut a layer. Where a rail runs under an M8
+strap of the other net, the strap has a hole around the rail's stack, since
+the straps run along the rows.
+
+Each macro's supply pins are 56 M4 strips a net, which run along the M8
+straps. In ``route-03`` the macro grid joined them to the M8 straps only where
+a strap lay over a strip, through one-cut stacks, and the drop at the macros
+was 4.49% on VDD and 7.62% on VSS. The macro grid now lays M5 straps of
+0.12 um at a 2.16 um pitch across each macro, from 1.02 um inside its west
+edge (the last lies 0.46 um inside the east edge of a 256x64 macro and
+0.74 um inside that of a 256x32 macro), with a cut at every strip they cross
+and a stack of four cuts a layer up to each M8 strap above them. On ``route-03``'s block this grid dropped 1.37% and 0.99%
+(``ir-01``); the drop of ``route-04`` is in the results of the README.
 
 Clock trees and scan
 --------------------

@@ -714,9 +714,11 @@ gate whose SE is held high, so the gates' SE pins are held low for the
 measurement.
 
 ``check-stage-margins`` reads the setup WNS lines of the stage reports in
-``build/flow/reports`` for synth, floorplan, place, cts and groute, and prints
-the loss between each pair of neighbours beside the margin. The margin of
-groute covers detailed routing, which this check does not measure.
+``build/flow/reports`` for synth, floorplan, place, cts, groute and route, and
+prints the loss between each pair of neighbours beside the margin. The route
+report (``make route-report``) times the final block, after the repair
+stage, on the SPEFs of the views at SS and FF, so the margin of groute is
+held against detailed routing, extraction and the repair stage together.
 
 You can see each check fail with::
 

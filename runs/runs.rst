@@ -73,7 +73,16 @@ did not produce the figure.
      - 0 after repair (2 at pass 8)
      - 55.8%
      - 211.248 x 152.280
+   * - ``route-04``
+     - GDS and full sign-off (``signoff-04``)
+     - +17.9 (extracted, after the repair stage)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 0 after 8 passes
+     - 55.7%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-03.rst,
-route-01.rst to route-03.rst, rcfit-01.rst and rcfit-02.rst), and the bench runs are in
-bench-01.rst. From the clock tree on, hold is given at FF after repair.
+route-01.rst to route-04.rst, rcfit-01.rst to rcfit-03.rst, rtl-01.rst and
+ir-01.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -41,9 +41,10 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | `make bench`, `make coverage` | lock, design and bench; coverage alone |
 | `make place` | synthesis, scan flip-flop swap, floorplan, taps, power grid and placement into `build/flow` |
 | `make tree`, `make stitch`, `make cts` | clock trees, scan chains by leaf clock net, repair at SS and FF |
-| `make groute`, `make route`, `make eco`, `make final` | global and detailed routing, the repair of supply vias and of the nets that the router left with violations, fill, netlist, DEF and GDS |
+| `make groute`, `make route`, `make eco`, `make final` | global and detailed routing; the repair of supply vias, of the nets that the router left with violations and of the last setup misses by threshold-voltage swaps on the extracted block; fill, netlist, DEF and GDS |
 | `make layout-image` | a picture of the routed GDS, `build/flow/final/foglia_ccp.png` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
+| `make route-report` | timing of the routed block on the SPEFs of the views, for the stage-margin check (part of `make layout`) |
 | `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
 | `make scan-sim`, `make xsim` | scan shift through all eight chains, and the four-state reset simulation, on the final netlist |
@@ -70,25 +71,25 @@ fail.
 | link latency | at most 28 cycles | 26 | `make test`, final commit |
 | mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, final commit |
 | mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, final commit |
-| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +133.7 ps, TNS 0 | `place-03`, CI run of c98168a |
-| setup WNS after global route (estimate) | met at sign-off | +29.5 ps at SS, TNS 0 | `route-03`, e9808d5 |
-| setup WNS, extracted, func | met | +4.9 ps at SS, +277.3 ps at TT, +344.6 ps at FF, TNS 0 | `signoff-02`, e9808d5 |
-| setup WNS, extracted, shift | met | +2,201.6 ps at SS, +2,282.6 ps at TT, +2,327.2 ps at FF, TNS 0 | `signoff-02`, e9808d5 |
-| hold, extracted, both modes | met | +15.7 ps at SS, +9.6 ps at TT, +3.6 ps at FF | `signoff-02`, e9808d5 |
-| clock trees matched | within 20 ps at SS and FF | +2.0 ps at SS, -5.0 ps at FF (extracted) | `make check-clocks` on `route-03` |
-| scan | eight chains of equal length | 945 to 946 flip-flops, one lock-up latch; shift simulation of the final netlist passes | `route-03` |
-| starting utilization | 54% | 54.04% | `route-03` |
-| end utilization | at most 62% (flow settings) | 55.82% | `route-03` |
-| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `route-03` |
-| SLVT share | at most 28% | 50 of 78,986 cells (0.06%) | `route-03` |
-| placed instances | about 82,000 (corrected plan), at most 100,000 | 85,394 (78,986 cells, 6,396 taps, 12 macros), fill not counted | `route-03` |
-| detailed routing | no violation | 2 markers after 8 passes, 0 after the repair stage; routing, lvs and drc pass | `route-03`, `signoff-02` |
-| static IR drop | at most 3% a rail | 4.49% on VDD, 7.62% on VSS, at the macros | `signoff-02` (open) |
-| slew at SS | at most 320 ps (SDC) | 12 pins over, worst 328.4 ps | `signoff-02` (open) |
-| layer RC estimate after global route | 500 worst paths within 5% | 75 of 500 over, worst +6.39% | `rcfit-02` (open) |
-| power at SS | no limit | 83.37 mW | `signoff-02` |
+| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +153.2 ps, TNS 0 | `route-04`, 817f963 |
+| setup WNS after global route (estimate) | met at sign-off | +51.5 ps at SS, TNS 0 | `route-04`, 817f963 |
+| setup WNS, extracted, func | met | +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF, TNS 0 | `signoff-04`, 817f963 |
+| setup WNS, extracted, shift | met | +2,154.2 ps at SS, +2,248.1 ps at TT, +2,300.8 ps at FF, TNS 0 | `signoff-04`, 817f963 |
+| hold, extracted, both modes | met | +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF | `signoff-04`, 817f963 |
+| clock trees matched | within 20 ps at SS and FF | -1.9 ps at SS, -5.8 ps at FF (axi_clk minus core_clk, extracted); register skew 71.5 ps (core_clk) at SS | `make check-clocks` on `route-04` |
+| scan | eight chains of equal length | 945 flip-flops each, one lock-up latch; shift simulation of the final netlist passes | `route-04` |
+| starting utilization | 54% | 53.87% | `route-04` |
+| end utilization | at most 62% (flow settings) | 55.70% | `route-04` |
+| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `route-04` |
+| SLVT share | at most 28% | 110 of 78,471 cells (0.14%) | `route-04` |
+| placed instances | about 82,000 (corrected plan), at most 100,000 | 84,879 (78,471 cells, 6,396 taps, 12 macros), fill not counted | `route-04` |
+| detailed routing | no violation | 0 after 8 passes; routing, lvs and drc pass | `route-04`, `signoff-04` |
+| static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04` |
+| slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04` |
+| layer RC estimate after global route | 500 worst paths within 5% | 12 of 500 over, worst +8.64% | `rcfit-03` (open) |
+| power at SS | no limit | 83.46 mW | `signoff-04` |
 | coverage | 90% of lines and branches | 922 of 922 lines, 444 of 444 branches | `make test`, c98168a |
-| `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of c98168a |
+| `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of 9e2de05 |
 
 The "final commit" rows come from `make test` in a fresh clone of the last
 commit's bench and RTL (twelve runs, 16 of 16 bench items). The bench figures
@@ -97,8 +98,8 @@ the kit's behavioural models. The timing figures use the SRAMs' single,
 typical-only Liberty view with a 10% derate, so they are estimates too.
 
 The planned size of about 50,000 placed instances does not hold. The plan
-counted 7,500 flip-flops and 6,300 um2 of cells. The block has 7,565
-flip-flops, but the kit's flip-flops have only an inverted output, which adds
+counted 7,500 flip-flops and 6,300 um2 of cells. The block has 7,560
+flip-flops (`route-04`), but the kit's flip-flops have only an inverted output, which adds
 about one inverter each, and the 6,396 tap cells count as instances. The
 release queue depth is at the low end of its range (8). The corrected planned
 size is about 82,000 placed instances, below the specification's ceiling of
@@ -106,28 +107,45 @@ size is about 82,000 placed instances, below the specification's ceiling of
 
 ## What is closed and what is open
 
-The block is routed and streamed, and a full sign-off run has been made on
-it, but it does not pass. `route-03` routed it with 2 router markers left after eight passes,
-which the repair stage cleared, and `signoff-02` (`signoff run
-signoff/foglia_ccp.toml --record`, commit e9808d5) passed 25 checks, among
-them slack in both modes at SS, TT and FF, lvs, routing, drc, grid, power,
-equiv, crossings and gatesim. It failed three, which stand in
-`signoff/pending`: static IR drop at the macros, 12 pins over the slew limit
-at SS, and the rtl check, whose random runs find registers and macro inputs
-of the final netlist that differ from the RTL although equiv against the
-synthesized netlist passes. The cause of that last one is not found yet.
+The block is routed, streamed and signed off. `route-04` routed it with no
+violation left after eight passes of the detailed router, and `signoff-04`
+(`signoff run signoff/foglia_ccp.toml -j 8 --record`, commit 817f963) ends
+SIGNOFF PASS: 28 checks passed, among them slack in both modes at SS, TT
+and FF, rtl, equiv, lvs, routing, drc, ir, electrical, crossings and
+gatesim; frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge. drc is sampled by `signoff` on 71 of the die's 352 windows, and
+26,643 markers in 20 rules that stock blocks also break are not judged by
+it. The kit has no LVS deck, so lvs traces the GDS's metal and vias to the
+cells' pins and extracts no device. The worst clock-tree slew at TT is
+59.6 ps against the limit of 60 ps. The own checks, the scan and four-state simulations and the views check
+were run on the same block: all pass but the stage-margin check, and the RC
+check fails (both below).
 
-The repair stage (`make eco`) mends what the router and pdngen left. It
-narrows the macro grid's via arrays, drops rail stack V8 cuts inside the
+What closed the misses of `route-03` (`signoff-02`):
+
+- rtl: synthesis widened the calendar's frame pipeline into three wide
+  words and recoded five state machines, so registers of the RTL's names
+  held other bits. Synthesis now maps register arrays to flip-flops first
+  and keeps the RTL's encodings (`runs/rtl-01.rst`).
+- IR drop: the macro grid now joins every M4 supply strip of each macro
+  through M5 straps (`runs/ir-01.rst`); the drop went from 4.49% and 7.62%
+  to 1.30% and 0.99%.
+- Slew at SS: repair at global route works 20% under the Liberty limit.
+- Setup after detailed routing (-4.6 ps at SS in `route-04`): the repair
+  stage swaps the LVT logic cells of the failing paths to SLVT on the
+  extracted block (28 cells), with no wire moved.
+
+The repair stage (`make eco`) also mends what the router and pdngen left.
+It narrows the macro grid's via arrays, drops rail stack V8 cuts inside the
 strap grid's arrays, cuts holes in the M8 straps where the other net's rail
-stacks pass (1,008 places, which pdngen had shorted), and removes a rail
-stack where a router marker names it. Rerouting marked signal nets is in the
-stage too, but one pass of it takes as long as a pass of the full route.
-drc is sampled by `signoff` on 71 of the die's 352 windows. The routed
-layout is drawn in `doc/layout.png` by `make layout-image`.
+stacks pass, and removes a rail stack where a router marker names it; in
+`route-04` the router left no marker. It extracts a copy of the block in a
+session of its own, since OpenRCX rewrote the wires of the database it
+extracted (`runs/route-04.rst`). The routed layout is drawn in
+`doc/layout.png` by `make layout-image`.
 
 `make signoff` has not yet been run from an empty build folder. Its parts
-were run one at a time on the build of `route-03`, whose detailed route ran
+were run one at a time on the build of `route-04`, whose detailed route ran
 on 14 threads by a direct call of the stage (the settings give 8); a
 detailed route of the same global route on 8 and on 14 threads gave the same
 marker counts in `route-02`.
@@ -141,11 +159,12 @@ The RTL is frozen (see the design specification). Open items stand in
   memory has to change. The check runs as the variant `foglia_ccp-s1`.
 - Finding D6. With every flow in one set B bank at full load, the release
   walk is starved by admissions. It runs as the variant `foglia_ccp-bank`.
-- The stage-margin check: the repair after the tree loses 49.5 ps to global
-  route, against its margin of 40 ps.
-- The RC check: the layer fit on the routed block leaves 75 of the 500 worst
-  paths more than 5% off the extracted delay.
-- IR drop, slew at SS and the rtl check, as above.
+- The stage-margin check: the routed block of `route-04` has 33.6 ps less
+  setup slack than global route estimated, against the global-route stage's
+  margin of 30 ps (56.1 ps before the repair stage's swaps).
+- The RC check: the layer fit on the routed block (`rcfit-03`) leaves 12 of
+  the 500 worst paths more than 5% off the extracted delay. The fit and the
+  check used the same block.
 
 `make open-cases` runs both variants, which stay open (exit 0) while their
 rows stand. The 26-bit time wrap of review finding R6 and case S2 needs 2^25
@@ -158,5 +177,6 @@ ports, which is what the chip provides.
 CI (`.ci/run`) installs its Debian packages, then runs `make test`, `make
 open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. It took
 63 minutes in a clean clone of c98168a, most of it in placement, above the 20
-minutes aimed at, and 95 minutes in a clean clone of 8f7a2d0, run at a lower
-priority beside a detailed route.
+minutes aimed at, 95 minutes in a clean clone of 8f7a2d0, run at a lower
+priority beside a detailed route, and 61 minutes in a clean clone of
+9e2de05, at a lower priority beside placement.
