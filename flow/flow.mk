@@ -158,6 +158,9 @@ $(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256 | $(FLOW_BUILD)/reports/cts
 
 groute: $(FLOW_BUILD)/groute.odb
 
+# The groute stage writes its own timing report, next to the database.
+$(FLOW_BUILD)/reports/groute_timing.txt: $(FLOW_BUILD)/groute.odb ;
+
 $(flow_hash)/route.sha256: $(FLOW_BUILD)/groute.odb $(flow_scripts)/route.tcl $(flow_layout_session) FORCE
 	$(flow_update_hash)
 
