@@ -149,6 +149,14 @@ The models are written without a driving cell on any port. OpenROAD would
 count the clock port's driver into every arc, and your own clock buffer
 would then be counted twice. Its delay is yours, in the top netlist.
 
+The block's worst hold slack is +5.0 ps at FF (``signoff-04``, on the
+path ``u_gap.gen_stage[3].rate5[9]`` to ``u_gap.gen_stage[4].rate5[9]``
+between two of the gap unit's gated branches), and +11.4 ps at TT. A top
+that times the block flat can read hold inside it a few picoseconds worse
+than the block alone, since the top's clock reaches ``clk`` with another
+slew than the ``BUFx8_ASAP7_75t_L`` that the block was closed with. Time
+hold flat at FF with the top's clock tree before you count on that margin.
+
 The arcs carry no on-chip variation. ``write_timing_model`` leaves out the
 block's own derates (5% on cells and nets, 10% on the memories), so put your
 top-level derate on the ``foglia_ccp`` cell as on any other.

@@ -82,7 +82,16 @@ did not produce the figure.
      - 0 after 8 passes
      - 55.7%
      - 211.248 x 152.280
+   * - ``rebuild-01``
+     - ``make signoff`` from an empty build folder (``signoff-05``)
+     - +17.9 (the same databases as route-04)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 0 after 8 passes
+     - 55.7%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-03.rst,
-route-01.rst to route-04.rst, rcfit-01.rst to rcfit-03.rst, rtl-01.rst and
-ir-01.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+route-01.rst to route-04.rst, rcfit-01.rst to rcfit-03.rst, rtl-01.rst,
+ir-01.rst and rebuild-01.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

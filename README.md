@@ -91,7 +91,9 @@ fail.
 | coverage | 90% of lines and branches | 922 of 922 lines, 444 of 444 branches | `make test`, c98168a |
 | `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of 9e2de05 |
 
-The "final commit" rows come from `make test` in a fresh clone of the last
+The `route-04` and `signoff-04` rows were reproduced to the bit by
+`make signoff` from an empty build folder at commit 0e2deee (`rebuild-01`,
+`signoff-05`). The "final commit" rows come from `make test` in a fresh clone of the last
 commit's bench and RTL (twelve runs, 16 of 16 bench items). The bench figures
 are estimates in one sense only: the SRAMs are simulated by
 the kit's behavioural models. The timing figures use the SRAMs' single,
@@ -144,11 +146,14 @@ session of its own, since OpenRCX rewrote the wires of the database it
 extracted (`runs/route-04.rst`). The routed layout is drawn in
 `doc/layout.png` by `make layout-image`.
 
-`make signoff` has not yet been run from an empty build folder. Its parts
-were run one at a time on the build of `route-04`, whose detailed route ran
-on 14 threads by a direct call of the stage (the settings give 8); a
-detailed route of the same global route on 8 and on 14 threads gave the same
-marker counts in `route-02`.
+`make signoff SIGNOFF_ARGS=--record` was run from an empty build folder in a
+fresh clone of commit 0e2deee (`rebuild-01`, with the full sign-off run
+`signoff-05`). It rebuilt every stage, detailed routing on the settings' 8
+threads in 2 h 36 min, and gave databases with the same sha256 as those of
+`route-04` at every stage, a GDS that differs only in its date stamps, and
+a sign-off run with the same verdict, figures and items as `signoff-04`.
+The own checks, simulations, RC check and views check gave the same results
+as on `route-04` (`runs/rebuild-01.rst`).
 
 The RTL is frozen (see the design specification). Open items stand in
 `signoff/pending`:
@@ -178,5 +183,7 @@ CI (`.ci/run`) installs its Debian packages, then runs `make test`, `make
 open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. It took
 63 minutes in a clean clone of c98168a, most of it in placement, above the 20
 minutes aimed at, 95 minutes in a clean clone of 8f7a2d0, run at a lower
-priority beside a detailed route, and 61 minutes in a clean clone of
-9e2de05, at a lower priority beside placement.
+priority beside a detailed route, 61 minutes in a clean clone of
+9e2de05, at a lower priority beside placement, and 60 minutes in a clean
+clone of 0e2deee, at a lower priority beside the detailed route of
+`rebuild-01`.
