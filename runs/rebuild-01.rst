@@ -87,3 +87,11 @@ The project's own scripts on the rebuilt block:
 ``make signoff`` ran every part and then failed (make's status 2), since
 the stage-margin check and the RC check failed, as their rows in
 ``signoff/pending`` say.
+
+The drc check of ``signoff`` runs its deck on 71 of the die's 352 windows.
+Two more draws on the rebuilt block, ``signoff run signoff/foglia_ccp.toml
+--only drc --seed 11`` and ``--seed 12`` (4 cores each, 24 min), also
+passed, each on 71 windows, with 28,196 and 27,107 markers in 18 and 19
+rules that stock blocks break too, which the check does not judge. The
+draws may overlap; how many distinct windows the three covered was not
+counted.

@@ -115,7 +115,9 @@ violation left after eight passes of the detailed router, and `signoff-04`
 SIGNOFF PASS: 28 checks passed, among them slack in both modes at SS, TT
 and FF, rtl, equiv, lvs, routing, drc, ir, electrical, crossings and
 gatesim; frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge. drc is sampled by `signoff` on 71 of the die's 352 windows, and
+judge. drc is sampled by `signoff` on 71 of the die's 352 windows (two more
+draws of 71, `--seed 11` and `--seed 12`, passed on the same block in
+`rebuild-01`), and
 26,643 markers in 20 rules that stock blocks also break are not judged by
 it. The kit has no LVS deck, so lvs traces the GDS's metal and vias to the
 cells' pins and extracts no device. The worst clock-tree slew at TT is
