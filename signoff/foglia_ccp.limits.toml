@@ -73,3 +73,9 @@ max = 4.0
 [[goal]]
 figure = "bench_link_latency"
 max = 28
+
+# Outline fixed at RTL freeze: 1.4:1 at 54% starting utilization
+# (die 211.248 x 152.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 32200
