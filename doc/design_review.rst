@@ -116,10 +116,13 @@ or the flow check that covers it.
        two completions 4 cycles apart. It is placed at the limit and popped at
        about cycle 16,368 with two pending segments, so both are released
        about 84,000 cycles early.
-     - Open. The fix needs the due time of the first pending segment beside
-       the accumulated next-send time, and the 64-bit flow word has no free
-       bit. It needs a memory change (a wider flow set) and its own review.
-     - ``slow_pending`` in the variant ``foglia_ccp-s1``, a listed miss
+     - Pending narrows to 7 bits (up to 127 segments, enough for R3 up to a
+       slot width of 508 cycles), and bit 7 of the flow word becomes
+       ``deferred``. A flow whose slot distance is above 1,023 is placed at
+       P + 1023 with ``deferred`` set, and the walk reinserts a deferred flow
+       that is more than a slot from due, whatever its count. Fixed in the RTL
+       after the first layout pass.
+     - ``slow_pending`` in the variant ``foglia_ccp-s1``
    * - S2
      - high
      - A linked flow due at N while ``desc_ready`` is low for 50 ms (41.5
@@ -186,9 +189,13 @@ or the flow check that covers it.
        for two, so the walk does not restart while the load lasts. The port
        takes one completion every 2.9 cycles, and after a 400-cycle stall
        single-segment flows leave up to about 3,000 cycles late.
-     - Open. The walk needs an entry of its own in the table, or admission
-       must leave it one.
-     - ``single_bank`` in the variant ``foglia_ccp-bank``, a listed miss
+     - The in-flight table has a 21st entry, and admission keeps two entries
+       beyond the walk's reservations, the two that a walk read needs. So the
+       walk waits for an entry only while admission waits too, and admission
+       sees the same room as before. The walk then waits at most 4 cycles for
+       a read (assertion ``a_walk_wait``). Fixed in the RTL after the first
+       layout pass.
+     - ``single_bank`` in the variant ``foglia_ccp-bank``
    * - D7
      - low
      - The plan's port rule has every input go straight into a flip-flop, but
@@ -198,8 +205,10 @@ or the flow check that covers it.
        load the next descriptor on that same edge, and ``desc_ready`` has to
        steer it. A flip-flop on ``desc_ready`` alone would show the last
        descriptor twice.
-     - None in the RTL, which is frozen as it stands. The path from
-       ``desc_ready`` is the port's only logic, and it meets its 600 ps input
-       budget (312.3 ps of slack in the synthesis report of ``route-02``).
+     - A two-entry output stage, the descriptor register and a spare behind
+       it. The queue refills the stage from registered state, and
+       ``desc_ready`` only steers the two registers' enables and valid bits.
+       The rate of one descriptor a cycle and every latency at the ports are
+       unchanged. Fixed in the RTL after the first layout pass.
      - ``workload`` (release under full load with ``desc_ready`` toggling),
        the port budgets in the sign-off timing

@@ -145,7 +145,7 @@ Descriptor word
      - flow that is released
    * - 53:46
      - ``count``
-     - number of segments released, 1 to 255
+     - number of segments released, 1 to 127
    * - 45:26
      - ``rate``
      - the flow's rate, in bytes per 2^14 core cycles
@@ -178,7 +178,7 @@ other rate, and its next-send time is ``now + gap``.
 
 A flow that is not in the calendar is inserted with one pending segment. A
 completion of a flow that is already in the calendar adds one pending segment
-(a merge) and advances the next-send time. A completion that finds 255 pending
+(a merge) and advances the next-send time. A completion that finds 127 pending
 segments is dropped and counted in ``DROP_COUNT``: its filter and rate updates
 still take effect, but its next-send time does not move and no segment is added.
 
@@ -198,13 +198,35 @@ The descriptors of one flow carry its completions in acceptance order, so the
 ``count`` fields of a flow's descriptors split its accepted, undropped
 completions into consecutive groups.
 
-A descriptor with ``count`` of 1 is never released earlier than 2^``slot_shift``
-cycles before its ``next_send``. With ``desc_ready`` high and the release engine
-keeping up, it is released no later than 2 x 2^``slot_shift`` + 16 cycles after
-``next_send``. The engine keeps up at a ``slot_shift`` of 2 or more under full
-load. At 0 and 1 the release pointer moves at most one slot a cycle, so under
-load, and after a ``desc_ready`` stall at any load, it can fall behind the time
-and release flows up to about 1,024 slots late, though never early. Use a
+No descriptor is released earlier than 2^``slot_shift`` cycles before the
+next-send time of its first segment, which is the next-send time computed by
+the completion that inserted the flow.
+
+A flow is deferred when, at its insertion, the slot of its next-send time lies
+more than 1,023 slots ahead of the release pointer. This follows from a gap
+longer than 1,023 slots or from a pointer that lags behind the time. A
+deferred flow keeps only the next-send time of its last segment and is placed
+again until that time is near.
+
+The release engine keeps up while the release pointer lags the slot of ``now``
+by at most one slot. With ``desc_ready`` high and the engine keeping up, a
+descriptor is released no later than next_send(last) - next_send(first) + 2 x
+2^``slot_shift`` + 16 cycles after the next-send time of its first segment,
+where next_send(last) is the ``next_send`` field of the descriptor. For a flow
+that was never deferred, and for ``count`` of 1, this is 2 x 2^``slot_shift``
++ 16 cycles.
+
+With flows spread over the four banks of set B (``flow_id[1:0]``), the engine
+keeps up at a ``slot_shift`` of 2 or more under full load. With every flow in
+one bank it reads one flow every two cycles while completions arrive. It then
+keeps up at a ``slot_shift`` of 4 or more while no flow is deferred and no slot
+holds more than 2^(``slot_shift`` - 2) - 2 flows, and with more flows in one
+slot the bound above can be exceeded.
+At a ``slot_shift`` of 0 and 1 the pointer moves at most one slot a cycle, so
+under load, and after a ``desc_ready`` stall at any load, it can fall behind
+the time. A flow that is deferred because the pointer lags is held until the
+pointer has moved 1,023 slots, so it can leave 1,023 cycles late or more, also
+with ``count`` of 1. No flow is released early in any of these cases. Use a
 ``slot_shift`` of 2 or more where stalls are expected.
 
 A flow is released at most once while it holds pending segments, and a flow
@@ -232,6 +254,33 @@ the phase from the smaller of the two.
 The 5 cycles are the release path: one to reach the linked slot, two for the
 flow word read, one to decide, and one into the descriptor register.
 
+The release pointer moves onto slot s at the end of the first cycle of s, if
+every earlier slot has been walked by then. Let T be that first cycle, the
+cycle in which ``now`` (``TIME``) equals the start of slot s. Take a flow whose
+``next_send`` lies in slot s and which is the only flow there. Every completion
+must have been accepted at least 32 cycles before T, no descriptor may be
+waiting in the block, ``desc_ready`` must be high, and every earlier slot must
+have been walked by T. The flow's ``desc_valid`` then rises on the edge that
+ends cycle T + 5, so ``desc_valid`` is first seen high in the cycle in which
+``now`` is T + 6. It rises one cycle later when the background scrub takes the
+release engine's first edge. Flows that are placed again (see Observable rules)
+can hold the insertions of the slot, and then the rise can come up to 2 cycles
+for each such flow and 5 cycles more after T + 5. A slot that holds a single
+flow is left at the end of T + 1 at the earliest, so with ``slot_shift`` = 0
+two such flows in consecutive slots can be shown in consecutive cycles.
+
+When every flow lies in one bank of set B (equal ``flow_id[1:0]``), each
+completion needs two accesses of that bank, each flow released one more, each
+flow placed again two more, and the scrub takes up to 2^-(``scrub_shift`` + 1)
+of the bank's cycles. Under full load the completion port then takes one
+completion every (2 + r_release + 2 r_reinsert) / (1 - 2^-(``scrub_shift`` +
+1)) cycles on average or faster, where r_release and r_reinsert are the flows
+released and placed again per completion. r_release is at most 1, and
+r_reinsert is 0 while no flow is deferred.
+While completions arrive, the engine reads at most one flow every two cycles,
+so after a ``desc_ready`` stall it catches up at that rate less the rate at
+which flows fall due.
+
 Completion port
 ---------------
 
@@ -255,11 +304,16 @@ Descriptor port
 
 Descriptors leave in the order in which the release engine pops their flows.
 ``desc_valid`` is low while the core is in reset. A release queue of
-``RELEASE_QUEUE_DEPTH`` descriptors lies between the release engine and the
-port. While the queue is full, the release engine waits, and the calendar's
+``RELEASE_QUEUE_DEPTH`` descriptors and a two-entry output stage lie between
+the release engine and the port. ``desc_ready`` goes only to the output stage,
+which refills from the queue by its own registered state, so one descriptor a
+cycle still leaves while ``desc_ready`` stays high. While the queue is full,
+the release engine waits, and the calendar's
 release pointer falls behind the time. It catches up at up to one flow a cycle
-once ``desc_ready`` returns. Holding ``desc_ready`` low for any length of time
-loses nothing and releases no flow early.
+once ``desc_ready`` returns. Holding ``desc_ready`` low loses no descriptor and
+releases no flow early. Completions that arrive meanwhile still merge into
+their flows, and a completion that finds 127 pending segments is dropped and
+counted as usual.
 
 AXI4-Lite slave
 ---------------
@@ -392,7 +446,7 @@ last written on the AXI side, not the active value.
      - ``DROP_COUNT``
      - RO
      - 0
-     - completions dropped at 255 pending segments
+     - completions dropped at 127 pending segments
    * - 0x050
      - ``HOLD_COUNT``
      - RO

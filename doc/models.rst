@@ -17,12 +17,14 @@ Running the models
 
 You need rumur, which Debian packages (``apt-get install rumur``). ``make
 model`` generates each checker into ``build/model``, compiles it with ``-O2
--mcx16``, and runs it on 4 threads with a time-out of 300 s. A model passes only
-when its checker exits with 0, reports no error and prints its state count. A
+-mcx16``, and runs it on 4 threads with a time-out of 300 s. You can set
+``MODEL_BUILD`` and ``MODEL_THREADS`` on the command line, for example ``make
+model MODEL_BUILD=$PWD/build/mine MODEL_THREADS=2``. A model passes only when
+its checker exits with 0, reports no error and prints its state count. A
 missing tool, a failed build, an error trace, a cover that was never hit, a
 liveness failure or a time-out fails it. The run ends with the line ``model: N
 passed, N failed``, and the checker's output, with any error trace, is left in
-``build/model/NAME.log``.
+``NAME.log`` in the build folder.
 
 ``make model-selftest`` sets each fault listed under Results in a copy of its
 model and expects the checker to fail with the named error, so you can see
@@ -43,29 +45,41 @@ that word.
    * - agent
      - steps
    * - completion
-     - NS and SRD read the flow word, compute the next-send time and the slot
-       ``P`` + ``d`` with ``d`` limited to 1 .. ``SLOTS`` - 1, and read that
-       slot word.
+     - The flow word and the linked flag are fetched ahead of NS.
    * -
-     - LNK decides on the linked flag as it is at LNK. It inserts (slot word
-       with the flow at its head, flow word with the link to the old head and
-       pending 1, linked flag set), merges (pending + 1 and the new next-send
-       time) or drops at the saturation count (the flow word is written with
-       only its rate changed).
+     - NS decides on the linked flag as it is at NS and writes the result into
+       every copy of the flow word. It inserts (pending 1, the new next-send
+       time, linked flag set), merges (pending + 1 and the new next-send time)
+       or drops at the saturation count (the flow word is written with only
+       its rate changed). Only an insertion goes on.
+   * -
+     - The insertion places the flow against the pointer of this step and
+       writes the deferred bit into every copy. With ``d`` the unclamped slot
+       distance from the pointer ``P``, the flow goes to ``P`` + max(``d``, 1)
+       with deferred 0, or to the last slot ``P`` + 2 with deferred 1 when
+       ``d`` is above 2. It reads that slot word.
+   * -
+     - The insertion writes the slot word with the flow at its head and the
+       flow word with the link to the old head.
    * - release engine
      - The pointer moves to ``P`` + 1 once slot ``P`` is drained and now has
        reached slot ``P`` + 1. It takes the slot word that was read ahead, and
        the next slot word is read ahead.
    * -
+     - The walk of slot ``P`` starts once no insertion or reinsertion placed in
+       ``P`` is still open.
+   * -
      - For each flow from the head to the tail, the engine reads the flow word
        and takes its link at the read. In the next step it decides on the
-       merged copy. It either releases the flow (descriptor, linked flag
-       cleared) or, with pending 1 and a next-send time more than a slot after
-       now, queues a reinsertion. After the tail it writes the slot word empty.
+       merged copy. A flow with deferred 1 and a next-send time more than a
+       slot after now is placed again by the rule above, and the deferred bit
+       of the new place is written at once. Every other flow is released
+       (descriptor, linked flag cleared). After the tail the engine writes the
+       slot word empty.
    * - reinsertion
-     - It reads the slot word of ``P`` + ``d``, then writes it with the flow at
-       its head and writes the flow word with the link. The linked flag stays
-       set throughout.
+     - It reads the slot word of its place, then writes it with the flow at its
+       head and writes the flow word with the link. The linked flag stays set
+       throughout.
    * - scrub
      - It reads the next flow word in flow order. It then raises a passed
        next-send time to now, testing the merged copy at the write.
@@ -85,11 +99,11 @@ that word.
      - the fewest that share a slot, a chain and the engine
    * - slots
      - 3
-     - the placement has a choice of 1 or 2 slots ahead, and a flow can be
-       placed at the limit
+     - the placement has a choice of 1 or 2 slots ahead, and ``P`` + 2 stands
+       for ``P`` + 1023
    * - pending saturation
      - 2
-     - a third completion of a linked flow is dropped
+     - stands for 127, so a third completion of a linked flow is dropped
    * - next-send time
      - -1 .. 3
      - slots after now, beyond the span of 2 slots, and -1 for every passed
@@ -99,15 +113,16 @@ that word.
      - slots
    * - pointer lag
      - 0 .. 1
-     - the pointer can fall behind now
+     - the pointer can fall behind now, so ``d`` reaches 4
    * - slot width
      - 1 cycle
      - ``slot_shift`` = 0, so a slot is a cycle
 
 Times are kept relative to now, and all passed times are one value, because
 the next-send rule max(stored, now) and the slot placement treat every passed
-time alike. At most one completion of a flow is between NS and LNK, because
-completions of one flow are at least 4 cycles apart and LNK follows NS by 3.
+time alike. A time beyond 3 slots is held at 3. At most one completion of a
+flow is between its fetch and its head write, because completions of one flow
+are at least 4 cycles apart and the head write follows NS by 3.
 
 .. list-table::
    :header-rows: 1
@@ -117,34 +132,39 @@ completions of one flow are at least 4 cycles apart and LNK follows NS by 3.
      - check
    * - ownership
      - A flow is in the part of one chain that the engine has not yet walked,
-       in the reinsertion queue or in the engine's decision exactly when its
-       linked flag is set. Every chain reaches the tail of its slot word.
+       in the reinsertion queue, in the engine's decision or between its
+       insertion at NS and its head write exactly when its linked flag is set.
+       Every chain reaches the tail of its slot word.
    * - data
      - Every copy held in a port equals the stored word. A next-send time that
        lies in the future never moves back.
    * - order
      - A descriptor's count equals the completions counted since the flow's
-       previous descriptor. A count of 1 is never released more than a slot
-       before its next-send time.
+       previous descriptor.
+   * - early release
+     - No descriptor is released more than a slot before the next-send time of
+       its first segment, which is the time of the completion that inserted
+       the flow (a ghost time kept from that insertion).
    * - conservation
      - For each flow, the completions accepted less those released and
-       dropped equal the completions between NS and LNK plus the pending
+       dropped equal the completions between fetch and NS plus the pending
        count, an invariant on ghost counters.
    * - deadlock
      - No state is without a successor other than itself, and from every state
        a state can be reached in which no flow is linked and no completion is
-       between NS and LNK.
+       under way.
    * - unexpected
-     - An insertion into the slot being drained, a merge into an unlinked
-       flow, the engine reaching an unlinked flow, a chain that ends before its
-       tail and a linked flow without pending segments are errors.
+     - An insertion into a slot whose walk has started, a merge into an
+       unlinked flow, the engine reaching an unlinked flow, a chain that ends
+       before its tail and a linked flow without pending segments are errors.
 
-The model must reach each of these cases, or it fails: a completion at LNK
-whose flow was released after its NS, an engine decision while the same flow
-waits at LNK, a drop at the saturation count, an insertion into the slot read
-ahead, the pointer waiting for an insertion, a reinsertion and a completion
-aimed at one slot, a scrub holding a word that LNK writes, and two flows in one
-slot.
+The model must reach each of these cases, or it fails: an NS that finds its
+flow released since the fetch, an NS merge into a flow on which the engine
+decides, a drop at the saturation count, an insertion placed in the slot read
+ahead, the walk waiting for an insertion into its slot, a reinsertion and an
+insertion placed in one slot, a scrub holding a word that NS writes, two flows
+in one slot, a flow placed beyond the span, a deferred flow with 2 pending
+segments placed again, and the release of a deferred flow.
 
 Pipeline model
 --------------
@@ -164,7 +184,7 @@ so any two accesses of a set on one edge collide.
    * - 0
      - IN
      - admission in phase 0 only, held while the same flow is at ``k`` = 2 or
-       the insertion queue has no room
+       the entry table has no room
    * - 1
      - RD
      - set A read and set B read, after which the port holds the flow word
@@ -201,7 +221,25 @@ that has no completion at SRD. The scrub reads a flow word on a free edge and
 writes it back on a later one, and the engine takes a free edge first.
 Arithmetic is abstracted away, so a filter word, a rate or a next-send time is
 the flow sequence number of the completion that wrote it. Each run has 4
-completions, pending saturates at 2 and the insertion queue has 4 entries.
+completions and pending saturates at 2.
+
+The entry table has 4 entries. A completion holds one from admission until its
+flow write and a reinsertion from its decision until its write. Admission and
+the walk read both need two free entries beyond the pops that may become
+reinsertions, the rule for case D6 of the Foglia-CCP design review that
+Foglia-CCP design specification, Calendar unit, Held flow words, gives. The
+walk's bound of 4 cycles there rests on the 21 entries of the design against
+the 13 completions in flight at full load, which is beyond the size of this
+model. The model checks instead that the walk never waits for an entry in a
+cycle in which admission takes one, and the deadlock property shows that it
+never waits for ever.
+
+The flow word also carries the deferred bit. Placement is abstracted too, so
+flow 0 is always placed beyond the span (deferred 1) and flow 1 within it, and
+a reinsertion is always placed within the span and clears the bit on every
+held word at its link. A choice of the placement at each link ran past the
+time-out. The engine may place a deferred flow again in any decision, which
+stands for a next-send time more than a slot after now.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +253,16 @@ completions, pending saturates at 2 and the insertion queue has 4 entries.
        counted one for the next-send time after a drop.
    * - banks
      - No set sees two accesses on one edge.
+   * - entries
+     - The walk never waits for an entry in a cycle in which a completion is
+       admitted, and every reinsertion finds a free entry.
    * - ownership
      - A flow is linked exactly when it holds unreleased completions, its
        pending count equals them, and a queued reinsertion is of a linked flow.
    * - data
      - Every macro write carries the newest word, and a word that the port does
-       not hold is the newest in the macro.
+       not hold is the newest in the macro. The walk decides on the deferred
+       bit that the flow's last placement wrote.
    * - conservation
      - For each flow, the completions admitted less those released and dropped
        equal those before LNK plus the pending count. A descriptor carries
@@ -230,131 +272,167 @@ completions, pending saturates at 2 and the insertion queue has 4 entries.
 
 The model must reach two completions of one flow at every even distance from 4
 to 24 cycles, three of one flow in flight, a release decided in the cycle of
-the same flow's LNK, a drop, a reinsertion in its frame and a scrub holding a
-word that LNK writes. A distance of 26 or more leaves the first completion out
-of the pipeline, and the second then reads the macro.
+the same flow's LNK, a drop, a reinsertion in its frame, a scrub holding a
+word that LNK writes, a flow placed beyond the span, a deferred flow with 2
+pending segments placed again and the walk waiting for an entry. A distance of
+26 or more leaves the first completion out of the pipeline, and the second
+then reads the macro.
 
 Decisions
 ---------
 
-The specification is silent or wrong on the points below, and the models check
-the design as decided here.
+Each point below has one rule, the one that ``rtl/ccp_calendar.sv`` implements,
+and cites the sections of the Foglia-CCP design specification that give it.
+``X`` is the admission cycle of a completion (phase 0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 64
+   :widths: 6 24 70
 
    * - id
      - case
-     - decision
+     - rule
    * - M1
-     - The LNK writes of sets B and C on the edge that ends ``X`` + 25 collide
-       with the set B read of a completion 24 cycles behind and with the slot
-       read of a completion 2 cycles behind (bench tests 1 and 2).
-     - The ordered ports take the LNK writes in ``X`` + 25 and pass them to
-       the macros on the edge that ends ``X`` + 26. Completion reads of sets
-       A, B and C then take edges that end phase 1 and completion writes
-       edges that end phase 0. A read of the word in between is answered from
-       the port, so the release path and the latencies seen at the ports do
-       not change.
+     - set B and set C edges of the link, which under a fixed flow write on
+       the edge that ends ``X`` + 25 collide with the set B read of a
+       completion 24 cycles behind (bench test 1)
+     - The set C read of an insertion or a reinsertion takes a phase-0 edge
+       and its head write the phase-1 edge after it, one slot read a frame, so
+       no slot read meets a head write on a bank. An insertion takes the edges
+       that end ``X`` + 24 and ``X`` + 25 when no other slot read waits. The
+       flow word has no fixed write edge. The completion's table entry holds
+       it, answers every read of the flow, and writes it back on an edge of
+       its bank that no completion read, walk read or urgent scrub takes, from
+       ``X`` + 23 for a merge or a drop and from the head write for an
+       insertion. Frames and phases, and Calendar unit, Completion timeline,
+       Held flow words and Bank schedule.
    * - M2
      - when a completion chooses between insert, merge and drop
-     - At LNK, on the linked flag as it is then. Every completion reads its
-       slot word at SRD, so that it can still insert.
+     - At NS (``X`` + 22), on the linked flag as it is in that cycle. The flag
+       is read in ``X`` + 21 and corrected for a release decided in that
+       cycle. An insertion sets the flag at NS, and only an insertion reads
+       its slot word. Calendar unit, Completion timeline and Next-send time.
    * - M3
-     - a release decided in the cycle of the same flow's LNK
-     - LNK goes first, so the descriptor counts the merge.
+     - a release decided in the cycle of the same flow's NS
+     - NS goes first, because the flag is cleared only at the end of the
+       decision cycle. The merge reaches the popped word as an update, so the
+       descriptor counts it. If the decision was to place the flow again, the
+       flow stays linked with the merge counted. Calendar unit, Where requests
+       meet.
    * - M4
-     - the pointer reaching a slot between an insertion's NS and LNK
-     - The pointer does not move onto a slot while an insertion aimed at it,
-       a completion or a reinsertion, is between NS and its link.
+     - the pointer reaching a slot between an insertion's placement and its
+       head write
+     - An insertion is placed in ``X`` + 23 against the pointer of that cycle,
+       so never at the pointer. The pointer may then move onto its slot, but
+       the walk of slot ``P`` does not start until the head write of every
+       insertion and reinsertion placed in ``P`` is taken. The slot reads into
+       ``P`` go ahead of all other slot reads. The flow write-back can come
+       later, and W1 takes the word and its link from the held entry.
+       Calendar unit, Next-send time and Release engine.
    * - M5
      - the scrub's test when a completion writes between its read and write
-     - The passed test is made on the merged copy at the write.
+     - The scrub's word takes every update of its flow, and the passed test is
+       made on that word in the cycle of the write. A next-send time that NS
+       wrote in between is raised only if it has passed. Calendar unit, Scrub.
    * - M6
      - what NS passes on
-     - The new rate goes only into the held flow words of the later
-       completions of the same flow. The engine and the scrub see a
-       completion from its LNK on, so a descriptor never carries the rate or
-       next-send time of a completion that it does not count.
+     - NS writes its result (rate, next-send time and pending, or the rate
+       only for a drop) into every held word of the flow at once: the table
+       entries, the walk stages W2 and W3 and the scrub. The engine and the
+       scrub see a completion from its NS on, and the same-flow rate bypass
+       takes the rate from the held word. Calendar unit, Next-send time and
+       Held flow words.
    * - M7
      - the release setting pending to 0
-     - The release writes no flow word. Pending and link mean nothing while
-       the linked flag is clear, and an insertion writes both.
+     - The release clears the linked flag only and writes no flow word.
+       Pending, link and deferred mean nothing while the flag is clear, and
+       an insertion writes all three. Calendar unit, Release engine.
    * - M8
      - the insertion queue and its hold
-     - The queue holds reinsertions. Each completion reserves an entry from
-       admission to LNK, and the intake holds while the completions in flight
-       and the queued reinsertions fill the queue.
+     - There is no separate queue. Every admitted completion owns an entry of
+       the 21-entry table from admission until its flow write-back, and a
+       reinsertion takes a free entry in W3. ``cal_room`` holds the intake
+       unless the free entries exceed the pops in W1 to W3 that may become
+       reinsertions by at least two, and a walk read is issued only under the
+       same condition (D6). Units, and Calendar unit, Held flow words.
    * - M9
      - edges for the engine and the scrub
-     - They take only edges on which no completion or reinsertion uses the
-       bank, the engine before the scrub.
+     - On a set B bank the completion read owns its phase-1 edge, then come
+       the walk read, the write-back and the scrub. A scrub that has waited 15
+       cycles goes ahead of the write-back, and its read holds the walk. On a
+       set C bank the slot read and head write of an insertion or a
+       reinsertion own their edges, then come the clear of the walked slot and
+       the read-ahead. Calendar unit, Bank schedule.
    * - M10
-     - the rate of a descriptor, which Foglia-CCP ports and registers, Flow
-       processing, gives as that of the last completion to reach the calendar
-     - The descriptor carries the newest rate written at LNK before the
-       release is decided, also by a dropped completion, and the next-send
-       time of the last completion counted in it. A completion between NS and
-       LNK at the release has not yet reached the calendar in this sense.
+     - the rate of a descriptor, given in Foglia-CCP ports and registers, Flow
+       processing, as that of the last completion to reach the calendar
+     - A completion reaches the calendar at its NS. The descriptor carries
+       the rate of the flow's last NS in or before the cycle of the release
+       decision (W2), also a drop's, and the next-send time of the last
+       completion counted in it, unless the scrub has raised it. Calendar
+       unit, Release engine.
+
+The message model decides at NS and places insertions and reinsertions as M2,
+M3, M4 and M7 give. It takes the head write and the flow write of an insertion
+in one step, so in the model no walk falls between them. The pipeline model
+still runs the schedule that the specification gave before these rules, with
+the decision at LNK (``X`` + 25), the set B and set C writes of LNK on the edge
+that ends ``X`` + 26, the rate passed at NS only to the later completions of
+the flow, and the engine and the scrub on free edges only. It therefore checks
+the ordered-port merges and the predecessor rules, but not M1, M2, M6 and M9
+as the RTL does them.
 
 Two points follow from the schedule without a model. With one completion every
-two cycles into one set B bank, the completion read and write take both edges
-of every frame, so the engine and the scrub get no edge in that bank until the
-load stops. The throughput stated in Foglia-CCP ports and registers,
-Throughput and latency, holds only while the completions spread over the banks
-or the engine's read is answered from the port. The list of hold conditions in
-Foglia-CCP ports and registers, Completion port, also ends after the insertion
-queue item with a comma.
+two cycles into one set B bank, the completion read takes the phase-1 edge of
+every frame, so the walk reads at most one flow a frame in that bank. The
+list of hold conditions in Foglia-CCP ports and registers, Completion port,
+ends after the insertion queue item with a comma, and that item names a queue
+that the RTL does not have.
 
 Bench tests
 -----------
 
-Each counterexample below becomes a testbench run. ``X`` is the admission cycle
-of the first completion, one cycle after its accepting edge when that edge
-ends phase 1. A completion has a gap of 0 when ``seg_len`` is 1 at a rate above
-2^14.
+Each case below becomes a testbench run. ``X`` is the admission cycle of the
+first completion, one cycle after its accepting edge when that edge ends phase
+1. A completion has a gap of 0 when ``seg_len`` is 1 at a rate above 2^14.
 
-1. Set B edge under the specification's schedule. Two completions of flows in
-   one set B bank (flows 1 and 5, or one flow twice) are admitted in ``X`` and
-   ``X`` + 24. The first's flow write and the second's flow read fall on the
-   edge that ends ``X`` + 25. Check with the RTL assertion that no macro sees
-   two accesses on one edge, and, for one flow, that the second builds on the
-   first's next-send time.
-2. Set C edge under the specification's schedule. Two completions of different
-   flows with a gap of 0 and ``slot_shift`` = 4 are admitted in ``X`` and ``X``
-   + 2, so both aim at one slot when ``X`` + 22 and ``X`` + 24 lie in one slot.
-   The first's slot write and the second's slot read fall on the edge that
-   ends ``X`` + 25. Repeat at each of the 8 frame offsets within a slot. Both
-   flows must be released with that slot.
-3. Release in the cycle of a merge. With ``slot_shift`` = 0, an empty calendar
-   and a gap of 0, two completions of one flow are admitted in ``X`` and ``X``
-   + 4. The first links on the edge that ends ``X`` + 25, the engine reaches it
-   in ``X`` + 26, reads it in ``X`` + 27 and ``X`` + 28 and decides in ``X`` +
-   29, the second's LNK cycle. With decision M3 exactly one descriptor with a
-   count of 2 follows, and ``DROP_COUNT`` stays unchanged. A design that lets
-   neither side see the other loses the second completion.
-4. Release between NS and LNK. As test 3 with the second admitted in ``X`` +
-   6. Its NS (``X`` + 28) finds the flow linked, the release is decided in ``X``
-   + 29 and its LNK is in ``X`` + 31. With decision M2 two descriptors with a
-   count of 1 follow, 6 cycles apart. Foglia-CCP ports and registers also
-   allows one descriptor with a count of 2, but never fewer than 2 segments in
-   total. A design that chooses merge at NS and writes it at LNK adds the
-   segment to a released flow, where it is lost.
-5. Pointer against an insertion. With ``slot_shift`` = 0 and the engine idle,
-   one completion with a gap of 0 is admitted in ``X``. Its NS in ``X`` + 22
-   aims at slot ``P`` + 1, the slot of ``X`` + 23, but it links in ``X`` + 25.
-   The descriptor's ``desc_valid`` must rise 31 or 32 cycles after the
-   accepting edge, as Foglia-CCP ports and registers, Throughput and latency,
-   gives. A pointer that moves on at ``X`` + 23 leaves the flow behind it, and
-   it is released one calendar turn (1,024 slots) late.
+1. Set B edge of the flow write. Two completions of flows in one set B bank
+   (flows 1 and 5, or one flow twice) are admitted in ``X`` and ``X`` + 24. A
+   flow write on the edge that ends ``X`` + 25 would meet the second's read.
+   Check with the RTL assertion that no macro sees two accesses on one edge,
+   and, for one flow, that the second builds on the first's next-send time.
+2. Set C edges of two insertions. Two completions of different flows with a
+   gap of 0 and ``slot_shift`` = 4 are admitted in ``X`` and ``X`` + 2, so both
+   aim at one slot when ``X`` + 22 and ``X`` + 24 lie in one slot. The
+   second's slot read (edge that ends ``X`` + 26) must see the first's head
+   write (edge that ends ``X`` + 25). Repeat at each of the 8 frame offsets
+   within a slot. Both flows must be released with that slot.
+3. Merge before the pop. With ``slot_shift`` = 0, an empty calendar and a gap
+   of 0, two completions of one flow are admitted in ``X`` and ``X`` + 4. The
+   first links on the edge that ends ``X`` + 25, and the walk reads it in ``X``
+   + 26 and ``X`` + 27, after the second's NS in ``X`` + 26. Exactly one
+   descriptor with a count of 2 follows, and ``DROP_COUNT`` stays unchanged.
+4. Release in the cycle of NS. As test 3 with the second admitted in ``X`` +
+   6, so its NS and the release decision both fall in ``X`` + 28. With M3
+   exactly one descriptor with a count of 2 follows. With the second admitted
+   in ``X`` + 8 its NS finds the flag clear, and two descriptors with a count
+   of 1 follow. A design that decides on the flag as fetched in ``X`` + 20
+   merges into a released flow, where the segment is lost.
+5. Walk against an open insertion. With ``slot_shift`` = 0 and the engine
+   idle, one completion with a gap of 0 is admitted in ``X``. It is placed in
+   ``X`` + 23 in slot ``P`` + 1, the pointer moves onto that slot at the end of
+   ``X`` + 23, and the head write is taken at the end of ``X`` + 25. The
+   descriptor's ``desc_valid`` must rise 31 or 32 cycles after the accepting
+   edge, as Foglia-CCP ports and registers, Throughput and latency, gives. A
+   walk that starts before the head write clears the slot without the flow,
+   which is then released one calendar turn (1,024 slots) late.
 6. Scrub against a completion. A flow is idle past its next-send time, and the
    scrub reads its flow word. A completion of the flow with a gap of 1,000
-   links before the scrub writes. The stored next-send time must stay the
+   reaches NS before the scrub writes. The stored next-send time must stay the
    completion's, so the flow is released no more than one slot before its NS
    plus 1,000 cycles. The scrub's position is not visible at the ports, so set
    ``scrub_shift`` = 1, let all 1,024 flows go idle, and send one such
-   completion to flow ``n`` in cycle 4 ``n``. The LNK of some flow then falls
+   completion to flow ``n`` in cycle 4 ``n``. The NS of some flow then falls
    between the scrub's read and write of that flow. A scrub that decides at
    its read writes now over the new time, and that flow is released up to
    1,000 cycles early.
@@ -365,14 +443,36 @@ ends phase 1. A completion has a gap of 0 when ``seg_len`` is 1 at a rate above
    after the first's NS, so a stale rate shows as a missing decrease. The
    distances 4, 6, 10, 16 and 24 check in the same way the filter bypass, the
    set A read after the write-back, the end of the DIV window, the first rate
-   merged at LNK and the set B read in the cycle of the first's LNK.
+   merged at NS and the set B read in the cycle of the first's head write.
+8. Deferred flow with two segments (S1). Set ``slot_shift`` = 4, so the span
+   is 1,023 x 16 = 16,368 cycles. A completion of an idle flow with a gap of
+   20,000 cycles is placed at ``P`` + 1023 with ``deferred`` = 1. A second
+   completion of the flow 4 cycles later with a gap of 0 merges. The walk
+   reaches the flow about 16,368 cycles later with ``next_send`` still about
+   3,600 cycles ahead and must place it again. Exactly one descriptor with a
+   count of 2 follows, and ``desc_valid`` must not rise earlier than 16 cycles
+   before the first completion's ``next_send``. The lag variant follows the
+   model's trace for fault 5. Hold ``desc_ready`` low and let enough other
+   flows fall due to fill the release queue and the output stage, with one
+   more linked, so that the walk stops and the pointer lags about 100 slots
+   (1,600 cycles). Then send the two completions with a gap of
+   1,000 slots (16,000 cycles) for the first, so that the distance exceeds
+   1,023 slots only because of the lag, and raise ``desc_ready``. The pointer
+   catches up, because at ``slot_shift`` = 4 it can move a slot a cycle, and
+   the rule before the fix released the count of 2 about 77 slots early.
+9. Walk against admission on the entries (D6). Send one completion every two
+   cycles, all to flows of one set B bank, while flows fall due every few
+   cycles. The assertion ``a_walk_wait`` must hold throughout, and the
+   completion port must take one completion every 2 + r cycles on average as
+   Foglia-CCP ports and registers, Throughput and latency, gives.
 
-The testbench run ``+test=model_cases`` holds these seven tests.
+The testbench run ``+test=model_cases`` holds tests 1 to 7.
 
 Results
 -------
 
-The figures come from one run of ``make model`` on 4 threads.
+The figures come from one run of ``make model MODEL_THREADS=2`` (build folder
+``build/h_model``) with the models as they are in this commit.
 
 .. list-table::
    :header-rows: 1
@@ -383,14 +483,14 @@ The figures come from one run of ``make model`` on 4 threads.
      - time
      - result
    * - ``ccp_messages``
-     - 2,527,416
-     - 13,818,288
-     - 76 s
+     - 3,063,456
+     - 20,802,000
+     - 184 s
      - pass
    * - ``ccp_pipeline``
-     - 870,034
-     - 1,662,344
-     - 79 s
+     - 768,294
+     - 1,448,404
+     - 80 s
      - pass
 
 .. list-table::
@@ -404,12 +504,12 @@ The figures come from one run of ``make model`` on 4 threads.
      - bench test
    * - ``ccp_messages``
      - 1
-     - merge or insert chosen at NS
+     - NS decides on the linked flag as fetched
      - merge into an unlinked flow
      - 4
    * - ``ccp_messages``
      - 2
-     - pointer moves onto a slot that an insertion aims at
+     - walk starts while an insertion into its slot is open
      - insertion into the slot being drained
      - 5
    * - ``ccp_messages``
@@ -422,6 +522,18 @@ The figures come from one run of ``make model`` on 4 threads.
      - ports do not merge writes into held copies
      - every held word is the newest
      - none
+   * - ``ccp_messages``
+     - 5
+     - walk places a flow again on pending 1, not on the deferred bit
+     - segment released more than a slot before its first pending segment is
+       due
+     - 8
+   * - ``ccp_messages``
+     - 6
+     - a merge clears the deferred bit
+     - segment released more than a slot before its first pending segment is
+       due
+     - 8
    * - ``ccp_pipeline``
      - 1
      - set B write of LNK on the edge that ends ``X`` + 25
@@ -451,29 +563,53 @@ The figures come from one run of ``make model`` on 4 threads.
      - 5
      - release decided before LNK in one cycle, neither seeing the other
      - merge into an unlinked flow
-     - 3
+     - 4
    * - ``ccp_pipeline``
      - 6
      - ports do not merge LNK writes into held copies
      - scrub writes a stale flow word
      - none
+   * - ``ccp_pipeline``
+     - 8
+     - a merge clears the deferred bit
+     - walk decides on another deferred bit than the last placement wrote
+     - 8
+   * - ``ccp_pipeline``
+     - 9
+     - the walk read needs three free entries beyond the reserved ones,
+       admission two
+     - walk waits for an entry while admission takes one
+     - 9
 
-Every fault failed with its error. Faults 1 and 7 of the pipeline model are
-the specification's schedule. The two faults that stop the ports from merging
-have no bench test of their own, because the same-flow runs of case R1 in the
-Foglia-CCP design review check every next-send time, and those fail without
-the merge.
+Every fault failed with its error in one run of ``make model-selftest
+MODEL_THREADS=2`` (15 passed, 0 failed). The correct models found no
+counterexample, so the bench tests come from the faults. Fault 5 of the message
+model is the rule before case S1 was fixed. Its shortest trace, with the
+pointer one slot behind now, inserts a flow whose first segment is due 3 slots
+ahead, so the distance of 4 slots lies beyond the span of 2 and the flow is
+placed at the limit. A second completion with a gap of 0 merges. The pointer
+catches up, reaches the flow while its first segment is still 2 slots ahead,
+and releases the count of 2. This is the lag variant of bench test 8. Faults 1
+and 7 of the pipeline model are the specification's schedule before M1. The two
+faults that stop the ports from merging have no bench test of their own,
+because the same-flow runs of case R1 in the Foglia-CCP design review check
+every next-send time, and those fail without the merge.
 
 Not checked
 -----------
 
 Both models leave out the arithmetic, the 26-bit wrap of stored times and the
 argument that no stored time is 2^25 or more cycles from now. They also leave
-out the release queue, the descriptor port, commits, a change of
-``slot_shift``, resets and the memory clear. The message model has a slot width
-of one cycle and no cycle timing. The pipeline model has no slot words and no
-set C accesses of the engine, which take free edges like its set B reads, and
-it counts a read that the port answers as a macro access. Neither model
-measures throughput or release time, so case S1 of the Foglia-CCP design
-review, an early release of a multi-segment descriptor, is not covered. Sizes
-beyond those given above were not run.
+out the release queue and its output stage, the descriptor port, commits, a
+change of ``slot_shift``, resets, the memory clear and the pointer's jump to
+the slot of now while the calendar is idle. The message model has a slot width
+of one cycle, no cycle timing and no entry table. It checks the early-release
+rule of case S1 of the Foglia-CCP design review only at 3 slots, where a
+distance of 3 or 4 slots stands for one above 1,023. The pipeline model runs
+the older schedule described under Decisions, has no slot words and no set C
+accesses of the engine, places flows by flow number instead of by distance,
+has no urgent scrub, and counts a read that the port answers as a macro
+access. Neither model measures throughput or release time, so the walk's bound
+of 4 cycles (``a_walk_wait``) and the late release of a deferred flow's first
+segment are left to the testbench. Sizes beyond those given above were not
+run.

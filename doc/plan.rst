@@ -12,11 +12,14 @@ descriptors on the east edge. The ports, registers and the behaviour seen at
 them are given in Foglia-CCP ports and registers. This document gives the
 design behind them.
 
-The RTL is frozen as of commit d0938e0 (``rtl/`` unchanged since). The first
-full layout pass asked for no RTL change: its timing misses, if any, are
-closed in the layout, and the two open cases (S1 and D6 in Foglia-CCP design
-review) stay open against the frozen RTL. A change to the RTL from here on is
-an ECO with its own sign-off configuration.
+The RTL was frozen at commit d0938e0 for the first full layout pass. After
+that pass the RTL was changed for the bug fixes S1 and D6 of Foglia-CCP design
+review, because the testbench runs ``slow_pending`` and ``single_bank`` failed
+on it. The same change registers ``desc_ready`` in a two-entry output stage
+(D7), and the walk of a slot now starts once the head writes into the slot
+are taken instead of waiting for the flow writes. The RTL is frozen again as
+of the commit that adds this paragraph, and a change to the RTL from there on
+is an ECO with its own sign-off configuration.
 
 Units
 -----
@@ -43,8 +46,8 @@ Units
      - radix-8 divider for the gap
    * - ``ccp_calendar``
      - sets B and C with their ordered ports, time count, next-send time,
-       insertion queue, 1,024 linked flags, release engine, scrub, release
-       queue and descriptor port
+       21-entry table of held flow words, 1,024 linked flags, release engine,
+       scrub, release queue and descriptor port
    * - ``ccp_regs``
      - AXI reset synchronizer and register, AXI4-Lite slave, registers,
        counters, the committed and active configuration copies
@@ -62,16 +65,20 @@ The core counts cycles in two-cycle frames from the end of a core reset. The
 first cycle of a frame is phase 0 and the second is phase 1. A completion is
 admitted only in phase 0, so admissions are an even number of cycles apart.
 Below, X is the cycle in which a completion is admitted, and X + k is the
-k-th cycle after it. Every bank access has a fixed k, so the phase of each
-access is fixed.
+k-th cycle after it. The set A read and write-back and the set B read of a
+completion have a fixed k, so their phase is fixed. The set C read of an
+insertion always takes a phase-0 edge and its head write the phase-1 edge after
+it. The flow word is written back to set B on an edge that the bank has free
+(see Calendar unit, Held flow words and Bank schedule).
 
 Pipeline
 --------
 
 Stages IN to DIV never stall. A completion admitted in cycle X is presented to
-the calendar in cycle X + 22 and links in cycle X + 25, so the link write is
-taken by the macros on the edge that ends cycle X + 25, 26 edges after the
-edge that accepted the completion.
+the calendar in cycle X + 22, where it inserts, merges or drops. An insertion
+links in cycle X + 25, so its head write is taken by set C on the edge that
+ends cycle X + 25, 26 edges after the edge that accepted the completion, when
+no other slot read waits.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +126,17 @@ edge that accepted the completion.
    * - NS
      - 1
      - 22
-     - newest flow word, next-send time, slot index
+     - newest flow word, next-send time, insert, merge or drop
    * - SRD
      - 2
      - 23-24
-     - slot word read in set C (address taken on the edge that ends X + 24)
+     - placement of an insertion (X + 23), slot word read in set C (address
+       taken on the edge that ends X + 24)
    * - LNK
      - 1
      - 25
-     - slot write (new head) and flow write (link to the old head)
+     - slot write of an insertion (new head), link to the old head into the
+       held flow word
 
 The total is 26 cycles, against the specification's limit of 28.
 
@@ -248,8 +257,8 @@ Memories
    * - B flow
      - 4
      - ``fakeram_256x64``
-     - ``rate`` 63:44, ``next_send`` 43:18, ``link`` 17:8, ``pending`` 7:0;
-       bank ``flow_id[1:0]``, address ``flow_id[9:2]``
+     - ``rate`` 63:44, ``next_send`` 43:18, ``link`` 17:8, ``deferred`` 7,
+       ``pending`` 6:0; bank ``flow_id[1:0]``, address ``flow_id[9:2]``
    * - C slot
      - 4
      - ``fakeram7_256x32``
@@ -294,22 +303,36 @@ and moves on to ``P`` + 1 once it has drained slot ``P`` and ``now`` has
 reached the start of slot ``P`` + 1, so while it keeps up ``P`` is the slot of
 ``now``.
 
-A completion of a flow that is not linked inserts it at the head of slot
-``P`` + ``d``, where ``d`` is the slot of its next-send time less ``P``, limited
-to 1 .. 1,023. So an insertion never touches the slot being drained, never
-wraps past the pointer, and a flow due now goes into the next slot. A
-completion of a linked flow merges: ``pending`` + 1, the new next-send time and
-the new rate. At ``pending`` = 255 it is dropped: only the rate is written.
+A completion of a flow that is not linked inserts it at the head of a slot
+between ``P`` + 1 and ``P`` + 1,023, as given in Calendar unit, Next-send
+time, together with the cycle in which a completion chooses between insertion,
+merge and drop. A flow whose next-send time lies more than 1,023 slots ahead of
+``P`` goes into ``P`` + 1,023 with ``deferred`` = 1. This happens for a long
+gap or while the pointer lags. A completion of a linked flow merges:
+``pending`` + 1, the new next-send time and the new rate. At ``pending`` = 127
+it is dropped, and only the rate is written. A merge and a drop leave
+``deferred`` as it is.
 
 The engine walks the chain of the current slot from its head to the tail that
-the slot word names, at up to one flow a cycle. For each popped flow:
+the slot word names, at up to one flow a cycle. It releases each popped flow
+with a descriptor, except a deferred flow that is not yet due, which it places
+again without a descriptor (W2 in Release engine).
 
-- if ``pending`` is 1 and ``next_send`` is more than 2^``slot_shift`` cycles
-  after ``now``, the flow was placed at the limit or the pointer lagged, and it
-  is inserted again relative to ``P`` without a descriptor,
-- otherwise a descriptor is pushed into the release queue with ``pending``,
-  ``rate`` and ``next_send``, ``pending`` is set to 0 and the linked flag is
-  cleared.
+A flow with ``deferred`` = 0 that has never been placed again lies in the slot
+of its first segment's next-send time, or in the slot after it. The pointer
+reaches that slot only once ``now`` has reached its start, so the flow is not
+released more than 2^``slot_shift`` cycles before its first segment is due. A
+deferred flow keeps only the next-send time of its last segment, because the
+word has no room for a second time. Once it is placed again within the span it
+lies in the slot of that time with ``deferred`` = 0, so its first segment can
+leave late by the difference of the two times.
+
+``pending`` has 7 bits, so at most 127 segments wait in one flow. The case that
+sized it (Foglia-CCP design review, R3) is one completion every 4 cycles on a
+single flow, which collects 2^``slot_shift`` / 4 completions between two visits
+of the pointer, 32 at a slot width of 128 cycles. 127 covers slot widths up to
+4 x 127 = 508 cycles, that is ``slot_shift`` up to 8. The descriptor's
+``count`` field stays 8 bits wide and carries 1 to 127.
 
 The 1,024 linked flags are flip-flops. The background scrub reads one flow
 word every 2^``scrub_shift`` cycles, in flow order, linked or not, and writes
@@ -395,15 +418,15 @@ need about twelve taps each. The corrected planned size is therefore about
 Floorplan
 ---------
 
-The outline is 1.4:1 with the long side west to east. The core is sized at
-the floorplan stage for 54% utilization of cells, taps and macros, from the
-area measured after synthesis, so it follows the RTL. In ``place-02`` it is
-206.928 x 147.960 um inside a 2.16 um margin. The width is 1.728 um plus a
-multiple of the 10.8 um M9 strap pitch, so that the rows in the channels
-between the east macros always meet a strap of each supply: a core 0.432 um
-narrower left the rows between C0 and C1 without a VSS strap. The width then
-moves in steps of 10.8 um, and the utilization at the start lies within
-about 2.7 points of the target (53.87% in ``route-04``).
+The die is fixed at 211.248 x 152.280 um with the long side west to east, a
+core of 206.928 x 147.960 um (548 rows) inside a 2.16 um margin. The flow
+settings set this outline directly, so the utilization of cells, taps and
+macros at the start follows the netlist (53.87% for the netlist of the first
+full layout pass). The outline was first sized at the floorplan stage for 54%
+utilization at 1.4:1 from the area measured after synthesis, with a width of
+1.728 um plus a multiple of the 10.8 um M9 strap pitch. That width lets the
+rows in the channels between the east macros meet a strap of each supply,
+which a core 0.432 um narrower failed to do for VSS between C0 and C1.
 
 The twelve macros stand in two rows flush with the south and north core
 edges. Banks 0 and 1 of each set are in the south row and banks 2 and 3 in the
@@ -604,7 +627,7 @@ cannot hold it again.
 With room in the calendar and no same-flow holds, one completion leaves every
 two cycles and the port accepts one every two cycles without end. A completion
 accepted on the edge that ends a phase-1 cycle is admitted in the next cycle,
-26 edges before its link write. One accepted at the end of a phase-0 cycle
+26 edges before its head write. One accepted at the end of a phase-0 cycle
 waits one cycle more.
 
 Commit marker
@@ -1208,7 +1231,7 @@ Calendar unit
 
 ``ccp_calendar`` holds sets B and C, the time count, the 1,024 linked flags, the
 release engine, the scrub, the release queue and the descriptor port. Every
-completion that is admitted owns an entry of a 20-entry table from its
+completion that is admitted owns an entry of a 21-entry table from its
 admission until its flow word is written back. The entry holds the flow word
 that the completion read and follows every later update of that flow, so the
 table is the ordered B port of the Foglia-CCP design specification. The
@@ -1265,19 +1288,18 @@ the unit's own registers are listed for each one.
      - slot placed against the pointer of X + 23
    * - 24
      - slot write register
-     - set C read of the slot word, taken on the phase-0 edge
+     - set C read of the slot word, taken on the phase-0 edge when no other
+       slot read waits (see Bank schedule)
    * - 25
      -
-     - set C head write and set B flow write, both taken on the edge that ends
-       X + 25 (edge 26 after the accepting edge) when nothing contends
+     - set C head write on the phase-1 edge after the read (edge 26 after
+       the accepting edge), and the link into every held word of the flow
 
-The slot word read of the design specification (SRD, cycles 23 and 24) is
-placed one cycle later here. The address is taken at the end of X + 24 and the
-read data is used directly in X + 25 for the head write, the link and the flow
-write. Insertion reads then always fall on phase-0 edges and head writes on
-phase-1 edges, so one insertion a frame never meets its predecessor on a bank,
-and every insertion read sees the write of the one before. The link latency at
-the ports is unchanged.
+The read data of the slot word is used directly in the cycle of the head write
+for the new head and the link. Slot reads always fall on phase-0 edges and head
+writes on the phase-1 edges after them, so one slot read a frame never meets
+the head write before it on a bank, and every slot read sees the head write of
+the one before. The flow word has no fixed write edge (see Held flow words).
 
 Configuration
 ^^^^^^^^^^^^^
@@ -1298,6 +1320,9 @@ base from the start of the slot of now. In X + 22 it adds ``ns_gap`` to both
 the first and the later case and ``ns_first`` picks one. The clamp compares the
 gap with the room, so the clamp to now + 2^24 does not wait for the sum.
 
+A completion chooses between the three cases below in X + 22, on the linked
+flag as it is in that cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 32 28
@@ -1311,23 +1336,29 @@ gap with the room, so the clamp to now + 2^24 does not wait for the sum.
      - pending 1, ``next_send``, ``rate``
      - flag set, linked count + 1
    * - merge
-     - flag set, pending below 255
+     - flag set, pending below 127
      - pending + 1, ``next_send``, ``rate``
      - ``ev_merge`` in the next cycle
    * - drop
-     - flag set, pending 255
+     - flag set, pending 127
      - ``rate``
      - ``ev_drop`` in the next cycle
 
-The slot of an insertion is
+The slot distance of an insertion is
 
-  slot = P + clamp(floor(o / 2^slot_shift) + lag, 1, 1023) mod 1024
+  d = floor(o / 2^slot_shift) + lag
 
 where o is ``next_send`` less the start of the slot of now in X + 22, lag is
-the distance from P to that slot of now, and P is the pointer in X + 23. While
-the engine keeps up, lag is 0 and this is P + clamp(slot of ``next_send`` -
-slot of now, 1, 1023). A reinsertion uses the same rule with the times of its
-W2 cycle.
+the distance from P to that slot of now, and P is the pointer in X + 23. The
+flow goes into slot P + max(d, 1) mod 1024 with ``deferred`` = 0 when d is at
+most 1,023, and into slot P + 1023 mod 1024 with ``deferred`` = 1 otherwise.
+While the engine keeps up, lag is 0 and d is the slot of ``next_send`` less
+the slot of now. A reinsertion uses the same rule with the times of its W2
+cycle and the pointer of its W3 cycle.
+
+The slot and ``deferred`` are decided in the same cycle from the same
+registers (X + 23, or W3 for a reinsertion), and ``deferred`` is written then
+as an update of every held word of the flow. A merge or a drop leaves it.
 
 Held flow words
 ~~~~~~~~~~~~~~~
@@ -1337,9 +1368,10 @@ back. The unit keeps the copies consistent as follows.
 
 - Every entry, the walk stages W2 and W3 and the scrub keep their word and take
   each update of their flow. The updates are the NS result (rate, time and
-  count), the link of an insertion (from the slot word read in X + 25) and a
-  scrub write (time). An update that falls on the edge where a word is loaded
-  or moved is merged into it.
+  count), the placement of an insertion in X + 23 and of a reinsertion in W3
+  (``deferred``), the link of an insertion (from the slot word read, in the
+  cycle of its head write) and a scrub write (time). An update that falls on
+  the edge where a word is loaded or moved is merged into it.
 - A read of set B copies the word of any table entry of the same flow. All held
   words of one flow are equal, so an OR of the matching entries is used. The
   macro is read only when no entry of the flow is held. The completion read
@@ -1355,9 +1387,23 @@ round robin over the entries. It keeps its place when it loses its bank, and
 the entry is freed on the edge of its write.
 
 ``cal_room`` is high while the free entries exceed the pops in W1 to W3 that
-may become reinsertions. At one admission every two cycles, 13 completions are
-in flight (26 cycles each) and up to 3 pops hold a reservation, so the 20
-entries leave room for write-backs that wait for a bank.
+may become reinsertions by at least two. A walk read is issued only while the
+free entries exceed those pops by at least two as well, one entry for its own
+pop and one for an admission on the same edge. So admission never takes the
+entries that the walk waits for, and the walk waits for an entry only in
+cycles in which admission waits too. Then no completion read is issued, and
+the write-backs, which take every edge that the completion read and the walk
+leave them, free the entries. The table has one entry more than admission can
+use, so admission sees the same room as in a table of 20 with no entry kept.
+At one admission every two cycles, 13 completions are in flight (26 cycles
+each) and up to 3 pops hold a reservation, so the 21 entries leave 4 for the
+walk and for write-backs that wait for a bank.
+
+A reinsertion takes the highest free entry, chosen one cycle ahead from the
+entries that no admission or reinsertion takes in that cycle. Admission takes
+the lowest free entry other than that one. The choice is made ahead because a
+search of the free entries in front of the word select of every entry is the
+longest path of the table.
 
 Release engine
 ~~~~~~~~~~~~~~
@@ -1365,10 +1411,12 @@ Release engine
 The pointer P counts slots. The engine keeps one slot word for each bank of set
 C, which holds the word of P and the read-ahead words of P + 1 to P + 3. An
 insertion head write into one of these slots also updates the held word. The
-engine walks slot P once
-the slot word is held and no open insertion targets P, and it clears slot P in
-set C before it moves on. Each entry keeps a flip-flop that tells whether its
-target is the pointer, updated one cycle ahead.
+engine walks slot P once the slot word is held and the head write of every
+insertion and reinsertion into P is taken, and it clears slot P in set C before
+it moves on. The flow write-back of such an insertion can still wait for its
+bank, so W1 takes the word and its link from the held entry. Each entry keeps
+a flip-flop that tells whether its target is the pointer, updated one cycle
+ahead.
 
 The lag counts slot starts that the pointer has not passed and saturates at
 2,047. The pointer moves to P + 1 once slot P is drained, its clear is taken,
@@ -1392,22 +1440,77 @@ The walk has four stages.
        to a scrub that has waited 15 cycles, and then retries.
    * - W1
      - read data, copied from a held entry of the flow if there is one. The
-       link drives the next W0 address in the same cycle, unless this flow is
-       the tail that the slot word names.
+       link, taken from the held entry as well, drives the next W0 address in
+       the same cycle, unless this flow is the tail that the slot word names.
    * - W2
-     - decision. A flow with pending 1 whose ``next_send`` is more than
-       2^slot_shift after now is reinserted. Every other flow is released,
-       and its linked flag is cleared.
+     - decision. A flow with ``deferred`` = 1 whose ``next_send`` is more than
+       2^slot_shift after now is reinserted, whatever its pending count. Every
+       other flow is released, and its linked flag is cleared.
    * - W3
-     - the descriptor {flow, pending, rate, next_send} is pushed into the
+     - the descriptor {flow, 0, pending, rate, next_send} is pushed into the
        release queue, or the flow takes a free entry as a reinsertion with its
-       slot already placed.
+       slot and ``deferred`` already placed. The descriptor is taken from the
+       word with every update up to the W2 cycle. Its rate is therefore that
+       of the last completion of the flow at NS in or before that cycle, a
+       dropped one included, and its ``next_send`` that of the last
+       completion counted, unless the scrub has raised it.
 
-The release queue holds ``RELEASE_QUEUE_DEPTH`` descriptors and feeds the
-descriptor register. With ``slot_shift`` = 0, an empty calendar and a gap of 0,
-the pointer moves onto the target slot at the end of X + 23 and the release
-path takes the five cycles below, so ``desc_valid`` rises on the edge that ends
-X + 30, 31 edges after the accepting edge.
+The walk waits for three things, and the assertion ``a_walk_wait`` checks
+their sum while the table and the release queue have room.
+
+- Head writes. Once the pointer is on P, the slot reads of insertions into P
+  go ahead of all other slot reads, one a frame. With k such insertions open
+  when the pointer arrives, the first slot read is taken within 2 cycles and
+  the last head write 2 cycles after its read, so the walk starts after at most
+  2k + 2 cycles. Without reinsertions k is 0 or 1, because admission places at
+  most one flow a frame and its slot read follows in the same frame.
+- A completion read of the same bank. It takes only phase-1 edges, so it never
+  blocks the walk on two edges in a row.
+- A scrub that has waited 15 cycles. It holds the walk until its read is taken,
+  which is on the next edge without a completion read of its bank, so for at
+  most 2 edges. Its next read cannot be urgent within 15 cycles.
+
+So the walk waits at most 3 cycles in a row for a read, and at most 2k + 5
+cycles from the pointer's arrival to its first read. A wait for a
+free entry is not counted. It occurs only while admission waits too, and then
+the write-backs take every edge that the walk and the completion reads leave.
+
+In one bank of set B the completion read owns the phase-1 edges, so the walk
+reads at most one flow a frame while completions arrive, and the scrub takes a
+read and a write of that bank every 4 x 2^scrub_shift cycles. The completion
+rate at the ports follows from this count of bank edges. Each released flow
+needs one read, each reinsertion a read and a flow write, and each completion
+a read and a write.
+
+A descriptor with count 1 is loaded into the descriptor register 4 cycles after
+its read at the latest. While the lag stays at most 1, the pointer leaves slot
+s by the start of slot s + 2, and with ``desc_ready`` high the queue and the
+output stage add no wait. A flow of slot s is then released within 2 x
+2^slot_shift + 4 cycles of the start of s. In one bank the lag stays at most 1
+while every slot can be walked in one slot time. A slot of n flows takes at
+most 2k + 5 cycles to its first read, 2 cycles for each further flow, and 2
+cycles for each further urgent scrub, of which there is at most one in 17
+cycles. With k at most 1 (no deferred flows) this fits into 2^slot_shift cycles
+for n up to 2^(slot_shift - 2) - 2 and ``slot_shift`` of 4 or more, provided
+that the walk never waits for a free entry. No single-bank lateness bound holds
+for every load, because any number of flows can fall due in one slot.
+
+The release queue holds ``RELEASE_QUEUE_DEPTH`` descriptors and feeds a
+two-entry output stage, the descriptor register and a spare register behind
+it. The queue pops whenever the stage has room, which is decided from
+registered state (``desc_valid`` and the spare's valid bit not both set).
+``desc_ready`` only steers the stage. On a transfer the descriptor register
+takes the spare if it holds one, else the popped descriptor. Without a
+transfer a popped descriptor goes into the descriptor register when it is
+empty and into the spare otherwise. So ``desc_ready`` drives only the clock
+enable of the descriptor register and the two valid bits, and the stage still
+passes one descriptor a cycle. The spare is loaded whenever the queue pops
+behind a valid descriptor, which needs no ``desc_ready``.
+
+With ``slot_shift`` = 0, an empty calendar and a gap of 0, the pointer moves
+onto the target slot at the end of X + 23 and the release path takes the five
+cycles below, so ``desc_valid`` rises on the edge that ends X + 30, 31 edges
+after the accepting edge.
 
 .. list-table::
    :header-rows: 1
@@ -1426,6 +1529,14 @@ X + 30, 31 edges after the accepting edge.
    * - X + 30
      - descriptor register loaded
 
+Without an open insertion into the slot the release path is the same five
+cycles. Let T be
+the first cycle in which now lies in slot s. If slot s - 1 is drained by T,
+the pointer moves onto s on the edge that ends T, and the walk starts in
+T + 1. A slot whose walk issues its tail in the start cycle is drained in that
+cycle, so a slot with one flow lets the pointer move on at the end of T + 1,
+or at the end of the first cycle of s + 1 if that comes later.
+
 A release clears the flag only. The count in the macro of an unlinked flow is
 never read, because the next insertion writes pending 1.
 
@@ -1436,8 +1547,10 @@ A visit starts every 2^cfg_scrub_shift cycles (a late visit is not lost,
 it is only delayed). The scrub reads the next flow in order 0 to 1,023 through
 the same copy path as the walk. It then writes ``next_send`` = now if the held
 time is before now, and the write is also an update of every held word of the
-flow. An NS result for the flow in between cancels the write. A scrub that has
-waited 15 cycles for a bank goes ahead of the write-back and of the walk.
+flow. The scrub's word takes every update of its flow, and the test is made on
+that word in the cycle of the write, so a next-send time that NS wrote in
+between is raised only if it has passed. Its order against the walk and the
+write-backs is given in Bank schedule.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -1467,12 +1580,12 @@ Bank schedule
      - any
      - last unless urgent
    * - C
-     - insertion read, k = 24
-     - phase 0, fixed
+     - slot read of an insertion or a reinsertion
+     - phase 0, one a frame
      - first
    * - C
-     - insertion head write, k = 25
-     - phase 1, fixed
+     - head write of an insertion or a reinsertion
+     - phase 1, after the read
      - first
    * - C
      - clear of the walked slot
@@ -1483,10 +1596,15 @@ Bank schedule
      - any
      - third
 
-The scrub write and a write-back can go to two different banks on one edge.
-The walk's bank arrives from the macro late in the cycle, so the owners of each
-bank are chosen from registered state and the walk's bank only gates the
-enables and the last mux level.
+A scrub is urgent once it has waited 15 cycles for a bank, and an urgent scrub
+read also holds the walk until it is taken. The scrub write and a write-back
+can go to two different banks on one edge. The walk's bank arrives from the
+macro late in the cycle, so the owners of each bank are chosen from registered
+state and the walk's bank only gates the enables and the last mux level.
+
+Slot reads that wait are taken in round robin, after those into the slot at
+the pointer (see Release engine). The insertion placed in X + 23 takes the slot
+read of its frame only when no other slot read waits.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -1499,10 +1617,11 @@ Where requests meet
      - handling
    * - merge at NS before the pop reads the flow
      - the pop copies the merged word from the table
-   * - merge at NS on the edge of the W1 load or the W2 decision
-     - the merge reaches the pop as an update and is counted in the
-       descriptor. If the decision was a reinsertion, the flow stays linked
-       with pending 2 and is released later.
+   * - merge at NS in the cycle of the W1 load or the W2 decision
+     - NS goes first, because the flag is cleared only at the end of W2. The
+       merge reaches the pop as an update and is counted in the descriptor.
+       If the decision was a reinsertion, the flow stays linked with the merge
+       counted.
    * - merge at NS after the release
      - the flag is already clear, so the completion inserts the flow again
    * - write-back of a merge after the release
@@ -1517,7 +1636,7 @@ Where requests meet
      - the held word of the slot takes the head write, and the slot is walked
        with it
    * - insertion still open when the pointer reaches its slot
-     - the walk of that slot waits until the head and flow writes are taken
+     - the walk of that slot waits for the head write (see Release engine)
    * - stall at the descriptor port
      - the walk stops, the lag grows, and the scrub goes on
 
@@ -1557,6 +1676,18 @@ because Yosys otherwise keeps each check as a cell with its logic.
        flow has pending above 0
    * - ``a_place_ahead``, ``a_rein_ahead``
      - no insertion is placed at the pointer
+   * - ``a_place_deferred``, ``a_rein_deferred``
+     - a flow with ``deferred`` = 1 is placed at P + 1023
+   * - ``a_pop_due``
+     - a released flow with pending 1 and ``deferred`` = 0 is due no more
+       than one slot after now
+   * - ``a_walk_wait``
+     - the walk waits at most 3 cycles in a row for a read, or 2k + 5 cycles
+       from the pointer's arrival with k insertions into P open, while the
+       entry table and the release queue have room
+   * - ``a_stage_order``
+     - the spare register holds a descriptor only behind a valid descriptor
+       register
    * - ``a_at_ptr``, ``a_walked_closed``
      - the open-insertion flag of the pointer is exact, and no insertion lands
        in a slot whose walk has started
@@ -1580,11 +1711,11 @@ Storage
      - 1,024
      - one per flow
    * - entry table
-     - 1,840
-     - 20 entries of flow 10, word 64, target 10 and state 8
+     - 1,932
+     - 21 entries of flow 10, word 64, target 10 and state 8
    * - release queue and port
-     - 64 x depth + 65
-     - descriptors and the descriptor register
+     - 64 x depth + 130
+     - descriptors, the descriptor register and the spare
    * - walk, NS and scrub registers
      - about 880
      - W1 to W3, stages 20 to 23, scrub word, slot words
@@ -1594,10 +1725,13 @@ Limits
 
 At ``slot_shift`` = 0 the pointer moves at most one slot a cycle, which is the
 rate of time. After a stall of the descriptor port under continued load it
-therefore stays behind until the calendar empties, and flows placed meanwhile
-go to P + 1023, so they are released up to about 1,024 cycles late. At
+therefore stays behind until the calendar empties. A flow placed meanwhile
+with a distance plus lag above 1,023 slots goes to P + 1023 with ``deferred``
+= 1. The pointer reaches it after moving 1,023 slots, which takes at least
+1,023 cycles, so it leaves that late or later, also with a count of 1. At
 ``slot_shift`` of 1 or more the pointer catches up. No flow is released early
-in either case, because the release decision compares ``next_send`` with now.
+in either case, because a deferred flow is placed again until it is due and a
+flow in its own slot is reached only after the slot has started.
 
 Registers and configuration
 ---------------------------

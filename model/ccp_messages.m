@@ -29,6 +29,7 @@ type
   flow_word : record
     next_send : time_t;
     link      : link_t;
+    deferred  : boolean;
     pending   : pending_t;
   end;
 
@@ -39,17 +40,20 @@ type
   end;
 
   -- agents and their held copies
-  completion_state : enum { WAITING, AT_LNK };
+  -- A completion decides at NS. Only an insertion goes on to place the flow,
+  -- read the slot word and write the head.
+  completion_state : enum { WAITING, FETCHED, PLACING, HEAD_READ };
   completion_agent : record
     state        : completion_state;
     new_time     : time_t;
     slot         : slot_t;
+    deferred     : boolean;
     linked_at_ns : boolean;
     flow_copy    : flow_word;
     slot_copy    : slot_word;
   end;
 
-  engine_state : enum { READING, DECIDING, DRAINED };
+  engine_state : enum { SLOT_WAIT, READING, DECIDING, DRAINED };
   engine_agent : record
     state     : engine_state;
     current   : flow_t;
@@ -65,6 +69,7 @@ type
   reinsertion_agent : record
     state     : reinsertion_state;
     slot      : slot_t;
+    deferred  : boolean;
     flow_copy : flow_word;
     slot_copy : slot_word;
   end;
@@ -91,9 +96,10 @@ var
   -- ghost counters
   outstanding : array [flow_t] of outstanding_t;
   unreleased  : array [flow_t] of pending_t;
+  first_due   : array [flow_t] of time_t;
 
 
--- time helpers
+-- time arithmetic
 
 function later(t : time_t; d : gap_t) : time_t;
 var base : 0..AHEAD_MAX;
@@ -103,13 +109,16 @@ begin
   return base + d;
 end;
 
-function place(t : time_t) : slot_t;
+-- Place a flow from the unclamped slot distance. Beyond the span it goes to
+-- the last slot with the deferred bit, so the walk places it again.
+procedure place(t : time_t; var s : slot_t; var deferred : boolean);
 var d : -1..AHEAD_MAX+LAG_MAX;
 begin
   d := t + lag;
+  deferred := d > SLOTS-1;
   if d < 1 then d := 1; endif;
   if d > SLOTS-1 then d := SLOTS-1; endif;
-  return (pointer + d) % SLOTS;
+  s := (pointer + d) % SLOTS;
 end;
 
 procedure age(var t : time_t);
@@ -149,13 +158,17 @@ procedure forget(f : flow_t);
 begin
   undefine flow_mem[f].pending;
   undefine flow_mem[f].link;
+  undefine flow_mem[f].deferred;
+  undefine first_due[f];
   if completion[f].state != WAITING then
     undefine completion[f].flow_copy.pending;
     undefine completion[f].flow_copy.link;
+    undefine completion[f].flow_copy.deferred;
   endif;
   if scrub.held & scrub.flow = f then
     undefine scrub.flow_copy.pending;
     undefine scrub.flow_copy.link;
+    undefine scrub.flow_copy.deferred;
   endif;
 end;
 
@@ -167,7 +180,7 @@ begin
   slot_mem[s] := w;
   if FAULT != 4 then
     for f : flow_t do
-      if completion[f].state = AT_LNK & completion[f].slot = s then
+      if completion[f].state = HEAD_READ & completion[f].slot = s then
         completion[f].slot_copy := w;
       endif;
       if reinsertion[f].state = SLOT_READ & reinsertion[f].slot = s then
@@ -183,7 +196,7 @@ end;
 procedure insert_head(f : flow_t; s : slot_t; old : slot_word; var w : flow_word);
 var new_word : slot_word;
 begin
-  if s = pointer then
+  if s = pointer & engine.state != SLOT_WAIT then
     error "insertion into the slot being drained";
   endif;
   new_word.busy := true;
@@ -204,35 +217,34 @@ end;
 
 -- completion of a flow
 
--- NS and SRD are one step here. Anything that falls between them in the
--- design is merged into the held words all the same.
-ruleset f : flow_t; g : gap_t do
-  rule "NS and SRD read the flow and slot words"
+-- Fetch the flow word and the linked flag ahead of NS. Anything that falls
+-- between the fetch and NS is merged into the held word all the same.
+ruleset f : flow_t do
+  rule "NS fetches the flow word"
     completion[f].state = WAITING
   ==>
   begin
     completion[f].flow_copy := flow_mem[f];
-    completion[f].new_time := later(completion[f].flow_copy.next_send, g);
-    completion[f].slot := place(completion[f].new_time);
-    completion[f].slot_copy := slot_mem[completion[f].slot];
     completion[f].linked_at_ns := linked[f];
     outstanding[f] := outstanding[f] + 1;
-    completion[f].state := AT_LNK;
+    completion[f].state := FETCHED;
   endrule;
 endruleset;
 
-ruleset f : flow_t do
-
-  -- Insert, merge or drop is decided here on the linked flag, not at NS,
-  -- because the engine can release the flow between the two.
-  rule "LNK inserts, merges or drops"
-    completion[f].state = AT_LNK
+-- Insert, merge or drop is decided at NS on the flag as it is then, because
+-- the engine can release the flow after the fetch. The update goes into every
+-- held word at once.
+ruleset f : flow_t; g : gap_t do
+  rule "NS inserts, merges or drops"
+    completion[f].state = FETCHED
   ==>
   var w : flow_word; is_linked : boolean;
   begin
     w := completion[f].flow_copy;
     is_linked := linked[f];
     if FAULT = 1 then is_linked := completion[f].linked_at_ns; endif;
+    completion[f].new_time := later(w.next_send, g);
+    undefine completion[f].linked_at_ns;
 
     -- insert an unlinked flow
     if !is_linked then
@@ -242,10 +254,11 @@ ruleset f : flow_t do
       endif;
       w.next_send := completion[f].new_time;
       w.pending := 1;
-      insert_head(f, completion[f].slot, completion[f].slot_copy, w);
       write_flow(f, w);
       linked[f] := true;
       unreleased[f] := 1;
+      first_due[f] := completion[f].new_time;
+      completion[f].state := PLACING;
     -- merge into a linked flow
     elsif !linked[f] then
       error "merge into an unlinked flow";
@@ -253,6 +266,7 @@ ruleset f : flow_t do
       if w.pending = 0 then error "linked flow without pending segments"; endif;
       w.next_send := completion[f].new_time;
       w.pending := w.pending + 1;
+      if FAULT = 6 then w.deferred := false; endif;
       write_flow(f, w);
       unreleased[f] := unreleased[f] + 1;
     else
@@ -261,10 +275,44 @@ ruleset f : flow_t do
       outstanding[f] := outstanding[f] - 1;
     endif;
 
+    if completion[f].state = FETCHED then
+      completion[f].state := WAITING;
+      undefine completion[f].new_time;
+      undefine completion[f].flow_copy;
+    endif;
+  endrule;
+endruleset;
+
+ruleset f : flow_t do
+
+  -- The deferred bit is written with the placement, as an update of every
+  -- held word.
+  rule "insertion places the flow and reads the slot word"
+    completion[f].state = PLACING
+  ==>
+  var w : flow_word;
+  begin
+    place(completion[f].new_time, completion[f].slot, completion[f].deferred);
+    w := completion[f].flow_copy;
+    w.deferred := completion[f].deferred;
+    write_flow(f, w);
+    completion[f].slot_copy := slot_mem[completion[f].slot];
+    completion[f].state := HEAD_READ;
+  endrule;
+
+  rule "insertion writes the head and the flow word"
+    completion[f].state = HEAD_READ
+  ==>
+  var w : flow_word;
+  begin
+    if !linked[f] then error "insertion of an unlinked flow"; endif;
+    w := completion[f].flow_copy;
+    insert_head(f, completion[f].slot, completion[f].slot_copy, w);
+    write_flow(f, w);
     completion[f].state := WAITING;
     undefine completion[f].new_time;
     undefine completion[f].slot;
-    undefine completion[f].linked_at_ns;
+    undefine completion[f].deferred;
     undefine completion[f].flow_copy;
     undefine completion[f].slot_copy;
   endrule;
@@ -297,21 +345,24 @@ begin
     error "linked flow without pending segments";
   endif;
 
-  -- queue a reinsertion
-  if engine.flow_copy.pending = 1 & engine.flow_copy.next_send > 1 then
+  -- queue a reinsertion of a deferred flow that is not yet due
+  if (FAULT = 5 ? engine.flow_copy.pending = 1 : engine.flow_copy.deferred) &
+     engine.flow_copy.next_send > 1 then
     if reinsertion[f].state != NOT_QUEUED then
       error "flow queued for reinsertion twice";
     endif;
     reinsertion[f].state := QUEUED;
-    reinsertion[f].slot := place(engine.flow_copy.next_send);
+    place(engine.flow_copy.next_send, reinsertion[f].slot, reinsertion[f].deferred);
     reinsertion[f].flow_copy := engine.flow_copy;
+    reinsertion[f].flow_copy.deferred := reinsertion[f].deferred;
+    write_flow(f, reinsertion[f].flow_copy);
   -- release the flow
   else
     if engine.flow_copy.pending != unreleased[f] then
       error "descriptor count is not the completions counted since the last one";
     endif;
-    if flow_mem[f].pending = 1 & flow_mem[f].next_send > 1 then
-      error "single segment released more than a slot early";
+    if first_due[f] > 1 then
+      error "segment released more than a slot before its first pending segment is due";
     endif;
     outstanding[f] := outstanding[f] - engine.flow_copy.pending;
     unreleased[f] := 0;
@@ -339,15 +390,16 @@ begin
   undefine engine.last;
 endrule;
 
--- The pointer waits for any insertion already aimed at the next slot, or
--- that insertion would land in the slot being drained.
+function open_at(s : slot_t) : boolean;
+begin
+  return exists f : flow_t do
+    (completion[f].state = HEAD_READ & completion[f].slot = s) |
+    (reinsertion[f].state != NOT_QUEUED & reinsertion[f].slot = s)
+  endexists;
+end;
+
 rule "engine moves to the next slot"
-  engine.state = DRAINED & lag > 0 &
-  (FAULT = 2 |
-   forall f : flow_t do
-     !(completion[f].state = AT_LNK & completion[f].slot = (pointer + 1) % SLOTS) &
-     !(reinsertion[f].state != NOT_QUEUED & reinsertion[f].slot = (pointer + 1) % SLOTS)
-   endforall)
+  engine.state = DRAINED & lag > 0
 ==>
 begin
   pointer := (pointer + 1) % SLOTS;
@@ -355,6 +407,15 @@ begin
   engine.slot_copy := engine.ahead;
   engine.slot_held := true;
   engine.ahead := slot_mem[(pointer + 1) % SLOTS];
+  engine.state := SLOT_WAIT;
+endrule;
+
+-- The walk of a slot waits for every insertion placed there, or that
+-- insertion would land in a slot already walked.
+rule "engine starts the walk"
+  engine.state = SLOT_WAIT & (FAULT = 2 | !open_at(pointer))
+==>
+begin
   if engine.slot_copy.busy then
     engine.current := engine.slot_copy.head;
     engine.state := READING;
@@ -388,6 +449,7 @@ ruleset f : flow_t do
     write_flow(f, w);
     reinsertion[f].state := NOT_QUEUED;
     undefine reinsertion[f].slot;
+    undefine reinsertion[f].deferred;
     undefine reinsertion[f].flow_copy;
     undefine reinsertion[f].slot_copy;
   endrule;
@@ -438,8 +500,9 @@ begin
   lag := lag + 1;
   for f : flow_t do
     age_word(flow_mem[f]);
+    if linked[f] then age(first_due[f]); endif;
     if completion[f].state != WAITING then
-      age(completion[f].new_time);
+      if completion[f].state != FETCHED then age(completion[f].new_time); endif;
       age_word(completion[f].flow_copy);
     endif;
     if reinsertion[f].state != NOT_QUEUED then
@@ -457,20 +520,24 @@ begin
   for f : flow_t do
     flow_mem[f].next_send := -1;
     undefine flow_mem[f].link;
+    undefine flow_mem[f].deferred;
     undefine flow_mem[f].pending;
     linked[f] := false;
     completion[f].state := WAITING;
     undefine completion[f].new_time;
     undefine completion[f].slot;
+    undefine completion[f].deferred;
     undefine completion[f].linked_at_ns;
     undefine completion[f].flow_copy;
     undefine completion[f].slot_copy;
     reinsertion[f].state := NOT_QUEUED;
     undefine reinsertion[f].slot;
+    undefine reinsertion[f].deferred;
     undefine reinsertion[f].flow_copy;
     undefine reinsertion[f].slot_copy;
     outstanding[f] := 0;
     unreleased[f] := 0;
+    undefine first_due[f];
   endfor;
   -- clear slots
   for s : slot_t do
@@ -508,6 +575,9 @@ begin
     case DECIDING:
       if engine.last then return NONE; endif;
       return engine.next;
+    case SLOT_WAIT:
+      if slot_mem[s].busy then return slot_mem[s].head; endif;
+      return NONE;
     else
       return NONE;
     endswitch;
@@ -546,6 +616,7 @@ begin
     endwhile;
   endfor;
   if reinsertion[f].state != NOT_QUEUED then n := n + 1; endif;
+  if completion[f].state = PLACING | completion[f].state = HEAD_READ then n := n + 1; endif;
   if engine.state = DECIDING & engine.current = f then n := n + 1; endif;
   return n;
 end;
@@ -562,7 +633,7 @@ invariant "a flow is in one slot exactly when its linked flag is set"
 invariant "every held word is the newest"
   forall f : flow_t do
     (completion[f].state = WAITING | (completion[f].flow_copy = flow_mem[f] &
-       (completion[f].state != AT_LNK |
+       (completion[f].state != HEAD_READ |
         completion[f].slot_copy = slot_mem[completion[f].slot]))) &
     (reinsertion[f].state = NOT_QUEUED | (reinsertion[f].flow_copy = flow_mem[f] &
        (reinsertion[f].state != SLOT_READ |
@@ -575,7 +646,7 @@ invariant "every held word is the newest"
 
 invariant "every completion is in flight, pending or released"
   forall f : flow_t do
-    outstanding[f] = (completion[f].state != WAITING ? 1 : 0) + unreleased[f] &
+    outstanding[f] = (completion[f].state = FETCHED ? 1 : 0) + unreleased[f] &
     (linked[f] ? flow_mem[f].pending = unreleased[f] & unreleased[f] > 0
                : unreleased[f] = 0)
   endforall;
@@ -585,33 +656,41 @@ liveness "every flow can drain"
 
 -- covers
 
-cover "completion at LNK finds its flow released since NS"
+cover "NS finds its flow released since the fetch"
   exists f : flow_t do
-    completion[f].state = AT_LNK & completion[f].linked_at_ns & !linked[f]
+    completion[f].state = FETCHED & completion[f].linked_at_ns & !linked[f]
   endexists;
-cover "engine decides on a flow whose completion waits at LNK"
-  engine.state = DECIDING & completion[engine.current].state = AT_LNK;
+cover "NS merges into a flow on which the engine decides"
+  engine.state = DECIDING & completion[engine.current].state = FETCHED &
+  linked[engine.current];
 cover "completion dropped at the saturation count"
   exists f : flow_t do
-    completion[f].state = AT_LNK & linked[f] & flow_mem[f].pending = PENDING_MAX
+    completion[f].state = FETCHED & linked[f] & flow_mem[f].pending = PENDING_MAX
   endexists;
-cover "insertion aimed at the slot read ahead"
+cover "insertion placed in the slot read ahead"
   exists f : flow_t do
-    completion[f].state = AT_LNK & completion[f].slot = (pointer + 1) % SLOTS
+    completion[f].state = HEAD_READ & completion[f].slot = (pointer + 1) % SLOTS
   endexists;
-cover "pointer waits for an insertion"
-  engine.state = DRAINED & lag > 0 &
-  exists f : flow_t do
-    completion[f].state = AT_LNK & completion[f].slot = (pointer + 1) % SLOTS
-  endexists;
-cover "reinsertion and completion aimed at one slot"
+cover "walk waits for an insertion into its slot"
+  engine.state = SLOT_WAIT & open_at(pointer);
+cover "reinsertion and insertion placed in one slot"
   exists f : flow_t do exists g : flow_t do
-    reinsertion[f].state != NOT_QUEUED & completion[g].state = AT_LNK &
+    reinsertion[f].state != NOT_QUEUED & completion[g].state = HEAD_READ &
     reinsertion[f].slot = completion[g].slot
   endexists endexists;
-cover "scrub holds a word that LNK writes"
-  scrub.held & completion[scrub.flow].state = AT_LNK;
+cover "scrub holds a word that NS writes"
+  scrub.held & completion[scrub.flow].state = FETCHED;
 cover "two flows in one slot"
   exists s : slot_t do
     slot_mem[s].busy & slot_mem[s].head != slot_mem[s].tail
   endexists;
+cover "flow placed beyond the span"
+  exists f : flow_t do
+    completion[f].state = HEAD_READ & completion[f].deferred
+  endexists;
+cover "deferred flow with two pending segments reinserted"
+  exists f : flow_t do
+    reinsertion[f].state != NOT_QUEUED & flow_mem[f].pending = PENDING_MAX
+  endexists;
+cover "deferred flow released"
+  engine.state = DECIDING & engine.flow_copy.deferred & engine.flow_copy.next_send <= 1;

@@ -6,7 +6,7 @@ const
   FLOWS       : 2;
   COMPLETIONS : 4;
   PENDING_MAX : 2;
-  QUEUE_DEPTH : 4;
+  ENTRIES     : 4;
   NONE        : FLOWS;
 
   -- Fault injection for the self-test, 0 in a normal run
@@ -37,6 +37,7 @@ type
   flow_word : record
     rate      : version_t;
     next_send : version_t;
+    deferred  : boolean;
     pending   : pending_t;
   end;
 
@@ -60,9 +61,10 @@ type
   -- A reinsertion waits for a frame whose SRD cycle is free and then takes
   -- the slot read and the link write of that absent completion.
   reinsertion_agent : record
-    valid : boolean;
-    k     : k_t;
-    held  : flow_word;
+    valid    : boolean;
+    k        : k_t;
+    deferred : boolean;
+    held     : flow_word;
   end;
 
   scrub_state : enum { SCRUB_IDLE, SCRUB_READ, SCRUB_HOLD, SCRUB_WRITE };
@@ -92,6 +94,7 @@ var
   unreleased  : array [flow_t] of pending_t;
   newest_send : array [flow_t] of version_t;
   newest_rate : array [flow_t] of version_t;
+  placed      : array [flow_t] of boolean;
 
 
 -- schedule
@@ -174,6 +177,7 @@ begin
     if i != self & pipe[i].valid & pipe[i].flow = f &
        pipe[i].k >= K_RD & pipe[i].k < K_LNK then
       pipe[i].held.next_send := w.next_send;
+      pipe[i].held.deferred := w.deferred;
       pipe[i].held.pending := w.pending;
       pipe[i].held.rate := w.rate;
     endif;
@@ -199,6 +203,25 @@ begin
       pipe[i].held.rate := rate;
     endif;
   endfor;
+end;
+
+-- A reinsertion changes only the deferred bit of every held word, because
+-- its own word can lack a rate that NS has passed to a later completion.
+procedure merge_deferred(f : flow_t; deferred : boolean);
+begin
+  flow_new[f].deferred := deferred;
+  for i : index_t do
+    if pipe[i].valid & pipe[i].flow = f & pipe[i].k >= K_RD then
+      pipe[i].held.deferred := deferred;
+    endif;
+  endfor;
+  if (engine.state = HOLDING | engine.state = DECIDING) & engine.flow = f then
+    engine.held.deferred := deferred;
+  endif;
+  if reinsertion[f].valid then reinsertion[f].held.deferred := deferred; endif;
+  if (scrub.state = SCRUB_HOLD | scrub.state = SCRUB_WRITE) & scrub.flow = f then
+    scrub.held.deferred := deferred;
+  endif;
 end;
 
 procedure forget(f : flow_t);
@@ -277,6 +300,8 @@ begin
     if linked[f] then error "insertion of a linked flow"; endif;
     if unreleased[f] != 0 then error "unlinked flow with unreleased completions"; endif;
     w.next_send := pipe[i].seq;
+    w.deferred := f = 0;
+    placed[f] := w.deferred;
     w.pending := 1;
     linked[f] := true;
     unreleased[f] := 1;
@@ -287,6 +312,7 @@ begin
     if w.pending = 0 then error "linked flow without pending segments"; endif;
     w.next_send := pipe[i].seq;
     w.pending := w.pending + 1;
+    if FAULT = 8 then w.deferred := false; endif;
     unreleased[f] := unreleased[f] + 1;
     newest_send[f] := pipe[i].seq;
   else
@@ -296,17 +322,65 @@ begin
   merge_link(f, w, i);
 end;
 
+-- entry table room
+
+-- A completion holds its entry until its flow write, a reinsertion from its
+-- decision until its write.
+function in_use() : 0..COMPLETIONS+FLOWS;
+var n : 0..COMPLETIONS+FLOWS;
+begin
+  n := 0;
+  for i : index_t do
+    if pipe[i].valid then n := n + 1; endif;
+  endfor;
+  for f : flow_t do
+    if reinsertion[f].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- count pops that may become reinsertions
+function reserved() : 0..1;
+begin
+  if engine.state = HOLDING | engine.state = DECIDING then return 1; endif;
+  return 0;
+end;
+
+-- Admission and the walk read both need two entries beyond the reserved
+-- ones, so the walk waits for an entry only while admission waits too.
+function admit_room() : boolean;
+begin
+  return in_use() + reserved() + 2 <= ENTRIES;
+end;
+
+function walk_room() : boolean;
+begin
+  if FAULT = 9 then return in_use() + reserved() + 3 <= ENTRIES; endif;
+  return admit_room();
+end;
+
+
 -- release or reinsert
+
+-- Far stands for a next-send time more than a slot after now, which only a
+-- deferred flow can have when the walk reaches it. To bound the state count,
+-- flow 0 is always placed beyond the span and flow 1 and every reinsertion
+-- within it.
 procedure decide(far : boolean);
 var f : flow_t;
 begin
   f := engine.flow;
   if !linked[f] then error "engine decides on an unlinked flow"; endif;
   if engine.held.pending = 0 then error "linked flow without pending segments"; endif;
-  if engine.held.pending = 1 & far then
+  if engine.held.deferred != placed[f] then
+    error "walk decides on another deferred bit than the last placement wrote";
+  endif;
+  if far & engine.held.deferred then
     if reinsertion[f].valid then error "flow queued for reinsertion twice"; endif;
+    if in_use() >= ENTRIES then error "reinsertion without a free entry"; endif;
     reinsertion[f].valid := true;
     reinsertion[f].k := 0;
+    reinsertion[f].deferred := false;
     reinsertion[f].held := engine.held;
   else
     if engine.held.pending != unreleased[f] then
@@ -329,29 +403,6 @@ begin
 end;
 
 
--- queue room
-
-function in_flight() : count_t;
-var n : count_t;
-begin
-  n := 0;
-  for i : index_t do
-    if pipe[i].valid & pipe[i].k <= K_LNK then n := n + 1; endif;
-  endfor;
-  return n;
-end;
-
-function queued() : 0..FLOWS;
-var n : 0..FLOWS;
-begin
-  n := 0;
-  for f : flow_t do
-    if reinsertion[f].valid then n := n + 1; endif;
-  endfor;
-  return n;
-end;
-
-
 function before_link(f : flow_t) : count_t;
 var n : count_t;
 begin
@@ -368,19 +419,25 @@ end;
 ruleset admit : pick_t; pop : pick_t; far : boolean; scrub_start : boolean do
   rule "clock cycle"
     (admit = NONE |
-      (phase = 0 & admitted < COMPLETIONS & in_flight() + queued() < QUEUE_DEPTH &
+      (phase = 0 & admitted < COMPLETIONS & admit_room() &
        !exists i : index_t do
           pipe[i].valid & pipe[i].flow = admit & pipe[i].k = 2
         endexists)) &
     (pop = NONE |
       (engine.state = ENGINE_IDLE & linked[pop] & !reinsertion[pop].valid)) &
-    (!far | (engine.state = DECIDING & engine.held.pending = 1)) &
+    (!far | (engine.state = DECIDING & engine.held.deferred)) &
     (!scrub_start | scrub.state = SCRUB_IDLE)
   ==>
   var i : index_t; f : flow_t; next : pick_t;
       set_a, set_b, set_c : 0..4*COMPLETIONS; set_b_free : boolean;
-      was_linked : array [flow_t] of boolean;
+      was_linked : array [flow_t] of boolean; entry_room : boolean;
   begin
+    -- check the walk against admission on the entries
+    entry_room := walk_room();
+    if engine.state = READING & !entry_room & admit != NONE then
+      error "walk waits for an entry while admission takes one";
+    endif;
+
     -- admit in phase 0
     if admit != NONE then
       i := admitted;
@@ -415,6 +472,15 @@ ruleset admit : pick_t; pop : pick_t; far : boolean; scrub_start : boolean do
       decide(far);
     endif;
 
+    -- write the deferred bit of a reinsertion at its link
+    for g : flow_t do
+      if reinsertion[g].valid & reinsertion[g].k = K_LNK then
+        if !linked[g] then error "reinsertion of an unlinked flow"; endif;
+        placed[g] := reinsertion[g].deferred;
+        merge_deferred(g, reinsertion[g].deferred);
+      endif;
+    endfor;
+
     -- check NS, RATE and BYP
     for j : index_t do
       if pipe[j].valid then
@@ -427,7 +493,7 @@ ruleset admit : pick_t; pop : pick_t; far : boolean; scrub_start : boolean do
     -- give free edges to engine, then scrub
     switch engine.state
     case READING:
-      if set_b_free then
+      if set_b_free & entry_room then
         engine.held := read_flow(engine.flow, 0);
         engine.state := HOLDING;
         set_b := set_b + 1;
@@ -519,6 +585,7 @@ ruleset admit : pick_t; pop : pick_t; far : boolean; scrub_start : boolean do
         if reinsertion[g].k = K_LAST then
           reinsertion[g].valid := false;
           undefine reinsertion[g].k;
+          undefine reinsertion[g].deferred;
           undefine reinsertion[g].held;
         elsif reinsertion[g].k > 0 then
           reinsertion[g].k := reinsertion[g].k + 1;
@@ -559,12 +626,15 @@ begin
     filter_mem[f] := 0;
     flow_mem[f].rate := 0;
     flow_mem[f].next_send := 0;
+    flow_mem[f].deferred := false;
     undefine flow_mem[f].pending;
     flow_new[f] := flow_mem[f];
     linked[f] := false;
     reinsertion[f].valid := false;
     undefine reinsertion[f].k;
+    undefine reinsertion[f].deferred;
     undefine reinsertion[f].held;
+    placed[f] := false;
     flow_seq[f] := 0;
     outstanding[f] := 0;
     unreleased[f] := 0;
@@ -637,3 +707,9 @@ cover "scrub holds a word that LNK writes"
 liveness "every flow can drain"
   admitted = COMPLETIONS & forall f : flow_t do !linked[f] endforall &
   forall i : index_t do !pipe[i].valid endforall;
+
+cover "flow placed beyond the span" exists f : flow_t do
+  linked[f] & flow_new[f].deferred endexists;
+cover "deferred flow reinserted with two pending segments" exists f : flow_t do
+  reinsertion[f].valid & reinsertion[f].held.pending = PENDING_MAX endexists;
+cover "walk waits for an entry" engine.state = READING & !walk_room();

@@ -2,9 +2,9 @@
 
 # tools and limits
 MODEL_SRC     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD   := $(abspath $(MODEL_SRC)/../build/model)
+MODEL_BUILD   ?= $(abspath $(MODEL_SRC)/../build/model)
 MODEL_NAMES   := ccp_messages ccp_pipeline
-MODEL_THREADS := 4
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -O2 -mcx16
@@ -17,13 +17,17 @@ MODEL_FAULTS := \
   "ccp_messages 2 insertion into the slot being drained" \
   "ccp_messages 3 a future next-send time moved back" \
   "ccp_messages 4 every held word is the newest" \
+  "ccp_messages 5 segment released more than a slot before its first pending segment is due" \
+  "ccp_messages 6 segment released more than a slot before its first pending segment is due" \
   "ccp_pipeline 1 two set B accesses on one edge" \
   "ccp_pipeline 7 two set C accesses on one edge" \
   "ccp_pipeline 2 filter update does not build on the predecessor's filter word" \
   "ccp_pipeline 3 rate update does not build on the predecessor's rate" \
   "ccp_pipeline 4 rate update does not build on the predecessor's rate" \
   "ccp_pipeline 5 merge into an unlinked flow" \
-  "ccp_pipeline 6 scrub writes a stale flow word"
+  "ccp_pipeline 6 scrub writes a stale flow word" \
+  "ccp_pipeline 8 walk decides on another deferred bit than the last placement wrote" \
+  "ccp_pipeline 9 walk waits for an entry while admission takes one"
 
 .PHONY: model model-selftest
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)

@@ -37,7 +37,7 @@ module ccp_calendar #(
   output logic        ev_drop
 );
 
-  localparam int ENTRIES = 20;
+  localparam int ENTRIES = 21;
   localparam int EW = $clog2(ENTRIES);
   localparam int QW = $clog2(RELEASE_QUEUE_DEPTH);
   localparam logic [3:0] SLOT_SHIFT_RESET = 4'd4;
@@ -47,7 +47,8 @@ module ccp_calendar #(
     logic [19:0] rate;
     logic [25:0] next_send;
     logic [9:0]  link;
-    logic [7:0]  pending;
+    logic        deferred;
+    logic [6:0]  pending;
   } flow_word_t;
 
   typedef struct packed {
@@ -109,7 +110,13 @@ module ccp_calendar #(
   logic [9:0]  update_ns_flow;
   logic        update_ns_drop;
   logic [25:0] update_ns_time;
-  logic [7:0]  update_ns_pending;
+  logic [6:0]  update_ns_pending;
+  logic        update_place;
+  logic [9:0]  update_place_flow;
+  logic        update_place_deferred;
+  logic        update_rein;
+  logic [9:0]  update_rein_flow;
+  logic        update_rein_deferred;
   logic        update_link;
   logic [9:0]  update_link_flow;
   logic [9:0]  update_link_head;
@@ -130,7 +137,8 @@ module ccp_calendar #(
   logic [9:0]         entry_target [ENTRIES];
   logic [EW:0]        entry_free;
   logic [EW-1:0]      alloc_low;
-  logic [EW-1:0]      alloc_high;
+  logic [EW-1:0]      rein_next;
+  logic [EW-1:0]      rein_entry;
   logic [ENTRIES-1:0] entry_retire;
 
   // Completion load
@@ -143,7 +151,7 @@ module ccp_calendar #(
   logic [25:0] base_room;
   logic [25:0] base_offset;
   logic [25:0] base_time;
-  logic [7:0]  base_pending;
+  logic [6:0]  base_pending;
   logic        base_linked;
   logic        ns_insert;
   logic        ns_drop;
@@ -151,6 +159,7 @@ module ccp_calendar #(
   logic [25:0] place_offset;
   logic        place_insert;
   logic [9:0]  place_target;
+  logic        place_deferred;
 
   // Slot insertion
 
@@ -192,6 +201,7 @@ module ccp_calendar #(
   logic [10:0]  lag;
   logic [9:0]   place_now;
   logic [10:0]  place_limit;
+  logic         place_over;
   logic         place_on_time;
   logic         advance;
   logic         jump;
@@ -233,6 +243,7 @@ module ccp_calendar #(
   logic [10:0] w3_slots;
   logic        reinsert_go;
   logic [9:0]  reinsert_target;
+  logic        reinsert_deferred;
   logic        credit_ok;
 
   // Walk and scrub loader
@@ -260,6 +271,11 @@ module ccp_calendar #(
   logic [QW:0]   queue_count;
   logic          queue_push;
   logic          queue_pop;
+
+  // Output stage
+  logic          spare_valid;
+  logic [63:0]   spare_data;
+  logic          desc_load;
 
   // Bank arbitration
   logic [3:0]  b_completion;
@@ -294,6 +310,8 @@ module ccp_calendar #(
         result.pending = update_ns_pending;
       end
     end
+    if (update_place && flow == update_place_flow) result.deferred = update_place_deferred;
+    if (update_rein && flow == update_rein_flow) result.deferred = update_rein_deferred;
     if (update_link && flow == update_link_flow) result.link = update_link_head;
     return result;
   endfunction
@@ -317,6 +335,11 @@ module ccp_calendar #(
     if (ahead == 11'd0 && on_time) return pointer + 10'd1;
     if (ahead >= limit) return pointer - 10'd1;
     return now_slot + ahead[9:0];
+  endfunction
+
+  // Tell whether ahead + lag is above 1023
+  function automatic logic place_beyond(input logic [10:0] ahead, input logic [10:0] limit, input logic over);
+    return over | (ahead > limit);
   endfunction
 
   // Pick round robin from start
@@ -411,15 +434,31 @@ module ccp_calendar #(
 
   // Entry table
 
-  // Find lowest and highest free entry
+  // Find the lowest free entry for an admission, and the highest free entry that stays free for a
+  // reinsertion in the next cycle. The reinsertion's entry is chosen a cycle ahead, because a free-entry
+  // search in front of the word select of every entry is too long, and admission leaves it alone.
+  logic [ENTRIES-1:0] rein_keep;
+  logic [ENTRIES-1:0] rein_avail;
+
+  assign rein_keep = ENTRIES'(1) << rein_entry;
+
   always_comb begin
     alloc_low = '0;
-    alloc_high = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i]) alloc_low = EW'(i);
+      if (!entry_valid[i] && !rein_keep[i]) alloc_low = EW'(i);
     end
+    rein_avail = ~entry_valid & ~(adm_valid ? ENTRIES'(1) << alloc_low : '0) & ~(reinsert_go ? rein_keep : '0);
+    rein_next = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (!entry_valid[i]) alloc_high = EW'(i);
+      if (rein_avail[i]) rein_next = EW'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rein_entry <= EW'(ENTRIES - 1);
+    end else begin
+      rein_entry <= rein_next;
     end
   end
 
@@ -439,6 +478,8 @@ module ccp_calendar #(
 
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic hit_ns;
+    logic hit_place;
+    logic hit_rein;
     logic hit_link;
     logic hit_scrub;
     logic alloc_admit;
@@ -452,13 +493,16 @@ module ccp_calendar #(
     logic [9:0] target_q;
 
     assign hit_ns = update_ns & entry_valid[i] & entry_loaded[i] & (entry_flow[i] == update_ns_flow);
+    assign hit_place = update_place & entry_valid[i] & entry_loaded[i] & (entry_flow[i] == update_place_flow);
+    assign hit_rein = update_rein & entry_valid[i] & entry_loaded[i] & (entry_flow[i] == update_rein_flow);
     assign hit_link = update_link & entry_valid[i] & entry_loaded[i] & (entry_flow[i] == update_link_flow);
     assign hit_scrub = update_scrub & entry_valid[i] & entry_loaded[i] & (entry_flow[i] == update_scrub_flow);
     assign alloc_admit = adm_valid & (alloc_low == EW'(i));
     assign load_admit = load_go & (frame_entry[0] == EW'(i));
-    assign load_reinsert = reinsert_go & (alloc_high == EW'(i));
+    assign load_reinsert = reinsert_go & (rein_entry == EW'(i));
     assign place = place_go & place_insert & (frame_entry[11] == EW'(i));
-    assign write_en = alloc_admit | load_admit | load_reinsert | place | hit_ns | hit_link | hit_scrub;
+    assign write_en = alloc_admit | load_admit | load_reinsert | place | hit_ns | hit_place | hit_rein | hit_link
+                    | hit_scrub;
 
     ccp_clock_gate u_gate (
       .clk     (clk),
@@ -514,7 +558,7 @@ module ccp_calendar #(
           entry_placed[i] <= 1'b0;
           entry_issued[i] <= 1'b0;
           entry_slotted[i] <= 1'b0;
-        end else if (reinsert_go && alloc_high == EW'(i)) begin
+        end else if (reinsert_go && rein_entry == EW'(i)) begin
           entry_valid[i] <= 1'b1;
           entry_loaded[i] <= 1'b1;
           entry_post[i] <= 1'b1;
@@ -569,7 +613,7 @@ module ccp_calendar #(
   // Next-send time
 
   logic [25:0] stored_time;
-  logic [7:0]  stored_pending;
+  logic [6:0]  stored_pending;
   logic [9:0]  stored_flow;
   logic [25:0] stored_ahead;
   logic [25:0] stored_offset;
@@ -631,13 +675,13 @@ module ccp_calendar #(
   assign ns_time = ns_first ? (now[25:0] + gap_time) : ns_later_time;
   assign ns_offset = ns_first ? (now_offset + gap_time) : ns_later_offset;
   assign ns_insert = ~base_linked;
-  assign ns_drop = base_linked & (base_pending == 8'hff);
+  assign ns_drop = base_linked & (base_pending == 7'h7f);
 
   assign update_ns = ns_go;
   assign update_ns_flow = base_flow;
   assign update_ns_drop = ns_drop;
   assign update_ns_time = ns_time;
-  assign update_ns_pending = ns_insert ? 8'd1 : (ns_drop ? base_pending : base_pending + 8'd1);
+  assign update_ns_pending = ns_insert ? 7'd1 : (ns_drop ? base_pending : base_pending + 7'd1);
 
   logic place_gclk;
 
@@ -655,8 +699,17 @@ module ccp_calendar #(
 
   // Place relative to the pointer of cycle X + 23 and the lag of cycle X + 22, which give the slot of now
   // of cycle X + 22 between them.
-  assign place_target = place_slot(slot_distance(place_offset, slot_shift), place_now, place_limit,
-                                    place_on_time, slot_ptr);
+  logic [10:0] place_ahead;
+
+  assign place_ahead = slot_distance(place_offset, slot_shift);
+  assign place_target = place_slot(place_ahead, place_now, place_limit, place_on_time, slot_ptr);
+  assign place_deferred = place_beyond(place_ahead, place_limit, place_over);
+
+  // Mark every held word of the flow in the cycle of its slot. The flow of X + 22 stays in base_flow until
+  // the end of X + 23.
+  assign update_place = place_go & place_insert;
+  assign update_place_flow = base_flow;
+  assign update_place_deferred = place_deferred;
 
   // Count merges and drops
   always_ff @(posedge clk) begin
@@ -675,8 +728,12 @@ module ccp_calendar #(
   logic [EW:0]        slot_read_pick;
   logic [EW-1:0]      slot_read_rr;
 
+  // Serve insertions into the slot at the pointer first, because its walk waits for their head writes
+  logic [ENTRIES-1:0] slot_read_urgent;
+
   assign slot_read_req = entry_valid & entry_insert & entry_placed & ~entry_issued;
-  assign slot_read_pick = pick_from(slot_read_req, slot_read_rr);
+  assign slot_read_urgent = slot_read_req & entry_at_ptr;
+  assign slot_read_pick = pick_from((|slot_read_urgent) ? slot_read_urgent : slot_read_req, slot_read_rr);
   assign slot_read_next = slot_read_pick[EW] ? slot_read_pick[EW-1:0] : frame_entry[11];
   assign slot_read_take = phase & (slot_read_pick[EW] | (place_go & place_insert));
 
@@ -786,11 +843,12 @@ module ccp_calendar #(
     end
   end
 
-  // Hold the walk of P while an insertion into P is open
+  // Hold the walk of P until the head write of every insertion into P is taken. The flow word of
+  // such an insertion may still wait for its write-back, so the walk takes it from the entry.
   logic [9:0] ptr_next;
 
   assign ptr_next = slot_ptr + 10'd1;
-  assign insert_at_ptr = |(entry_valid & entry_insert & entry_placed & entry_at_ptr);
+  assign insert_at_ptr = |(entry_valid & entry_insert & entry_placed & ~entry_slotted & entry_at_ptr);
 
   // Match each target against the pointer of the next cycle, so that the walk start sees a flip-flop.
   always_ff @(posedge clk) begin
@@ -800,7 +858,7 @@ module ccp_calendar #(
       for (int i = 0; i < ENTRIES; i++) begin
         if (place_go && place_insert && frame_entry[11] == EW'(i)) begin
           entry_at_ptr[i] <= advance & (place_target == ptr_next);
-        end else if (reinsert_go && alloc_high == EW'(i)) begin
+        end else if (reinsert_go && rein_entry == EW'(i)) begin
           entry_at_ptr[i] <= advance & (reinsert_target == ptr_next);
         end else if (advance) begin
           entry_at_ptr[i] <= (entry_target[i] == ptr_next);
@@ -833,8 +891,8 @@ module ccp_calendar #(
   assign jump = jump_ok | cfg_slot_shift_load;
   assign advance = ~jump & drained & clear_ok & (lag != 11'd0) & next_valid;
   // Saturate the lag. Any lag of 1,023 or more places a flow at P + 1023, and a smaller count only
-  // releases late flows sooner. Derive every candidate from the lag alone, so that the late advance
-  // only picks one.
+  // releases late flows sooner. A lag of 1,024 or more also marks every placed flow deferred. Derive
+  // every candidate from the lag alone, so that the late advance only picks one.
   logic [10:0] lag_down;
   logic [10:0] lag_up;
   logic [10:0] limit_now;
@@ -851,6 +909,7 @@ module ccp_calendar #(
       lag <= '0;
       place_now <= '0;
       place_limit <= 11'd1023;
+      place_over <= 1'b0;
       place_on_time <= 1'b1;
     end else begin
       place_now <= slot_ptr + lag[9:0];
@@ -858,15 +917,18 @@ module ccp_calendar #(
         slot_ptr <= slot_ptr + lag[9:0];
         lag <= (slot_tick && !cfg_slot_shift_load) ? 11'd1 : 11'd0;
         place_limit <= 11'd1023;
+        place_over <= 1'b0;
         place_on_time <= 1'b1;
       end else if (advance) begin
         slot_ptr <= slot_ptr + 10'd1;
         lag <= slot_tick ? lag : lag_down;
         place_limit <= limit_down;
+        place_over <= (lag >= 11'd1025);
         place_on_time <= (lag == 11'd1);
       end else begin
         lag <= slot_tick ? lag_up : lag;
         place_limit <= limit_now;
+        place_over <= (lag >= 11'd1024);
         place_on_time <= (lag == 11'd0);
       end
     end
@@ -927,7 +989,20 @@ module ccp_calendar #(
   logic [1:0] entry_reserve;
   logic [1:0] queue_reserve;
 
-  assign chain_link = b_rdata[w1_flow[1:0]][17:8];
+  // Take the link from a held word of the flow when there is one, because the macro is stale until
+  // the word's write-back
+  logic [ENTRIES-1:0] chain_hit;
+  logic [9:0]         chain_snoop;
+
+  always_comb begin
+    chain_snoop = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      chain_hit[i] = entry_valid[i] & entry_loaded[i] & (entry_flow[i] == w1_flow);
+      if (chain_hit[i]) chain_snoop = chain_snoop | entry_word[i].link;
+    end
+  end
+
+  assign chain_link = (|chain_hit) ? chain_snoop : b_rdata[w1_flow[1:0]][17:8];
   // Drive the next address from the link in the read data, or from the slot head, or from a retry
   assign walk_chain = w1_valid & ~w1_tail;
   assign walk_req = retry_valid | walk_chain | walk_start;
@@ -999,7 +1074,8 @@ module ccp_calendar #(
   assign w2_lead = w2_word.next_send - now_start;
 
   // A merge of this flow at NS in this cycle reaches W3 as an update, so the pop counts it either way.
-  assign w2_reinsert = w2_valid & (w2_word.pending == 8'd1) & ~w2_far_diff[25] & (|w2_far_diff);
+  // Only a deferred flow can be popped ahead of its time, because every other flow sits in its own slot.
+  assign w2_reinsert = w2_valid & w2_word.deferred & ~w2_far_diff[25] & (|w2_far_diff);
   assign w2_release = w2_valid & ~w2_reinsert;
 
   logic w3_gclk;
@@ -1021,7 +1097,12 @@ module ccp_calendar #(
   // Push the descriptor or place the flow again
   assign reinsert_go = w3_valid & w3_reinsert;
   assign reinsert_target = place_slot(w3_slots, place_now, place_limit, place_on_time, slot_ptr);
+  assign reinsert_deferred = place_beyond(w3_slots, place_limit, place_over);
   assign queue_push = w3_valid & ~w3_reinsert;
+
+  assign update_rein = reinsert_go;
+  assign update_rein_flow = w3_flow;
+  assign update_rein_deferred = reinsert_deferred;
 
   // Scrub
 
@@ -1038,7 +1119,8 @@ module ccp_calendar #(
   assign scrub_urgent = &scrub_wait;
   assign scrub_read_req = (scrub_state == SCRUB_READ) & (~walk_req | ~credit_ok | scrub_urgent);
   assign scrub_write_req = (scrub_state == SCRUB_WRITE) & scrub_stale;
-  assign scrub_hit = (update_ns & update_ns_flow == scrub_flow) | (update_link & update_link_flow == scrub_flow);
+  assign scrub_hit = (update_ns & update_ns_flow == scrub_flow) | (update_link & update_link_flow == scrub_flow)
+                   | (update_place & update_place_flow == scrub_flow) | (update_rein & update_rein_flow == scrub_flow);
 
   // Read, check and write one flow a visit
   always_ff @(posedge clk) begin
@@ -1112,14 +1194,15 @@ module ccp_calendar #(
     );
 
     always_ff @(posedge gclk) begin
-      data_q <= {w3_flow, w3_word.pending, w3_word.rate, w3_word.next_send};
+      data_q <= {w3_flow, 1'b0, w3_word.pending, w3_word.rate, w3_word.next_send};
     end
 
     assign queue_data[i] = data_q;
   end
 
-  // Load the descriptor register whenever it is free
-  assign queue_pop = (queue_count != '0) & (~desc_valid | desc_ready);
+  // Refill the output stage from registered state, so that desc_ready only steers the stage
+  assign queue_pop = (queue_count != '0) & ~(desc_valid & spare_valid);
+  assign desc_load = (~desc_valid | desc_ready) & (spare_valid | queue_pop);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -1127,33 +1210,44 @@ module ccp_calendar #(
       queue_read <= '0;
       queue_count <= '0;
       desc_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (queue_push) queue_write <= (queue_write == QW'(RELEASE_QUEUE_DEPTH - 1)) ? '0 : queue_write + QW'(1);
       if (queue_pop) queue_read <= (queue_read == QW'(RELEASE_QUEUE_DEPTH - 1)) ? '0 : queue_read + QW'(1);
       queue_count <= queue_count + (QW+1)'(queue_push) - (QW+1)'(queue_pop);
-      if (queue_pop) begin
-        desc_valid <= 1'b1;
-      end else if (desc_ready) begin
-        desc_valid <= 1'b0;
-      end
+      if (!desc_valid || desc_ready) desc_valid <= spare_valid | queue_pop;
+      spare_valid <= desc_valid & ~desc_ready & (spare_valid | queue_pop);
     end
   end
 
+  logic spare_gclk;
   logic desc_gclk;
+
+  // Fill the spare behind a valid descriptor. On a transfer it is loaded too but stays empty.
+  ccp_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (queue_pop & desc_valid),
+    .scan_en (scan_en),
+    .gclk    (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_data <= queue_data[queue_read];
+  end
 
   ccp_clock_gate u_desc_gate (
     .clk     (clk),
-    .enable  (queue_pop),
+    .enable  (desc_load),
     .scan_en (scan_en),
     .gclk    (desc_gclk)
   );
 
   always_ff @(posedge desc_gclk) begin
-    desc_data <= queue_data[queue_read];
+    desc_data <= spare_valid ? spare_data : queue_data[queue_read];
   end
 
   // Count a descriptor one cycle after its transfer, so that desc_ready
-  // drives only the queue and the descriptor register
+  // drives only the output stage
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ev_desc <= 1'b0;
@@ -1164,9 +1258,10 @@ module ccp_calendar #(
 
   // Status
 
-  assign cal_room = entry_free > (EW+1)'(entry_reserve);
+  // Leave the walk the two entries that its read needs, so that admission can never starve it
+  assign cal_room = entry_free > (EW+1)'(entry_reserve) + (EW+1)'(1);
   assign cal_empty = (entry_free == (EW+1)'(ENTRIES)) & (linked_count == 11'd0)
-                   & ~w1_valid & ~w2_valid & ~w3_valid & (queue_count == '0) & ~desc_valid;
+                   & ~w1_valid & ~w2_valid & ~w3_valid & (queue_count == '0) & ~desc_valid & ~spare_valid;
 
   // Set B port
 
@@ -1191,7 +1286,7 @@ module ccp_calendar #(
   assign writeback_own = writeback_valid & ~((scrub_write_own | scrub_read_own) & (writeback_bank == scrub_bank));
   assign writeback_go = writeback_own & writeback_free;
   assign scrub_go = (scrub_write_own | scrub_read_own) & scrub_free;
-  assign scrub_data = {scrub_word.rate, now[25:0], scrub_word.link, scrub_word.pending};
+  assign scrub_data = {scrub_word.rate, now[25:0], scrub_word.link, scrub_word.deferred, scrub_word.pending};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -1268,11 +1363,33 @@ module ccp_calendar #(
     end
   end
 
+  // Count the cycles that the walk waits for head writes into P or for its read. A wait for room in the
+  // entry table or the release queue is left out, because it lasts only while admission or the port waits.
+  logic       walk_waiting;
+  logic [5:0] walk_wait;
+  logic [4:0] walk_open;
+  logic [4:0] open_count;
+
+  assign walk_waiting = (walk_req & ~walk_issue & credit_ok)
+                      | ((walk_state == SLOT_WAIT) & current_valid & insert_at_ptr & ~jump);
+  assign open_count = 5'($countones(entry_valid & entry_insert & entry_placed & ~entry_slotted & entry_at_ptr));
+
+  always_ff @(posedge clk) begin
+    if (core_rst || !walk_waiting) begin
+      walk_wait <= '0;
+      walk_open <= '0;
+    end else begin
+      if (walk_wait != 6'd63) walk_wait <= walk_wait + 6'd1;
+      if (open_count > walk_open) walk_open <= open_count;
+    end
+  end
+
   function automatic logic insert_open_at(input logic [9:0] slot);
     logic open;
     open = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_valid[i] && entry_insert[i] && entry_placed[i] && entry_target[i] == slot) open = 1'b1;
+      if (entry_valid[i] && entry_insert[i] && entry_placed[i] && !entry_slotted[i] && entry_target[i] == slot)
+        open = 1'b1;
     end
     return open;
   endfunction
@@ -1299,7 +1416,7 @@ module ccp_calendar #(
       a_ns_flow: assert (!ns_go || ns_flow == base_flow) else $error("ns_flow %0d, expected %0d", ns_flow, base_flow);
 
       a_alloc_free: assert (!adm_valid || !entry_valid[alloc_low]) else $error("admission into a used entry");
-      a_rein_free: assert (!reinsert_go || (!entry_valid[alloc_high] && !(adm_valid && alloc_low == alloc_high)))
+      a_rein_free: assert (!reinsert_go || (!entry_valid[rein_entry] && !(adm_valid && alloc_low == rein_entry)))
         else $error("reinsertion without a free entry");
       a_free_count: assert (entry_free == (EW+1)'($countones(~entry_valid))) else $error("free entry count wrong");
 
@@ -1308,7 +1425,7 @@ module ccp_calendar #(
         else $error("insertion of linked flow %0d", base_flow);
       a_merge_linked: assert (!(ns_go && !ns_insert) || linked[base_flow])
         else $error("merge into unlinked flow %0d", base_flow);
-      a_pop_linked: assert (!w2_valid || (linked[w2_flow] && w2_word.pending != 8'd0))
+      a_pop_linked: assert (!w2_valid || (linked[w2_flow] && w2_word.pending != 7'd0))
         else $error("pop of unlinked or empty flow %0d", w2_flow);
       a_slot_linked: assert (!slot_write_valid || linked[slot_write_flow])
         else $error("slot write of unlinked flow %0d", slot_write_flow);
@@ -1318,6 +1435,16 @@ module ccp_calendar #(
       a_place_ahead: assert (!(place_go && place_insert) || place_target != slot_ptr)
         else $error("insertion placed at the pointer");
       a_rein_ahead: assert (!reinsert_go || reinsert_target != slot_ptr) else $error("reinsertion placed at the pointer");
+      a_place_deferred: assert (!(update_place && place_deferred) || place_target == slot_ptr - 10'd1)
+        else $error("deferred insertion of flow %0d placed short of the limit", base_flow);
+      a_rein_deferred: assert (!(reinsert_go && reinsert_deferred) || reinsert_target == slot_ptr - 10'd1)
+        else $error("deferred reinsertion of flow %0d placed short of the limit", w3_flow);
+      a_pop_due: assert (!(w2_release && w2_word.pending == 7'd1 && !w2_word.deferred)
+                         || w2_far_diff[25] || w2_far_diff == '0)
+        else $error("flow %0d released more than a slot ahead of its time", w2_flow);
+      a_walk_wait: assert (walk_wait <= 6'd3 + (walk_open == '0 ? 6'd0 : 6'd2 + 6'(walk_open) * 6'd2))
+        else $error("walk waits %0d cycles with %0d open insertions", walk_wait, walk_open);
+      a_stage_order: assert (!spare_valid || desc_valid) else $error("spare descriptor without a descriptor");
       a_at_ptr: assert (insert_at_ptr == insert_open_at(slot_ptr)) else $error("open insertion at the pointer missed");
       a_walked_closed: assert (!slot_write_valid || !(slot_write_slot == slot_ptr && walk_state != SLOT_WAIT))
         else $error("insertion into slot %0d while it is walked", slot_ptr);
