@@ -51,15 +51,14 @@
       "+test=workload",
       "+test=same_flow",
       "+test=commit",
-      "+test=drop_scrub",
-      "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=drop_scrub,scrub_visit",
+      "+test=axi,model_cases",
+      "+test=reset_core,reset_axi",
       "+test=reset_both",
-      "+test=narrow_slots",
-      "+test=reinsertion",
+      "+test=narrow_slots,reinsertion",
       "+test=entry_pressure",
-      "+test=model_cases"
+      "+test=slow_pending",
+      "+test=single_bank"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,7 +36,8 @@ For each completion the model computes, bit for bit, the RTT, the filter word,
 the region, the terms m and d with the reciprocal table, the rate with its
 clamps, the gap and the next-send time of Foglia-CCP design specification,
 Filter arithmetic, Rate arithmetic and Gap and next-send time. A completion
-that finds 255 segments of its flow not yet released is counted as dropped.
+that finds 127 segments of its flow not yet released is counted as dropped,
+and its rate becomes the expected rate of the flow's next descriptor.
 
 The next-send time depends on ``now`` in the NS cycle, 22 cycles after
 admission, and neither the frame phase nor ``now`` is visible at the ports.
@@ -50,24 +51,27 @@ two cycles after the previous admission, or four cycles when both are of one
 flow (a hold). The room rule of the insertion queue can hold the intake back
 for a few cycles, which the ports do not show. Where a run drives that case,
 the model carries an interval of admission cycles and checks ``next_send``
-against the range it gives: 16 cycles in ``reinsertion`` and
-``entry_pressure``, and 64 in ``single_bank``. Every admission in the other
-runs is checked exactly.
+against the range it gives: 16 cycles from the steady phase of ``workload``
+on, in the backlog rounds of ``drop_scrub``, in ``reinsertion`` and in
+``entry_pressure``, and 64 in ``single_bank``. Every other admission is
+checked exactly.
 
 A flow's descriptors must split its undropped completions into consecutive
 groups in acceptance order. For each descriptor the bench checks:
 
-- the count is 1 to 255 and no larger than the flow's unreleased segments,
-- the rate equals the rate of the group's last completion,
+- the count is 1 to 127 and no larger than the flow's unreleased segments,
+- the rate equals the rate of the group's last completion, or of a completion
+  dropped after it,
 - ``next_send`` equals that completion's next-send time, or is later but no
   later than ``now`` when the descriptor is shown (a time raised by the scrub),
+- no descriptor is shown more than 2^``slot_shift`` cycles before the
+  next-send time of its first segment, the time computed by the completion
+  that inserted the flow,
 - a count of 1 is not shown before ``next_send`` - 2^``slot_shift``,
-- a count of 1 is shown no later than ``next_send`` + 2 x 2^``slot_shift``
-  + 16 in phases where ``desc_ready`` is high and the engine keeps up,
-- no descriptor appears for a flow with no pending segments,
-- in ``slow_pending`` and the first phase of ``narrow_slots``, no descriptor
-  is shown more than 2^``slot_shift`` cycles before the next-send time of its
-  first segment.
+- in phases where ``desc_ready`` is high and the engine keeps up, a
+  descriptor of any count is shown no later than its ``next_send`` + 2 x
+  2^``slot_shift`` + 16, its ``next_send`` being that of its last segment,
+- no descriptor appears for a flow with no pending segments.
 
 After a run drains, ``CMP_COUNT``, ``DESC_COUNT`` and ``DROP_COUNT`` must equal
 the model's counts, ``MERGE_COUNT`` must equal the sum of count - 1 over the
@@ -124,22 +128,63 @@ Running
 -------
 
 The sign-off command builds the bench with ``verilator --binary --timing`` and
-supplies the kit's cell and macro models. You run it with::
+its own models of ``ICGx1_ASAP7_75t_L``, ``fakeram_256x64`` and
+``fakeram7_256x32``, and runs each plusargs entry of ``design.json``. You run
+it with::
 
     signoff run signoff/foglia_ccp.toml --only design,bench
 
-Its plusargs entries are ``+test=workload``, ``+test=same_flow``,
-``+test=commit``, ``+test=drop_scrub``, ``+test=axi``, ``+test=reset_core``,
-``+test=reset_axi``, ``+test=reset_both``, ``+test=narrow_slots``,
-``+test=reinsertion``, ``+test=entry_pressure`` and ``+test=model_cases``. The variant
-``designs/foglia_ccp_s1.json`` holds ``+test=slow_pending`` alone. The run
-``+test=single_bank`` fails on the RTL as it stands (see Results), so it is in
-neither list, and you run it by hand. The sign-off command builds the bench with its own
-models of ``ICGx1_ASAP7_75t_L``, ``fakeram_256x64`` and ``fakeram7_256x32``.
-The bench also takes ``+seed=N``, ``+watchdog=N`` (200,000 cycles by
-default), ``+verbose`` for every model result and descriptor, and
-``+trace_axi`` for every AXI cycle. Every run prints its steps as it goes,
-ends with a summary and prints ``BENCH PASS`` or ``BENCH FAIL`` last.
+``+test`` takes one run or a comma-separated list. The runs of a list follow
+one another in one simulation, and every run after the first starts with both
+resets, so that the sign-off command's limit of twelve entries holds every run.
+``reset_both`` starts from random inputs and must come first in its list. The
+entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - runs
+   * - ``+test=workload``
+     - ``workload``
+   * - ``+test=same_flow``
+     - ``same_flow``
+   * - ``+test=commit``
+     - ``commit``
+   * - ``+test=drop_scrub,scrub_visit``
+     - ``drop_scrub``, then ``scrub_visit``
+   * - ``+test=axi,model_cases``
+     - ``axi``, then ``model_cases``
+   * - ``+test=reset_core,reset_axi``
+     - ``reset_core``, then ``reset_axi``
+   * - ``+test=reset_both``
+     - ``reset_both``
+   * - ``+test=narrow_slots,reinsertion``
+     - ``narrow_slots``, then ``reinsertion``
+   * - ``+test=entry_pressure``
+     - ``entry_pressure``
+   * - ``+test=slow_pending``
+     - ``slow_pending``
+   * - ``+test=single_bank``
+     - ``single_bank``
+
+``time_wrap`` deposits the core's time count, and the sign-off command's
+design check rejects a bench that reaches inside the design. Its deposit is
+therefore compiled only where the bench define ``TIME_DEPOSIT`` is set, which
+the variant ``designs/foglia_ccp_wrap.json`` does, and without it the run
+fails. You run it with ``make bench-wrap``, which calls::
+
+    signoff run signoff/foglia_ccp.toml -D variant=-wrap \
+        -D design=designs/foglia_ccp_wrap.json --only bench
+
+CI runs it beside ``make test``, and ``make signoff`` runs it too.
+
+The bench also takes ``+seed=N``, ``+watchdog=N`` (cycles from the start of
+each run, 200,000 by default, 400,000 in ``slow_pending`` and 60,000 in
+``model_cases``), ``+verbose`` for every model result and descriptor, and
+``+trace_axi`` for every AXI cycle. Every run prints its steps as it goes and
+ends with a summary, and the simulation prints ``BENCH PASS`` or
+``BENCH FAIL`` last.
 
 Runs
 ----
@@ -156,10 +201,18 @@ Runs
        12,000 cycles of completions offered every cycle over flows 0 to 255
        (``MIN_RATE`` 100,000, ``ADD_STEP`` 4,000, RTTs in all regions and
        saturated). Then 512 flows due at once with ``desc_ready`` low, and
-       release under full load on flows 768 to 1,023.
-     - Every result exactly, the late bound in the steady phase, a first
-       ``desc_valid`` 31 and 32 cycles after the accepting edge, the figures
-       below, the counters.
+       release under full load on flows 768 to 1,023. At slot widths of 1
+       and 16 cycles, two lone flows due in consecutive slots on an idle
+       calendar.
+     - Every result, exactly before the steady phase, the late bound in the
+       steady phase, a first ``desc_valid`` 31 and 32 cycles after the
+       accepting edge, the figures below, the counters. Each lone flow is
+       first seen with ``desc_valid`` high when ``now`` is its slot's start
+       + 6, and the second exactly one slot after the first. The trials end
+       before ``now`` 1,100, and scrub visits start at multiples of
+       2^``scrub_shift`` cycles of ``now`` (as ``scrub_visit`` measures), so
+       at the reset ``SCRUB_SHIFT`` of 12 no visit takes the engine's edge
+       during them.
    * - ``same_flow``
      - Flow 5 in 15 series, each of five completions at a distance of 4, 10,
        18, 19 or 22 cycles with other flows every two cycles between and RTTs
@@ -187,17 +240,33 @@ Runs
        due flows with ``desc_ready`` low, walked under full load on flows 700
        to 1,023, so that scrub reads wait until they are urgent.
      - Flow 40 takes ``now``, the future times are not raised, flow 200
-       gives one descriptor of 255 with the 255th completion's next-send
-       time, ``DROP_COUNT`` is 45, the 64 flows are released within 600
+       gives one descriptor of 127 with the 127th completion's next-send
+       time, ``DROP_COUNT`` is 173, the 64 flows are released within 600
        cycles of ``desc_ready`` rising, and those after the 40th descriptor
        carry a time raised by the scrub. Every result and descriptor of the
        backlog rounds.
+   * - ``scrub_visit``
+     - Rates fixed at 16,384 (a gap of ``seg_len`` cycles), a scrub visit
+       every 64 cycles. Flows 8 to 87 due with ``desc_ready`` low for 5,600
+       cycles, whose raised times give the visit schedule. Then 48 due flows
+       hold the pointer, flow 160 of bank 0 is given a ``next_send`` 8 cycles
+       after the start of the 64-cycle window of its visit, and flows 160 and
+       164 take a completion every 4 cycles each, 127 merges and then drops,
+       so that the scrub waits for the bank while drops of flow 160 reach NS.
+     - The 80 flows' raised times lie on one 64-cycle grid in flow order.
+       Flow 160 is released with 127 segments and a ``next_send`` raised by
+       the scrub, every result and descriptor, the counters.
    * - ``slow_pending``
-     - Slot width 16 cycles, ``INIT_RATE`` 9,830, flow 9 with two
-       completions four cycles apart and a gap of about 100,000 cycles.
-     - The descriptor is not shown more than 16 cycles before the first
-       segment's due time. A release before it prints
-       ``MISS second-review case 1``.
+     - Slot width 16 cycles, ``INIT_RATE`` 9,830 (a gap of 100,000 cycles
+       for 60,000 bytes). Flow 9 with two completions of 60,000 bytes, flow
+       10 with one, flow 12 with three (30,000, 30,000 and 600 bytes), all
+       due beyond the 1,023-slot span, and flow 11 with 6,000 bytes (625
+       slots ahead) followed by 60,000.
+     - One descriptor per flow with all its segments. Flows 9, 10 and 12
+       are not shown before their last segment's due time less one slot, nor
+       later than the late bound. Flow 11 is shown within 2 x 16 + 16 cycles
+       of its first segment's due time. No release is early for the first
+       segment.
    * - ``axi``
      - Every register's reset value, address before data, data before
        address, both together, back-to-back accesses, ``bready`` and
@@ -242,24 +311,27 @@ Runs
      - Slot width 1 cycle. 400 first completions one every two cycles with
        gaps of 100 to 1,000 cycles, every other flow with a second completion
        8 cycles after its first, so that flows are linked into slots up to
-       900 apart at once. Then ``MAX_RATE`` 32 and three flows with
-       ``seg_len`` 32,767, 32,768 and 65,535, each followed by a completion
-       with ``seg_len`` 0, and a fourth with 65,535 followed by one with
-       ``seg_len`` 64. Last, 40 due flows and ``desc_ready`` low for 2,600
+       900 apart at once. Then 40 due flows and ``desc_ready`` low for 2,600
        cycles, which holds the release pointer until its lag saturates at
-       2,047 slots, with 20 flows inserted while the lag is above 1,023.
-     - Every release of the first phase, including the due time of its first
-       segment. For the saturated gap, one descriptor of 2 segments per flow
-       within 3,000 cycles, whose ``next_send`` lies 2^24 - 512 cycles after
-       the first completion's ``now`` for 32,767 and 2^24 - 1 cycles for the
-       next two, and 2^24 cycles after the second completion's ``now`` for
-       the fourth (the clamp of the next-send time). Every result and
-       descriptor of the stall.
+       2,047 slots, with 20 flows inserted while the lag is above 1,023. Last,
+       at slot width 16 cycles and ``MAX_RATE`` 32, four flows with
+       ``seg_len`` 1 (a gap of 512 cycles), each followed by one with
+       ``seg_len`` 32,767, 32,768, 65,535 and 65,535.
+     - Every release, including the due time of its first segment, and every
+       result and descriptor of the stall. For the saturated gap, one
+       descriptor of 2 segments per flow within 3,000 cycles, whose
+       ``next_send`` the model gives exactly: 2^24 - 512 cycles after the
+       first time for 32,767, and ``now`` + 2^24 of the second completion for
+       the other three (the saturated gap of 2^24 - 1 added to a base 512
+       cycles ahead passes the clamp).
    * - ``reinsertion``
      - Rates 100,000 to 200,000, slot width 2 cycles. Four rounds of 64 flows
        whose gaps (3,300 to 5,300 cycles) exceed the 2,048-cycle span, each
-       round with 3,000 cycles of full load on flows 0 to 255. The slow flows
-       are reinserted in bursts, which back up the insertion queue.
+       round with 3,000 cycles of full load on flows 0 to 255. Every other
+       slow flow takes a second completion 4 cycles after its first, a merge
+       whose word is loaded before the insertion is placed. The slow flows
+       are deferred and reinserted in bursts, which back up the insertion
+       queue.
      - Every result within the admission interval, every release against the
        early bound, the counters.
    * - ``entry_pressure``
@@ -287,8 +359,30 @@ Runs
      - Full load on flows 0 to 1,020 in steps of 4, all in set B bank 0, for
        4,000 cycles, then ``desc_ready`` low for 400 cycles and high again
        under the same load for 3,000 cycles.
-     - ``completion_interval`` at most 2.0, the late bound on every
-       single-segment release from 1,000 cycles after ``desc_ready`` rose.
+       Then, with rates fixed at 100,000, one completion every 8 cycles on
+       the same flows with ``seg_len`` 600 (a gap of 98 cycles), twice over.
+     - Over cycles 500 to 3,500 of the load, the mean completion interval
+       (figure ``single_bank_interval``) at most (2 + r) / (1 -
+       2^-(``scrub_shift`` + 1)) + 0.005, where r is the number of
+       descriptors per completion in that window. No flow is deferred there,
+       so each pop is a release, and 0.005 covers the window's edges. In the
+       paced phase no slot holds more than two flows, so every release must
+       keep the late bound. Every result and descriptor, the counters.
+   * - ``time_wrap``
+     - A bench-only deposit, which the hardware cannot do: right after the
+       memory clear the bench adds 2^26 - 2^14 to the core's time count
+       (``now`` and its copy ``time_next`` in ``u_calendar``), so the 26-bit
+       stored times wrap about 16,000 cycles later. Rates fixed at 100,000,
+       a scrub visit every 2 cycles. 64 flows released and left idle 7,000
+       cycles before the wrap, 64 flows linked with two segments due from
+       about 2,200 before to 2,200 after it, full load on flows 0 to 255, then 64
+       overdue flows with ``desc_ready`` low from 1,800 cycles before to
+       1,800 after the wrap. After it, the 64 idle flows again and 2,000
+       cycles of full load.
+     - Every result and descriptor exactly against the model across the
+       wrap, the late bound outside the stall, the overdue flows after the
+       first 40 descriptors raised by the scrub, ``TIME`` within -2 to +4
+       cycles of the time base on both sides of the wrap, the counters.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -313,7 +407,8 @@ Review findings
      - ``commit`` (gaps beyond the span) and the stalled phases of
        ``workload`` and ``drop_scrub`` (early bound on every release).
    * - R6
-     - ``drop_scrub``, with flow 40 and flows 41 to 48.
+     - ``drop_scrub``, with flow 40 and flows 41 to 48, and ``time_wrap``
+       (variant), with 64 flows idle across the 26-bit wrap.
    * - R7
      - ``workload``, through ``link_latency``. Descriptors are matched by
        flow and never by their order.
@@ -326,10 +421,14 @@ Review findings
        sign-off timing cover them.
    * - R12
      - ``same_flow``, with flow 7.
-   * - Second review, case 1
-     - ``slow_pending``, and the first phase of ``narrow_slots``.
+   * - Second review, case 1 (S1)
+     - ``slow_pending``, and every release of every run through the model's
+       check of the first segment's due time.
    * - Second review, case 2
-     - ``drop_scrub``, with the 64 overdue flows.
+     - ``drop_scrub``, with the 64 overdue flows, and ``time_wrap``
+       (variant), with 64 overdue flows raised across the wrap.
+   * - D6
+     - ``single_bank``.
    * - Second review, cases 3 and 4
      - ``commit``.
 
@@ -380,10 +479,15 @@ completion failed at every distance (``model case 7: FAIL, 7 errors``), and
 Results
 -------
 
-These are the results of the runs on the RTL as it stands, built by the
-sign-off command with Verilator 5.046, assertions enabled and
-``+verilator+seed+1``. ``slow_pending`` and ``single_bank`` were run by hand
-from the same build. No assertion fired in any run.
+These are the results of the sign-off command's bench check on the RTL with
+the S1, D6 and D7 changes as it stood in the work tree, not yet committed,
+built with Verilator 5.046, assertions enabled and ``+verilator+seed+1``
+(``signoff run signoff/foglia_ccp.toml --only lock,design,bench -j 3``).
+``time_wrap`` comes from the variant ``designs/foglia_ccp_wrap.json``
+(``-D variant=-wrap -D design=designs/foglia_ccp_wrap.json --only bench``) on
+the same RTL. The design check of that variant fails on the deposit. Cycles of a run in a list count from the end of the run before it
+and include its resets. Wall times are Verilator's, for each simulation. No
+assertion fired in any run.
 
 .. list-table::
    :header-rows: 1
@@ -393,65 +497,71 @@ from the same build. No assertion fired in any run.
      - wall time (s)
      - result
    * - ``workload``
-     - 18,312
-     - 0.27
+     - 19,824
+     - 0.28
      - pass
    * - ``same_flow``
      - 12,712
-     - 0.24
+     - 0.15
      - pass
    * - ``commit``
      - 10,584
-     - 0.25
+     - 0.17
      - pass
    * - ``drop_scrub``
-     - 57,356
-     - 0.75
+     - 77,980
+     - 1.15
      - pass
-   * - ``slow_pending``
-     - 16,990
-     - 0.29
-     - fail, expected
+   * - ``scrub_visit``
+     - 11,524
+     - one simulation with ``drop_scrub``
+     - pass
    * - ``axi``
      - 3,822
-     - 0.10
+     - 0.22
+     - pass
+   * - ``model_cases``
+     - 13,424
+     - one simulation with ``axi``
      - pass
    * - ``reset_core``
      - 18,718
-     - 0.28
+     - 0.58
      - pass
    * - ``reset_axi``
-     - 20,716
-     - 0.48
+     - 19,156
+     - one simulation with ``reset_core``
      - pass
    * - ``reset_both``
      - 9,596
-     - 0.19
+     - 0.16
      - pass
    * - ``narrow_slots``
-     - 7,828
-     - 0.10
+     - 7,414
+     - 0.30
      - pass
    * - ``reinsertion``
-     - 16,694
-     - 0.32
+     - 16,816
+     - one simulation with ``narrow_slots``
      - pass
    * - ``entry_pressure``
-     - 8,894
-     - 0.21
+     - 8,974
+     - 0.17
      - pass
-   * - ``model_cases``
-     - 13,408
-     - 0.27
+   * - ``slow_pending``
+     - 200,384
+     - 2.64
      - pass
    * - ``single_bank``
-     - 13,652
-     - 0.26
-     - fail
+     - 38,196
+     - 0.52
+     - pass
+   * - ``time_wrap``
+     - 21,400
+     - 0.32
+     - pass
 
-The rows of ``drop_scrub``, ``reset_both`` and ``narrow_slots`` come from a
-later sign-off run, made after the phases for coverage were added to them, in
-which the twelve runs of the sign-off list took 3.2 s together.
+The eleven simulations of the sign-off list took 6.3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +573,7 @@ which the twelve runs of the sign-off list took 3.2 s together.
      - 2.000
      - at most 2.0
    * - ``descriptor_interval``
-     - 1.13
+     - 1.135
      - at most 2.0, and 1.82 for 0.55 descriptors a cycle
    * - ``link_latency``
      - 26
@@ -474,37 +584,56 @@ which the twelve runs of the sign-off list took 3.2 s together.
    * - ``same_flow_interval``
      - 4.0
      - at most 4.0
+   * - ``single_bank_interval``
+     - 2.9605, with r = 0.9605 (973 descriptors for 1,013 completions)
+     - at most (2 + r) / (1 - 2^-13) + 0.005 = 2.9659
 
-The failures are these:
+These lines of the runs show the S1 and D6 cases:
 
-- In ``slow_pending``, flow 9 is released with two segments at ``now`` 16,742,
-  while its first segment is due at 100,386. The calendar releases a flow with
-  more than one pending segment when its slot comes up, and the first
-  insertion is clamped to 1,023 slots ahead.
-- In ``single_bank``, the completion port takes one completion every 2.90
-  cycles while every flow lies in set B bank 0. After ``desc_ready`` has been
-  low for 400 cycles, no descriptor at all is released in the 3,000 cycles
-  that follow with ``desc_ready`` high, while 1,844 segments are pending.
-  Once the load stops, single-segment flows come out up to 2,977 cycles after
-  their ``next_send`` (for example flow 152 at ``now`` 7,922, due by 4,993).
-  Of eight local runs with ``+seed`` 1 to 8, the engine stayed stopped in
-  three, and in the other five it resumed but released flows up to 475
-  cycles after ``next_send``, against the bound of 48. Foglia-CCP ports
-  and registers, Observable rules and Throughput and latency, state that the
-  port sustains one completion every two cycles and that the engine keeps up
-  at a ``slot_shift`` of 2 or more under full load, with no condition on the
-  flows' banks. Every completion takes a read and a write-back of its flow's
-  bank in set B, so at one completion every two cycles a single bank has no
-  edge left for the walk. The run stays out of the sign-off list until the
-  specification or the design is changed.
+.. code-block:: text
+
+    slow_pending: flow 9, 2 segments, first due at 100386, last due at 200136
+    slow_pending: flow 11 released 2 segments at now 10390
+    slow_pending: flow 10 released 1 segments at now 100390
+    slow_pending: flow 12 released 3 segments at now 101270
+    slow_pending: flow 9 released 2 segments at now 200134
+    single_bank: completion interval 2.9605, 1013 completions, 973 descriptors, r 0.9605, bound 2.9609
+    single_bank: 392 descriptors in the 1,000 cycles after desc_ready rose
+    single_bank: latest release 5 cycles after next_send
+
+Before the change, flow 9 left with both segments at ``now`` 16,742, and with
+every flow in bank 0 the port took one completion every 2.90 cycles and no
+descriptor was released for 3,000 cycles after the stall. No run of the list
+fails now.
+
+``single_bank`` was also run by hand from a local build of the same sources
+with ``+verilator+seed+N +seed=N`` for N = 1 to 4, and it passed each time.
+The interval came within 0.0006 of the bound, above it with seeds 1 and 3
+(2.9693 against 2.9687, and 2.9625 against 2.9619), and the latest release of
+the paced phase was 8 cycles after ``next_send``. An earlier form of the run,
+written to an earlier statement of Foglia-CCP ports and registers, checked a
+late bound of 3 x 2^``slot_shift`` + 16 during the full single-bank load and
+failed with seeds 2 and 4 by 2 and 1 cycles. That document now gives no late
+bound while a slot holds more than two flows of one bank, so the check moved
+to the paced phase, where its condition holds. The admission interval of ``workload`` was added because a run on an
+earlier state of the same change showed a completion held for one frame in
+the steady phase (the next-send times of later completions 2 cycles late),
+which the room rule of Foglia-CCP ports and registers, Completion port,
+allows. ``completion_interval`` is still checked against 2.0 there.
 
 Mutants
 ~~~~~~~
 
-The mutant check of the sign-off command catches 27 of the 30 mutants of its
-draw over all modules (26 are needed) and 19 of the 20 in control logic (14
-are needed). It ran for 324 s with ``-j 6``. The runs added for it catch these
-mutants:
+On the RTL before the S1, D6 and D7 changes, the mutant check of the sign-off
+command caught 27 of the 30 mutants of its draw over all modules (26 are
+needed) and 19 of the 20 in control logic (14 are needed), in 324 s with
+``-j 6``. On the RTL with the changes, with the runs of the results above,
+``signoff run signoff/foglia_ccp.toml --only mutants -j 3`` caught 28 of the
+30 mutants over all modules (one more proved equivalent and one set aside by
+rule) and 20 of the 20 in control logic, in 441 s. Its draw holds the
+``walk_start`` mutant, caught by ``workload``, and the ``hit_place`` mutant,
+caught by ``reinsertion``, but not the scrub mutant. The runs added for the
+check catch these mutants:
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +646,39 @@ mutants:
        stuck at 1
    * - ``reinsertion``
      - the slotted flag of an entry inverted, so that an insertion is written
-       back before its link is known
+       back before its link is known, and the placement update of entry 8
+       (``hit_place``) stuck at 0, so that a merge writes back a word without
+       the deferred flag
    * - ``entry_pressure``
      - the link update of a held flow word taken without a slot write, in a
        high entry of the table
    * - ``reset_core``
      - the marker age kept through a core reset
+   * - ``scrub_visit``
+     - bit 5 of the scrub's held ``next_send`` set by a dropped completion
+   * - ``workload``, the release trials
+     - ``walk_start`` inverted in the drained term
 
-Four mutants survive:
+A drop writes only the rate, so a scrub write that waits for its bank while
+drops of its flow reach NS must still raise a passed ``next_send`` to now. The
+first mutant moves the held time 32 cycles later, which skips the write when
+the time is less than 32 cycles behind now and its bit 5 is 0. ``scrub_visit``
+times the visits from raised descriptors and sets that case up exactly. The
+second mutant leaves a slot that held one flow a cycle late, which the release
+trial at slot width 1 cycle sees as two cycles between the lone flows. The
+third lets a merge of a deferred flow write back ``deferred`` = 0, so the flow
+is released at its placed slot, before its first segment is due. The three
+were tried by hand on copies of ``ccp_calendar.sv`` in the build folder with
+the change made, and ``scrub_visit``, ``workload`` and ``reinsertion`` failed
+with these lines:
+
+.. code-block:: text
+
+    ERROR cycle 11287: flow 160 kept next_send 10632 through the scrub visit that found it passed
+    ERROR cycle 807: cycles between lone flows in consecutive slots, slot width 1, expected 1 (0x1), got 2 (0x2)
+    ERROR cycle 2566 flow 516: released before its first segment is due (count 2), expected now 5442 or later, got now 2556
+
+Two mutants survive in each draw, and no run can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -532,30 +686,21 @@ Four mutants survive:
 
    * - mutant
      - why it survives
-   * - ``writeback_rr`` wraps to 20 instead of 0 after entry 19
-     - A round-robin start of 20 masks no request, so the pick is the lowest
-       request, exactly as from a start of 0. No output changes.
+   * - ``writeback_rr`` wraps to 20 instead of 0 after entry 19 (earlier
+       draw), or compares with 23 instead of 19 at its wrap (this draw)
+     - A round-robin start of 20 to 23 masks no request, so the pick is the
+       lowest request, exactly as from a start of 0. No output changes.
    * - ``slot_read_entry`` also loaded in phase-0 cycles
      - Its readers are ``slot_write_entry``, which samples it on the same
        phase-0 edge, and the write-back request, which uses it only with
        ``slot_read_valid``, and that is high only in phase-0 cycles. No
        output changes.
-   * - bit 5 of the scrub's held ``next_send`` set by a dropped completion
-     - It can only skip the scrub write of a flow whose ``next_send`` is less
-       than 32 cycles behind ``now``, while that write waits for its bank and
-       a drop of the same flow reaches NS. The descriptor then shows the
-       older ``next_send``, which the ports allow, and the next visit raises
-       it. The visit cycle cannot be seen at the ports.
-   * - ``walk_start`` inverted in the drained term (control)
-     - The pointer leaves a slot whose only flow was issued in its start
-       cycle one cycle later. No check of the bench resolves a release to
-       one cycle, and the specification gives none.
 
 Coverage
 --------
 
 Line and branch coverage is measured by the sign-off command's coverage check
-on the RTL, over all twelve runs together. You run it with::
+on the RTL, over every entry of ``design.json`` together. You run it with::
 
     make coverage
 
@@ -569,43 +714,32 @@ listed. CI runs it with the other function checks.
 Figures
 ~~~~~~~
 
-Measured by ``make coverage`` on the twelve runs (``signoff run --only coverage``):
+Measured with ``signoff run signoff/foglia_ccp.toml --only coverage -j 3`` on
+the eleven entries of the sign-off list (fifteen runs), on the same RTL as
+the results above:
 
 .. list-table::
    :header-rows: 1
 
-   * - module
-     - lines
-     - branches
-   * - ``ccp_calendar``
-     - 431 of 431
-     - 225 of 225
-   * - ``ccp_filter``
-     - 97 of 97
-     - 33 of 33
-   * - ``ccp_gap``
-     - 36 of 36
-     - 8 of 8
-   * - ``ccp_intake``
-     - 45 of 45
-     - 25 of 25
-   * - ``ccp_rate``
-     - 122 of 122
-     - 42 of 42
-   * - ``ccp_regs``
-     - 188 of 188
-     - 111 of 111
-   * - ``ccp_sync``
-     - 3 of 3
-     - none
-   * - total
-     - 922 of 922 (100%)
-     - 444 of 444 (100%)
+   * - measure
+     - covered
+     - bar
+   * - lines
+     - 951 of 951 (100%)
+     - 90%
+   * - branches
+     - 460 of 461 (99.78%)
+     - 90%
 
-Before the phases below were added, the runs reached every line and 436 of
-the 444 branches (98.2%). The eight branches that no run took are now taken
-in phases at the end of three runs. The sign-off command accepts at most
-twelve runs, and ``design.json`` has twelve, so no run was added.
+The check reports no figures for each module. The one branch not reached is
+the ``else`` arm of ``if (walk_wait != 6'd63) walk_wait <= walk_wait + 6'd1;``
+(``ccp_calendar.sv`` line 1382), the saturation of the walk's wait count at
+63. The assertion ``a_walk_wait`` holds the wait to 4 cycles in a row while
+the release queue has room, and no run reached the saturation otherwise. A coverage run on
+an earlier state of the change also missed a placement at or past the
+pointer's limit, which the present RTL reaches.
+
+The earlier branches that runs were extended for are still reached:
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +751,7 @@ twelve runs, and ``design.json`` has twelve, so no run was added.
    * - ``ccp_calendar``, the clamp arms of ``ns_later_time`` and
        ``ns_later_offset``
      - a next-send time beyond ``now`` + 2^24, clamped there
-     - ``narrow_slots``, flow 503
+     - ``narrow_slots``, flows 501 to 503
    * - ``ccp_calendar``, the saturated arms of ``lag_up``, ``limit_now`` and
        ``limit_down``
      - a release pointer 1,023, 1,024 and 2,047 slots behind
@@ -625,14 +759,11 @@ twelve runs, and ``design.json`` has twelve, so no run was added.
    * - ``ccp_calendar``, the scrub in ``SCRUB_READ`` while urgent and not
        granted
      - an urgent scrub read that meets a completion read of its bank
-     - ``drop_scrub``, the backlog rounds
+     - ``drop_scrub``, the backlog rounds, and ``scrub_visit``
    * - ``ccp_intake`` and ``ccp_regs``, the ``test_mode`` arm of the reset
        select
      - both resets with the synchronizers bypassed
      - ``reset_both``, the last phase
-
-The urgent scrub read is the rarest of them. It was reached 11 times with the
-default seed and 14 to 20 times with ``+seed=2`` to ``+seed=6``.
 
 Physical checks of the project
 ------------------------------
@@ -945,16 +1076,17 @@ with its own message.
 What is not covered
 -------------------
 
-- The saturated gap is seen only through a descriptor of two segments, which
-  the calendar releases when its slot comes up, 1,023 slots ahead (Foglia-CCP
-  design specification, Calendar). If that rule changes for the second-review
-  case 1, the flows of ``narrow_slots`` come out 2^24 cycles later and the
-  check must be moved.
-- A scrub write that waits for its bank while a drop of the same flow reaches
-  NS is not checked (see Mutants).
-- The 26-bit wrap of stored times needs 2^25 cycles and is not reached. R6
-  and the second-review case 2 are checked only through what the scrub
-  writes within a run.
+- The saturated gap is seen only through a descriptor of two segments whose
+  first segment is due 512 cycles ahead, because a flow due 2^24 cycles
+  ahead is deferred and would be released only after 2^24 cycles.
+- The 26-bit wrap is reached only in ``time_wrap``, through a deposit of the
+  time count that the sign-off list cannot hold, so it runs outside the
+  sign-off bench check and outside its coverage, gate-level and mutant runs.
+  No flow is idle for 2^25 cycles in any run, so R6 and the second-review
+  case 2 are checked through what the scrub writes within a run.
+- With every flow in one bank, the late bound is checked only while no slot
+  holds more than two flows, because Foglia-CCP ports and registers gives no
+  bound beyond that.
 - The late release bound is checked at slot widths of 4 and 16 cycles. At
   2-cycle slots under one completion every two cycles, releases were seen up
   to 42 cycles late, and at 1-cycle slots the release pointer fell further
@@ -963,10 +1095,8 @@ What is not covered
   these widths.
 - Commits are not made while completions are offered every cycle, because the
   marker is found from ``cmp_ready``.
-- The drop test keeps the rate constant, because the two documents differ on
-  the rate of a descriptor after a drop. The design specification writes a
-  dropped completion's rate into the flow word, while Foglia-CCP ports and
-  registers gives a descriptor the rate of its last counted completion.
+- The model gives a descriptor the rate of a completion dropped after its
+  group, but the drop runs keep rates fixed, so that rule is not exercised.
 - The second-review case 2 check assumes at most 40 descriptors already
   formed when ``desc_ready`` falls, which holds for any release queue of 8 to
   32 entries.

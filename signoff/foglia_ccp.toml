@@ -5,9 +5,9 @@ patience = 4
 
 name = "foglia_ccp$variant"
 
-# Open cases run as variants of their own:
-#   S1: -D variant=-s1 -D design=designs/foglia_ccp_s1.json
-#   D6: -D variant=-bank -D design=designs/foglia_ccp_bank.json
+# The time-wrap run is a variant of its own, since its testbench sets the
+# core's time counter inside the design:
+#   -D variant=-wrap -D design=designs/foglia_ccp_wrap.json
 [vars]
 variant = ""
 design = "design.json"

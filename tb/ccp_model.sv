@@ -6,7 +6,7 @@ package ccp_model_pkg;
 
   localparam int     FLOWS      = 1024;
   localparam longint TIME_LIMIT = 64'd1 << 24;
-  localparam int     MAX_PEND   = 255;
+  localparam int     MAX_PEND   = 127;
 
   // Pipeline offsets from admission
   localparam int NS_STAGE   = 22;
@@ -253,12 +253,11 @@ package ccp_model_pkg;
 
     // Release checks
     bit     late_check;
-    bit     first_segment_check;
     bit     last_raised;
     longint last_expected;
     longint worst_late;
+    longint worst_first_late;
     int     errors;
-    int     misses;
     bit     verbose;
 
     // Epoch counts
@@ -275,7 +274,6 @@ package ccp_model_pkg;
 
     function new();
       errors  = 0;
-      misses  = 0;
       verbose = 0;
       core_reset();
     endfunction
@@ -300,7 +298,6 @@ package ccp_model_pkg;
       last_flow   = -1;
       admit_slack = 0;
       late_check  = 0;
-      first_segment_check = 0;
       seq         = 0;
       accepted    = 0;
       descriptors = 0;
@@ -312,6 +309,7 @@ package ccp_model_pkg;
       exact_admissions = 0;
       last_raised = 0;
       worst_late  = 0;
+      worst_first_late = 0;
       foreach (group_sizes[i]) group_sizes[i] = 0;
     endfunction
 
@@ -392,11 +390,13 @@ package ccp_model_pkg;
         $display("MODEL cycle %0d flow %0d rtt %0d region %0d grad %0d m %0d d %0d rate %0d gap %0d admit %0d..%0d",
                  at, f, r.rtt, r.region, r.gradient, r.m, r.d, r.rate, r.gap, lo, hi);
 
-      // A completion counts as dropped when 255 of its flow's segments have
+      // A completion counts as dropped when 127 of its flow's segments have
       // not been seen released. That equals the pending count only while the
-      // flow cannot be popped, which the drop test ensures.
+      // flow cannot be popped, which the drop tests ensure. The dropped rate
+      // still reaches the flow word, so the descriptor carries it.
       if (pending[f].size() >= MAX_PEND) begin
         drops++;
+        pending[f][MAX_PEND - 1].rate = r.rate;
         return;
       end
 
@@ -501,23 +501,21 @@ package ccp_model_pkg;
         due_time = last.ns_hi;
       end
 
-      // Check the single-segment window
-      if (count == 1) begin
-        if (now_shown < got_ns - slot_cycles)
-          error(shown, f, "single segment released early", $sformatf("now %0d or later", got_ns - slot_cycles),
-                $sformatf("now %0d", now_shown));
-        if (late_check && now_shown > due_time + 2 * slot_cycles + 16)
-          error(shown, f, "single segment released late", $sformatf("now %0d or earlier", due_time + 2 * slot_cycles + 16),
-                $sformatf("now %0d", now_shown));
-        if (now_shown - due_time > worst_late) worst_late = now_shown - due_time;
-      end
-
-      // Check the first segment's due time
-      if (first_segment_check && now_shown < head.ns_lo - slot_cycles) begin
-        misses++;
-        $display("MISS second-review case 1: cycle %0d flow %0d released %0d segments at now %0d, first segment due at %0d",
-                 shown, f, count, now_shown, head.ns_lo);
-      end
+      // Check the release window
+      // No descriptor leaves more than a slot before its first segment is due. A
+      // deferred flow is released at the slot of its last segment, so the late
+      // bound is taken from the descriptor's own time for every count.
+      if (now_shown < head.ns_lo - slot_cycles)
+        error(shown, f, $sformatf("released before its first segment is due (count %0d)", count),
+              $sformatf("now %0d or later", head.ns_lo - slot_cycles), $sformatf("now %0d", now_shown));
+      if (count == 1 && now_shown < got_ns - slot_cycles)
+        error(shown, f, "single segment released early", $sformatf("now %0d or later", got_ns - slot_cycles),
+              $sformatf("now %0d", now_shown));
+      if (late_check && now_shown > due_time + 2 * slot_cycles + 16)
+        error(shown, f, $sformatf("released late (count %0d)", count), $sformatf("now %0d or earlier", due_time + 2 * slot_cycles + 16),
+              $sformatf("now %0d", now_shown));
+      if (now_shown - due_time > worst_late) worst_late = now_shown - due_time;
+      if (now_shown - head.ns_hi > worst_first_late) worst_first_late = now_shown - head.ns_hi;
 
       for (int i = 0; i < count; i++) void'(pending[f].pop_front());
     endfunction

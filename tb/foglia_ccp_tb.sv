@@ -128,6 +128,10 @@ module foglia_ccp_tb;
   string     test_name   = "workload";
   int        errors      = 0;
   longint    watchdog    = 200000;
+  string     run_list [$];
+  int        run_turn    = 0;
+  longint    run_start   = 0;
+  event      turn_done;
   bit        verbose     = 0;
   bit        trace_axi   = 0;
   ccp_model  model       = new();
@@ -1087,24 +1091,55 @@ module foglia_ccp_tb;
       fail($sformatf("HOLD_COUNT, expected %0d..%0d, got %0d", model.holds_min, model.holds_max, v));
     check_value("segments released plus dropped against completions accepted",
                 model.accepted, model.merges + model.descriptors + model.drops);
-    $display("SUMMARY %s: cycles %0d, core resets %0d, AXI resets %0d, completions %0d, descriptors %0d, merges %0d, drops %0d, holds %0d..%0d, scrub-raised %0d, exact admissions %0d, latest single release %0d cycles after next_send",
+    $display("SUMMARY %s: cycles %0d, core resets %0d, AXI resets %0d, completions %0d, descriptors %0d, merges %0d, drops %0d, holds %0d..%0d, scrub-raised %0d, exact admissions %0d, latest release %0d cycles after next_send and %0d after its first segment's",
              test_name, cycle, core_resets, axi_resets, model.accepted, model.descriptors, model.merges,
-             model.drops, model.holds_min, model.holds_max, model.raised, model.exact_admissions, model.worst_late);
+             model.drops, model.holds_min, model.holds_max, model.raised, model.exact_admissions, model.worst_late,
+             model.worst_first_late);
     $display("SUMMARY %s: cmp_ready low with a completion waiting, outside resets and commits, in %0d cycles",
              test_name, ready_low_cycles);
   endtask
 
   task automatic finish_run();
     int total;
-    total = errors + model.errors + model.misses;
-    $display("SUMMARY %s: %0d bench errors, %0d model errors, %0d misses", test_name, errors, model.errors, model.misses);
+    total = errors + model.errors;
+    $display("SUMMARY %s: %0d bench errors, %0d model errors", test_name, errors, model.errors);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
 
+  // Return the bench to its defaults and pulse both resets
+  task automatic restart();
+    load_on         = 0;
+    random_inputs   = 0;
+    cmp_items.delete();
+    desc_ready_mode = 0;
+    offer_percent   = 100;
+    load_lo         = 0;
+    load_hi         = 255;
+    load_seg_lo     = 64;
+    load_seg_hi     = 1500;
+    load_spacing    = -1;
+    load_mix        = 0;
+    load_stride     = 1;
+    window_from     = NEVER;
+    window_to       = NEVER;
+    window_count    = 0;
+    ready_low_cycles = 0;
+    test_mode       <= #(DRIVE) 1'b0;
+    sync_stages     = 2;
+    foreach (desc_count_of[f]) desc_count_of[f] = 0;
+    wait_cycles(8);
+    note($sformatf("%s: both resets, as the next run in the list", test_name));
+    both_resets_at(cycle + 2, 3);
+  endtask
+
   // Hold both resets from time zero
   task automatic start_run();
+    if (run_turn > 0) begin
+      restart();
+      return;
+    end
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
     core_hold       = 3;
@@ -1169,6 +1204,66 @@ module foglia_ccp_tb;
     check_value($sformatf("desc_valid rise after a phase-%0d acceptance", phase), 31 + phase, shown - a);
   endtask
 
+  // Two lone flows due in consecutive slots on an idle calendar
+  // The first must be seen in the cycle whose now is its slot start + 6, and the second one
+  // slot later, because a slot holding one flow is left at the end of its second cycle.
+  task automatic release_trial();
+    int          fa;
+    int          fb;
+    int          seg_a;
+    int          seg_b;
+    longint      slot_cycles;
+    longint      gap_b;
+    longint      due_a;
+    longint      due_b;
+    longint      start_a;
+    longint      shown [2];
+    logic [19:0] rate;
+    config_t     c;
+
+    wait_cycles(40);
+    c           = model.cfg;
+    slot_cycles = 64'd1 << model.slot_shift;
+    fa          = fresh_flow();
+    fb          = fresh_flow();
+
+    // Pick segment lengths for gaps of about 100 cycles and 100 + one slot - 2
+    // The second completion is accepted 2 cycles after the first.
+    seg_a = 6000;
+    gap_b = longint'(compute(make_cmp(fa, seg_a, 20000), '0, '0, c).gap) + slot_cycles - 2;
+    seg_b = 1;
+    while (seg_b < 65535 && longint'(compute(make_cmp(fb, seg_b, 20000), '0, '0, c).gap) < gap_b) seg_b++;
+    if (longint'(compute(make_cmp(fb, seg_b, 20000), '0, '0, c).gap) != gap_b) begin
+      fail($sformatf("release trial: no segment length gives a gap of %0d cycles", gap_b));
+      return;
+    end
+    push(make_cmp(fa, seg_a, 20000), next_phase0_edge(cycle + 4));
+    push(make_cmp(fb, seg_b, 20000), 0, 2);
+    wait_cmp_idle();
+    due_a = model.pending[fa][0].ns_lo;
+    due_b = model.pending[fb][0].ns_lo;
+    if (due_b != due_a + slot_cycles || model.pending[fa][0].ns_hi != due_a) begin
+      fail($sformatf("release trial: flows due at %0d and %0d, not one slot apart", due_a, due_b));
+      return;
+    end
+
+    // Wait for both descriptors
+    shown[0] = -1;
+    shown[1] = -1;
+    start_a  = cycle;
+    while ((shown[0] < 0 || shown[1] < 0) && cycle < start_a + 1000) begin
+      @(posedge clk);
+      if (desc_log.size() > 0 && desc_log[desc_log.size() - 1].data[63:54] == fa) shown[0] = desc_log[desc_log.size() - 1].shown;
+      if (desc_log.size() > 0 && desc_log[desc_log.size() - 1].data[63:54] == fb) shown[1] = desc_log[desc_log.size() - 1].shown;
+    end
+    start_a = due_a - (due_a % slot_cycles);
+    note($sformatf("release trial at slot width %0d: slots start at now %0d and %0d, desc_valid seen at now %0d and %0d",
+                   slot_cycles, start_a, start_a + slot_cycles, model.now_of(shown[0]), model.now_of(shown[1])));
+    check_value($sformatf("now when the first lone flow is seen, slot width %0d", slot_cycles), start_a + 6, model.now_of(shown[0]));
+    check_value($sformatf("cycles between lone flows in consecutive slots, slot width %0d", slot_cycles), slot_cycles,
+                shown[1] - shown[0]);
+  endtask
+
   task automatic measure_link_latency();
     longint latency [2];
 
@@ -1180,9 +1275,11 @@ module foglia_ccp_tb;
     for (int phase = 0; phase < 2; phase++) link_trial(phase, latency[phase]);
     $display("FIGURE link_latency %0d", latency[0] - 5);
     $display("FIGURE link_latency_second_cycle %0d", latency[1] - 5);
+    release_trial();
 
     // Restore the default slot width
     set_slot_shift(4);
+    release_trial();
   endtask
 
   task automatic run_workload();
@@ -1202,8 +1299,12 @@ module foglia_ccp_tb;
     measure_link_latency();
 
     // Run full load over flows 0 to 255
+    // Write-backs that wait for a bank can leave the insertion queue short of room, and the
+    // intake then holds a completion for a frame, so next-send times are checked within the
+    // admission interval from here on.
     note("workload: steady full load over 256 flows");
     model.late_check = 1;
+    model.admit_slack = 16;
     load_lo = 0;
     load_hi = 255;
     load_seg_lo = 64;
@@ -1220,7 +1321,7 @@ module foglia_ccp_tb;
     end
     interval = (window_count > 1) ? real'(window_last - window_first) / real'(window_count - 1) : 99.0;
     $display("FIGURE completion_interval %.3f", interval);
-    if (interval > 2.0) fail($sformatf("completion interval %.3f above 2.0", interval));
+    if (interval > 2.0) fail($sformatf("completion interval %.4f above 2.0", interval));
     stop_load();
     drain();
 
@@ -1573,23 +1674,25 @@ module foglia_ccp_tb;
           fail($sformatf("flow %0d released %0d cycles after desc_ready returned", f, desc_log[i].shown - resume_at));
       end
       if (f == flow)
-        check_value($sformatf("flow %0d descriptor count after the burst", flow), 255, desc_log[i].data[53:46]);
+        check_value($sformatf("flow %0d descriptor count after the burst", flow), MAX_PEND, desc_log[i].data[53:46]);
     end
     note($sformatf("drop_scrub: %0d of 64 overdue flows released with a raised next_send", raised));
     if (unraised_late != 0)
       fail($sformatf("%0d overdue flows released after the first 40 descriptors kept a stale next_send through a scrub pass", unraised_late));
     if (raised == 0) fail("no overdue flow was raised by the scrub while desc_ready was low");
     reg_read(REG_DROP_COUNT, v);
-    check_value("DROP_COUNT after the burst", burst - 255, v);
+    check_value("DROP_COUNT after the burst", burst - MAX_PEND, v);
     model.late_check = 1;
     paced_load(0, 63, 0);
     wait_cycles(1500);
 
     // Walk a backlog under full load
     // The walk asks for set B in nearly every cycle, so scrub reads wait until they are urgent
-    // and then meet completion reads of their own bank.
+    // and then meet completion reads of their own bank. The room rule can then hold admissions
+    // back, so next-send times are checked within the admission interval.
     stop_load();
     model.late_check = 0;
+    model.admit_slack = 16;
     for (int r = 0; r < 4; r++) begin
       note($sformatf("drop_scrub: round %0d, backlog of 300 flows with desc_ready low, released under full load on flows 700 to 1,023", r));
       desc_ready_mode = 1;
@@ -1613,20 +1716,65 @@ module foglia_ccp_tb;
   // Run: slow_pending
 
   task automatic run_slow_pending();
-    int flow;
+    int     flows [4]  = '{9, 10, 11, 12};
+    int     counts [4] = '{2, 1, 2, 3};
+    longint first_due [4];
+    longint last_due [4];
+    longint slot_cycles;
+    longint now_shown;
+    int     found [4];
+    int     prior;
+
+    if (!$test$plusargs("watchdog=")) watchdog = 400000;
     start_run();
     wait_ready();
     calibrate();
-    note("slow_pending: initial rate 9830 gives a gap near 100000 cycles");
+    note("slow_pending: initial rate 9830 gives a gap near 100,000 cycles");
     reg_write(REG_INIT_RATE, 32'd9830);
     commit_config();
-    model.first_segment_check = 1;
-    flow = 9;
-    push(make_cmp(flow, 60000, 20000), next_phase0_edge(cycle + 4));
-    push(make_cmp(flow, 60000, 20000), 0, -1, 4);
+    model.late_check = 1;
+    slot_cycles = 64'd1 << model.slot_shift;
+
+    // Place flows beyond the span
+    // Flows 9, 10 and 12 are due more than 1,023 slots ahead and are deferred. Flow 11's first
+    // segment lies 625 slots ahead and its second 100,000 cycles after that.
+    note("slow_pending: flow 9 with two segments, flow 10 with one, flow 12 with three, all beyond the span");
+    push(make_cmp(9, 60000, 20000), next_phase0_edge(cycle + 4));
+    push(make_cmp(9, 60000, 20000), 0, -1, 4);
+    push(make_cmp(10, 60000, 20000), 0, 2);
+    push(make_cmp(11, 6000, 20000), 0, 2);
+    push(make_cmp(11, 60000, 20000), 0, -1, 4);
+    push(make_cmp(12, 30000, 20000), 0, 2);
+    push(make_cmp(12, 30000, 20000), 0, -1, 4);
+    push(make_cmp(12, 600, 20000), 0, -1, 4);
     wait_cmp_idle();
-    note($sformatf("slow_pending: flow %0d first segment due at %0d", flow, model.pending[flow][0].ns_lo));
-    drain(150000);
+    foreach (flows[i]) begin
+      first_due[i] = model.pending[flows[i]][0].ns_lo;
+      last_due[i]  = model.pending[flows[i]][model.pending[flows[i]].size() - 1].ns_hi;
+      found[i]     = 0;
+      note($sformatf("slow_pending: flow %0d, %0d segments, first due at %0d, last due at %0d",
+                     flows[i], model.pending[flows[i]].size(), first_due[i], last_due[i]));
+    end
+    prior = desc_log.size();
+    drain(250000);
+
+    // Check each flow's single release
+    // A deferred flow is reinserted until its last segment is less than a slot ahead. Flow 11 is
+    // not deferred, so it leaves at the slot of its first segment with both segments.
+    for (int k = prior; k < desc_log.size(); k++)
+      foreach (flows[i])
+        if (desc_log[k].data[63:54] == flows[i]) begin
+          found[i]++;
+          now_shown = desc_log[k].shown - model.offset;
+          note($sformatf("slow_pending: flow %0d released %0d segments at now %0d", flows[i], desc_log[k].data[53:46], now_shown));
+          check_value($sformatf("count of flow %0d", flows[i]), counts[i], desc_log[k].data[53:46]);
+          if (flows[i] == 11 && now_shown > first_due[i] + 2 * slot_cycles + 16)
+            fail($sformatf("flow 11 released at now %0d, after its first segment's slot (due %0d)", now_shown, first_due[i]));
+          if (flows[i] != 11 && now_shown < last_due[i] - slot_cycles)
+            fail($sformatf("deferred flow %0d released at now %0d, more than a slot before its last segment (due %0d)",
+                           flows[i], now_shown, last_due[i]));
+        end
+    foreach (flows[i]) check_value($sformatf("descriptors of flow %0d", flows[i]), 1, found[i]);
     final_checks();
   endtask
 
@@ -2220,7 +2368,6 @@ module foglia_ccp_tb;
   task automatic run_narrow_slots();
     int          flows [4] = '{500, 501, 502, 503};
     int          lengths [4] = '{32767, 32768, 65535, 65535};
-    int          second_lengths [4] = '{0, 0, 0, 64};
     int          found;
     longint      start;
     int          prior;
@@ -2232,39 +2379,51 @@ module foglia_ccp_tb;
     set_slot_shift(0);
 
     // Spread flows over most of the span, every other one with a second segment
-    // Every release is also checked against its first segment's due time, which holds here
-    // because no flow is placed at the limit.
     note("narrow_slots: 400 flows with gaps of 100 to 1,000 cycles, 200 of them with a second completion");
-    model.first_segment_check = 1;
     for (int f = 0; f < 402; f++) begin
       if (f < 400) push(make_cmp(f, 6000 + $urandom_range(54000), 20000), 0, 2);
       if (f >= 2 && f % 2 == 0) push(make_cmp(f - 2, 600, 20000), 0, 2);
     end
     wait_cmp_idle();
     drain();
-    model.first_segment_check = 0;
-    note($sformatf("narrow_slots: %0d descriptors, latest single release %0d cycles after next_send",
+    note($sformatf("narrow_slots: %0d descriptors, latest release %0d cycles after next_send",
                    model.descriptors, model.worst_late));
 
+    // Hold the pointer until its lag saturates
+    // With desc_ready low the walk stops in the first slot that it cannot empty, so at 1-cycle
+    // slots the lag passes 1,023 and then saturates at 2,047. Flows inserted after 1,023 are
+    // deferred at the limit, one slot behind the pointer.
+    note("narrow_slots: 40 flows due at once, then desc_ready low for 2,600 cycles");
+    desc_ready_mode = 1;
+    for (int f = 600; f < 640; f++) push(make_cmp(f, 0, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_cycles(1300);
+    note("narrow_slots: 20 flows inserted with the lag above 1,023 slots");
+    for (int f = 640; f < 660; f++) push(make_cmp(f, 2000, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_cycles(1300);
+    desc_ready_mode = 0;
+    drain();
+    note($sformatf("narrow_slots: %0d descriptors after the stall", model.descriptors));
+
     // Saturate the gap at rate 32
-    // At rate 32 a seg_len of 32767 gives a gap of 2^24 - 512, 32768 gives exactly 2^24 and
-    // 65535 nearly twice that, so the last two must both read 2^24 - 1.
-    // Flow 503 follows with seg_len 64, a gap of over 32,000 cycles, which pushes its time past
-    // now + 2^24 and so is clamped there.
-    note("narrow_slots: MAX_RATE 32 with seg_len 32767, 32768, 65535 and 65535, then seg_len 0, 0, 0 and 64");
+    // At rate 32 a seg_len of 1 gives a gap of 512 cycles, 32767 gives 2^24 - 512, 32768 gives
+    // exactly 2^24 and 65535 nearly twice that, so the last two are cut to 2^24 - 1. Each flow
+    // starts with seg_len 1, so it is placed 32 slots ahead and not deferred, and the saturated
+    // second gap, added to a base 512 cycles ahead, passes now + 2^24 for 32768 and 65535 and is
+    // clamped there.
+    note("narrow_slots: slot width 16 cycles, MAX_RATE 32, seg_len 1 and then 32767, 32768, 65535 and 65535");
+    set_slot_shift(4);
     reg_write(REG_MAX_RATE, 32'd32);
     commit_config();
     prior = desc_log.size();
+    foreach (flows[i]) push(make_cmp(flows[i], 1, 20000), 0, 2);
     foreach (flows[i]) push(make_cmp(flows[i], lengths[i], 20000), 0, 2);
-    foreach (flows[i]) push(make_cmp(flows[i], second_lengths[i], 20000), 0, 2);
     wait_cmp_idle();
     reg_write(REG_MAX_RATE, 32'd986900);
     commit_config();
 
-    // Wait for the releases
-    // Each flow is released with both segments when its slot, 1,023 ahead, comes up. The second
-    // completion adds a gap of 0, so the descriptor's next_send shows the first gap, except for
-    // flow 503, whose time is clamped.
+    // Wait for the releases, each with both segments at the slot of its first
     start = cycle;
     found = 0;
     while (found < 4 && cycle < start + 3000) begin
@@ -2282,23 +2441,6 @@ module foglia_ccp_tb;
                     desc_log[i].data[53:46]);
       end
     check_value("descriptors of the saturated flows within 3,000 cycles", 4, found);
-
-    // Hold the pointer until its lag saturates
-    // With desc_ready low the walk stops in the first slot that it cannot empty, so at 1-cycle
-    // slots the lag passes 1,023 and then saturates at 2,047. Flows inserted after 1,023 are
-    // placed at the limit, one slot behind the pointer.
-    note("narrow_slots: 40 flows due at once, then desc_ready low for 2,600 cycles");
-    desc_ready_mode = 1;
-    for (int f = 600; f < 640; f++) push(make_cmp(f, 0, 20000), 0, 2);
-    wait_cmp_idle();
-    wait_cycles(1300);
-    note("narrow_slots: 20 flows inserted with the lag above 1,023 slots");
-    for (int f = 640; f < 660; f++) push(make_cmp(f, 2000, 20000), 0, 2);
-    wait_cmp_idle();
-    wait_cycles(1300);
-    desc_ready_mode = 0;
-    drain();
-    note($sformatf("narrow_slots: %0d descriptors after the stall", model.descriptors));
     final_checks();
   endtask
 
@@ -2322,7 +2464,13 @@ module foglia_ccp_tb;
     // Place slow flows at the limit under full load
     for (int r = 0; r < 4; r++) begin
       note($sformatf("reinsertion: round %0d, 64 flows with gaps of 3,300 to 5,300 cycles and full load on flows 0 to 255", r));
-      for (int i = 0; i < 64; i++) push(make_cmp(512 + (64 * r + i) % 500, 40000 + $urandom_range(25000), 20000), 0, 2);
+      // Follow every other slow flow by a second completion 4 cycles later
+      // The merge loads its word before the insertion is placed, so it must take the deferred
+      // flag from the placement while it waits for its write-back.
+      for (int i = 0; i < 64; i++) begin
+        push(make_cmp(512 + (64 * r + i) % 500, 40000 + $urandom_range(25000), 20000), 0, 2);
+        if (i % 2 == 1) push(make_cmp(512 + (64 * r + i - 1) % 500, 2000 + $urandom_range(4000), 20000), 0, 2, 4);
+      end
       load_lo      = 0;
       load_hi      = 255;
       load_stride  = 1;
@@ -2399,13 +2547,13 @@ module foglia_ccp_tb;
   int case_errors_from;
 
   task automatic case_begin(input int number, input string what);
-    case_errors_from = errors + model.errors + model.misses;
+    case_errors_from = errors + model.errors;
     note($sformatf("model case %0d: %s", number, what));
   endtask
 
   task automatic case_end(input int number);
     int found;
-    found = errors + model.errors + model.misses - case_errors_from;
+    found = errors + model.errors - case_errors_from;
     if (found == 0) note($sformatf("model case %0d: pass", number));
     else note($sformatf("model case %0d: FAIL, %0d errors", number, found));
   endtask
@@ -2645,6 +2793,9 @@ module foglia_ccp_tb;
 
   task automatic run_single_bank();
     real    interval;
+    real    pops;
+    real    bound;
+    int     released;
     int     prior;
 
     start_run();
@@ -2653,6 +2804,7 @@ module foglia_ccp_tb;
     model.admit_slack = 64;
 
     // Load one set B bank at the full rate of the port
+    // Every flow is due within the span, so no flow is deferred and each pop is a release.
     note("single_bank: full load on flows 0 to 1,020 in steps of 4, all in set B bank 0");
     load_lo      = 0;
     load_hi      = 1020;
@@ -2665,11 +2817,20 @@ module foglia_ccp_tb;
     window_from  = cycle + 500;
     window_to    = cycle + 3500;
     wait_cycles(4000);
+    released = 0;
+    foreach (desc_log[i])
+      if (desc_log[i].shown >= window_first && desc_log[i].shown <= window_last) released++;
     interval = (window_count > 1) ? real'(window_last - window_first) / real'(window_count - 1) : 99.0;
-    note($sformatf("single_bank: completion interval %.3f", interval));
-    if (interval > 2.0) fail($sformatf("completion interval %.3f above 2.0 with every flow in one bank", interval));
+    pops     = (window_count > 0) ? real'(released) / real'(window_count) : 0.0;
+    bound    = (2.0 + pops) / (1.0 - 1.0 / real'(64'd1 << (model.cfg.scrub_shift + 1)));
+    note($sformatf("single_bank: completion interval %.4f, %0d completions, %0d descriptors, r %.4f, bound %.4f",
+                   interval, window_count, released, pops, bound));
+    $display("FIGURE single_bank_interval %.3f", interval);
+    if (interval > bound + 0.005)
+      fail($sformatf("completion interval %.4f above (2 + r) / (1 - 2^-(scrub_shift + 1)) = %.4f with every flow in one bank",
+                     interval, bound));
 
-    // Stall the port, then expect the late bound once the backlog is walked
+    // Stall the port and walk the backlog under the same load
     note("single_bank: desc_ready low for 400 cycles");
     desc_ready_mode = 1;
     wait_cycles(400);
@@ -2677,11 +2838,261 @@ module foglia_ccp_tb;
     prior = desc_log.size();
     wait_cycles(1000);
     note($sformatf("single_bank: %0d descriptors in the 1,000 cycles after desc_ready rose", desc_log.size() - prior));
-    model.late_check = 1;
     prior = desc_log.size();
     wait_cycles(2000);
     note($sformatf("single_bank: %0d descriptors in the next 2,000 cycles, %0d segments pending",
                    desc_log.size() - prior, model.outstanding()));
+    stop_load();
+    drain();
+
+    // Pace two due flows a slot in bank 0
+    // With the rates fixed and one segment length every gap is 98 cycles, so next-send times lie
+    // 8 cycles apart, no slot holds more than two flows and the late bound must hold.
+    note("single_bank: rates fixed at 100,000, one completion every 8 cycles on flows 0 to 1,020 in steps of 4, twice");
+    reg_write(REG_INIT_RATE, 32'd100000);
+    reg_write(REG_MAX_RATE, 32'd100000);
+    reg_write(REG_MIN_RATE, 32'd100000);
+    commit_config();
+    model.late_check = 1;
+    model.worst_late = 0;
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 256; k++) push(make_cmp(4 * k, 600, 20000), 0, 8);
+    wait_cmp_idle();
+    drain();
+    note($sformatf("single_bank: latest release %0d cycles after next_send", model.worst_late));
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run: scrub_visit
+
+  // A drop of a flow reaches NS while the scrub's write of that flow waits for its bank. The
+  // flow's next_send has just passed, so the write must still raise it to now.
+  task automatic run_scrub_visit();
+    int     flow_a = 160;
+    int     flow_b = 164;
+    int     prior;
+    int     seen;
+    longint t;
+    longint base_lo;
+    longint base_hi;
+    longint idle_write;
+    longint due;
+    longint at;
+    longint gap;
+    bit     found;
+
+    start_run();
+    wait_ready();
+    calibrate();
+    note("scrub_visit: rates fixed at 16,384, so that a gap equals seg_len, and a scrub visit every 64 cycles");
+    reg_write(REG_INIT_RATE, 32'd16384);
+    reg_write(REG_MAX_RATE, 32'd16384);
+    reg_write(REG_MIN_RATE, 32'd16384);
+    reg_write(REG_SCRUB_SHIFT, 32'd6);
+    commit_config();
+
+    // Time the visits of flows 8 to 87
+    // The walk stops once the release queue is full, so the flows that stay linked are raised
+    // to now at their visit, and the raised times give the visit of every later flow.
+    note("scrub_visit: flows 8 to 87 due at once with desc_ready low for 5,600 cycles");
+    prior = desc_log.size();
+    desc_ready_mode = 1;
+    for (int f = 8; f < 88; f++) push(make_cmp(f, 0, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_cycles(5600);
+    desc_ready_mode = 0;
+    drain();
+    base_lo = NEVER;
+    base_hi = -NEVER;
+    seen    = 0;
+    for (int i = prior; i < desc_log.size(); i++)
+      if (desc_log[i].raised) begin
+        t = unwrap26(desc_log[i].data[25:0], desc_log[i].shown - model.offset) - 64 * longint'(desc_log[i].data[63:54]);
+        base_lo = min_time(base_lo, t);
+        base_hi = max_time(base_hi, t);
+        seen++;
+      end
+    note($sformatf("scrub_visit: %0d flows raised, write of flow f at now %0d + 64 f (spread %0d)", seen, base_lo, base_hi - base_lo));
+    if (seen < 10 || base_hi - base_lo > 2) begin
+      fail($sformatf("scrub visits are not one every 64 cycles in flow order (%0d raised, spread %0d)", seen, base_hi - base_lo));
+      final_checks();
+      return;
+    end
+    idle_write = base_lo + 64 * flow_a;
+    if (idle_write % 64 > 8) begin
+      fail($sformatf("scrub_visit: the idle write of flow %0d falls %0d cycles into its 64-cycle window, past 8", flow_a, idle_write % 64));
+      final_checks();
+      return;
+    end
+
+    // Hold the pointer behind 48 due flows
+    due = idle_write - (idle_write % 64) + 8;
+    note($sformatf("scrub_visit: flow %0d visited near now %0d when idle, its next_send set to %0d", flow_a, idle_write, due));
+    desc_ready_mode = 1;
+    for (int f = 200; f < 248; f++) push(make_cmp(f, 0, 20000), 0, 2);
+    wait_cmp_idle();
+
+    // Insert flow A with next_send at the chosen time
+    wait_until_now(due - 2100);
+    at  = next_phase0_edge(cycle + 4);
+    gap = due - model.now_of(at + NS_STAGE);
+    push(make_cmp(flow_a, int'(gap), 20000), at);
+    wait_cmp_idle();
+    if (model.pending[flow_a].size() != 1 || model.pending[flow_a][0].ns_lo != due) begin
+      fail($sformatf("scrub_visit: flow %0d was not placed with next_send %0d", flow_a, due));
+      final_checks();
+      return;
+    end
+
+    // Fill flows A and B of bank 0 and keep dropping through the visit
+    // The merges add gaps of 0, so A keeps its time. Every second cycle a completion of bank 0
+    // takes its read and write-back, so the scrub waits for the bank while drops of A reach NS.
+    note($sformatf("scrub_visit: flows %0d and %0d of bank 0 every 4 cycles each, 127 merges and then drops", flow_a, flow_b));
+    for (int i = 0; i < 600; i++) begin
+      push(make_cmp(flow_b, 0, 20000), 0, 2);
+      push(make_cmp(flow_a, 0, 20000), 0, 2, 4);
+    end
+    wait_cmp_idle();
+    wait_until_now(due + 300);
+    prior = desc_log.size();
+    desc_ready_mode = 0;
+    drain();
+    found = 0;
+    for (int i = prior; i < desc_log.size(); i++)
+      if (desc_log[i].data[63:54] == flow_a) begin
+        found = 1;
+        note($sformatf("scrub_visit: flow %0d released %0d segments with next_send %0d, %0d after the computed time",
+                       flow_a, desc_log[i].data[53:46], desc_log[i].data[25:0],
+                       26'(desc_log[i].data[25:0] - 26'(due))));
+        check_value($sformatf("count of flow %0d", flow_a), MAX_PEND, desc_log[i].data[53:46]);
+        if (!desc_log[i].raised)
+          fail($sformatf("flow %0d kept next_send %0d through the scrub visit that found it passed", flow_a, desc_log[i].data[25:0]));
+      end
+    if (!found) fail($sformatf("no descriptor of flow %0d", flow_a));
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run: time_wrap
+
+  // Wait until the core's time reaches t
+  task automatic wait_until_now(input longint t);
+    while (model.now_of(cycle) < t) @(posedge clk);
+  endtask
+
+  task automatic run_time_wrap();
+    localparam longint WRAP = 64'd1 << 26;
+    logic [31:0] v;
+    logic [1:0]  resp;
+    bit          ok;
+    longint      at;
+    longint      resume_at;
+    int          first_after;
+    int          raised;
+    int          stale;
+
+    start_run();
+    wait_ready();
+
+    // Move the time count to about 16,000 cycles before the 26-bit wrap
+    // The hardware has no way to do this, so the bench deposits the count (now and its copy
+    // time_next) once, on an empty calendar right after the memory clear. The step is a
+    // multiple of 2^14, so the frame phase, the slot phase and the scrub phase stay as the
+    // reset left them.
+    // The sign-off list keeps the bench at the ports, so the deposit is built only where the
+    // variant's bench defines TIME_DEPOSIT, and the run fails without it.
+    @(negedge clk);
+`ifdef TIME_DEPOSIT
+    dut.u_calendar.now       = dut.u_calendar.now + 32'(WRAP - (64'd1 << 14));
+    dut.u_calendar.time_next = dut.u_calendar.time_next + 26'(WRAP - (64'd1 << 14));
+    note("time_wrap: time count moved forward by 2^26 - 2^14 cycles");
+`else
+    fail("time_wrap needs the bench define TIME_DEPOSIT for its deposit of the time count");
+    return;
+`endif
+    calibrate();
+    note($sformatf("time_wrap: now %0d, the 26-bit wrap comes in cycle %0d", model.now_of(cycle), model.offset + WRAP));
+    axi_read_full(REG_TIME, 0, 0, v, resp, ok);
+    at = axi_last_read - model.offset;
+    if (longint'(v) < at - 2 || longint'(v) > at + 4)
+      fail($sformatf("TIME before the wrap, expected %0d..%0d, got %0d", at - 2, at + 4, v));
+
+    // Fix the rates and scrub every 2 cycles
+    // At rate 100,000 a segment of n bytes gives a gap of 0.164 n cycles.
+    reg_write(REG_INIT_RATE, 32'd100000);
+    reg_write(REG_MAX_RATE, 32'd100000);
+    reg_write(REG_MIN_RATE, 32'd100000);
+    reg_write(REG_SCRUB_SHIFT, 32'd1);
+    commit_config();
+    model.late_check = 1;
+
+    // Release idle flows well before the wrap
+    note("time_wrap: flows 400 to 463 released and left idle before the wrap");
+    wait_until_now(WRAP - 7000);
+    for (int f = 400; f < 464; f++) push(make_cmp(f, 500 + $urandom_range(2000), 20000), 0, 2);
+    wait_cmp_idle();
+
+    // Link flows due on both sides of the wrap
+    note("time_wrap: flows 300 to 363 linked with two segments due from about 2,200 before to 2,200 after the wrap");
+    wait_until_now(WRAP - 6200);
+    for (int f = 300; f < 364; f++) begin
+      push(make_cmp(f, 24400 + $urandom_range(24000), 20000), 0, 2);
+      push(make_cmp(f, 3000, 20000), 0, 2, 4);
+    end
+    wait_cmp_idle();
+
+    // Run full load up to the stall
+    note("time_wrap: full load on flows 0 to 255");
+    load_lo      = 0;
+    load_hi      = 255;
+    load_seg_lo  = 64;
+    load_seg_hi  = 1500;
+    load_spacing = -1;
+    load_on      = 1;
+    wait_until_now(WRAP - 2000);
+    stop_load();
+
+    // Stall the port across the wrap
+    // The 64 overdue flows wait through two scrub passes, so every one released after the first
+    // 40 descriptors must carry a time raised by the scrub on this side of the wrap.
+    note("time_wrap: desc_ready low from 1,800 cycles before to 1,800 cycles after the wrap, 64 overdue flows");
+    model.late_check = 0;
+    wait_until_now(WRAP - 1800);
+    desc_ready_mode = 1;
+    for (int f = 500; f < 564; f++) push(make_cmp(f, 200, 20000), 0, 2);
+    wait_cmp_idle();
+    wait_until_now(WRAP + 1800);
+    first_after = desc_log.size();
+    resume_at   = cycle;
+    desc_ready_mode = 0;
+    drain(20000);
+    raised = 0;
+    stale  = 0;
+    for (int i = first_after; i < desc_log.size(); i++)
+      if (desc_log[i].data[63:54] inside {[500:563]}) begin
+        if (desc_log[i].raised) raised++;
+        else if (i - first_after >= 40) stale++;
+      end
+    note($sformatf("time_wrap: %0d of 64 overdue flows released with a raised next_send", raised));
+    if (stale != 0) fail($sformatf("%0d overdue flows kept a stale next_send through two scrub passes across the wrap", stale));
+    if (raised == 0) fail("no overdue flow was raised by the scrub across the wrap");
+
+    // Send again on the idle flows after the wrap
+    // Their stored times lie about 7,000 cycles before now, on the other side of the wrap, so
+    // each next-send time must start from now.
+    note("time_wrap: flows 400 to 463 again, after the wrap, then full load");
+    model.late_check = 1;
+    for (int f = 400; f < 464; f++) push(make_cmp(f, 500 + $urandom_range(2000), 20000), 0, 2);
+    wait_cmp_idle();
+    load_on = 1;
+    wait_cycles(2000);
+    stop_load();
+    drain();
+    axi_read_full(REG_TIME, 0, 0, v, resp, ok);
+    at = axi_last_read - model.offset;
+    if (longint'(v) < at - 2 || longint'(v) > at + 4)
+      fail($sformatf("TIME after the wrap, expected %0d..%0d, got %0d", at - 2, at + 4, v));
     final_checks();
   endtask
 
@@ -2689,42 +3100,85 @@ module foglia_ccp_tb;
   // Main
 
   always @(posedge clk)
-    if (cycle == watchdog) begin
+    if (cycle == run_start + watchdog) begin
       $display("ERROR cycle %0d: watchdog expired in %s", cycle, test_name);
       $display("BENCH FAIL");
       $finish;
     end
 
-  // Runs, each in its own process to keep the generated code per process small
+  // Runs of one plusargs entry, in list order
+  // +test takes a comma-separated list. Every run after the first starts with both resets,
+  // so that up to twelve entries hold every run.
   initial begin
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("watchdog=%d", watchdog));
+    int    seed;
+    string names;
+    int    from;
+    names = "workload";
+    void'($value$plusargs("test=%s", names));
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        run_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
     verbose = $test$plusargs("verbose");
     trace_axi = $test$plusargs("trace_axi");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("[0] foglia_ccp_tb: run %s, clock period %.4f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "same_flow", "commit", "drop_scrub", "slow_pending", "axi",
-                            "reset_core", "reset_axi", "reset_both", "narrow_slots", "reinsertion", "entry_pressure",
-                            "model_cases", "single_bank"})) begin
-      fail($sformatf("unknown run %s", test_name));
-      finish_run();
-    end
+    $display("[0] foglia_ccp_tb: runs %s, clock period %.4f ns", names, period_ns);
+    foreach (run_list[i])
+      if (!(run_list[i] inside {"workload", "same_flow", "commit", "drop_scrub", "slow_pending", "axi",
+                                "reset_core", "reset_axi", "reset_both", "narrow_slots", "reinsertion",
+                                "entry_pressure", "model_cases", "single_bank", "time_wrap", "scrub_visit"})) begin
+        test_name = run_list[i];
+        fail($sformatf("unknown run %s", run_list[i]));
+        finish_run();
+      end
+    foreach (run_list[i])
+      if (run_list[i] == "reset_both" && i > 0) begin
+        test_name = run_list[i];
+        fail("reset_both starts from random inputs and must come first");
+        finish_run();
+      end
   end
 
-  initial if ($test$plusargs("test=workload") || !$test$plusargs("test=")) begin run_workload(); finish_run(); end
-  initial if ($test$plusargs("test=same_flow")) begin run_same_flow(); finish_run(); end
-  initial if ($test$plusargs("test=commit")) begin run_commit(); finish_run(); end
-  initial if ($test$plusargs("test=drop_scrub")) begin run_drop_scrub(); finish_run(); end
-  initial if ($test$plusargs("test=slow_pending")) begin run_slow_pending(); finish_run(); end
-  initial if ($test$plusargs("test=axi")) begin run_axi(); finish_run(); end
-  initial if ($test$plusargs("test=reset_core")) begin run_reset_core(); finish_run(); end
-  initial if ($test$plusargs("test=reset_axi")) begin run_reset_axi(); finish_run(); end
-  initial if ($test$plusargs("test=reset_both")) begin run_reset_both(); finish_run(); end
-  initial if ($test$plusargs("test=narrow_slots")) begin run_narrow_slots(); finish_run(); end
-  initial if ($test$plusargs("test=reinsertion")) begin run_reinsertion(); finish_run(); end
-  initial if ($test$plusargs("test=entry_pressure")) begin run_entry_pressure(); finish_run(); end
-  initial if ($test$plusargs("test=model_cases")) begin run_model_cases(); finish_run(); end
-  initial if ($test$plusargs("test=single_bank")) begin run_single_bank(); finish_run(); end
+  function automatic bit listed(string name);
+    foreach (run_list[i]) if (run_list[i] == name) return 1;
+    return 0;
+  endfunction
+
+  // Wait for this run's place in the list
+  task automatic take_turn(string name);
+    #0;
+    while (run_list[run_turn] != name) @(turn_done);
+    test_name = name;
+    run_start = cycle;
+    watchdog  = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog));
+    $display("[%0d] foglia_ccp_tb: run %s", cycle, name);
+  endtask
+
+  task automatic end_turn();
+    run_turn++;
+    if (run_turn == run_list.size()) finish_run();
+    -> turn_done;
+  endtask
+
+  // Runs, each in its own process to keep the generated code per process small
+  initial begin #0; if (listed("workload")) begin take_turn("workload"); run_workload(); end_turn(); end end
+  initial begin #0; if (listed("same_flow")) begin take_turn("same_flow"); run_same_flow(); end_turn(); end end
+  initial begin #0; if (listed("commit")) begin take_turn("commit"); run_commit(); end_turn(); end end
+  initial begin #0; if (listed("drop_scrub")) begin take_turn("drop_scrub"); run_drop_scrub(); end_turn(); end end
+  initial begin #0; if (listed("slow_pending")) begin take_turn("slow_pending"); run_slow_pending(); end_turn(); end end
+  initial begin #0; if (listed("axi")) begin take_turn("axi"); run_axi(); end_turn(); end end
+  initial begin #0; if (listed("reset_core")) begin take_turn("reset_core"); run_reset_core(); end_turn(); end end
+  initial begin #0; if (listed("reset_axi")) begin take_turn("reset_axi"); run_reset_axi(); end_turn(); end end
+  initial begin #0; if (listed("reset_both")) begin take_turn("reset_both"); run_reset_both(); end_turn(); end end
+  initial begin #0; if (listed("narrow_slots")) begin take_turn("narrow_slots"); run_narrow_slots(); end_turn(); end end
+  initial begin #0; if (listed("reinsertion")) begin take_turn("reinsertion"); run_reinsertion(); end_turn(); end end
+  initial begin #0; if (listed("entry_pressure")) begin take_turn("entry_pressure"); run_entry_pressure(); end_turn(); end end
+  initial begin #0; if (listed("model_cases")) begin take_turn("model_cases"); run_model_cases(); end_turn(); end end
+  initial begin #0; if (listed("single_bank")) begin take_turn("single_bank"); run_single_bank(); end_turn(); end end
+  initial begin #0; if (listed("scrub_visit")) begin take_turn("scrub_visit"); run_scrub_visit(); end_turn(); end end
+  initial begin #0; if (listed("time_wrap")) begin take_turn("time_wrap"); run_time_wrap(); end_turn(); end end
 
 endmodule
