@@ -5,6 +5,7 @@ DESIGN_JSON ?= design.json
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_LAYOUT_SETTINGS ?= flow/settings_layout.tcl
 FLOW_OVERRIDE ?=
+FLOW_LAYER_RC ?= flow/layer_rc.tcl
 FLOW_CONSTRAINTS ?= constraints
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -20,6 +21,7 @@ flow_hash := $(FLOW_BUILD)/hash
 flow_logs := $(FLOW_BUILD)/logs
 flow_kit = $(FLOW_HOME)/platforms/asap7
 flow_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_LAYOUT_SETTINGS=$(FLOW_LAYOUT_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
+  FLOW_LAYER_RC=$(FLOW_LAYER_RC) \
   FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) DESIGN_JSON=$(DESIGN_JSON)
 flow_common := $(flow_scripts)/common.tcl $(FLOW_SETTINGS) $(FLOW_OVERRIDE)
 flow_session := $(flow_common) $(flow_scripts)/load.tcl $(FLOW_BUILD)/platform/platform.tcl
@@ -29,8 +31,8 @@ flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid place place-report place-image flow-ci flow-ci-checks \
-  check-floorplan check-floorplan-detects flow-ci-detects FORCE
+.PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid gplace place place-report place-image \
+  flow-ci flow-ci-checks flow-ci-checks-func flow-ci-checks-shift check-floorplan check-floorplan-detects check-stitched check-stitched-detects flow-ci-detects FORCE
 FORCE:
 
 # Write a stage's input hash only when it differs from the last one, so that a
@@ -53,7 +55,7 @@ endef
 
 # Platform lists
 $(flow_hash)/platform.sha256: $(flow_scripts)/platform.tcl $(FLOW_SETTINGS) $(FLOW_OVERRIDE) \
-  $(wildcard $(flow_kit)/lef/*.lef) $(wildcard $(flow_kit)/lib/NLDM/*.lib*) FORCE
+  $(wildcard $(flow_kit)/lef/*.lef) $(wildcard $(flow_kit)/lib/NLDM/*.lib*) $(flow_kit)/rcx_patterns.rules FORCE
 	@test -n "$(FLOW_HOME)" || { echo "flow: FLOW_HOME must name the OpenROAD flow installation"; exit 1; }
 	$(flow_update_hash)
 
@@ -111,8 +113,20 @@ $(FLOW_BUILD)/pdn.odb: $(flow_hash)/pdn.sha256
 
 pdn grid: $(FLOW_BUILD)/pdn.odb
 
-# Placement
-$(flow_hash)/place.sha256: $(FLOW_BUILD)/pdn.odb $(flow_scripts)/place.tcl $(flow_session) $(flow_sdc) FORCE
+# Global placement and pins, with a legal copy for the CI checks
+$(flow_hash)/gplace.sha256: $(FLOW_BUILD)/pdn.odb $(flow_scripts)/gplace.tcl $(wildcard $(flow_scripts)/capture.tcl) \
+  $(flow_session) $(flow_sdc) FORCE
+	$(flow_update_hash)
+
+$(FLOW_BUILD)/gplace.odb: $(flow_hash)/gplace.sha256
+	$(call flow_openroad,gplace,$(FLOW_TIMEOUT_PLACE))
+
+$(FLOW_BUILD)/gplace_legal.odb: $(FLOW_BUILD)/gplace.odb ;
+
+gplace: $(FLOW_BUILD)/gplace.odb
+
+# Timing-driven placement, repair and legalization
+$(flow_hash)/place.sha256: $(FLOW_BUILD)/gplace.odb $(flow_scripts)/place.tcl $(flow_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/place.odb: $(flow_hash)/place.sha256
@@ -149,7 +163,7 @@ cts: $(FLOW_BUILD)/cts.odb
 
 # Routing
 $(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(flow_scripts)/groute.tcl $(flow_scripts)/repair.tcl \
-  $(flow_scripts)/stage_report.tcl $(flow_layout_session) $(flow_sdc) FORCE
+  $(flow_scripts)/stage_report.tcl $(FLOW_LAYER_RC) $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 # The cts report goes first, since the groute report reads its slack.
@@ -232,50 +246,28 @@ $(FLOW_BUILD)/place.png: $(flow_hash)/image.sha256
 
 place-image: $(FLOW_BUILD)/place.png
 
-# CI checks on the placed block
+# CI checks on the legal copy of the global placement
 # They run on every call, because a check that passed once proves nothing
 # about the inputs of the next run.
-flow-ci-checks: $(FLOW_BUILD)/place.odb
-	@mkdir -p $(flow_logs)
-	@for mode in func shift; do \
-	  echo "flow: ci_checks in $$mode mode, log $(flow_logs)/ci_checks_$$mode.log"; \
-	  $(flow_env) CHECK_MODE=$$mode timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
-	    $(flow_scripts)/ci_checks.tcl > $(flow_logs)/ci_checks_$$mode.log 2>&1; status=$$?; \
-	  grep -E '^ci_checks: ' $(flow_logs)/ci_checks_$$mode.log; \
-	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/ci_checks_$$mode.log; exit 1; fi; \
-	done
+flow_ci_db := $(FLOW_BUILD)/gplace_legal.odb
 
-check-floorplan: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
-	@mkdir -p $(flow_logs)
-	@echo "flow: check_floorplan on $(FLOW_BUILD)/stitch.odb"
-	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/stitch.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
-	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > $(flow_logs)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan.log; \
-	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/check_floorplan.log; exit 1; fi
+flow_ci_modes := $(addprefix flow-ci-checks-,func shift)
 
-# Show that check_floorplan catches a misplaced database
-check-floorplan-detects: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
-	@mkdir -p $(FLOW_BUILD)/tests
-	@echo "flow: writing a misplaced copy of the stitched block"
-	@$(flow_env) CASE_IN=$(FLOW_BUILD)/stitch.odb CASE_OUT=$(FLOW_BUILD)/tests/misplaced.odb \
-	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/floorplan_misplaced.tcl \
-	  > $(flow_logs)/floorplan_misplaced.log 2>&1 || { tail -n 20 $(flow_logs)/floorplan_misplaced.log; exit 1; }
-	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/tests/misplaced.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb \
-	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > $(flow_logs)/check_floorplan_misplaced.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan_misplaced.log; \
-	  if [ $$status -eq 0 ]; then echo "flow: check_floorplan passed a misplaced block"; exit 1; fi; \
-	  for expected in 'orientation of' 'cmp_valid is on the north edge' 'without a lock-up latch'; do \
-	    grep -q "FAIL.*$$expected" $(flow_logs)/check_floorplan_misplaced.log || \
-	      { echo "flow: check_floorplan missed '$$expected'"; exit 1; }; \
-	  done; echo "flow: check_floorplan caught the misplaced block"
+flow-ci-checks: $(flow_ci_modes)
+
+$(flow_ci_modes): flow-ci-checks-%: $(flow_ci_db)
+	@mkdir -p $(flow_logs)
+	@echo "flow: ci_checks in $* mode, log $(flow_logs)/ci_checks_$*.log"
+	@$(flow_env) CHECK_MODE=$* CHECK_DB=$(flow_ci_db) timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
+	  $(flow_scripts)/ci_checks.tcl > $(flow_logs)/ci_checks_$*.log 2>&1; status=$$?; \
+	  grep -E '^ci_checks: ' $(flow_logs)/ci_checks_$*.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/ci_checks_$*.log; exit 1; fi
 
 # Show that the CI checks catch faulty constraints and a faulty database
-flow-ci-detects: $(FLOW_BUILD)/place.odb
+flow-ci-detects: $(flow_ci_db)
 	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
-	@echo "flow: writing a faulty copy of the placed block"
-	@$(flow_env) CASE_IN=$(FLOW_BUILD)/place.odb CASE_OUT=$(FLOW_BUILD)/tests/faulty.odb \
+	@echo "flow: writing a faulty copy of $(flow_ci_db)"
+	@$(flow_env) CASE_IN=$(flow_ci_db) CASE_OUT=$(FLOW_BUILD)/tests/faulty.odb \
 	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/ci_faults.tcl \
 	  > $(flow_logs)/ci_faults.log 2>&1 || { tail -n 20 $(flow_logs)/ci_faults.log; exit 1; }
 	@$(flow_env) FLOW_CONSTRAINTS=tests/cases/ci_constraints CHECK_DB=$(FLOW_BUILD)/tests/faulty.odb CHECK_MODE=func \
@@ -288,4 +280,52 @@ flow-ci-detects: $(FLOW_BUILD)/place.odb
 	    grep -q "$$expected" $(flow_logs)/ci_checks_faulty.log || { echo "flow: ci_checks missed '$$expected'"; exit 1; }; \
 	  done; echo "flow: ci_checks caught every planted fault"
 
-flow-ci: place place-report stitch flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects
+# Hold a database to the floorplan and scan targets
+# $(1) database, $(2) log name, $(3) 1 where the chains must be stitched
+define flow_check_floorplan
+	@mkdir -p $(flow_logs)
+	@echo "flow: check_floorplan on $(1), log $(flow_logs)/$(2).log"
+	@$(flow_env) CHECK_PLACED=$(1) CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_STITCHED=$(3) \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_logs)/$(2).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/$(2).log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/$(2).log; exit 1; fi
+endef
+
+# Show that check_floorplan catches a misplaced copy
+# $(1) database, $(2) name of the copy, $(3) 1 where the chains must be
+# stitched, $(4) the failures expected
+define flow_check_floorplan_detects
+	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
+	@echo "flow: writing a misplaced copy of $(1)"
+	@$(flow_env) CASE_IN=$(1) CASE_OUT=$(FLOW_BUILD)/tests/$(2).odb \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/floorplan_misplaced.tcl \
+	  > $(flow_logs)/$(2).log 2>&1 || { tail -n 20 $(flow_logs)/$(2).log; exit 1; }
+	@grep -E '^case: ' $(flow_logs)/$(2).log
+	@$(flow_env) CHECK_PLACED=$(FLOW_BUILD)/tests/$(2).odb CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_STITCHED=$(3) \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_logs)/check_floorplan_$(2).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|NOT CHECKED|check_floorplan)' $(flow_logs)/check_floorplan_$(2).log; \
+	  if [ $$status -eq 0 ]; then echo "flow: check_floorplan passed $(2).odb"; exit 1; fi; \
+	  for expected in $(4); do \
+	    grep -q "^FAIL.*$$expected" $(flow_logs)/check_floorplan_$(2).log || \
+	      { echo "flow: check_floorplan missed '$$expected'"; exit 1; }; \
+	  done; echo "flow: check_floorplan caught every fault in $(2).odb"
+endef
+
+# Before stitching the chains are judged by their plan
+check-floorplan: $(flow_ci_db) $(FLOW_BUILD)/floorplan.odb
+	$(call flow_check_floorplan,$(flow_ci_db),check_floorplan,0)
+
+check-floorplan-detects: $(flow_ci_db) $(FLOW_BUILD)/floorplan.odb
+	$(call flow_check_floorplan_detects,$(flow_ci_db),misplaced,0,'orientation of' 'cmp_valid is on the north edge' 'plain' 'no clock port')
+
+# The full flow traces the stitched chains
+check-stitched: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
+	$(call flow_check_floorplan,$(FLOW_BUILD)/stitch.odb,check_stitched,1)
+
+check-stitched-detects: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
+	$(call flow_check_floorplan_detects,$(FLOW_BUILD)/stitch.odb,misplaced_stitched,1,'orientation of' 'cmp_valid is on the north edge' 'without a lock-up latch')
+
+# CI stops after global placement
+flow-ci: gplace flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects

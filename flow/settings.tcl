@@ -22,21 +22,32 @@ set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 set clock_buffer_drives {4 8 12 16}
 
 # Setup margins in ps: the most WNS that a stage may lose to the next one
-# The scan swap costs about 18 ps of mux delay on every register path, and
-# neither synthesis nor the floorplan sees any wire.
-set margin(synth) 40
-# Placed wires and repair_design buffering. The first full run lost 226 ps
-# here, on the wires from the north macros' read data into the band, and
-# route-03 lost 166 ps.
-set margin(floorplan) 220
-# The clock tree trades ideal clocks for about 30 ps of skew and the macros'
-# hold buffers sit on their input paths.
-set margin(place) 70
+# Each margin is the loss that route-04 measured (rebuild-01 measured the
+# same) with a quarter added for a changed netlist, or the bound of its cause
+# where that is larger. Synthesis targets the period less the uncertainty and
+# all five margins.
+# The scan swap puts a mux in front of every flip-flop's D input, about 18 ps
+# at SS, and neither synthesis nor the floorplan sees a wire. Route-04 lost
+# 13.3 ps.
+set margin(synth) 25
+# Placed wires and repair_design buffering, on the fan-out of slot_shift in
+# the calendar and on the set B read data, which runs from the far end of
+# each macro's pin edge to the bank mux in the band. Route-04 lost 153.5 ps,
+# and the floorplan's own WNS rises by 15.1 ps once desc_ready reaches only
+# a flip-flop, since the next path there is a read path. Fixing the macros'
+# nearest flip-flops beside their pins moved the loss by 3.9 ps (place-04),
+# because no macro pin drives a flip-flop directly.
+set margin(floorplan) 215
+# The clock tree trades ideal clocks for skew, and the macros' hold buffers
+# sit on their input paths. Route-04 lost 56.5 ps.
+set margin(place) 75
 # Global-route parasitics replace the placement estimate, and detours round
-# the macro rows lengthen the band's nets. Route-03 lost 49.5 ps here.
+# the macro rows lengthen the band's nets. Route-04 lost 45.2 ps.
 set margin(cts) 60
-# Detailed routing and extraction have been within 25 ps of global route.
-set margin(groute) 30
+# Detailed routing and extraction replace the global-route estimate, which
+# the layer RC check allows 5% of a path's delay, 58 ps of a path that uses
+# the whole 1,168.7 ps budget. Route-04 lost 33.6 ps.
+set margin(groute) 60
 
 # Synthesis
 # ABC maps for delay against the period less uncertainty and every later
@@ -51,7 +62,13 @@ set scan_enable_port scan_en
 set scan_in_prefix scan_in
 
 # Floorplan
-set core_utilization 0.54
+# The outline was sized at the RTL freeze for 54% of that netlist's cells and
+# macros at 1.4:1 (floorplan.tcl of route-04 derived it), and it stays fixed,
+# so the starting utilization follows the netlist. The 548 rows keep the
+# north row's M4 pins on track, and the width keeps route-03's phase against
+# the M9 strap pitch.
+set core_width 206.928
+set core_height 147.960
 set core_aspect 1.4
 # A multiple of the row height, the site width and the M4 pitch, so that both
 # macro rows sit on M4 tracks.
@@ -95,9 +112,6 @@ set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set macro_strap_offset 1.08
 set macro_stack_rows 4
-# The platform gives M8 and M9 no resistance, which stops drop analysis.
-set layer_resistance(M8) 8.4e-3
-set layer_resistance(M9) 8.9e-3
 
 # Placement
 set place_density 0.62

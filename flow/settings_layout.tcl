@@ -5,6 +5,13 @@
 set tree_corners {SS FF}
 set tree_layer M5
 set tree_root_buffer BUFx12_ASAP7_75t_L
+# Clock pins of registers and clock gates aim at 54 ps of slew at TT, a tenth
+# under the 60 ps that sign-off allows, where signoff-04 read 59.6 ps. The
+# placement estimate reads low against the global route on a long leaf, so
+# the tree stage holds the estimate at SS, the slowest corner, to 45 ps.
+set tree_sink_slew 45
+# Leaves over the target are split at their widest gap, in up to three rounds.
+set tree_split_rounds 3
 # A macro's clock pin takes about 25 fF, which a BUFx4 drove with 85 ps of
 # slew at SS.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
@@ -13,9 +20,10 @@ set tree_match_buffer BUFx4_ASAP7_75t_L
 set tree_match_limit 20
 
 # Repair after the tree
-# Hold is repaired with a margin because the fast corner's hold has read
-# a few ps worse after extraction than on the placement estimate.
-set hold_margin 10
+# Hold is repaired with a margin because the fast corner's hold reads worse
+# after extraction than on the estimate. Route-04 aimed at 10 ps and signed
+# off at +5.0 ps at FF, so 20 ps keeps 10 ps at sign-off.
+set hold_margin 20
 
 # Global routing
 # Clocks stay off M2 and M3, which the cells' pins crowd.
@@ -34,7 +42,13 @@ set groute_slew_margin 20
 # made no progress in three more, so it stops after eight, and the nets that
 # are left are rerouted on the routed database.
 set route_iterations 8
+# Detailed routing runs alone in the flow and takes most of its time, so it
+# has the machine's cores less one.
+set route_threads 14
 set eco_rounds 3
+# The repair stage swaps cells to SLVT until every path has this setup slack
+# at SS on the extracted block.
+set eco_setup_margin 10
 
 # Routed block
 # The placer spreads cells to a density of 0.62, so a routed block above that

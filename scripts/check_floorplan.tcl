@@ -36,27 +36,33 @@ proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Utilization and aspect at the floorplan
+# Outline, utilization and aspect at the floorplan
 puts "check_floorplan: reading $::env(CHECK_FLOORPLAN)"
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)
 set block [[$floorplan_db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_width [um [expr {[$core xMax] - [$core xMin]}]]
-set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+set floorplan_width [um [expr {[$core xMax] - [$core xMin]}]]
+set floorplan_height [um [expr {[$core yMax] - [$core yMin]}]]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {$area / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - $core_utilization) <= 0.01}] \
-  [format "%.2f%% of the core at the floorplan, target %.0f%% within a point" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-set aspect [expr {$core_width / $core_height}]
+set utilization [expr {$area / ($floorplan_width * $floorplan_height)}]
+puts [format "check_floorplan: utilization %.2f%% of the core at the floorplan, %.0f%% at the RTL freeze" \
+  [expr {100 * $utilization}] [expr {100 * 0.54}]]
+set outline [expr {abs($floorplan_width - $::core_width) < 1e-3 && abs($floorplan_height - $::core_height) < 1e-3}]
+set die [$block getDieArea]
+set die_area [expr {[um [expr {[$die xMax] - [$die xMin]}]] * [um [expr {[$die yMax] - [$die yMin]}]]}]
+verdict outline [expr {$outline && $die_area <= 32200.0}] \
+  [format "core %.3f x %.3f um against the fixed %.3f x %.3f um, die %.1f um2 against at most 32,200 um2" \
+    $floorplan_width $floorplan_height $::core_width $::core_height $die_area]
+set aspect [expr {$floorplan_width / $floorplan_height}]
 verdict aspect [expr {abs($aspect / $core_aspect - 1.0) <= 0.01}] \
-  [format "core %.3f x %.3f um, %.3f:1 west to east, target %.2f:1 within 1%%" $core_width $core_height $aspect $core_aspect]
+  [format "core %.3f x %.3f um, %.3f:1 west to east, target %.2f:1 within 1%%" $floorplan_width $floorplan_height $aspect $core_aspect]
 odb::dbDatabase_destroy $floorplan_db
 
 # Read the placed block
@@ -107,6 +113,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   lappend cells [list [box_of [$inst getBBox]] [$inst getName] [[$inst getMaster] getType]]
 }
+set taps [lmap cell $cells {expr {[lindex $cell 2] eq "CORE_WELLTAP" ? [lindex $cell 0] : [continue]}}]
 set rows_boxes [lmap row [$block getRows] {box_of [$row getBBox]}]
 foreach entry $macros {
   lassign $entry set_name index inst
@@ -131,8 +138,14 @@ foreach entry $macros {
   set bare 0
   foreach row $channel_rows {
     set piece [list [expr {max([lindex $row 0], [lindex $strip 0])}] [lindex $row 1] [expr {min([lindex $row 2], [lindex $strip 2])}] [lindex $row 3]]
-    set taps [lmap cell $cells {expr {[lindex $cell 2] eq "CORE_WELLTAP" && [overlaps [lindex $cell 0] $piece] ? 1 : [continue]}}]
-    if {![llength $taps]} { incr bare }
+    set found 0
+    foreach tap $taps {
+      if {[overlaps $tap $piece]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} { incr bare }
   }
   set blockages [lmap blockage [$block getBlockages] {expr {[overlaps [box_of [$blockage getBBox]] $strip] ? 1 : [continue]}}]
   set ok [expr {([llength $channel_rows] && !$bare) || (![llength $channel_rows] && [llength $blockages])}]
@@ -326,15 +339,54 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
 }
 set stitched [llength [lsearch -all -inline -not $lengths 0]]
-if {!$stitched} {
-  not_checked scan_chains "the chains are not stitched yet, no $scan_in_prefix port reaches a scan flip-flop, so the $scan_chains chains of equal length are not judged"
-} else {
+set stitch_required [expr {[info exists ::env(CHECK_STITCHED)] && $::env(CHECK_STITCHED) eq "1"}]
+if {$stitched} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   verdict scan_chains [expr {$stitched == $scan_chains && $longest - $shortest <= 1 && [tcl::mathop::+ {*}$lengths] == [llength $scan_flops]}] \
     "$stitched of $scan_chains chains stitched, lengths $shortest to $longest, [tcl::mathop::+ {*}$lengths] of [llength $scan_flops] flip-flops"
   verdict scan_chain_order [expr {![llength $chain_faults]}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "every chain ends at its scan output, with a lock-up latch at each change of clock"}]
+} elseif {$stitch_required} {
+  verdict scan_chains 0 "no $scan_in_prefix port reaches a scan flip-flop, but this database must hold the stitched chains"
+} else {
+  # Judge the chains by their plan
+  # The stitch puts the axi_clk flip-flops first and cuts the order into
+  # chains of equal length, so a chain that holds both clocks needs a
+  # lock-up latch from the kit.
+  set domains {axi_clk {} clk {}}
+  set unclocked {}
+  foreach inst $scan_flops {
+    set port [clock_port_of $inst]
+    if {[dict exists $domains $port]} {
+      dict lappend domains $port $inst
+    } else {
+      lappend unclocked "[$inst getName] from '$port'"
+    }
+  }
+  set total [llength $scan_flops]
+  set planned {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend planned [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+  }
+  set axi_flops [llength [dict get $domains axi_clk]]
+  verdict scan_plan [expr {$scan_chains > 0 && $total >= $scan_chains && ![llength $unclocked]}] \
+    [expr {[llength $unclocked] ? "[llength $unclocked] flip-flops reach no clock port, first [lindex $unclocked 0]" : \
+      "$total flip-flops, $axi_flops on axi_clk and [llength [dict get $domains clk]] on clk, planned as $scan_chains chains of [tcl::mathfunc::min {*}$planned] to [tcl::mathfunc::max {*}$planned]"}]
+
+  # Count the chains that change clock
+  set crossings 0
+  set start 0
+  foreach length $planned {
+    if {$start < $axi_flops && $start + $length > $axi_flops && $axi_flops < $total} { incr crossings }
+    incr start $length
+  }
+  source [file join $::env(FLOW_BUILD) platform platform.tcl]
+  set latch_name DLLx1_ASAP7_75t_$vt_tag([lindex $place_vt 0])
+  set latch_usable [expr {[[ord::get_db] findMaster $latch_name] ne "NULL" && $latch_name ni $dont_use}]
+  verdict scan_lockup [expr {!$crossings || $latch_usable}] \
+    "$crossings of the planned chains change clock, each through a $latch_name lock-up latch, which is [expr {$latch_usable ? "usable" : "missing or on the dont-use list"}]"
+  not_checked scan_chains "the chains are not stitched yet, so their trace, scan outputs and synchronizer ends are judged on the stitched database"
 }
 
 puts "check_floorplan: $passes passed, $failures failed, $unchecked not checked"

@@ -40,13 +40,25 @@ $(RCFIT_BUILD)/hash/extract.sha256: rcfit-force
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "rcfit: routed block or rules changed"; fi
 
 $(RCFIT_BUILD)/foglia_ccp.spef: $(RCFIT_BUILD)/hash/extract.sha256
-	@rm -f $@ $(RCFIT_BUILD)/nets.tsv
+	@rm -f $@ $(RCFIT_BUILD)/nets.tsv $(RCFIT_BUILD)/masters.tsv
 	$(call rcfit_openroad,extract,$(RCFIT_BUILD)/extract.log)
 
+# Measure the estimate's own wire again when the global route changes
+$(RCFIT_BUILD)/hash/lengths.sha256: rcfit-force
+	@test -f $(RCFIT_GROUTED) || { echo "rcfit: $(RCFIT_GROUTED) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(RCFIT_GROUTED) $(RCFIT_ROUTED) $(rcfit_scripts)/lengths.tcl $(rcfit_scripts)/masters.tcl > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "rcfit: global-routed block changed"; fi
+
+$(RCFIT_BUILD)/lengths/M7.spef: $(RCFIT_BUILD)/hash/lengths.sha256 $(RCFIT_BUILD)/foglia_ccp.spef
+	@rm -rf $(RCFIT_BUILD)/lengths
+	$(call rcfit_openroad,lengths,$(RCFIT_BUILD)/lengths.log)
+
 # Fit the layers and write the flow's layer RC
-rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef
-	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --platform-rc $(RCFIT_PLATFORM_RC) \
-	  --routed $(RCFIT_ROUTED) --run "$(RCFIT_RUN)" --output flow/layer_rc.tcl --report $(RCFIT_BUILD)/fit.txt
+rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef $(RCFIT_BUILD)/lengths/M7.spef
+	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --lengths $(RCFIT_BUILD)/lengths \
+	  --platform-rc $(RCFIT_PLATFORM_RC) --routed $(RCFIT_ROUTED) --grouted $(RCFIT_GROUTED) \
+	  --run "$(RCFIT_RUN)" --output flow/layer_rc.tcl --report $(RCFIT_BUILD)/fit.txt
 
 # Compare the global-route estimate with extraction on the worst paths
 # $(1) layer RC file, $(2) output folder

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set mode $::env(CHECK_MODE)
 read_kit $corner_setup $vt_flavors
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file join $build place.odb]}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file join $build gplace_legal.odb]}]
 puts "ci_checks: $mode mode on $database"
 read_db $database
 set block [ord::get_db_block]

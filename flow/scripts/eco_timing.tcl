@@ -7,7 +7,6 @@
 # routed wires, the fill and the power grid stay as they are. Route-04 came
 # out of detailed routing 4.6 ps short at SS after +51.5 ps at global route.
 
-set eco_setup_margin 10
 set eco_rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
 if {![file exists $eco_rules]} {
   error "eco: the extraction rules $eco_rules are missing"

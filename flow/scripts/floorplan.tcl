@@ -23,24 +23,26 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d macros of %.1f um2, cells of %.1f um2" [llength $macros] $macro_area $cell_area]
 if {[llength $macros] != 12} { error "floorplan: expected 12 macros, found [llength $macros]" }
 
-# Size the core
+# Check the fixed core
 # Rows come in groups of eight plus four, so that the north row, flush with
 # the top edge and mirrored, keeps its M4 pins on track like the south row.
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set height_target [expr {sqrt($core_target / $core_aspect)}]
-set rows [expr {8 * round(($height_target / $row_height - 4) / 8.0) + 4}]
-set core_height [expr {$rows * $row_height}]
 # The width keeps one phase against the M9 strap pitch. Sets B and C are
 # packed from the east edge, and the 4.3 um of rows in each channel between
 # two of their macros meet a strap of each supply only at some phases: with
 # a core 0.432 um narrower than route-03's, the rows between C0 and C1 met
-# no VSS strap and the power grid check stopped (PSM-0069). The phase is
-# route-03's, whose channels all reached both supplies.
+# no VSS strap and the power grid check stopped (PSM-0069).
+set row_height 0.27
+set site_width 0.054
 set width_pitch 10.8
 set width_phase 1.728
-set core_width [expr {$width_phase + $width_pitch * round(($core_target / $core_height - $width_phase) / $width_pitch)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 8 != 4} {
+  error "floorplan: a core height of $core_height um is not 8k + 4 rows"
+}
+set phase [expr {fmod($core_width - $width_phase, $width_pitch)}]
+if {$phase > 1e-6 && $width_pitch - $phase > 1e-6} {
+  error "floorplan: a core width of $core_width um is off the strap phase"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.2f%%, aspect %.3f" \
   $core_width $core_height $rows [expr {100 * $utilization}] [expr {$core_width / $core_height}]]

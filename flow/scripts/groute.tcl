@@ -8,6 +8,12 @@ read_db [file join $build cts.odb]
 set ::clock_tree_built 1
 read_mode_sdc func
 set_flow_rc
+
+# Estimate wires with the layer RC fitted on this block
+# Placement and the tree keep the platform's values, since the fit is made on
+# global-route wire and describes the block that they build.
+source $::env(FLOW_LAYER_RC)
+puts "groute: layer RC from $::env(FLOW_LAYER_RC)"
 unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 
 # Route signals and clocks on M2 to M7

@@ -51,7 +51,12 @@ proc set_flow_dont_use {flavors} {
 
 proc set_flow_rc {} {
   source $::rc_script
+
+  # Add M8 and M9 as read from the kit's OpenRCX rules
   foreach layer {M8 M9} {
+    if {![info exists ::layer_resistance($layer)]} {
+      error "set_flow_rc: the platform lists no $layer resistance, regenerate [file join $::build platform platform.tcl]"
+    }
     set_layer_rc -layer $layer -resistance $::layer_resistance($layer)
   }
 }

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_kit $corner_setup $vt_flavors
-read_db [file join $build pdn.odb]
+read_db [file join $build gplace.odb]
 read_mode_sdc func
 set_flow_rc
 set_flow_dont_use $place_vt
@@ -15,12 +15,7 @@ set_max_fanout $place_max_fanout [current_design]
 # flip-flop would stay one unbuffered net.
 unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 
-# Place without pins, then pins against the placed cells
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-puts "place: pins placed against the first placement"
-
-# Place for timing
+# Place for timing, from the first placement and its pins
 global_placement -timing_driven -density $place_density
 puts "place: global placement done"
 

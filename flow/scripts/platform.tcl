@@ -54,6 +54,27 @@ foreach master $macro_masters {
   lappend macro_lefs [must_exist [file join $kit lef $master.lef]]
 }
 
+# Read the M8 and M9 resistances from the kit's OpenRCX rules
+# setRC.tcl gives these layers none, and drop analysis stops without them
+# (PSM-0021). Section "Metal N RESOVER 0" of rcx_patterns.rules lists the
+# resistance per um of a wire of the layer's width, in setRC.tcl's units of
+# kohm per um, one row for each spacing, and every row carries the same figure.
+set rcx_rules [must_exist [file join $kit rcx_patterns.rules]]
+set rules_text [read_text $rcx_rules]
+foreach {layer level} {M8 8 M9 9} {
+  set section "Metal $level RESOVER 0"
+  if {![regexp "\n$section\nDIST count (\\d+) width (\\S+)\n(\[-0-9.eE \n\]*)\nEND DIST" $rules_text -> count width rows]} {
+    error "platform: no section $section in $rcx_rules"
+  }
+  set rows [split $rows \n]
+  set values [lsort -unique -real [lmap row $rows { lindex $row end }]]
+  if {[llength $rows] != $count || [llength $values] != 1 || ![string is double -strict [lindex $values 0]]} {
+    error "platform: section $section of $rcx_rules holds [llength $rows] rows of $count and figures $values"
+  }
+  set layer_resistance($layer) [lindex $values 0]
+  puts "platform: $layer resistance $layer_resistance($layer) kohm/um at width $width um, section $section of $rcx_rules"
+}
+
 # Read LEF macros and their classes
 array set lef_class {}
 foreach lef $cell_lefs {
@@ -160,6 +181,9 @@ puts $channel [list set tie_low TIELOx1_ASAP7_75t_$first_tag]
 puts $channel [list set site asap7sc7p5t]
 puts $channel [list set tracks_script [must_exist [file join $kit openRoad make_tracks.tcl]]]
 puts $channel [list set rc_script [must_exist [file join $kit setRC.tcl]]]
+foreach layer {M8 M9} {
+  puts $channel [list set layer_resistance($layer) $layer_resistance($layer)]
+}
 puts $channel [list set suppress_script [must_exist [file join $kit liberty_suppressions.tcl]]]
 close $channel
 puts "platform: wrote $out_dir/platform.tcl"

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_kit $corner_setup $vt_flavors
 read_db [file join $build groute.odb]
+set_thread_count $route_threads
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 

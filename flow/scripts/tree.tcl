@@ -28,7 +28,7 @@ puts "tree: [dict size $macro_clocks] macro clock pins taken off the tree"
 # Build the trees
 set buffers [lmap drive $clock_buffer_drives { format BUFx%d_ASAP7_75t_%s $drive $vt_tag([lindex $place_vt 0]) }]
 set buffers [lmap cell $buffers { expr {[lsearch $clock_buffers $cell] >= 0 ? $cell : [continue]} }]
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $buffers -sink_clustering_enable -balance_levels
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $buffers -sink_clustering_enable
 puts "tree: trees built with $buffers"
 
 # Follow a clock net up to its port through buffers
@@ -93,8 +93,95 @@ dict for {name old_net} $macro_clocks {
 global_connect
 detailed_placement
 
-# Measure the trees at every corner
+# Find the clock pins of registers and clock gates over the slew target
+proc slow_clock_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  }
+  set slow {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::tree_sink_slew} { lappend slow [list $slew $pin] }
+  }
+  return [lsort -real -decreasing -index 0 $slow]
+}
+
+# Split a leaf net at the widest gap between its loads
+# The loads beyond the gap move to a copy of the leaf buffer, fed from the
+# same net, so that they keep their depth in the tree.
+proc split_leaf {net} {
+  set driver [[$net getFirstOutput] getInst]
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] $axis] $iterm] }
+  }
+  if {[llength $loads] < 2} return
+  set loads [lsort -integer -index 0 $loads]
+  set cut 1
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+    if {$gap > [lindex $loads $cut 0] - [lindex $loads [expr {$cut - 1}] 0]} { set cut $index }
+  }
+  set middle [expr {([lindex $loads $cut 0] + [lindex $loads [expr {$cut - 1}] 0]) / 2}]
+  if {[lindex [$driver getLocation] $axis] < $middle} {
+    set far [lrange $loads $cut end]
+  } else {
+    set far [lrange $loads 0 [expr {$cut - 1}]]
+  }
+
+  set name [$driver getName]_split
+  while {[$::block findInst $name] ne "NULL"} { append name _1 }
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $::block ${name}_y]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach load $far {
+    set iterm [lindex $load 1]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts [format "tree: %s split, %d of %d loads moved to %s" [$net getName] [llength $far] [llength $loads] $name]
+}
+
+# Upsize or split the leaves that leave a clock pin over the slew target
+# The tree builder ends a leaf at 15 sinks whatever their spread, and the
+# AXI leaves reached registers 147 um apart. A split adds wire to the net
+# above, so a leaf buffer is first given the largest size.
 set_propagated_clock [all_clocks]
+set largest [$db findMaster [lindex $buffers end]]
+for {set round 0} {$round < $tree_split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set leaves {}
+  foreach entry [slow_clock_pins] {
+    set net [[sta::sta_to_db_pin [lindex $entry 1]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch $buffers [[[$driver getInst] getMaster] getName]] < 0} continue
+    dict set leaves [$net getName] $net
+  }
+  if {![dict size $leaves]} break
+  dict for {name net} $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getMaster] ne $largest} {
+      puts "tree: $name upsized from [[$driver getMaster] getName] to [$largest getName]"
+      $driver swapMaster $largest
+    } else {
+      split_leaf $net
+    }
+  }
+}
+
+# Measure the trees at every corner
 proc tree_offsets {} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] name pins core_means
@@ -151,6 +238,17 @@ for {set added 0} {$added < 24} {incr added} {
 }
 dict for {corner offset} $offsets {
   puts [format "tree: %s offset core_clk minus axi_clk %.1f ps" $corner $offset]
+}
+
+# Report the clock pins against the slew target
+# The target is on the placement estimate, and sign-off judges the routed
+# block, so a pin left over it is reported and the flow goes on.
+set slow [slow_clock_pins]
+if {[llength $slow]} {
+  lassign [lindex $slow 0] slew pin
+  puts [format "tree: %d clock pins over %s ps, worst %.1f ps at %s" [llength $slow] $tree_sink_slew $slew [get_full_name $pin]]
+} else {
+  puts "tree: every register and clock gate clock pin within $tree_sink_slew ps"
 }
 
 # Legalize and save

@@ -1,6 +1,7 @@
 # Worst setup paths on global-route parasitics
 
 source [file join [file dirname [info script]] .. .. flow scripts load.tcl]
+source [file join [file dirname [info script]] masters.tcl]
 set_thread_count $::env(RCFIT_THREADS)
 set grouted $::env(RCFIT_GROUTED)
 set layer_rc $::env(RCFIT_RC)
@@ -13,6 +14,8 @@ read_kit $corner_setup $vt_flavors
 read_db $grouted
 set ::clock_tree_built 1
 read_mode_sdc func
+set swapped [align_masters [file join $::env(RCFIT_BUILD) masters.tsv]]
+puts "estimate: $swapped instances given the routed block's master"
 
 # Load the fitted layer RC in place of the platform's
 source $layer_rc

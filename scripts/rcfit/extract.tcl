@@ -77,4 +77,13 @@ foreach net [$block getNets] {
 close $table
 puts "extract: $written routed nets written to [file join $out nets.tsv], $skipped without a wire"
 if {$written == 0} { error "extract: no routed signal net in $routed" }
+
+# Record the routed masters for the estimate
+set table [open [file join $out masters.tsv] w]
+puts $table "instance\tmaster"
+foreach inst [$block getInsts] {
+  puts $table "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $table
+puts "extract: [llength [$block getInsts]] instances written to [file join $out masters.tsv]"
 stage_done extract

@@ -3,6 +3,7 @@
 import argparse
 import datetime
 import hashlib
+import json
 import os
 import re
 import sys
@@ -15,6 +16,9 @@ unused_metals = ["M8", "M9"]
 
 # A layer needs this share of the routed length before its values are fitted
 least_share = 0.002
+
+# Extra weight of a net for every worst path that passes through it
+path_weight = 1.0
 
 
 def fail(message):
@@ -84,6 +88,84 @@ def read_platform(path):
     return layers, vias, wires
 
 
+def plain(name):
+    """Net name without SPEF or Verilog escapes, which the two sides apply differently"""
+    return name.replace("\\", "")
+
+
+def read_estimate(path, units):
+    """Per-net total capacitance and sum of resistors of an estimate SPEF"""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    names = {}
+    capacitance = {}
+    resistance = {}
+    scale = {}
+    net = None
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
+                fields = line.split()
+                scale[fields[0]] = float(fields[1]) * units[fields[0]][fields[2]]
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                net = plain(names.get(fields[1], fields[1]))
+                capacitance[net] = float(fields[2]) * scale["*C_UNIT"]
+                resistance[net] = 0.0
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*"):
+                section = None
+                fields = line.split()
+                if len(fields) == 2 and fields[0][1:].isdigit() and net is None:
+                    names[fields[0]] = fields[1]
+            elif section == "res":
+                fields = line.split()
+                if len(fields) == 4:
+                    resistance[net] += float(fields[3]) * scale["*R_UNIT"]
+    if "*C_UNIT" not in scale or "*R_UNIT" not in scale or not capacitance:
+        fail(f"{path} is not an estimate SPEF")
+    return capacitance, resistance
+
+
+def read_lengths(folder, names):
+    """Wire per metal and vias per cut of the global-route estimate, per net"""
+    units = {"*C_UNIT": {"FF": 1.0, "PF": 1000.0}, "*R_UNIT": {"OHM": 0.001, "KOHM": 1.0}}
+    lengths = {name: [0.0] * len(metals) for name in names}
+    vias = {name: [0.0] * len(cuts) for name in names}
+    for level, metal in enumerate(metals):
+        capacitance, resistance = read_estimate(os.path.join(folder, f"{metal}.spef"), units)
+        for name in names:
+            key = plain(name)
+            if key not in capacitance:
+                fail(f"{metal}.spef has no net {name}")
+            lengths[name][level] = capacitance[key]
+            if level < len(cuts):
+                vias[name][level] = resistance[key]
+    return lengths, vias
+
+
+def read_worst(path):
+    """Number of worst paths through each net"""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    with open(path) as report:
+        try:
+            checks = json.load(report).get("checks")
+        except json.JSONDecodeError as error:
+            fail(f"{path} is not a timing report ({error})")
+    if not checks:
+        fail(f"{path} holds no path")
+    count = {}
+    for check in checks:
+        for point in check.get("source_path", []):
+            if "capacitance" in point and "net" in point:
+                key = plain(point["net"])
+                count[key] = count.get(key, 0) + 1
+    return len(checks), count
+
+
 def nnls(matrix, target):
     """Least squares with non-negative unknowns (Lawson and Hanson)"""
     scale = np.sqrt((matrix**2).sum(axis=0))
@@ -123,23 +205,31 @@ def summary(name, model, measured):
             f"per-net error median {100 * np.median(relative):.1f}%, 90th percentile {100 * np.percentile(relative, 90):.1f}%")
 
 
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--lengths", required=True)
     parser.add_argument("--platform-rc", required=True)
     parser.add_argument("--routed", required=True)
+    parser.add_argument("--grouted", required=True)
     parser.add_argument("--run", default="")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
-    for path in (options.platform_rc, options.routed):
+    for path in (options.platform_rc, options.routed, options.grouted):
         if not os.path.exists(path):
             fail(f"{path} is missing")
     nets = read_nets(options.nets)
     platform_layers, platform_vias, _ = read_platform(options.platform_rc)
-    with open(options.routed, "rb") as database:
-        routed_hash = hashlib.sha256(database.read()).hexdigest()
     lines = []
 
     def note(text):
@@ -158,44 +248,77 @@ def main():
     if len(used) < 100:
         fail(f"only {len(used)} signal nets to fit")
 
+    # Read the global-route estimate's own wire for the same nets
+    names = [net["net"] for net in used]
+    estimate_lengths, estimate_vias = read_lengths(options.lengths, names)
+    path_count, on_paths = read_worst(os.path.join(options.lengths, "worst.json"))
+    weight = np.array([1.0 + path_weight * on_paths.get(plain(name), 0) for name in names])
+    critical = np.array([plain(name) in on_paths for name in names])
+    note(f"{path_count} worst paths of the path groups pass {int(critical.sum())} of the fitted nets, "
+         f"which carry {100 * weight[critical].sum() / weight.sum():.1f}% of the capacitance fit's weight")
+
     lengths = np.array([[net[name] for name in metals] for net in used])
     via_counts = np.array([[net[name] for name in cuts] for net in used])
+    grouted_lengths = np.array([estimate_lengths[name] for name in names])
+    grouted_vias = np.array([estimate_vias[name] for name in names])
     resistance = np.array([net["resistance_ohm"] for net in used])
     capacitance = np.array([net["capacitance_ff"] for net in used])
     total_length = lengths.sum(axis=0)
+    total_grouted = grouted_lengths.sum(axis=0)
     share = total_length / total_length.sum()
     fitted_metals = [name for name, part in zip(metals, share) if part >= least_share]
     kept_metals = [name for name in metals if name not in fitted_metals]
-    for name, length, part in zip(metals, total_length, share):
-        note(f"{name} routed length {length:.1f} um, {100 * part:.2f}% of the signal wire")
-    for name, count in zip(cuts, via_counts.sum(axis=0)):
-        note(f"{name} {int(count)} vias")
+    note("layer  routed um  global-route um  routed vias  global-route vias")
+    for index, name in enumerate(metals):
+        via_text = ""
+        if index < len(cuts):
+            via_text = f"  {cuts[index]} {int(via_counts[:, index].sum()):8d}  {grouted_vias[:, index].sum():8.0f}"
+        note(f"{name:5s}  {total_length[index]:10.1f}  {total_grouted[index]:10.1f}{via_text}")
     if kept_metals:
-        note(f"{', '.join(kept_metals)} below {100 * least_share:.1f}% of the length, "
-             "so the platform's values are kept and their length is charged at them")
+        note(f"{', '.join(kept_metals)} below {100 * least_share:.1f}% of the routed length, "
+             "so the platform's values are kept")
 
-    # Fit resistance per layer and per via, then capacitance per layer
+    # Fit resistance per layer and per via on the routed wire
     columns = [metals.index(name) for name in fitted_metals]
     kept = [metals.index(name) for name in kept_metals]
     fixed_r = lengths[:, kept] @ np.array([1000.0 * platform_layers[name][0] for name in kept_metals])
-    fixed_c = lengths[:, kept] @ np.array([platform_layers[name][1] for name in kept_metals])
     r_solution = nnls(np.hstack([lengths[:, columns], via_counts]), resistance - fixed_r)
-    c_solution = nnls(lengths[:, columns], capacitance - fixed_c)
     layer_r = {name: 1000.0 * platform_layers[name][0] for name in metals}
-    layer_c = {name: platform_layers[name][1] for name in metals}
     for index, name in enumerate(fitted_metals):
         layer_r[name] = r_solution[index]
-        layer_c[name] = c_solution[index]
     via_r = {name: r_solution[len(fitted_metals) + index] for index, name in enumerate(cuts)}
     model_r = lengths @ np.array([layer_r[name] for name in metals]) + via_counts @ np.array([via_r[name] for name in cuts])
-    model_c = lengths @ np.array([layer_c[name] for name in metals])
-    note(summary("resistance", model_r, resistance))
-    note(summary("capacitance", model_c, capacitance))
+    note(summary("resistance on the routed wire", model_r, resistance))
 
-    note("layer  R fitted  R platform  C fitted  C platform  (ohm/um, fF/um)")
+    # Fit capacitance per layer on the global-route wire, weighting the worst paths' nets
+    # The estimate draws every wire from gcell centre to gcell centre and joins
+    # each pin to its gcell centre, so its length per layer is not the routed
+    # one. Fitting against its own length charges the extracted capacitance to
+    # the wire that the estimate will see.
+    def fit_capacitance(geometry, weights):
+        fixed = geometry[:, kept] @ np.array([platform_layers[name][1] for name in kept_metals])
+        root = np.sqrt(weights)
+        solution = nnls(geometry[:, columns] * root[:, None], (capacitance - fixed) * root)
+        values = {name: platform_layers[name][1] for name in metals}
+        for index, name in enumerate(fitted_metals):
+            values[name] = solution[index]
+        return values
+
+    def model_of(geometry, values):
+        return geometry @ np.array([values[name] for name in metals])
+
+    layer_c = fit_capacitance(grouted_lengths, weight)
+    routed_c = fit_capacitance(lengths, np.ones(len(used)))
+    platform_c = {name: platform_layers[name][1] for name in metals}
+    for label, values in (("fitted", layer_c), ("routed-wire fit", routed_c), ("platform", platform_c)):
+        model = model_of(grouted_lengths, values)
+        note(summary(f"capacitance on the global-route wire, {label}", model, capacitance))
+        note(summary(f"  the same on the worst paths' nets", model[critical], capacitance[critical]))
+
+    note("layer  R fitted  R platform  C fitted  C routed-wire fit  C platform  (ohm/um, fF/um)")
     for name in metals:
         note(f"{name:5s}  {layer_r[name]:8.2f}  {1000 * platform_layers[name][0]:10.2f}  "
-             f"{layer_c[name]:8.4f}  {platform_layers[name][1]:10.4f}")
+             f"{layer_c[name]:8.4f}  {routed_c[name]:17.4f}  {platform_layers[name][1]:10.4f}")
     note("via  R fitted  R platform  (ohm)")
     for name in cuts:
         note(f"{name:4s}  {via_r[name]:8.2f}  {1000 * platform_vias[name]:10.2f}")
@@ -205,9 +328,9 @@ def main():
         used_length = np.array([[net[name] for name in metals] for net in group]).sum(axis=0)
         if used_length.sum() <= 0:
             return None
-        weight = used_length / used_length.sum()
-        return (float(weight @ np.array([layer_r[name] for name in metals])),
-                float(weight @ np.array([layer_c[name] for name in metals])))
+        share = used_length / used_length.sum()
+        return (float(share @ np.array([layer_r[name] for name in metals])),
+                float(share @ np.array([layer_c[name] for name in metals])))
 
     wire_rc = {"signal": mean_rc(used), "clock": mean_rc(clock)}
     if wire_rc["clock"] is None:
@@ -218,16 +341,20 @@ def main():
 
     # Write the session's units, kohm and fF per um
     today = datetime.date.today().isoformat()
-    run = f" of run {options.run}" if options.run else ""
+    run = f" RCFIT_RUN={options.run}" if options.run else ""
     with open(options.output, "w") as script:
         script.write("# Layer RC fitted against OpenRCX\n")
-        script.write(f"# Generated by make rc-fit{run} on {today} from {options.routed}\n")
-        script.write(f"# (sha256 {routed_hash[:16]}), {len(used)} signal nets. Do not edit.\n")
-        if kept_metals:
-            script.write(f"# {', '.join(kept_metals)} and V7, V8 keep the platform's values, "
-                         "the router leaves them nearly empty.\n")
-        else:
-            script.write("# V7 and V8 keep the platform's values, signal routing stops at M7.\n")
+        script.write(f"# Generated by scripts/rcfit/fit.py through make rc-fit{run} on {today}. Do not edit.\n")
+        script.write(f"# Routed block {options.routed} (sha256 {sha256_of(options.routed)[:16]}),\n")
+        script.write(f"# global-routed block {options.grouted} (sha256 {sha256_of(options.grouted)[:16]}).\n")
+        script.write(f"# Resistance is fitted on the routed wire of {len(used)} signal nets. Capacitance is\n")
+        script.write("# fitted on the same nets' global-route wire, with extra weight on the nets of\n")
+        script.write(f"# the worst setup paths of each path group ({path_count} paths).\n")
+        for name in kept_metals:
+            index = metals.index(name)
+            script.write(f"# {name} has {total_length[index]:.1f} um of routed signal wire and the global-route estimate\n")
+            script.write(f"# charges {total_grouted[index]:.1f} um to it, so it keeps the values of {options.platform_rc}.\n")
+        script.write("# V7 and V8 keep the platform's values, signal routing stops at M7.\n")
         script.write("# Units are kohm and fF per um and kohm per via.\n\n")
         for name in metals:
             script.write(f"set_layer_rc -layer {name} -resistance {layer_r[name] / 1000:.5E} "

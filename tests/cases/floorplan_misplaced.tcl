@@ -1,4 +1,4 @@
-# Misplaced copy of the stitched block
+# Misplaced copy of a placed block
 
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
@@ -31,17 +31,31 @@ $bpin setPlacementStatus PLACED
 puts "case: cmp_valid moved to the north edge"
 
 # Bypass the lock-up latch of the chain that changes clock
-set latch [$block findInst scan_lockup_0]
+set latch ""
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} { set latch $inst }
 }
-set input [[$latch findITerm D] getNet]
-set output [[$latch findITerm Q] getNet]
-foreach iterm [$output getITerms] {
-  if {[$iterm getInst] eq $latch} continue
-  $iterm disconnect
-  $iterm connect $input
+if {$latch ne ""} {
+  set input [[$latch findITerm D] getNet]
+  set output [[$latch findITerm Q] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $latch} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts "case: [$latch getName] bypassed"
+} else {
+  # Before stitching, leave one flip-flop plain and cut another off its clock
+  set db [ord::get_db]
+  set plain [odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] misplaced_plain_flop]
+  puts "case: [$plain getName] added without scan"
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] disconnect
+      puts "case: [$inst getName] cut off its clock"
+      break
+    }
+  }
 }
-puts "case: [$latch getName] bypassed"
 
 write_db $::env(CASE_OUT)
