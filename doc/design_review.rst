@@ -5,8 +5,13 @@ The plan of Foglia-CCP was reviewed before design work by reading it against
 the requirements and working concrete cases through it. Each finding below
 has a failing case, and the plan was changed as its fix says. A second reading
 of the plan added the cases S1 to S4, and the findings D1 to D7 came up while
-the specification was written and the block was laid out. Each row names the testbench run (``+test=``)
-or the flow check that covers it.
+the specification was written and the block was laid out.
+
+The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
+reviewed in the same way, from the requirements and the changed specification
+alone. Its findings are E1 to E6. L1 to L3 came up in the layout flow's own
+results. Each row names the testbench run (``+test=``) or the flow check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +196,12 @@ or the flow check that covers it.
        single-segment flows leave up to about 3,000 cycles late.
      - The in-flight table has a 21st entry, and admission keeps two entries
        beyond the walk's reservations, the two that a walk read needs. So the
-       walk waits for an entry only while admission waits too, and admission
-       sees the same room as before. The walk then waits at most 4 cycles for
-       a read (assertion ``a_walk_wait``). Fixed in the RTL after the first
-       layout pass.
-     - ``single_bank`` in the variant ``foglia_ccp-bank``
+       walk waits for an entry only while admission waits too. The walk waits
+       at most 3 cycles in a row for a read, and at most 2k + 5 cycles from the
+       pointer's arrival with k open insertions into the slot (assertion
+       ``a_walk_wait``). Fixed in the RTL after the first layout pass.
+     - ``single_bank``: the completion period and the lateness that the
+       interface states for one bank
    * - D7
      - low
      - The plan's port rule has every input go straight into a flip-flop, but
@@ -212,3 +218,88 @@ or the flow check that covers it.
        unchanged. Fixed in the RTL after the first layout pass.
      - ``workload`` (release under full load with ``desc_ready`` toggling),
        the port budgets in the sign-off timing
+   * - E1
+     - medium
+     - The walk's wait bound and the release cycle T + 5 left out the wait for
+       an open insertion's flow write-back, which ranks below walk reads. At
+       ``slot_shift`` 0, with seven deferred flows of bank 0 walked just
+       before T, an insertion accepted 32 cycles before T was written back at
+       T + 1, and ``desc_valid`` rose at T + 6 or later with every stated
+       condition met.
+     - The walk of a slot starts once the head writes into it are taken, and
+       W1 takes the link from the held flow word. Slot reads into the slot at
+       the pointer go first. T + 5 is stated as the earliest edge, with the
+       waits that can follow it.
+     - ``workload``: the release trials against the pointer, and the
+       assertion ``a_walk_wait`` in every run
+   * - E2
+     - medium
+     - The one-bank completion period left out the scrub, which takes a read
+       and a write of the bank every 4 x 2^scrub_shift cycles, and counted a
+       reinsertion as one access (it is a read and a write). At
+       ``scrub_shift`` 4 the port falls to one completion every 4.27 cycles
+       during a catch-up, against the stated floor of 4.
+     - The period is (2 + r_release + 2 r_reinsert) / (1 - 2^-(scrub_shift +
+       1)) cycles, and the floor of 4 cycles is dropped.
+     - ``single_bank``
+   * - E3
+     - medium
+     - The lateness bound of a deferred flow was false with a lagging pointer.
+       After a 20,000-cycle ``desc_ready`` stall at ``slot_shift`` 4 (lag
+       1,250 slots), a flow due 10 cycles ahead is deferred and leaves at
+       least 1,018 cycles late with a count of 1, against a bound of 0.
+     - Deferral counts slots. The bound is the last segment's time less the
+       first's, plus the count-1 lateness, while the pointer lags by at most
+       one slot. A flow deferred by the lag can leave 1,023 slots late or
+       more.
+     - ``slow_pending`` without lag; the lagging case is checked by the
+       message model (no early release), and its lateness is not simulated
+   * - E4
+     - low
+     - With 127 pending segments, a due flow that takes a completion every 4
+       cycles through a 600-cycle ``desc_ready`` stall drops about 23
+       completions, while the port description said that a stall loses
+       nothing.
+     - The port description says that no descriptor is lost, and that a
+       completion that finds 127 pending segments is dropped and counted.
+     - ``drop_scrub``: 127 pending and ``DROP_COUNT``
+   * - E5
+     - low
+     - The placement rule, the walk's decision and the one-bank figures were
+       stated twice, and one sentence disagreed with the decision at
+       ``next_send`` - ``now`` = 2^slot_shift exactly.
+     - Each rule is stated once, and the disagreeing sentence is gone.
+     - none needed; the rules are checked by the runs above
+   * - E6
+     - low
+     - The freeze paragraph named no commit after the change.
+     - The specification names the commit of the change.
+     - none needed
+   * - L1
+     - medium
+     - The worst clock-pin slew of ``signoff-04`` was 59.6 ps at TT against
+       the sign-off limit of 60 ps, and 67.7 ps at SS, at
+       ``u_regs.axi_rst_n_sync`` on an AXI leaf whose BUFx12 drove 13 loads
+       spread over 147 um.
+     - The tree stage upsizes or splits every leaf whose register or clock
+       gate pins exceed 45 ps at SS on the placement estimate, which aims at
+       54 ps at TT after routing, a tenth under the limit.
+     - the sign-off clock slew check at TT, and ``make check-clocks``
+   * - L2
+     - medium
+     - The layer RC fit of ``rcfit-03`` fitted per-net capacitance while the
+       check is on path delay, and 12 of the 500 worst paths were estimated
+       5% to 9% high after global route.
+     - ``rcfit-04`` fits capacitance on the global-route wire, weighted to the
+       nets of the worst paths, and the check gives the global-routed cells
+       the routed block's masters. Ten paths over M6 above ``u_bank_b0``
+       still miss.
+     - ``make rc-check`` on the sign-off run
+   * - L3
+     - medium
+     - The global-route stage's margin of 30 ps was less than the estimate
+       error that the RC check allows (5% of a path of about 1.17 ns), and
+       ``route-04`` lost 33.6 ps there.
+     - Every margin is the measured loss of ``route-04`` with a quarter added,
+       or the bound of its cause where that is larger. Global route has 60 ps.
+     - ``make check-stage-margins`` on the sign-off run

@@ -293,7 +293,8 @@ the buffer while any of these holds:
 
 - the same flow was admitted in the previous frame (less than four cycles
   earlier); each completion held so is counted once in ``HOLD_COUNT``,
-- the calendar's insertion queue has no room for every completion in flight,
+- the calendar's table of held flow words has no room for every completion
+  in flight.
 
 
 Completions leave the buffer in acceptance order. The buffer has room for the

@@ -17,9 +17,9 @@ that pass the RTL was changed for the bug fixes S1 and D6 of Foglia-CCP design
 review, because the testbench runs ``slow_pending`` and ``single_bank`` failed
 on it. The same change registers ``desc_ready`` in a two-entry output stage
 (D7), and the walk of a slot now starts once the head writes into the slot
-are taken instead of waiting for the flow writes. The RTL is frozen again as
-of the commit that adds this paragraph, and a change to the RTL from there on
-is an ECO with its own sign-off configuration.
+are taken instead of waiting for the flow writes. The RTL is frozen again at
+commit c8d6fd3, and a change to the RTL from there on is an ECO with its own
+sign-off configuration.
 
 Units
 -----
