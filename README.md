@@ -39,19 +39,22 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | --- | --- |
 | `make test` | the test command: `signoff run` on the lock, design, bench, coverage and mutants |
 | `make bench`, `make coverage` | lock, design and bench; coverage alone |
-| `make place` | synthesis, scan flip-flop swap, floorplan, taps, power grid and placement into `build/flow` |
+| `make bench-wrap` | the time-wrap run, a variant of its own, since its testbench sets the core's time counter |
+| `make gplace` | synthesis, scan flip-flop swap, floorplan, taps, power grid, the first global placement and the pins into `build/flow` |
+| `make place` | timing-driven global placement, repair and legalization |
 | `make tree`, `make stitch`, `make cts` | clock trees, scan chains by leaf clock net, repair at SS and FF |
 | `make groute`, `make route`, `make eco`, `make final` | global and detailed routing; the repair of supply vias, of the nets that the router left with violations and of the last setup misses by threshold-voltage swaps on the extracted block; fill, netlist, DEF and GDS |
 | `make layout-image` | a picture of the routed GDS, `build/flow/final/foglia_ccp.png` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
 | `make route-report` | timing of the routed block on the SPEFs of the views, for the stage-margin check (part of `make layout`) |
-| `make signoff` | the layout and views, then `signoff run` in full, the project's own checks, the gate-level simulations, the RC check and the views check; it fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the layout and views, then `signoff run` in full, the time-wrap run, the project's own checks, the gate-level simulations, the RC check, the views check and the chain checks on the stitched block; it fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
 | `make scan-sim`, `make xsim` | scan shift through all eight chains, and the four-state reset simulation, on the final netlist |
 | `make rc-fit`, `make rc-check` | layer RC fit against OpenRCX, and the 500-worst-path check after global route |
-| `make flow-ci` | placement and scan stitching plus the CI checks of the placed block |
-| `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the stitched block to the floorplan and scan targets |
+| `make flow-ci` | the flow through global placement, its CI checks, the floorplan and scan target script, and their planted-fault tests |
+| `make early` | `signoff run --early` on the legalized copy of the global placement |
+| `make check-floorplan` | holds the global placement to the outline, floorplan and scan targets that exist before stitching |
+| `make check-stitched` | holds the stitched block to the scan chain targets |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything that `.ci/run` runs |
 
