@@ -1,16 +1,299 @@
 Foglia-CCP integration
 ======================
 
-Foglia-CCP is delivered as one flat hard block, ``foglia_ccp``, placed and
-routed in ASAP7 with its twelve SRAM macros inside. You integrate it from the
-views that the build writes from the routed database. The ports are
-described in the Foglia-CCP ports and registers document.
+Foglia-CCP is delivered as one flat hard block, ``foglia_ccp``, of 211.248 x
+152.280 um in ASAP7 with its twelve SRAM macros inside. The chip top connects
+three interfaces at the edges of the block and provides two clocks, two
+asynchronous resets, the test controls and the supplies on M9. The ports and
+the behaviour seen at them are given in Foglia-CCP ports and registers. The
+figures measured on the block are collected in one table under Release
+figures, each with the run that made it.
+
+Pins
+----
+
+.. figure:: pins.png
+
+   Outline, macros and pins of the block, drawn by
+   ``flow/scripts/pin_map.py`` from the abstract of ``route-04`` and the
+   macro placement in its DEF.
+
+Each signal pin is a 0.024 x 0.084 um shape on the die edge. The pins of the
+west and east edges are on M4 and those of the north and south edges on M5.
+Positions are measured from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 8 24
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - position along the edge
+   * - completions
+     - ``cmp_valid``, ``cmp_data[127:0]``, ``cmp_ready``
+     - west
+     - M4
+     - y from 45.3 to 107.0 um
+   * - descriptors
+     - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
+     - east
+     - M4
+     - y from 64.5 to 107.0 um
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - north
+     - M5
+     - x from 51.3 to 130.8 um
+   * - core clock and scan
+     - ``clk``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[0,3,6,7]``
+     - south
+     - M5
+     - x from 50.8 to 54.6 um
+   * - AXI clock, resets and test mode
+     - ``axi_clk``, ``rst_n``, ``test_mode``, ``axi_rst_n``
+     - south
+     - M5
+     - x from 102.9 to 107.2 um
+   * - scan outputs
+     - ``scan_out[1,2,4,5]``
+     - south
+     - M5
+     - x from 127.6 to 130.8 um
+
+The north and south pins lie in the gap between the set A and set B macros,
+and the west and east pins in the band between the two macro rows
+(Foglia-CCP design specification, Floorplan). Route each signal to its pin
+from outside the outline, on the layer of the pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - ``core_clk``
+     - ``clk``
+     - 1,204.7 ps (830.08 MHz)
+     - 5,000 ps
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2,409.4 ps, ``clk`` divided by 2
+     - 5,000 ps, from the same source as ``clk``
+
+Both modes add 36 ps of clock uncertainty for setup and 8 ps for hold to each
+clock.
+
+The chip divides ``clk`` by two ahead of the block. Each rising edge of
+``axi_clk`` must be aligned with every other rising edge of ``clk`` at the
+pins of the block. The block has no synchronizer for data between the two
+clocks, because all paths between them are timed as single-cycle paths of
+``clk`` (Foglia-CCP design specification, Resets and clocks).
+
+Neither SDC sets a source latency or a skew between the two pins. The block
+was therefore closed with the two rising edges aligned at ``clk`` and
+``axi_clk``, and no part of the clock uncertainty was set aside for skew
+between the pins. Inside the block the two trees are matched at their
+registers, and the flow holds the offset between their mean insertion delays
+within 20 ps either way at SS and at FF. The insertion delays and the offset
+of this release are in Release figures. Build your clock trees so that the
+two rising edges reach the two pins together, and time the skew that is left
+between them in the paths between the clocks, with the block timed flat.
+
+Each timing session of the block prints this warning::
+
+   [WARNING STA-1062] generated clock axi_clk source pin axi_clk missing paths from master clock core_clk.
+
+The SDC defines ``axi_clk`` on its port with ``clk`` as its source, because
+the divider lies outside the block and no path runs from the ``clk`` port to
+the ``axi_clk`` port inside it. The timer then takes the timing between the
+two clocks from their waveforms, aligned at the ports, which is what the chip
+must provide. The warning is expected and needs no action in the sessions of
+the block. At the top, define ``axi_clk`` on the output of the divider with
+``clk`` as its source, so that the timer follows the divider.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
+released in any cycle. Each passes a two-stage synchronizer in the domain of
+its clock and takes hold three cycles of that clock after the pin falls.
+The clocks must therefore run while a reset is low. Drive each reset from the
+chip's reset controller. The reset pins need no timing against the clocks at
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - reset
+     - minimum low
+     - outputs while in reset
+     - after release
+   * - ``rst_n`` alone
+     - 3 ``clk`` cycles
+     - ``cmp_ready`` and ``desc_valid`` low. The AXI side keeps working.
+     - The core clears its memories for 256 cycles, then raises
+       ``cmp_ready``.
+   * - ``axi_rst_n`` alone
+     - 3 ``axi_clk`` cycles
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A transfer in progress ends
+       without a response. The core keeps running.
+     - The readies rise and the AXI registers start from their reset values.
+   * - both
+     - the longer of the two
+     - both of the above
+     - both of the above
+
+The ready outputs fall one cycle before the logic enters reset, and no
+transfer is accepted on the edge at which a reset takes hold. What a reset
+clears, and what becomes of a commit in flight, is given in Foglia-CCP ports
+and registers, Resets.
+
+Inside the block the wire from each reset pin to its synchronizer is bounded
+by one period of the core clock of the mode, with no hold check. With
+``test_mode`` high the synchronizers are bypassed and each reset pin drives
+its reset register directly.
+
+Port budgets
+------------
+
+The block was closed against the budgets below. Each is counted from the
+clock edge as it reaches the registers behind the ports (the register clock
+pin nearest the mean arrival), and all minimum delays are 0 ps. The
+neighbouring block has the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input and output max, functional mode
+     - input and output max, shift mode
+   * - completions
+     - ``cmp_*``
+     - ``core_clk``
+     - 480 ps
+     - 480 ps
+   * - descriptors
+     - ``desc_*``
+     - ``core_clk``
+     - 600 ps
+     - 600 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 1,080 ps
+     - 1,080 ps
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 300 ps
+     - 1,000 ps
+
+The functional budgets of the three interfaces are those of the sign-off
+limits. The scan budgets are set by the tester, at a quarter of the core
+period in the functional mode and a fifth of the shift period in the shift
+mode.
+
+The block was closed with a ``BUFx4_ASAP7_75t_L`` driving each data input, a
+``BUFx8_ASAP7_75t_L`` on each clock port and 5 fF on each output. A weaker
+driver or a heavier load at the top is outside what the block was closed with.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. Straps of 1.2 um at a 10.8 um pitch
+run west to east on M8 and south to north on M9, with via stacks down to the
+rails. M5 straps across each macro join its supply pins to the M8 straps
+(Foglia-CCP design specification, Power grid).
+
+``VDD`` and ``VSS`` are pins on M9 only, each with 29 shapes in the abstract
+of ``route-04``. The long shapes reach from about 2.1 um inside the south edge
+to 2.1 um inside the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - M9 straps over the core
+     - shorter shapes
+   * - ``VDD``
+     - 19, at x = 9.96 + 10.8 n um (n = 0 to 18)
+     - 10, over the macro rows
+   * - ``VSS``
+     - 19, at x = 4.56 + 10.8 n um (n = 0 to 18)
+     - 10, over the macro rows
+
+Connect your grid to all shapes of each net. The abstract obstructs each
+layer from M1 to M9, and the threshold-voltage implant layers, over the whole
+outline. The block uses all of those metal layers (signals on M2 to M7, the
+straps on M8 and M9), and no wire of the top may cross it below the Pad
+layer.
+
+The specification allows 3% of static IR drop a rail at SS, with 4.0 mW for
+each 256x64 macro and 2.5 mW for each 256x32 macro. The analysis of the block
+holds the M9 pins at the ideal supply, and the drop of your grid at those
+pins adds to that of the block. Release figures gives the drop of the block
+and, from it, what your grid may add at the pins within the 3%. The power of
+the block at SS with the activity of the testbench workload is given there
+too. The activity comes from a simulation without cell delays, and glitch
+power is left out.
+
+Scan
+----
+
+All flip-flops are scan flip-flops on eight chains, each from ``scan_in[n]``
+to ``scan_out[n]``. The 230 ``axi_clk`` flip-flops come first in chain 0,
+which alone passes from ``axi_clk`` to ``clk``, through a lock-up latch that
+is transparent while its launching clock is low. The scan flip-flop of the
+kit has only an inverted output, and each stage inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops
+     - inversions
+     - clocks
+     - lock-up latch
+   * - 0
+     - 945
+     - 945
+     - ``axi_clk``, then ``clk``
+     - ``scan_lockup_0`` (``DLLx2_ASAP7_75t_L``) after the 230th flip-flop
+   * - 1 to 7
+     - 945 each
+     - 945 each
+     - ``clk``
+     - none
+
+The chains are those of ``route-04``. Each inverts an odd number of times,
+which means that ``scan_out[n]`` shows the complement of the bit shifted into
+``scan_in[n]``. The flow writes the order of each chain to
+``build/flow/scan_chains.json``.
+
+In the shift mode ``scan_en`` and ``test_mode`` are high. All clock gates are
+then held open, and the resets reach their registers without the
+synchronizers, under the control of the tester. The tester drives both clock
+ports from one source at 200 MHz. Your top must therefore be able to bypass
+its divider and drive ``axi_clk`` from the same source as ``clk`` during
+shift. The shift budgets of the scan ports are given in Port budgets, and the
+functional budgets of the other ports stay in force. In functional use, hold
+``scan_en`` and ``test_mode`` low.
 
 Hand-off views
 --------------
 
-Every view is written from the routed database of the block (and its GDS) by
-``make views`` into ``build/views/``.
+``make views`` writes the views from the routed database of the block (and
+its GDS) into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,38 +304,39 @@ Every view is written from the routed database of the block (and its GDS) by
      - contents and use
    * - ``foglia_ccp.gds``
      - layout
-     - the GDS that the flow streamed out, copied unchanged
+     - the GDS that KLayout streamed out of the final DEF, copied unchanged.
+       The SRAM macros are empty cells, because the kit has no layout for
+       them.
    * - ``foglia_ccp.lef``
      - abstract
-     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M9, and an
-       obstruction over the whole outline on every layer that the block uses
+     - the outline, the signal pins on their edges (completions west,
+       descriptors east, AXI4-Lite north, clocks, resets and test south),
+       ``VDD`` and ``VSS`` on M9, and the obstructions
    * - ``foglia_ccp.v``
      - netlist for timing and simulation
-     - every logic cell and macro, without taps, fill and decaps
+     - all logic cells and macros, without taps, fill and decaps
    * - ``foglia_ccp_phys.v``
      - netlist for LVS
-     - every instance, physical-only cells included, with each cell's
-       ``VDD`` and ``VSS`` connected
+     - all instances, physical-only cells included, with the ``VDD`` and
+       ``VSS`` pins of each cell connected
+   * - ``foglia_ccp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics
+     - all signal nets of the block, for flat timing with ``foglia_ccp.v``
+   * - ``foglia_ccp_func.sdc``, ``foglia_ccp_shift.sdc``
+     - constraints
+     - the constraints of the block in each mode, resolved on the routed
+       block
    * - ``foglia_ccp_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models
      - one library for each corner, named ``foglia_ccp_SS`` and so on, with
        the cell ``foglia_ccp``
-   * - ``foglia_ccp_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics
-     - every signal net of the block, for flat timing with ``foglia_ccp.v``
-   * - ``foglia_ccp_func.sdc``, ``foglia_ccp_shift.sdc``
-     - constraints
-     - the block's constraints in each mode, resolved on the routed block
    * - ``foglia_ccp_func_model.sdc``
      - model constraints
      - the functional constraints without ``set_driving_cell``, from which
        the timing models are written
 
-Corners
-~~~~~~~
-
-The corners are those of the kit's standard-cell Liberty. The memories have
-one typical view, which is used at every corner.
+The corners are those of the standard-cell Liberty of the kit. The memories
+have one typical view, which is used at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -74,28 +358,59 @@ one typical view, which is used at every corner.
      - 0 C
      - hold
 
-Building and checking
----------------------
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``make views`` once the routed database exists. Each view is rebuilt only
+Run ``make views`` once the routed database exists. A view is rebuilt only
 when the content of its inputs changes (the database, the scripts, the flow
 settings, the extraction rules or the committed constraints), and each
 OpenROAD session uses two threads (``VIEWS_THREADS``). ``VIEWS_DB`` names
 another database, and ``VIEWS_BUILD`` another output folder.
 
-``make views-check`` reads every view back without building anything, so a
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which obstructs each layer that the block uses over the whole outline and
+keeps the file small.
+
+The parasitics are extracted by OpenRCX with the rule file of the platform
+(``rcx_patterns.rules``). ASAP7 has one rule set, which the three SPEF files
+share, and no corner scaling is applied. The three files differ only in their
+date lines, and the corners differ only through the cell Liberty.
+
+Each timing model is written by ``write_timing_model`` in a separate
+OpenROAD session with only the Liberty of its corner loaded. With several
+corners in one session, the fast model would take the slow clock-to-output
+delay and hide hold misses at the top. The session reads the database, the
+model constraints with clocks propagated and the SPEF of its corner. The
+model constraints leave out ``set_driving_cell``, because
+``write_timing_model`` would count the driver of the clock port into each arc,
+and your clock buffer would then be counted twice. ``write_timing_model``
+gives ``VDD`` and ``VSS`` as signal inputs, and the build turns them into
+``pg_pin`` groups with a ``voltage_map`` at the supply of the corner.
+
+The hand-off SDC files are written by ``write_sdc`` after the committed
+constraints are read on the routed block, with the SS parasitics and clocks
+propagated. Each port budget then stands as a number against its reference
+pin, and the files need none of the procedures that the committed constraints
+source. The reason for each exception is copied from the committed
+constraints, and the build stops if an exception has none.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back without building anything, and a
 missing view fails. It checks the following:
 
 - the GDS runs from its HEADER to its ENDLIB record
-- ``foglia_ccp.v`` and ``foglia_ccp_phys.v`` link against the kit's LEF and
-  Liberty with no warning, and the LVS netlist has its taps and supply ports
-- the abstract reads without a warning, has a pin with a shape for every
-  port of the netlist in the same direction, and ``VDD`` as power and ``VSS``
-  as ground
+- ``foglia_ccp.v`` and ``foglia_ccp_phys.v`` link against the LEF and
+  Liberty of the kit with no warning, and the LVS netlist has its taps and
+  supply ports
+- the abstract reads without a warning, has a pin with a shape for each port
+  of the netlist in the same direction, and ``VDD`` as power and ``VSS`` as
+  ground
 - each Liberty file reads in OpenROAD and in Yosys without a warning, has the
-  abstract's signal pins in their directions, and has setup, hold,
+  signal pins of the abstract in their directions, and has setup,
   clock-to-output and clock insertion arcs
-- each SPEF names ``foglia_ccp`` and closes every net that it opens
+- each SPEF names ``foglia_ccp`` and closes each net that it opens
 - each SDC reads on the routed database without a warning, and both clocks
   are propagated
 
@@ -104,108 +419,127 @@ and SPEF, a pin missing from the abstract, an unknown master in the LVS
 netlist, an unknown port in one SDC and a missing SDC) and passes only if
 ``views-check`` fails on each.
 
-How the views are made
-----------------------
+Timing the block at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
-The block uses every layer from M1 to M9 (signals on M2 to M7, the power
-straps on M8 and M9), so there are no free tracks over it that the top could
-use safely. A full obstruction on each layer keeps the top's router off the
-block, and the file stays small. Route your supplies onto the ``VDD`` and
-``VSS`` pins on M9 and every signal to its pin at the block edge.
+The timing models describe the functional mode, with ``scan_en`` and
+``test_mode`` held low. Those two pins have no arcs. Neither have the inputs
+that the block does not read (bits 1:0 of both AXI addresses, the reserved
+bits of the completion word, ``s_axi_wdata[31:20]`` and ``s_axi_wstrb[3]``)
+nor the outputs held low (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``). Time the
+shift mode flat, with ``foglia_ccp.v``, the SPEF files and
+``foglia_ccp_shift.sdc``.
 
-The parasitics are extracted by OpenRCX with the platform's rule file
-(``rcx_patterns.rules``). ASAP7 has one rule set, so the three SPEF files
-share it, and no corner scaling is applied. The three files differ only in
-their date lines, and the corners differ only through the cell Liberty.
+The arcs run from the ``clk`` and ``axi_clk`` pins through the clock trees of
+the block to its registers, and they contain its insertion delay. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
+give that delay itself. Balance your clock tree against those arcs, and do
+not add the latency of the block again. The arcs hold the delays of the
+block, not its port budgets. Output arcs are tables over the load on the pin,
+and each input pin carries the capacitance of the wire and the buffer behind
+it.
 
-Each timing model is written by ``write_timing_model`` in an OpenROAD session
-of its own, with only that corner's Liberty loaded. With several corners in
-one session, the fast model takes the slow clock-to-output delay and hides
-hold misses at the top. The session reads the database, the model
-constraints with clocks propagated and the SPEF of its corner.
-``write_timing_model`` gives ``VDD`` and ``VSS`` as signal inputs, so the
-build turns them into ``pg_pin`` groups with a ``voltage_map`` at the
-corner's supply.
+The models were written in a session with the derates of the block loaded
+(5% on cells and nets, 10% on the memories). Whether ``write_timing_model``
+carries them into the arcs was not checked. Put your derate on the
+``foglia_ccp`` cell as on any other, and do not count on that of the block.
 
-The hand-off SDC files are written by ``write_sdc`` after the committed
-constraints are read on the routed block, with the SS parasitics and clocks
-propagated. Each port budget then stands as a number against a reference pin
-(the register clock pin nearest the mean arrival), and the files need none of
-the procedures that the committed constraints source. The reason for each
-exception is copied from the committed constraints, and the build stops if an
-exception has none.
+No step of the flow compares the port timing of a model with the timing of
+the same ports in the block itself. ``views-check`` reads each model back,
+compares its pins with the abstract and counts its arcs by kind, and does
+nothing more. Until such a comparison exists, use the models for planning
+and close the paths between the block and its neighbours flat, with
+``foglia_ccp.v``, the SPEF files and the SDC of each mode. Time hold at FF
+flat with your clock tree too, because the hold margin of the block is
+smallest there and your clock buffer drives ``clk`` with another slew than
+the ``BUFx8_ASAP7_75t_L`` that the block was closed with.
 
-What you must allow for
------------------------
+Release figures
+---------------
 
-The timing models contain the block's clock insertion delay. The arcs run
-from the ``clk`` and ``axi_clk`` pins, through the block's clock trees, to
-the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs on each clock pin give the insertion delay itself. Balance the top
-clock tree against those arcs, and do not add the block's latency again.
-
-The models are written without a driving cell on any port. OpenROAD would
-count the clock port's driver into every arc, and your own clock buffer
-would then be counted twice. Its delay is yours, in the top netlist.
-
-The block's worst hold slack is +5.0 ps at FF (``signoff-04``, on the
-path ``u_gap.gen_stage[3].rate5[9]`` to ``u_gap.gen_stage[4].rate5[9]``
-between two of the gap unit's gated branches), and +11.4 ps at TT. A top
-that times the block flat can read hold inside it a few picoseconds worse
-than the block alone, since the top's clock reaches ``clk`` with another
-slew than the ``BUFx8_ASAP7_75t_L`` that the block was closed with. Time
-hold flat at FF with the top's clock tree before you count on that margin.
-
-The arcs carry no on-chip variation. ``write_timing_model`` leaves out the
-block's own derates (5% on cells and nets, 10% on the memories), so put your
-top-level derate on the ``foglia_ccp`` cell as on any other.
-
-The arcs hold the block's own delays, not its port budgets. The block was
-closed against the budgets below, each counted from the mean clock arrival
-at the registers behind the ports, with every minimum delay at 0 ps. The
-neighbouring block has the rest of the cycle.
+The figures below are those of ``route-04`` and its sign-off run
+``signoff-04``, which ``rebuild-01`` (``signoff-05``) reproduced to the bit.
+That block was built from the RTL before commit c8d6fd3, which fixed S1 and
+D6 and registered ``desc_ready``, and the figures of the current RTL will
+replace them. All timing, power and IR figures rest on the single,
+typical-only Liberty view of the SRAMs and are estimates. Times are
+extracted, with 5% OCV.
 
 .. list-table::
    :header-rows: 1
+   :widths: 32 48 20
 
-   * - ports
-     - clock
-     - input max
-     - output max
-   * - ``cmp_*``
-     - ``core_clk``
-     - 480 ps
-     - 480 ps
-   * - ``desc_*``
-     - ``core_clk``
-     - 600 ps
-     - 600 ps
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - 1,080 ps
-     - 1,080 ps
-   * - ``scan_in``, ``scan_out``, functional mode
-     - ``core_clk``
-     - 300 ps
-     - 300 ps
-   * - ``scan_in``, ``scan_out``, shift mode
-     - ``core_clk``
-     - 1,000 ps
-     - 1,000 ps
+   * - figure
+     - value
+     - run
+   * - worst setup slack, functional mode (estimate)
+     - +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF
+     - ``signoff-04``
+   * - worst setup slack, shift mode (estimate)
+     - +2,154.2 ps at SS
+     - ``signoff-04``
+   * - worst hold slack, both modes (estimate)
+     - +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF
+     - ``signoff-04``
+   * - mean insertion delay at the registers (estimate)
+     - ``core_clk`` 294.7 ps at SS and 182.9 ps at FF, ``axi_clk`` 292.9 ps
+       at SS and 177.2 ps at FF
+     - ``make check-clocks`` on ``route-04``
+   * - offset of the trees, ``axi_clk`` minus ``core_clk`` (estimate)
+     - -1.9 ps at SS, -5.8 ps at FF
+     - ``make check-clocks`` on ``route-04`` and ``rebuild-01``
+   * - skew at the registers (estimate)
+     - 71.5 ps for ``core_clk``, 17.2 ps for ``axi_clk``, at SS
+     - ``make check-clocks`` on ``route-04``
+   * - skew at the port registers (estimate)
+     - 28.8 ps for ``core_clk`` (336 registers), 11.5 ps for ``axi_clk``
+       (76 registers), at SS
+     - ``signoff-04``
+   * - worst clock slew (estimate)
+     - 59.6 ps at TT, against 60 ps
+     - ``signoff-04``
+   * - clock tree arcs of the models, rising, minimum to maximum (estimate)
+     - ``clk`` 160.6 to 330.0 ps and ``axi_clk`` 275.0 to 299.8 ps at SS,
+       ``clk`` 127.5 to 248.1 ps and ``axi_clk`` 204.0 to 224.7 ps at TT,
+       ``clk`` 108.2 to 201.5 ps and ``axi_clk`` 164.6 to 181.7 ps at FF
+     - views of ``route-04``
+   * - clock pin capacitance in the SS model
+     - ``clk`` 15.7 fF, ``axi_clk`` 0.8 fF
+     - views of ``route-04``
+   * - static IR drop at SS, block alone (estimate)
+     - 1.30% (8.18 mV) on ``VDD`` at macro C3, 0.99% (6.27 mV) on ``VSS``
+       at macro C0
+     - ``signoff-04``
+   * - drop that your grid may add at the M9 pins within 3% (estimate)
+     - 1.70% (10.7 mV) on ``VDD``, 2.01% (12.6 mV) on ``VSS``
+     - from ``signoff-04``
+   * - power at SS, testbench workload (estimate)
+     - 83.46 mW, of which 70.60 mW in the macros, 3.87 mW in the clock
+       network, 3.54 mW sequential and 5.44 mW combinational
+     - ``signoff-04``
+   * - scan chains
+     - 8 chains of 945 flip-flops, and the shift simulation passes
+     - ``route-04``, ``rebuild-01``
+   * - views check
+     - all views read back
+     - ``route-04``, ``rebuild-01``
 
-``rst_n`` and ``axi_rst_n`` are asynchronous. Inside the block each is
-bounded by one core clock period (one shift period in the shift mode) from
-the port, with no hold check.
+Known limits
+------------
 
-The models describe the functional mode, with ``scan_en`` and ``test_mode``
-held low. Those two pins have no arcs, and neither do the inputs that the
-block leaves unread. Time the shift mode flat, with ``foglia_ccp.v``, the
-SPEF files and ``foglia_ccp_shift.sdc``.
-
-Output arcs are tables over the load on the pin, and each input pin carries
-the capacitance of the wire and the buffer behind it. The block was closed
-with a ``BUFx4_ASAP7_75t_L`` driving every data input, a
-``BUFx8_ASAP7_75t_L`` on each clock port and 5 fF on every output. A heavier
-load or a weaker driver at the top is outside what the block was closed
-with.
+- The SRAMs have one typical-only Liberty view, used at each corner with a
+  10% derate. All timing figures of the block and all arcs of its models are
+  therefore estimates.
+- The power and the IR drop of the macros are only what their Liberty and the
+  macro powers of the specification state, and power and IR drop are
+  estimates.
+- The GDS holds the SRAM macros as empty cells. The kit has no LVS deck, and
+  the LVS check of the block traced the metal and vias of the GDS to the pins
+  of the cells, took the macros as their LEF pins and extracted no device.
+- The drc check of sign-off ran its deck on 71 of the 352 windows of the die
+  in each draw.
+- One set of extraction rules serves all three corners, and the three SPEF
+  files hold the same parasitics.
+- No step compares the port timing of the models with the timing of the
+  block itself, and the skew between ``clk`` and ``axi_clk`` that the paths
+  between the clocks can take at the top was not measured.
