@@ -8,11 +8,11 @@ and a next-send time, and links the flow into a 1,024-slot calendar, which
 releases due flows as 64-bit descriptors on the east edge. Thresholds and gains
 are set through an AXI4-Lite slave on the north edge.
 
-![Placed block](doc/place.png)
+![Routed block](doc/layout.png)
 
-The placed block (run `place-02`, drawn by `make place-image`): set A, B and C
-macros in two rows along the north and south edges, the datapath in the band
-between them.
+The routed block of `route-04` (the RTL before the S1 and D6 fixes, drawn by
+`make layout-image`): set A, B and C macros in two rows along the north and
+south edges, the datapath in the band between them.
 
 ## Documents
 
@@ -20,10 +20,11 @@ between them.
 | --- | --- |
 | `doc/interface.rst` | ports, registers and the behaviour seen at them |
 | `doc/plan.rst` | the design specification: arithmetic, pipeline, memories, calendar, configuration, resets, unit designs |
-| `doc/design_review.rst` | the review table, R1 to R12, the second review's S1 to S4 and later findings |
+| `doc/design_review.rst` | the review table: R1 to R12, the second review's S1 to S4, D1 to D7, the change review's E1 to E6 and the layout findings L1 to L3 |
 | `doc/verification.rst` | the testbench runs, coverage, the gate-level simulations and the project's own physical checks |
 | `doc/models.rst` | the Murphi models of the calendar and what they decided |
-| `doc/integration.rst` | the hand-off views and what an integrator needs to know |
+| `doc/integration.rst` | the user guide for the chip top: pins, clocks, resets, budgets, power grid, scan and the hand-off views |
+| `doc/release.rst` | release notes: views and how each is built, the tools as installed, the flow by stage and how to retarget it |
 | `runs/runs.rst` | the table of runs, with a record for each run that decided something |
 
 ## Tools
@@ -66,129 +67,97 @@ fail.
 
 ## Targets and results
 
+The RTL was changed after the first full layout pass to fix S1 and D6 (commit
+c8d6fd3, frozen again there). The bench, mutant and coverage figures below
+are of the current RTL. The layout figures are of `route-04` and
+`signoff-04`, which were built from the RTL before that change (commit
+817f963): the block of the current RTL has not yet been routed to sign-off
+(`route-05`, below).
+
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| completion interval | at most 2.0 cycles | 2.0 | `make test`, final commit |
-| descriptor interval under backlog | at most 2.0 cycles (0.55 a cycle: 1.82) | 1.133 | `make test`, final commit |
-| same-flow interval | at most 4.0 cycles | 4.0 | `make test`, final commit |
-| link latency | at most 28 cycles | 26 | `make test`, final commit |
-| mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | `make test`, final commit |
-| mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | `make test`, final commit |
-| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +153.2 ps, TNS 0 | `route-04`, 817f963 |
-| setup WNS after global route (estimate) | met at sign-off | +51.5 ps at SS, TNS 0 | `route-04`, 817f963 |
+| completion interval | at most 2.0 cycles | 2.0 | CI run of a332101 (`make test`) |
+| descriptor interval under backlog | at most 2.0 cycles (0.55 a cycle: 1.82) | 1.135 | CI run of a332101 |
+| same-flow interval | at most 4.0 cycles | 4.0 | CI run of a332101 |
+| link latency | at most 28 cycles | 26 | CI run of a332101 |
+| completion interval, every flow in one set B bank | the interface's formula, 2.96 cycles at the run's load | 2.96 | CI run of a332101 |
+| mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | CI run of a332101 |
+| mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | CI run of a332101 |
+| coverage | 90% of lines and branches | 951 of 951 lines, 460 of 461 branches | CI run of a332101 |
+| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +189.3 ps, TNS 0 | `route-05`, a332101 |
+| setup WNS after global route (estimate) | met at sign-off | +51.9 ps at SS, TNS 0 | `route-05`, a332101 |
 | setup WNS, extracted, func | met | +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF, TNS 0 | `signoff-04`, 817f963 |
 | setup WNS, extracted, shift | met | +2,154.2 ps at SS, +2,248.1 ps at TT, +2,300.8 ps at FF, TNS 0 | `signoff-04`, 817f963 |
 | hold, extracted, both modes | met | +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF | `signoff-04`, 817f963 |
-| clock trees matched | within 20 ps at SS and FF | -1.9 ps at SS, -5.8 ps at FF (axi_clk minus core_clk, extracted); register skew 71.5 ps (core_clk) at SS | `make check-clocks` on `route-04` |
-| scan | eight chains of equal length | 945 flip-flops each, one lock-up latch; shift simulation of the final netlist passes | `route-04` |
-| starting utilization | 54% | 53.87% | `route-04` |
-| end utilization | at most 62% (flow settings) | 55.70% | `route-04` |
-| outline | 1.4:1, long side west to east | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um | `route-04` |
-| SLVT share | at most 28% | 110 of 78,471 cells (0.14%) | `route-04` |
-| placed instances | about 82,000 (corrected plan), at most 100,000 | 84,879 (78,471 cells, 6,396 taps, 12 macros), fill not counted | `route-04` |
-| detailed routing | no violation | 0 after 8 passes; routing, lvs and drc pass | `route-04`, `signoff-04` |
-| static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04` |
-| slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04` |
-| layer RC estimate after global route | 500 worst paths within 5% | 12 of 500 over, worst +8.64% | `rcfit-03` (open) |
-| power at SS | no limit | 83.46 mW | `signoff-04` |
-| coverage | 90% of lines and branches | 922 of 922 lines, 444 of 444 branches | `make test`, c98168a |
-| `signoff run --early` on the placed database | constraints and taps | PARTIAL, placement, exceptions, constrained and sdc pass | CI run of 9e2de05 |
+| clock-pin slew at TT | at most 60 ps (sign-off) | 59.6 ps; the tree stage of `route-05` holds every register and clock-gate pin within 45 ps at SS on the estimate | `signoff-04`, 817f963; `route-05` |
+| clock trees matched | within 20 ps at SS and FF | -9.1 ps at SS, +0.7 ps at FF (core_clk minus axi_clk, estimate) | `route-05`, a332101 |
+| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch | `route-05`, a332101 |
+| outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | `route-05`, a332101 |
+| starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | `route-05`, a332101 |
+| end utilization | at most 62% (flow settings) | 56.69% after global route | `route-05`, a332101 |
+| SLVT share | at most 28% | 327 of 82,833 cells (0.4%) after global route | `route-05`, a332101 |
+| placed instances | at most 100,000 | 89,241 after global route (82,833 cells, 6,396 taps, 12 macros) | `route-05`, a332101 |
+| detailed routing | no violation | 0 after 8 passes (`route-04`); 27 after 5 passes when `route-05` was stopped | `route-04`, `route-05` |
+| static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04`, 817f963 |
+| slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04`, 817f963 |
+| layer RC estimate after global route | 500 worst paths within 5% | 10 of 500 over, worst +9.13% | `rcfit-04` on `route-04` (open) |
+| stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps against 60 ps | `route-05`, a332101 (open) |
+| power at SS | no limit | 83.46 mW | `signoff-04`, 817f963 |
+| `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
+| CI time | about 20 minutes | 9 min 44 s | clean clone of a332101, at a lower priority beside `route-05`'s placement |
 
-The `route-04` and `signoff-04` rows were reproduced to the bit by
-`make signoff` from an empty build folder at commit 0e2deee (`rebuild-01`,
-`signoff-05`). The "final commit" rows come from `make test` in a fresh clone of the last
-commit's bench and RTL (twelve runs, 16 of 16 bench items). The bench figures
-are estimates in one sense only: the SRAMs are simulated by
-the kit's behavioural models. The timing figures use the SRAMs' single,
-typical-only Liberty view with a 10% derate, so they are estimates too.
-
-The planned size of about 50,000 placed instances does not hold. The plan
-counted 7,500 flip-flops and 6,300 um2 of cells. The block has 7,560
-flip-flops (`route-04`), but the kit's flip-flops have only an inverted output, which adds
-about one inverter each, and the 6,396 tap cells count as instances. The
-release queue depth is at the low end of its range (8). The corrected planned
-size is about 82,000 placed instances, below the specification's ceiling of
-100,000.
+The bench figures come from the simulation of the RTL with the kit's
+behavioural SRAM models. The timing figures use the SRAMs' single,
+typical-only Liberty view with a 10% derate, so they are estimates.
 
 ## What is closed and what is open
 
-The block is routed, streamed and signed off. `route-04` routed it with no
-violation left after eight passes of the detailed router, and `signoff-04`
-(`signoff run signoff/foglia_ccp.toml -j 8 --record`, commit 817f963) ends
-SIGNOFF PASS: 28 checks passed, among them slack in both modes at SS, TT
-and FF, rtl, equiv, lvs, routing, drc, ir, electrical, crossings and
-gatesim; frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge. drc is sampled by `signoff` on 71 of the die's 352 windows (two more
-draws of 71, `--seed 11` and `--seed 12`, passed on the same block in
-`rebuild-01`), and
-26,643 markers in 20 rules that stock blocks also break are not judged by
-it. The kit has no LVS deck, so lvs traces the GDS's metal and vias to the
-cells' pins and extracts no device. The worst clock-tree slew at TT is
-59.6 ps against the limit of 60 ps. The own checks, the scan and four-state simulations and the views check
-were run on the same block: all pass but the stage-margin check, and the RC
-check fails (both below).
+The block is not signed off at the current RTL.
 
-What closed the misses of `route-03` (`signoff-02`):
+The last full sign-off, `signoff-04` (`signoff run signoff/foglia_ccp.toml -j 8
+--record`, commit 817f963), ended SIGNOFF PASS on the RTL before the S1 and
+D6 fixes, and `rebuild-01` reproduced it to the bit from an empty build
+folder (commit 0e2deee). Its record and the run records in `runs/` describe
+that block.
 
-- rtl: synthesis widened the calendar's frame pipeline into three wide
-  words and recoded five state machines, so registers of the RTL's names
-  held other bits. Synthesis now maps register arrays to flip-flops first
-  and keeps the RTL's encodings (`runs/rtl-01.rst`).
-- IR drop: the macro grid now joins every M4 supply strip of each macro
-  through M5 straps (`runs/ir-01.rst`); the drop went from 4.49% and 7.62%
-  to 1.30% and 0.99%.
-- Slew at SS: repair at global route works 20% under the Liberty limit.
-- Setup after detailed routing (-4.6 ps at SS in `route-04`): the repair
-  stage swaps the LVT logic cells of the failing paths to SLVT on the
-  extracted block (28 cells), with no wire moved.
+The RTL change (commit c8d6fd3) fixes second-review case S1 (a flow placed at
+the calendar's limit with several pending segments was released before its
+first segment was due) and finding D6 (the release walk starved in one set B
+bank), and registers `desc_ready` in a two-entry output stage. The change was
+reviewed from the requirements and the changed specification alone, and its
+findings E1 to E6 are fixed (`doc/design_review.rst`). `slow_pending` and
+`single_bank` now run in the main bench, which passes 15 runs in 11
+simulations, and the time-wrap run (`make bench-wrap`) starts the time counter
+a few thousand cycles before the 26-bit wrap by a bench-only deposit. Both
+Murphi models check that no segment leaves before its due time
+(`make model`: 2 passed, 15 planted faults caught).
 
-The repair stage (`make eco`) also mends what the router and pdngen left.
-It narrows the macro grid's via arrays, drops rail stack V8 cuts inside the
-strap grid's arrays, cuts holes in the M8 straps where the other net's rail
-stacks pass, and removes a rail stack where a router marker names it; in
-`route-04` the router left no marker. It extracts a copy of the block in a
-session of its own, since OpenRCX rewrote the wires of the database it
-extracted (`runs/route-04.rst`). The routed layout is drawn in
-`doc/layout.png` by `make layout-image`.
+`route-05` is the first build of the fixed RTL, with the flow of a332101
+(`runs/route-05.rst`). It was stopped in the detailed router's sixth pass,
+with 27 violations left after the fifth. Up to global route it met every
+margin but that of the clock-tree stage, which lost 68.7 ps against 60 ps.
+A second repair round at global route (commit b4e1531) brings that loss to
+56.6 ps on the same database, and the margins are derived again from both
+runs (commit dd9ab02). The next `make signoff` from a clean checkout has to
+show the routed timing, the RC check and the stage-margin check on the new
+block.
 
-`make signoff SIGNOFF_ARGS=--record` was run from an empty build folder in a
-fresh clone of commit 0e2deee (`rebuild-01`, with the full sign-off run
-`signoff-05`). It rebuilt every stage, detailed routing on the settings' 8
-threads in 2 h 36 min, and gave databases with the same sha256 as those of
-`route-04` at every stage, a GDS that differs only in its date stamps, and
-a sign-off run with the same verdict, figures and items as `signoff-04`.
-The own checks, simulations, RC check and views check gave the same results
-as on `route-04` (`runs/rebuild-01.rst`).
+Open items stand in `signoff/pending`:
 
-The RTL is frozen (see the design specification). Open items stand in
-`signoff/pending`:
+- The stage-margin check, as above.
+- The RC check. The fit of `rcfit-04` leaves 10 of the 500 worst paths of
+  `route-04` more than 5% off the extracted delay after global route, all on
+  M6 over the set B macro `u_bank_b0`, where the extracted capacitance is
+  about half the value over the cell rows. One value a layer cannot serve
+  both. The fit and the check used the same block.
 
-- Second-review case S1. A flow placed at the calendar limit with two pending
-  segments is released before its first segment is due. The fix needs a
-  first-segment due time that the 64-bit flow word cannot hold, so the flow
-  memory has to change. The check runs as the variant `foglia_ccp-s1`.
-- Finding D6. With every flow in one set B bank at full load, the release
-  walk is starved by admissions. It runs as the variant `foglia_ccp-bank`.
-- The stage-margin check: the routed block of `route-04` has 33.6 ps less
-  setup slack than global route estimated, against the global-route stage's
-  margin of 30 ps (56.1 ps before the repair stage's swaps).
-- The RC check: the layer fit on the routed block (`rcfit-03`) leaves 12 of
-  the 500 worst paths more than 5% off the extracted delay. The fit and the
-  check used the same block.
+Every session that times the design warns that the generated clock `axi_clk`
+has no path from `core_clk` (STA-1062), because it is defined on its own port
+with `clk` as its source. The timing between the two clocks is then taken from
+their waveforms, aligned at the ports, which is what the chip provides.
 
-`make open-cases` runs both variants, which stay open (exit 0) while their
-rows stand. The 26-bit time wrap of review finding R6 and case S2 needs 2^25
-cycles and is not simulated. Every session that times the design warns that
-the generated clock `axi_clk` has no path from `core_clk` (STA-1062),
-because it is defined on its own port with `clk` as its source. The timing
-between the two clocks is then taken from their waveforms, aligned at the
-ports, which is what the chip provides.
-
-CI (`.ci/run`) installs its Debian packages, then runs `make test`, `make
-open-cases`, `make flow-ci`, `make early` and `make check-floorplan`. It took
-63 minutes in a clean clone of c98168a, most of it in placement, above the 20
-minutes aimed at, 95 minutes in a clean clone of 8f7a2d0, run at a lower
-priority beside a detailed route, 61 minutes in a clean clone of
-9e2de05, at a lower priority beside placement, and 60 minutes in a clean
-clone of 0e2deee, at a lower priority beside the detailed route of
-`rebuild-01`.
+CI (`.ci/run`) installs its Debian packages, then runs `make ci`: the bench,
+coverage, mutants and the time-wrap run beside the flow through global
+placement, its checks, `make early` and the floorplan script. It took 9 min
+44 s in a clean clone of a332101, at a lower priority beside the placement of
+`route-05`.
