@@ -10,10 +10,9 @@ a332101: the fixed outline, CI through global placement, the layer RC of
 resistances read from the kit's OpenRCX rules, margins derived from
 ``route-04``, a hold margin of 20 ps and detailed routing on 14 threads.
 
-The session ended while the detailed router was in its sixth pass, so this
-record holds the stages through global routing and the router's passes. The
-repair stage, the GDS, the views, the sign-off run and the own checks did
-not run.
+The run was stopped after the repair stage, so this record holds the stages
+through detailed routing and the repair stage's extracted timing. The GDS,
+the views, the sign-off run and the own checks did not run.
 
 Stages
 ------
@@ -57,11 +56,23 @@ Stages
      - 60 ps (over)
      - +39.8 ps at SS, +8.0 ps at FF
      - 5.9 min
+   * - detailed route (0 violations after 8 passes) and repair stage, extracted
+     - +15.6 ps
+     - 36.3 ps
+     - 60 ps
+     - +25.1 ps at SS, +11.1 ps at FF
+     - 2 h 42.8 min + 4.9 min
 
-The detailed router left 30,597, 6,948, 6,445, 332 and 27 violations after
-its first five passes (``route-04``: 29,064, 6,068, 4,569, 227 and 13). The
-first pass took 25 min on 14 threads against 30 min on 8 in ``rebuild-01``,
-so the router gains little from the extra threads.
+The detailed router left 30,597, 6,948, 6,445, 332, 27, 6, 5 and 0
+violations after its eight passes (``route-04``: 29,064, 6,068, 4,569, 227,
+13, 4, 4 and 0). The first pass took 25 min on 14 threads against 30 min on
+8 in ``rebuild-01``, and the whole route 2 h 43 min against 2 h 36 min, with
+a CI run at a lower priority beside it, so the router gains little from the
+extra threads. The repair stage found no marker to mend and no setup path
+under its 10 ps margin, so it swapped no cell::
+
+    eco: on the extracted block, setup wns 15.6 ps, tns 0.0 ps at SS, hold 25.1 ps at SS, hold 11.1 ps at FF
+    eco: after the swaps, setup wns 15.6 ps, tns 0.0 ps at SS, hold 25.1 ps at SS, hold 11.1 ps at FF
 
 What the run showed
 -------------------
@@ -103,6 +114,9 @@ Fixes for the next run
   quarter added (commit dd9ab02): floorplan 195 ps, placement 90 ps, clock tree 75 ps, with
   synthesis at 25 ps and global route at 60 ps.
 
-Not checked: the routed timing, the RC check, the stage-margin check from
-global route on, the sign-off run and every own check, since the run did not
-reach them.
+From global route to the extracted block the run lost 36.3 ps, within the
+60 ps margin, and hold at FF kept 11.1 ps of the 20 ps margin.
+
+Not checked: the sign-off run, the RC check, the stage-margin script itself
+(the losses above are read from the stage reports and the repair stage's
+log), the views and every own check, since the run did not reach them.

@@ -92,12 +92,12 @@ did not produce the figure.
      - 55.7%
      - 211.248 x 152.280
    * - ``route-05``
-     - detailed route, stopped in its sixth pass
-     - +51.9 (global route)
+     - repair stage, stopped before the GDS
+     - +15.6 (extracted)
      - 0
-     - +8.0 (FF, global route)
-     - -
-     - 27 after pass 5
+     - +11.1 (FF, extracted)
+     - 0
+     - 0 after 8 passes
      - 56.7%
      - 211.248 x 152.280
    * - ``place-04``

@@ -86,6 +86,7 @@ are of the current RTL. The layout figures are of `route-04` and
 | coverage | 90% of lines and branches | 951 of 951 lines, 460 of 461 branches | CI run of a332101 |
 | setup WNS at SS, func, after placement (ideal clocks) | stage margins | +189.3 ps, TNS 0 | `route-05`, a332101 |
 | setup WNS after global route (estimate) | met at sign-off | +51.9 ps at SS, TNS 0 | `route-05`, a332101 |
+| setup and hold after routing, extracted, func, the repair stage's session | met | setup +15.6 ps at SS, TNS 0; hold +25.1 ps at SS, +11.1 ps at FF | `route-05`, a332101 |
 | setup WNS, extracted, func | met | +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF, TNS 0 | `signoff-04`, 817f963 |
 | setup WNS, extracted, shift | met | +2,154.2 ps at SS, +2,248.1 ps at TT, +2,300.8 ps at FF, TNS 0 | `signoff-04`, 817f963 |
 | hold, extracted, both modes | met | +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF | `signoff-04`, 817f963 |
@@ -97,7 +98,7 @@ are of the current RTL. The layout figures are of `route-04` and
 | end utilization | at most 62% (flow settings) | 56.69% after global route | `route-05`, a332101 |
 | SLVT share | at most 28% | 327 of 82,833 cells (0.4%) after global route | `route-05`, a332101 |
 | placed instances | at most 100,000 | 89,241 after global route (82,833 cells, 6,396 taps, 12 macros) | `route-05`, a332101 |
-| detailed routing | no violation | 0 after 8 passes (`route-04`); 27 after 5 passes when `route-05` was stopped | `route-04`, `route-05` |
+| detailed routing | no violation | 0 after 8 passes | `route-04`, 817f963; `route-05`, a332101 |
 | static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04`, 817f963 |
 | slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04`, 817f963 |
 | layer RC estimate after global route | 500 worst paths within 5% | 10 of 500 over, worst +9.13% | `rcfit-04` on `route-04` (open) |
@@ -133,9 +134,11 @@ Murphi models check that no segment leaves before its due time
 (`make model`: 2 passed, 15 planted faults caught).
 
 `route-05` is the first build of the fixed RTL, with the flow of a332101
-(`runs/route-05.rst`). It was stopped in the detailed router's sixth pass,
-with 27 violations left after the fifth. Up to global route it met every
-margin but that of the clock-tree stage, which lost 68.7 ps against 60 ps.
+(`runs/route-05.rst`). It routed with no violation after eight passes, and on
+the extracted block setup is +15.6 ps at SS and hold +11.1 ps at FF. It was
+stopped after the repair stage, before the GDS and the sign-off run. Every
+stage met its margin but the clock-tree stage, which lost 68.7 ps against
+60 ps (global route to the routed block lost 36.3 ps against 60 ps).
 A second repair round at global route (commit b4e1531) brings that loss to
 56.6 ps on the same database, and the margins are derived again from both
 runs (commit dd9ab02). The next `make signoff` from a clean checkout has to
