@@ -12,7 +12,7 @@ resistances read from the kit's OpenRCX rules, margins derived from
 
 The run was stopped after the repair stage, so this record holds the stages
 through detailed routing and the repair stage's extracted timing. The GDS,
-the views, the sign-off run and the own checks did not run.
+the views, the sign-off run and the own checks were not recorded.
 
 Stages
 ------

@@ -163,4 +163,5 @@ CI (`.ci/run`) installs its Debian packages, then runs `make ci`: the bench,
 coverage, mutants and the time-wrap run beside the flow through global
 placement, its checks, `make early` and the floorplan script. It took 9 min
 44 s in a clean clone of a332101, at a lower priority beside the placement of
-`route-05`.
+`route-05`, and 9 min 7 s in a clean clone of 3b4b6f8, beside its detailed
+route.
