@@ -10,7 +10,7 @@ are set through an AXI4-Lite slave on the north edge.
 
 ![Routed block](doc/layout.png)
 
-The routed block of `route-04` (the RTL before the S1 and D6 fixes, drawn by
+The routed block of `route-05` (commit a332101, drawn from its GDS by
 `make layout-image`): set A, B and C macros in two rows along the north and
 south edges, the datapath in the band between them.
 
