@@ -10,9 +10,10 @@ a332101: the fixed outline, CI through global placement, the layer RC of
 resistances read from the kit's OpenRCX rules, margins derived from
 ``route-04``, a hold margin of 20 ps and detailed routing on 14 threads.
 
-The run was stopped after the repair stage, so this record holds the stages
-through detailed routing and the repair stage's extracted timing. The GDS,
-the views, the sign-off run and the own checks were not recorded.
+The run was stopped during its sign-off run, so this record holds the stages
+through detailed routing, the repair stage's extracted timing, the route
+report and an RC check run beside it. The sign-off run and the own checks
+were not recorded.
 
 Stages
 ------
@@ -117,6 +118,22 @@ Fixes for the next run
 From global route to the extracted block the run lost 36.3 ps, within the
 60 ps margin, and hold at FF kept 11.1 ps of the 20 ps margin.
 
-Not checked: the sign-off run, the RC check, the stage-margin script itself
-(the losses above are read from the stage reports and the repair stage's
-log), the views and every own check, since the run did not reach them.
+The route report, on the SPEFs of the views, reads +15.6 ps setup at SS and
+a loss of 36.3 ps from global route, and hold of +15.5 ps at SS and +9.4 ps
+at FF.
+
+``make rc-check RCFIT_BUILD=build/rcfit_early`` ran on this run's own
+global-route database and extraction, with the fit of ``rcfit-04``, which
+was made on ``route-04``'s block, so this block was not used by the fit::
+
+    rc-check: error of the estimated data-path delay: mean -1.88%, mean magnitude 3.12%, from -7.04% to +6.85%
+    rc-check: worst -7.04%: estimated 980.5 ps, extracted 1054.8 ps, u_calendar.u_w2_gate.enable$_SDFF_PP0_/CLK to u_calendar.w2_word[45]$_DFF_P_/D
+    rc-check: FAIL 30 of 500 paths are more than 5% off the extracted delay
+
+Here 24 of the 30 misses are estimated low, unlike on ``route-04``, and 29
+of the 500 extracted paths do not pass the same pins as the estimate. Their
+nets were not examined.
+
+Not checked: the sign-off run, the stage-margin script itself (the losses
+above are read from the stage reports), the views check and every other own
+check, since the run did not reach them.

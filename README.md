@@ -101,7 +101,7 @@ are of the current RTL. The layout figures are of `route-04` and
 | detailed routing | no violation | 0 after 8 passes | `route-04`, 817f963; `route-05`, a332101 |
 | static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04`, 817f963 |
 | slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04`, 817f963 |
-| layer RC estimate after global route | 500 worst paths within 5% | 10 of 500 over, worst +9.13% | `rcfit-04` on `route-04` (open) |
+| layer RC estimate after global route | 500 worst paths within 5% | 10 of 500 over, worst +9.13%, on the block of the fit; 30 of 500 over, from -7.04% to +6.85%, on the fixed RTL's block, which the fit did not use | `rcfit-04` on `route-04`; `route-05`, a332101 (open) |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps against 60 ps | `route-05`, a332101 (open) |
 | power at SS | no limit | 83.46 mW | `signoff-04`, 817f963 |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
@@ -152,7 +152,8 @@ Open items stand in `signoff/pending`:
   `route-04` more than 5% off the extracted delay after global route, all on
   M6 over the set B macro `u_bank_b0`, where the extracted capacitance is
   about half the value over the cell rows. One value a layer cannot serve
-  both. The fit and the check used the same block.
+  both. The fit and the check used the same block. On `route-05`, which the
+  fit did not use, 30 of 500 paths miss, 24 of them estimated low.
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
