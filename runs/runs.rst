@@ -92,7 +92,7 @@ did not produce the figure.
      - 55.7%
      - 211.248 x 152.280
    * - ``route-05``
-     - repair stage, stopped before the GDS
+     - GDS and route report, stopped in the sign-off run
      - +15.6 (extracted)
      - 0
      - +11.1 (FF, extracted)
