@@ -94,3 +94,20 @@ own-checks-detects:
 	  --log $(check_logs)/detect_stage_margins_bogus.log --expect 'unparsed line in .*place_timing.txt' -- \
 	  tclsh scripts/checks/stage_margins.tcl
 	@echo "checks: every own check failed on its bad input"
+
+# Skew window between the clock pins, one session a corner
+clock_window_corners := SS TT FF
+
+.PHONY: clock-window
+clock-window:
+	@mkdir -p $(check_logs)
+	@failed=0; for corner in $(clock_window_corners); do \
+	  log=$(check_logs)/clock_window_$$corner.log; \
+	  echo "clock-window: $$corner started, log $$log"; \
+	  $(flow_env) CHECK_THREADS=$(CHECK_THREADS) CHECK_CORNER=$$corner CHECK_DB=$(CHECK_FINAL) \
+	    CHECK_SPEF=$(VIEWS_BUILD)/foglia_ccp_$$corner.spef timeout $(CHECK_TIMEOUT) \
+	    $(OPENROAD) -no_init -exit scripts/checks/clock_window.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(clock-window: |FAIL )' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^clock-window: $$corner done" $$log; then \
+	    tail -n 5 $$log; echo "clock-window: $$corner failed"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
