@@ -1,11 +1,11 @@
 Foglia-CCP design review
 ========================
 
-The plan of Foglia-CCP was reviewed before design work by reading it against
-the requirements and working concrete cases through it. Each finding below
-has a failing case, and the plan was changed as its fix says. A second reading
-of the plan added the cases S1 to S4, and the findings D1 to D7 came up while
-the specification was written and the block was laid out.
+The first design of Foglia-CCP was reviewed before design work by reading it
+against the requirements and working concrete cases through it. Each finding
+below has a failing case, and the design was changed as its fix says. A second
+reading added the cases S1 to S4, and the findings D1 to D7 came up while the
+specification was written and the block was laid out.
 
 The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
 reviewed in the same way, from the requirements and the changed specification
@@ -30,7 +30,8 @@ covers it.
        segments advance the time by two gaps.
      - The gap travels down the pipeline and NS adds it to the newest flow
        word, which the ordered B port holds and merges.
-     - ``same_flow``: distances 4, 10, 18, 19 and 22 cycles against the model
+     - ``same_flow`` (distances 4, 10, 18, 19 and 22 cycles against the
+       model)
    * - R2
      - high
      - Flows 1 and 5 share bank A1. Admitted 4 cycles apart, the read of one
@@ -38,7 +39,8 @@ covers it.
        macro.
      - Admission in phase 0 only, reads and write-backs in fixed, opposite
        phases, and a hold for a flow admitted in the previous frame.
-     - ``workload``: every filter result checked; RTL assertions on every bank
+     - ``workload`` (every filter result checked) and the RTL assertions on
+       every bank
    * - R3
      - high
      - A 4-bit pending count at a slot width of 128 cycles and one completion
@@ -46,14 +48,14 @@ covers it.
        time still advances for all of them.
      - Pending is 8 bits. A completion at 255 is dropped, counted, and leaves
        the next-send time alone.
-     - ``drop_scrub``: more than 255 completions to one linked flow
+     - ``drop_scrub`` (more than 255 completions to one linked flow)
    * - R4
      - high
      - Pops once every two cycles plus a two-cycle slot read give 0.485
        descriptors a cycle at a slot width of 64, below the 0.5 needed.
      - The engine walks a chain at up to one flow a cycle and reads the next
        slot word ahead.
-     - ``workload``: ``descriptor_interval`` under backlog
+     - ``workload`` (``descriptor_interval`` under backlog)
    * - R5
      - high
      - Only the gap was clamped. Five merges take the next-send time
@@ -62,23 +64,23 @@ covers it.
      - Slots are placed relative to the release pointer within 1 to 1,023
        slots, and a popped flow with one pending segment that is not yet due
        is inserted again.
-     - ``commit``: gaps beyond the span at 16-cycle slots; ``workload``: a
-       long ``desc_ready`` stall
+     - ``commit`` (gaps beyond the span at 16-cycle slots) and ``workload``
+       (a long ``desc_ready`` stall)
    * - R6
      - high
      - A 30-bit next-send time wraps after 1.29 s, so a flow idle for 1.0 s
        sees its old time as 0.29 s ahead.
      - 26-bit times compared as signed differences, clamped to 2^24 ahead,
        and a scrub that raises every passed time.
-     - ``drop_scrub``: a flow idle past a full scrub pass; the 2^25-cycle wrap
-       itself is too long to simulate
+     - ``drop_scrub`` (a flow idle past a full scrub pass). The 2^25-cycle
+       wrap itself is too long to simulate.
    * - R7
      - high
      - Linking at the old tail needs a read-modify-write without a write
        mask, and up to 30% of links land after cycle 28.
      - Insertion at the slot head, with the link carried in the new flow's own
        write. Order within a slot is free.
-     - ``workload``: ``link_latency``
+     - ``workload`` (``link_latency``)
    * - R8
      - high
      - The core read the AXI registers directly. An AXI reset alone changes
@@ -92,8 +94,8 @@ covers it.
      - A registered ready output still shows 1 on the edge at which its logic
        is reset, so a transfer is accepted and lost.
      - Ready outputs fall one cycle before the logic enters reset.
-     - ``reset_core``, ``reset_axi``, ``reset_both``: each reset at its
-       minimum length with valid held high
+     - ``reset_core``, ``reset_axi`` and ``reset_both`` (each reset at its
+       minimum length with valid held high)
    * - R10
      - high
      - 7,500 scan flip-flops alone take 2,734 um2, so the planned core would
@@ -106,15 +108,15 @@ covers it.
        about 100 ps of clock slew and 90 ps of hold padding on each input.
      - The north row is mirrored about the x axis, and every macro clock pin
        hangs on the register tree with its own buffer.
-     - the floorplan check in CI; clock-slew script and sign-off timing once
-       routed
+     - the floorplan check in CI, and the clock-slew script and sign-off
+       timing once routed
    * - R12
      - medium
      - An RTT difference in integer nanoseconds with a shift of 3 has a fixed
        point at -1 on a flat RTT, so hyperactive increase runs on every
        completion.
      - Fraction bits in the EWMA, and see D3.
-     - ``same_flow``: a constant RTT settles to additive increase
+     - ``same_flow`` (a constant RTT settles to additive increase)
    * - S1
      - high
      - At a slot shift of 4, a flow with a gap of about 100,000 cycles takes
@@ -135,8 +137,8 @@ covers it.
        wraps and it is reinserted for about 31 ms instead of released.
      - The scrub visits every flow, linked or not, through the ordered B
        port, also while the descriptor port is stalled.
-     - ``drop_scrub``: a full scrub pass under a stall; the wrap itself is too
-       long to simulate
+     - ``drop_scrub`` (a full scrub pass under a stall). The wrap itself is
+       too long to simulate.
    * - S3
      - high
      - Once taken, ``enable`` can never be cleared, because it was taken only
@@ -164,19 +166,20 @@ covers it.
        a close follower through the pipeline bypass, while the stored rate
        stayed old, so the rate depended on the distance.
      - A dropped completion writes its rate. Only the segment is lost.
-     - ``drop_scrub``: the burst of R3 checks every rate
+     - ``drop_scrub`` (the burst of R3 checks every rate)
    * - D3
      - medium
      - With 4 fraction bits and an arithmetic shift, the EWMA of a flat RTT
        still settles at -1 to -(2^shift - 1) units, which is negative.
      - The gradient is zero inside a dead band of 1 ns, wider than the
        shift's rounding error for shifts up to 4.
-     - ``same_flow``: the constant-RTT flow of R12
+     - ``same_flow`` (the constant-RTT flow of R12)
    * - D4
      - low
      - A transfer accepted on the edge before a reset takes hold enters the
        pipeline and is then cleared.
-     - Stated in the interface as a transfer discarded with the logic.
+     - Stated in Foglia-CCP ports and registers as a transfer discarded with
+       the logic.
      - ``reset_core``, ``reset_axi``, ``reset_both``
    * - D5
      - medium
@@ -200,13 +203,13 @@ covers it.
        at most 3 cycles in a row for a read, and at most 2k + 5 cycles from the
        pointer's arrival with k open insertions into the slot (assertion
        ``a_walk_wait``). Fixed in the RTL after the first layout pass.
-     - ``single_bank``: the completion period and the lateness that the
-       interface states for one bank
+     - ``single_bank`` (the completion period and the lateness that
+       Foglia-CCP ports and registers states for one bank)
    * - D7
      - low
-     - The plan's port rule has every input go straight into a flip-flop, but
-       ``desc_ready`` also decides the release queue's pop and count in the
-       cycle it is sampled. Under the valid and ready rule a descriptor is
+     - The first design's port rule has every input go straight into a
+       flip-flop, but ``desc_ready`` also decides the release queue's pop and
+       count in the cycle it is sampled. Under the valid and ready rule a descriptor is
        taken on each edge where both are high, so the output register must
        load the next descriptor on that same edge, and ``desc_ready`` has to
        steer it. A flip-flop on ``desc_ready`` alone would show the last
@@ -230,7 +233,7 @@ covers it.
        W1 takes the link from the held flow word. Slot reads into the slot at
        the pointer go first. T + 5 is stated as the earliest edge, with the
        waits that can follow it.
-     - ``workload``: the release trials against the pointer, and the
+     - ``workload`` (the release trials against the pointer) and the
        assertion ``a_walk_wait`` in every run
    * - E2
      - medium
@@ -252,8 +255,8 @@ covers it.
        first's, plus the count-1 lateness, while the pointer lags by at most
        one slot. A flow deferred by the lag can leave 1,023 slots late or
        more.
-     - ``slow_pending`` without lag; the lagging case is checked by the
-       message model (no early release), and its lateness is not simulated
+     - ``slow_pending`` without lag. The lagging case is checked by the
+       message model (no early release), and its lateness is not simulated.
    * - E4
      - low
      - With 127 pending segments, a due flow that takes a completion every 4
@@ -262,14 +265,14 @@ covers it.
        nothing.
      - The port description says that no descriptor is lost, and that a
        completion that finds 127 pending segments is dropped and counted.
-     - ``drop_scrub``: 127 pending and ``DROP_COUNT``
+     - ``drop_scrub`` (127 pending and ``DROP_COUNT``)
    * - E5
      - low
      - The placement rule, the walk's decision and the one-bank figures were
        stated twice, and one sentence disagreed with the decision at
        ``next_send`` - ``now`` = 2^slot_shift exactly.
      - Each rule is stated once, and the disagreeing sentence is gone.
-     - none needed; the rules are checked by the runs above
+     - none needed, since the rules are checked by the runs above
    * - E6
      - low
      - The freeze paragraph named no commit after the change.

@@ -4,9 +4,9 @@ Foglia-CCP ports and registers
 Foglia-CCP takes completions of acknowledged segments on its west edge, runs the
 TIMELY rate computation for each completion's flow and releases paced flows as
 segment descriptors on its east edge. Software sets the thresholds and gains
-through an AXI4-Lite slave on the north edge. This document gives what is seen
-at the ports and registers, fully enough to verify the block from them. The
-internal design is in the Foglia-CCP design specification.
+through an AXI4-Lite slave on the north edge. Everything needed to verify the
+block from its ports and registers is given below, and the internal design is
+in the Foglia-CCP design specification.
 
 All times are in core clock cycles unless a unit is given. "The core" is the
 logic on ``clk``, "the AXI side" the logic on ``axi_clk``.
@@ -88,7 +88,7 @@ Ports
      - in
      - 1
      -
-     - test mode, low in functional mode; bypasses the reset synchronizers
+     - test mode, low in functional mode, bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 8
@@ -161,7 +161,9 @@ Flow processing
 ---------------
 
 Each accepted completion is processed in the order of acceptance. For its flow
-the block computes, exactly as the design specification defines in bits:
+the block computes the values below, bit for bit as they are defined in
+Foglia-CCP design specification, Filter arithmetic, Rate arithmetic, and Gap
+and next-send time:
 
 1. RTT = ``ack_ts`` - ``send_ts`` modulo 2^48, saturated to 2^20 - 1 ns.
 2. The filter update (previous RTT, EWMA of the RTT difference, minimum RTT and
@@ -179,7 +181,7 @@ other rate, and its next-send time is ``now + gap``.
 A flow that is not in the calendar is inserted with one pending segment. A
 completion of a flow that is already in the calendar adds one pending segment
 (a merge) and advances the next-send time. A completion that finds 127 pending
-segments is dropped and counted in ``DROP_COUNT``: its filter and rate updates
+segments is dropped and counted in ``DROP_COUNT``. Its filter and rate updates
 still take effect, but its next-send time does not move and no segment is added.
 
 The calendar releases each flow once its next-send time has come, within the
@@ -222,6 +224,7 @@ one bank it reads one flow every two cycles while completions arrive. It then
 keeps up at a ``slot_shift`` of 4 or more while no flow is deferred and no slot
 holds more than 2^(``slot_shift`` - 2) - 2 flows, and with more flows in one
 slot the bound above can be exceeded.
+
 At a ``slot_shift`` of 0 and 1 the pointer moves at most one slot a cycle, so
 under load, and after a ``desc_ready`` stall at any load, it can fall behind
 the time. A flow that is deferred because the pointer lags is held until the
@@ -247,12 +250,12 @@ ports it is seen as follows. With ``slot_shift`` = 0, the calendar empty, and a
 completion whose gap is 0 (``seg_len`` = 1 at a rate above 2^14), the
 descriptor's ``desc_valid`` rises exactly 26 + 5 = 31 cycles after the
 accepting edge when that edge ends the second cycle of a frame, so that the
-completion is admitted in the cycle right after it, and 32 cycles when the
-edge ends the first cycle of a frame. Frames count from the first cycle after
-the core leaves reset, which is not visible at the ports, so a testbench finds
-the phase from the smaller of the two.
-The 5 cycles are the release path: one to reach the linked slot, two for the
-flow word read, one to decide, and one into the descriptor register.
+completion is admitted in the cycle right after it, and 32 cycles when the edge
+ends the first cycle of a frame. Frames count from the first cycle after the
+core leaves reset, which is not visible at the ports, so a testbench finds the
+phase from the smaller of the two. The 5 cycles are the release path, with one
+cycle to reach the linked slot, two for the flow word read, one to decide and
+one into the descriptor register.
 
 The release pointer moves onto slot s at the end of the first cycle of s, if
 every earlier slot has been walked by then. Let T be that first cycle, the
@@ -276,10 +279,9 @@ of the bank's cycles. Under full load the completion port then takes one
 completion every (2 + r_release + 2 r_reinsert) / (1 - 2^-(``scrub_shift`` +
 1)) cycles on average or faster, where r_release and r_reinsert are the flows
 released and placed again per completion. r_release is at most 1, and
-r_reinsert is 0 while no flow is deferred.
-While completions arrive, the engine reads at most one flow every two cycles,
-so after a ``desc_ready`` stall it catches up at that rate less the rate at
-which flows fall due.
+r_reinsert is 0 while no flow is deferred. While completions arrive, the engine
+reads at most one flow every two cycles, so after a ``desc_ready`` stall it
+catches up at that rate less the rate at which flows fall due.
 
 Completion port
 ---------------
@@ -292,11 +294,11 @@ two-cycle frame, at most one every two cycles. The head completion is held in
 the buffer while any of these holds:
 
 - the same flow was admitted in the previous frame (less than four cycles
-  earlier); each completion held so is counted once in ``HOLD_COUNT``,
+  earlier),
 - the calendar's table of held flow words has no room for every completion
   in flight.
 
-
+A completion held by the same-flow rule is counted once in ``HOLD_COUNT``.
 Completions leave the buffer in acceptance order. The buffer has room for the
 next completion in every cycle in which ``cmp_ready`` is high.
 
@@ -309,12 +311,11 @@ Descriptors leave in the order in which the release engine pops their flows.
 the release engine and the port. ``desc_ready`` goes only to the output stage,
 which refills from the queue by its own registered state, so one descriptor a
 cycle still leaves while ``desc_ready`` stays high. While the queue is full,
-the release engine waits, and the calendar's
-release pointer falls behind the time. It catches up at up to one flow a cycle
-once ``desc_ready`` returns. Holding ``desc_ready`` low loses no descriptor and
-releases no flow early. Completions that arrive meanwhile still merge into
-their flows, and a completion that finds 127 pending segments is dropped and
-counted as usual.
+the release engine waits, and the calendar's release pointer falls behind the
+time. It catches up at up to one flow a cycle once ``desc_ready`` returns.
+Holding ``desc_ready`` low loses no descriptor and releases no flow early.
+Completions that arrive meanwhile still merge into their flows, and a
+completion that finds 127 pending segments is dropped and counted as usual.
 
 AXI4-Lite slave
 ---------------
@@ -361,8 +362,8 @@ last written on the AXI side, not the active value.
      - ``COMMIT``
      - RW
      - 0x0
-     - write 1 to bit 0 to commit; reads bit 0 ``busy`` (a commit was written
-       and its marker has not yet passed the last stage)
+     - write 1 to bit 0 to commit, and bit 0 reads ``busy`` (a commit was
+       written and its marker has not yet passed the last stage)
    * - 0x008
      - ``STATUS``
      - RO
@@ -385,7 +386,7 @@ last written on the AXI side, not the active value.
      - ``EWMA_SHIFT``
      - RW
      - 3
-     - bits 2:0 EWMA gain 2^-shift; a value above 4 is written as 4
+     - bits 2:0 EWMA gain 2^-shift, and a value above 4 is written as 4
    * - 0x01C
      - ``BETA``
      - RW
@@ -400,18 +401,18 @@ last written on the AXI side, not the active value.
      - ``HAI``
      - RW
      - 0x0505
-     - bits 3:0 hyperactive factor N, bits 10:8 run length; a run length of
-       0 is written as 1
+     - bits 3:0 hyperactive factor N, bits 10:8 run length, and a run length
+       of 0 is written as 1
    * - 0x028
      - ``MIN_RATE``
      - RW
      - 25
-     - bits 19:0 minimum rate; a value of 0 is written as 1
+     - bits 19:0 minimum rate, and a value of 0 is written as 1
    * - 0x02C
      - ``MAX_RATE``
      - RW
      - 986,900
-     - bits 19:0 maximum rate (400 Gb/s); a value of 0 is written as 1
+     - bits 19:0 maximum rate (400 Gb/s), and a value of 0 is written as 1
    * - 0x030
      - ``INIT_RATE``
      - RW
@@ -426,8 +427,8 @@ last written on the AXI side, not the active value.
      - ``SCRUB_SHIFT``
      - RW
      - 12
-     - bits 3:0 the scrub visits one flow every 2^``scrub_shift`` cycles; a
-       value of 0 is written as 1 and a value above 14 as 14
+     - bits 3:0 the scrub visits one flow every 2^``scrub_shift`` cycles, and
+       a value of 0 is written as 1 and a value above 14 as 14
    * - 0x040
      - ``CMP_COUNT``
      - RO
@@ -484,15 +485,15 @@ new one. The register values may be changed again as soon as the write response
 has been given, because the committed copy is held in the core until the marker
 has passed.
 
-``enable`` takes effect at the marker. Clearing it stops admission: completions
-already admitted and flows already in the calendar are still processed and
-released. ``slot_shift`` and ``scrub_shift`` take effect at the end of the
-pipeline. A new ``slot_shift`` is taken only while the active ``enable`` is 0
-and ``STATUS.empty`` is 1. Until then ``STATUS.shift_pending`` reads 1, and a
-later commit replaces the waiting value. To change the slot width, you write
-``CTRL.enable`` = 0 and the new ``SLOT_SHIFT``, commit, wait for
-``STATUS.shift_pending`` to read 0, then write ``CTRL.enable`` = 1 and commit
-again.
+``enable`` takes effect at the marker. Clearing it stops admission, while
+completions already admitted and flows already in the calendar are still
+processed and released. ``slot_shift`` and ``scrub_shift`` take effect at the
+end of the pipeline. A new ``slot_shift`` is taken only while the active
+``enable`` is 0 and ``STATUS.empty`` is 1. Until then ``STATUS.shift_pending``
+reads 1, and a later commit replaces the waiting value. To change the slot
+width, you write ``CTRL.enable`` = 0 and the new ``SLOT_SHIFT``, commit, wait
+for ``STATUS.shift_pending`` to read 0, then write ``CTRL.enable`` = 1 and
+commit again.
 
 Resets
 ------
@@ -552,7 +553,7 @@ What to expect where requests meet
        and next-send time are then the descriptor's), or it inserts the flow
        again after the release. Which one depends on timing and is free.
    * - insertion into the slot that is being released
-     - Never happens: a flow is placed at least one slot after the slot being
+     - Never happens. A flow is placed at least one slot after the slot being
        released and at most 1,023 slots after it.
    * - insertion into the slot that the engine reads ahead
      - The flow is released with that slot.
@@ -564,8 +565,8 @@ What to expect where requests meet
        ``next_send`` can then read a later value than the completion computed,
        but never later than the release.
    * - commit against completions in flight
-     - See Configuration commit: each completion sees exactly one
-       configuration.
+     - Each completion sees exactly one configuration (see Configuration
+       commit).
    * - AXI read and write of one register on one edge
      - The read returns the old value.
    * - reset against a transfer

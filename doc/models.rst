@@ -158,13 +158,19 @@ are at least 4 cycles apart and the head write follows NS by 3.
        unlinked flow, the engine reaching an unlinked flow, a chain that ends
        before its tail and a linked flow without pending segments are errors.
 
-The model must reach each of these cases, or it fails: an NS that finds its
-flow released since the fetch, an NS merge into a flow on which the engine
-decides, a drop at the saturation count, an insertion placed in the slot read
-ahead, the walk waiting for an insertion into its slot, a reinsertion and an
-insertion placed in one slot, a scrub holding a word that NS writes, two flows
-in one slot, a flow placed beyond the span, a deferred flow with 2 pending
-segments placed again, and the release of a deferred flow.
+The model fails unless it reaches each of these cases:
+
+- an NS that finds its flow released since the fetch,
+- an NS merge into a flow on which the engine decides,
+- a drop at the saturation count,
+- an insertion placed in the slot read ahead,
+- the walk waiting for an insertion into its slot,
+- a reinsertion and an insertion placed in one slot,
+- a scrub holding a word that NS writes,
+- two flows in one slot,
+- a flow placed beyond the span,
+- a deferred flow with 2 pending segments placed again,
+- the release of a deferred flow.
 
 Pipeline model
 --------------
@@ -226,8 +232,8 @@ completions and pending saturates at 2.
 The entry table has 4 entries. A completion holds one from admission until its
 flow write and a reinsertion from its decision until its write. Admission and
 the walk read both need two free entries beyond the pops that may become
-reinsertions, the rule for case D6 of the Foglia-CCP design review that
-Foglia-CCP design specification, Calendar unit, Held flow words, gives. The
+reinsertions. This is the rule for case D6 of the Foglia-CCP design review, as
+given in Foglia-CCP design specification, Calendar unit, Held flow words. The
 walk's bound of 4 cycles there rests on the 21 entries of the design against
 the 13 completions in flight at full load, which is beyond the size of this
 model. The model checks instead that the walk never waits for an entry in a
@@ -270,13 +276,20 @@ stands for a next-send time more than a slot after now.
    * - deadlock
      - As in the message model, with all 4 completions admitted.
 
-The model must reach two completions of one flow at every even distance from 4
-to 24 cycles, three of one flow in flight, a release decided in the cycle of
-the same flow's LNK, a drop, a reinsertion in its frame, a scrub holding a
-word that LNK writes, a flow placed beyond the span, a deferred flow with 2
-pending segments placed again and the walk waiting for an entry. A distance of
-26 or more leaves the first completion out of the pipeline, and the second
-then reads the macro.
+The model fails unless it reaches each of these cases:
+
+- two completions of one flow at every even distance from 4 to 24 cycles,
+- three completions of one flow in flight,
+- a release decided in the cycle of the same flow's LNK,
+- a drop,
+- a reinsertion in its frame,
+- a scrub holding a word that LNK writes,
+- a flow placed beyond the span,
+- a deferred flow with 2 pending segments placed again,
+- the walk waiting for an entry.
+
+A distance of 26 or more leaves the first completion out of the pipeline, and
+the second then reads the macro.
 
 Decisions
 ---------

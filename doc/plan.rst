@@ -9,8 +9,7 @@ one the block forms the RTT, updates the flow's TIMELY gradient filter and
 rate, turns the rate into a gap and a next-send time, and links the flow into a
 1,024-slot calendar. A release engine pops due flows and sends them as 64-bit
 descriptors on the east edge. The ports, registers and the behaviour seen at
-them are given in Foglia-CCP ports and registers. This document gives the
-design behind them.
+them are given in Foglia-CCP ports and registers.
 
 The RTL was frozen at commit d0938e0 for the first full layout pass. After
 that pass the RTL was changed for the bug fixes S1 and D6 of Foglia-CCP design
@@ -105,8 +104,8 @@ no other slot read waits.
    * - FLT
      - 2
      - 4-5
-     - RTT difference, EWMA, minimum RTT, negative count; set A write-back
-       taken on the edge that ends X + 6
+     - RTT difference, EWMA, minimum RTT, negative count, and the set A
+       write-back taken on the edge that ends X + 6
    * - NRM
      - 3
      - 6-8
@@ -253,16 +252,16 @@ Memories
    * - A filter
      - 4
      - ``fakeram_256x64``
-     - filter word above; bank ``flow_id[1:0]``, address ``flow_id[9:2]``
+     - filter word above, bank ``flow_id[1:0]``, address ``flow_id[9:2]``
    * - B flow
      - 4
      - ``fakeram_256x64``
      - ``rate`` 63:44, ``next_send`` 43:18, ``link`` 17:8, ``deferred`` 7,
-       ``pending`` 6:0; bank ``flow_id[1:0]``, address ``flow_id[9:2]``
+       ``pending`` 6:0, bank ``flow_id[1:0]``, address ``flow_id[9:2]``
    * - C slot
      - 4
      - ``fakeram7_256x32``
-     - ``head`` 31:22, ``tail`` 21:12, ``busy`` 11, bits 10:0 zero; bank
+     - ``head`` 31:22, ``tail`` 21:12, ``busy`` 11, bits 10:0 zero, bank
        ``slot[1:0]``, address ``slot[9:2]``
 
 The macros are single-port and write whole words. Read data appears after the
@@ -304,11 +303,11 @@ reached the start of slot ``P`` + 1, so while it keeps up ``P`` is the slot of
 ``now``.
 
 A completion of a flow that is not linked inserts it at the head of a slot
-between ``P`` + 1 and ``P`` + 1,023, as given in Calendar unit, Next-send
-time, together with the cycle in which a completion chooses between insertion,
-merge and drop. A flow whose next-send time lies more than 1,023 slots ahead of
-``P`` goes into ``P`` + 1,023 with ``deferred`` = 1. This happens for a long
-gap or while the pointer lags. A completion of a linked flow merges:
+between ``P`` + 1 and ``P`` + 1,023, as given in Calendar unit, Next-send time,
+together with the cycle in which a completion chooses between insertion, merge
+and drop. A flow whose next-send time lies more than 1,023 slots ahead of ``P``
+goes into ``P`` + 1,023 with ``deferred`` = 1. This happens for a long gap or
+while the pointer lags. A completion of a linked flow merges, which writes
 ``pending`` + 1, the new next-send time and the new rate. At ``pending`` = 127
 it is dropped, and only the rate is written. A merge and a drop leave
 ``deferred`` as it is.
@@ -407,7 +406,7 @@ Sizing parameter and sizes
 the one parameter that moves the cell count without changing throughput. It is
 set to 8.
 
-The plan counted about 50,000 placed instances, 7,500 flip-flops and
+The first estimate was about 50,000 placed instances, 7,500 flip-flops and
 6,300 um2 of cells. The run ``place-02`` measured 7,565 flip-flops, 9,391 um2
 of cells and 81,689 placed instances, of which 6,396 are tap cells and 8,640
 inverters. The kit's flip-flops have only an inverted output, which adds about
@@ -462,8 +461,9 @@ was 4.49% on VDD and 7.62% on VSS. The macro grid now lays M5 straps of
 0.12 um at a 2.16 um pitch across each macro, from 1.02 um inside its west
 edge (the last lies 0.46 um inside the east edge of a 256x64 macro and
 0.74 um inside that of a 256x32 macro), with a cut at every strip they cross
-and a stack of four cuts a layer up to each M8 strap above them. On ``route-03``'s block this grid dropped 1.37% and 0.99%
-(``ir-01``); the drop of ``route-04`` is in the results of the README.
+and a stack of four cuts a layer up to each M8 strap above them. On the
+block of ``route-03`` this grid dropped 1.37% and 0.99% (``ir-01``). The drop
+of ``route-04`` is given in Foglia-CCP integration, Release figures.
 
 Clock trees and scan
 --------------------
@@ -1036,17 +1036,18 @@ Rate bypass
 
 The rate of a completion starts from the newest earlier completion of its flow.
 A predecessor at distance D is admitted in X' = X - D, and its rate is final in
-``div_rate`` from its own X' + 14. At distance 4 that is your X + 10, so the
-unit compares flows and selects the bypass rate in X + 10, against the side
-stage that each predecessor holds then, and registers the result. Because DIV
-never stalls, this takes the same value as a select in X + 11.
+``div_rate`` from its own X' + 14. At distance 4 that is X + 10 of the later
+completion, so the unit compares flows and selects the bypass rate in X + 10,
+against the side stage that each predecessor holds then, and registers the
+result. Because DIV never stalls, this takes the same value as a select in
+X + 11.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 30 22 30
 
    * - distance
-     - predecessor in your X + 10
+     - predecessor in X + 10
      - compared stage
      - source
    * - 4
@@ -1083,10 +1084,8 @@ Assertions
 ~~~~~~~~~~
 
 Every assertion is off while ``core_rst`` is asserted and is qualified by a
-valid bit, so unknown data after reset cannot fire it.
-Before the first reset reaches ``core_rst`` the valid bits are undefined, so a
-testbench that starts from random state must keep the assertions off until
-``core_rst`` has risen.
+valid bit, so unknown data after reset cannot fire it. The note on random
+start states in Intake unit, Assertions, applies here too.
 
 .. list-table::
    :header-rows: 1
@@ -1210,10 +1209,8 @@ Assertions
 ~~~~~~~~~~
 
 Both assertions are off while ``core_rst`` is asserted and are qualified by a
-valid bit.
-Before the first reset reaches ``core_rst`` the valid bits are undefined, so a
-testbench that starts from random state must keep the assertions off until
-``core_rst`` has risen.
+valid bit. The note on random start states in Intake unit, Assertions, applies
+here too.
 
 .. list-table::
    :header-rows: 1
@@ -1234,7 +1231,7 @@ release engine, the scrub, the release queue and the descriptor port. Every
 completion that is admitted owns an entry of a 21-entry table from its
 admission until its flow word is written back. The entry holds the flow word
 that the completion read and follows every later update of that flow, so the
-table is the ordered B port of the Foglia-CCP design specification. The
+table serves as the ordered port of set B. The
 release engine walks the slot chains in set C and set B at up to one flow a
 cycle, and it waits for the insertion path only when an insertion is still open
 in the slot that it is about to walk.
@@ -1244,8 +1241,8 @@ Completion timeline
 
 X is the admission cycle (phase 0). The unit keeps a frame pipeline of twelve
 positions that carry the entry index of each completion, and it advances on
-every phase-0 edge. The values of k are those of the design specification, and
-the unit's own registers are listed for each one.
+every phase-0 edge. The values of k are those of Pipeline, and the unit's own
+registers are listed for each one.
 
 .. list-table::
    :header-rows: 1
@@ -1309,7 +1306,7 @@ The unit reads no configuration field at a fixed k of a completion.
 registers unit gives only while the calendar is empty, and the active value
 resets to 4. The load also moves the pointer to the slot of now. The scrub
 reads ``cfg_scrub_shift`` in every cycle, and the registers unit changes it at
-M + 22 as the design specification requires.
+M + 22 (see Configuration).
 
 Next-send time
 ~~~~~~~~~~~~~~
@@ -1471,8 +1468,8 @@ their sum while the table and the release queue have room.
   most 2 edges. Its next read cannot be urgent within 15 cycles.
 
 So the walk waits at most 3 cycles in a row for a read, and at most 2k + 5
-cycles from the pointer's arrival to its first read. A wait for a
-free entry is not counted. It occurs only while admission waits too, and then
+cycles from the pointer's arrival to its first read. A wait for a free entry
+is not counted. It occurs only while admission waits too, and then
 the write-backs take every edge that the walk and the completion reads leave.
 
 In one bank of set B the completion read owns the phase-1 edges, so the walk
@@ -1530,12 +1527,11 @@ after the accepting edge.
      - descriptor register loaded
 
 Without an open insertion into the slot the release path is the same five
-cycles. Let T be
-the first cycle in which now lies in slot s. If slot s - 1 is drained by T,
-the pointer moves onto s on the edge that ends T, and the walk starts in
-T + 1. A slot whose walk issues its tail in the start cycle is drained in that
-cycle, so a slot with one flow lets the pointer move on at the end of T + 1,
-or at the end of the first cycle of s + 1 if that comes later.
+cycles. Let T be the first cycle in which now lies in slot s. If slot s - 1 is
+drained by T, the pointer moves onto s on the edge that ends T, and the walk
+starts in T + 1. A slot whose walk issues its tail in the start cycle is
+drained in that cycle, so a slot with one flow lets the pointer move on at the
+end of T + 1, or at the end of the first cycle of s + 1 if that comes later.
 
 A release clears the flag only. The count in the macro of an unlinked flow is
 never read, because the next insertion writes pending 1.
@@ -1543,8 +1539,8 @@ never read, because the next insertion writes pending 1.
 Scrub
 ~~~~~
 
-A visit starts every 2^cfg_scrub_shift cycles (a late visit is not lost,
-it is only delayed). The scrub reads the next flow in order 0 to 1,023 through
+A visit starts every 2^cfg_scrub_shift cycles, and a late visit is delayed,
+not lost. The scrub reads the next flow in order 0 to 1,023 through
 the same copy path as the walk. It then writes ``next_send`` = now if the held
 time is before now, and the write is also an update of every held word of the
 flow. The scrub's word takes every update of its flow, and the test is made on

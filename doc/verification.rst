@@ -15,7 +15,7 @@ Testbench
 ``clk`` runs at ``+period_ns``. ``axi_clk`` is toggled on every rising edge of
 ``clk``, so it rises on even core edges. The bench counts core cycles on the
 falling edge of ``clk``, so every process reads one cycle number throughout a
-rising edge. Inputs driven from tasks change 0.1 ns after an edge, and
+rising edge. Inputs driven from tasks change 0.1 ns after an edge.
 ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is 0 except in
 the last phase of ``reset_both``.
 
@@ -51,10 +51,10 @@ two cycles after the previous admission, or four cycles when both are of one
 flow (a hold). The room rule of the insertion queue can hold the intake back
 for a few cycles, which the ports do not show. Where a run drives that case,
 the model carries an interval of admission cycles and checks ``next_send``
-against the range it gives: 16 cycles from the steady phase of ``workload``
-on, in the backlog rounds of ``drop_scrub``, in ``reinsertion`` and in
-``entry_pressure``, and 64 in ``single_bank``. Every other admission is
-checked exactly.
+against the range it gives. The interval is 16 cycles from the steady phase
+of ``workload`` on, in the backlog rounds of ``drop_scrub``, in
+``reinsertion`` and in ``entry_pressure``, and 64 cycles in ``single_bank``.
+Every other admission is checked exactly.
 
 A flow's descriptors must split its undropped completions into consecutive
 groups in acceptance order. For each descriptor the bench checks:
@@ -114,9 +114,9 @@ specification, Reset, phase and sweep, and Resets), and the bench moves every
 ``axi_clk`` cycles earlier.
 
 A core reset resets the model and clears its counts on edge c + 4, and the
-traffic after it is checked once a new calibration has fixed the time base. An AXI reset returns the
-bench's copy of the registers to the reset values and leaves the model's
-active configuration.
+traffic after it is checked once a new calibration has fixed the time base.
+An AXI reset returns the bench's copy of the registers to the reset values and
+leaves the model's active configuration.
 
 The commit marker is taken at the first low ``cmp_ready`` after the commit
 write. Completions accepted before it use the old configuration at every
@@ -320,10 +320,10 @@ Runs
      - Every release, including the due time of its first segment, and every
        result and descriptor of the stall. For the saturated gap, one
        descriptor of 2 segments per flow within 3,000 cycles, whose
-       ``next_send`` the model gives exactly: 2^24 - 512 cycles after the
-       first time for 32,767, and ``now`` + 2^24 of the second completion for
-       the other three (the saturated gap of 2^24 - 1 added to a base 512
-       cycles ahead passes the clamp).
+       ``next_send`` the model gives exactly. It is 2^24 - 512 cycles after
+       the first time for 32,767, and ``now`` + 2^24 of the second
+       completion for the other three, because the saturated gap of 2^24 - 1
+       added to a base 512 cycles ahead passes the clamp.
    * - ``reinsertion``
      - Rates 100,000 to 200,000, slot width 2 cycles. Four rounds of 64 flows
        whose gaps (3,300 to 5,300 cycles) exceed the 2,048-cycle span, each
@@ -369,7 +369,7 @@ Runs
        paced phase no slot holds more than two flows, so every release must
        keep the late bound. Every result and descriptor, the counters.
    * - ``time_wrap``
-     - A bench-only deposit, which the hardware cannot do: right after the
+     - A bench-only deposit, which the hardware cannot do. Right after the
        memory clear the bench adds 2^26 - 2^14 to the core's time count
        (``now`` and its copy ``time_next`` in ``u_calendar``), so the 26-bit
        stored times wrap about 16,000 cycles later. Rates fixed at 100,000,
@@ -485,8 +485,9 @@ built with Verilator 5.046, assertions enabled and ``+verilator+seed+1``
 (``signoff run signoff/foglia_ccp.toml --only lock,design,bench -j 3``).
 ``time_wrap`` comes from the variant ``designs/foglia_ccp_wrap.json``
 (``-D variant=-wrap -D design=designs/foglia_ccp_wrap.json --only bench``) on
-the same RTL. The design check of that variant fails on the deposit. Cycles of a run in a list count from the end of the run before it
-and include its resets. Wall times are Verilator's, for each simulation. No
+the same RTL. The design check of that variant fails on the deposit. Cycles
+of a run in a list count from the end of the run before it and include its
+resets. Wall times are Verilator's, for each simulation. No
 assertion fired in any run.
 
 .. list-table::
@@ -615,7 +616,9 @@ written to an earlier statement of Foglia-CCP ports and registers, checked a
 late bound of 3 x 2^``slot_shift`` + 16 during the full single-bank load and
 failed with seeds 2 and 4 by 2 and 1 cycles. That document now gives no late
 bound while a slot holds more than two flows of one bank, so the check moved
-to the paced phase, where its condition holds. The admission interval of ``workload`` was added because a run on an
+to the paced phase, where its condition holds.
+
+The admission interval of ``workload`` was added because a run on an
 earlier state of the same change showed a completion held for one frame in
 the steady phase (the next-send times of later completions 2 cycles late),
 which the room rule of Foglia-CCP ports and registers, Completion port,
@@ -735,8 +738,8 @@ The check reports no figures for each module. The one branch not reached is
 the ``else`` arm of ``if (walk_wait != 6'd63) walk_wait <= walk_wait + 6'd1;``
 (``ccp_calendar.sv`` line 1382), the saturation of the walk's wait count at
 63. The assertion ``a_walk_wait`` holds the wait to 4 cycles in a row while
-the release queue has room, and no run reached the saturation otherwise. A coverage run on
-an earlier state of the change also missed a placement at or past the
+the release queue has room, and no run reached the saturation otherwise. A
+coverage run on an earlier state of the change also missed a placement at or past the
 pointer's limit, which the present RTL reaches.
 
 The earlier branches that runs were extended for are still reached:
@@ -946,8 +949,9 @@ bits, which cut the simulation of the stitched netlist from 11 minutes to
 under 4, and their random lengths leave no period that a reordered chain
 could match. From cycle L of a chain of L flip-flops on, ``scan_out`` must
 equal the input of L cycles earlier, inverted when the chain has an odd
-number of inversions. An unknown output counts as wrong. Each chain's line gives the bits checked and the cycle
-in which the marker came out, which is the chain's length as simulated.
+number of inversions. An unknown output counts as wrong. Each chain's line
+gives the bits checked and the cycle in which the marker came out, which is
+the chain's length as simulated.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -1090,9 +1094,9 @@ What is not covered
 - The late release bound is checked at slot widths of 4 and 16 cycles. At
   2-cycle slots under one completion every two cycles, releases were seen up
   to 42 cycles late, and at 1-cycle slots the release pointer fell further
-  behind even at one completion every eight cycles. The specification gives
-  the late bound only while the engine keeps up and gives no release rate for
-  these widths.
+  behind even at one completion every eight cycles. Foglia-CCP ports and
+  registers, Observable rules, gives the late bound only while the engine
+  keeps up and gives no release rate for these widths.
 - Commits are not made while completions are offered every cycle, because the
   marker is found from ``cmp_ready``.
 - The model gives a descriptor the rate of a completion dropped after its
