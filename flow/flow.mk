@@ -1,7 +1,8 @@
-# Foglia-CCP physical flow through placement
+# Foglia-CCP physical flow
 
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
+FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_LAYOUT_SETTINGS ?= flow/settings_layout.tcl
 FLOW_OVERRIDE ?=
@@ -31,7 +32,7 @@ flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid gplace place place-report place-image \
+.PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid gplace place place-report \
   flow-ci flow-ci-checks flow-ci-checks-func flow-ci-checks-shift check-floorplan check-floorplan-detects check-stitched check-stitched-detects flow-ci-detects FORCE
 FORCE:
 
@@ -114,7 +115,7 @@ $(FLOW_BUILD)/pdn.odb: $(flow_hash)/pdn.sha256
 pdn grid: $(FLOW_BUILD)/pdn.odb
 
 # Global placement and pins, with a legal copy for the CI checks
-$(flow_hash)/gplace.sha256: $(FLOW_BUILD)/pdn.odb $(flow_scripts)/gplace.tcl $(wildcard $(flow_scripts)/capture.tcl) \
+$(flow_hash)/gplace.sha256: $(FLOW_BUILD)/pdn.odb $(flow_scripts)/gplace.tcl \
   $(flow_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
@@ -233,18 +234,6 @@ $(eval $(call flow_report,cts,$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/reports/place_
 place-report: $(FLOW_BUILD)/reports/place_timing.txt
 
 cts-report: $(FLOW_BUILD)/reports/cts_timing.txt
-
-# Placement picture
-FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-
-$(flow_hash)/image.sha256: $(FLOW_BUILD)/place.odb $(flow_scripts)/image.tcl $(flow_scripts)/image.py $(flow_session) FORCE
-	$(flow_update_hash)
-
-$(FLOW_BUILD)/place.png: $(flow_hash)/image.sha256
-	$(call flow_openroad,image,$(FLOW_TIMEOUT_STAGE))
-	@$(flow_env) timeout $(FLOW_TIMEOUT_STAGE) $(FLOW_PYTHON) $(flow_scripts)/image.py
-
-place-image: $(FLOW_BUILD)/place.png
 
 # CI checks on the legal copy of the global placement
 # They run on every call, because a check that passed once proves nothing

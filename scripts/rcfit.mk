@@ -26,7 +26,7 @@ rcfit-force:
 # $(1) script, $(2) log, $(3) extra environment
 define rcfit_openroad
 	@echo "rcfit: $(1) started, log $(2)"
-	@$(rcfit_env) $(3) timeout $(RCFIT_TIMEOUT) openroad -no_init -exit $(rcfit_scripts)/$(1).tcl > $(2) 2>&1; \
+	@$(rcfit_env) $(3) timeout $(RCFIT_TIMEOUT) $(OPENROAD) -no_init -exit $(rcfit_scripts)/$(1).tcl > $(2) 2>&1; \
 	  status=$$?; grep -E '^$(1): ' $(2); \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "rcfit: $(1) failed with status $$status"; exit 1; fi
 endef
@@ -58,7 +58,7 @@ $(RCFIT_BUILD)/lengths/M7.spef: $(RCFIT_BUILD)/hash/lengths.sha256 $(RCFIT_BUILD
 rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef $(RCFIT_BUILD)/lengths/M7.spef
 	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --lengths $(RCFIT_BUILD)/lengths \
 	  --platform-rc $(RCFIT_PLATFORM_RC) --routed $(RCFIT_ROUTED) --grouted $(RCFIT_GROUTED) \
-	  --run "$(RCFIT_RUN)" --output flow/layer_rc.tcl --report $(RCFIT_BUILD)/fit.txt
+	  --run "$(RCFIT_RUN)" --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
 
 # Compare the global-route estimate with extraction on the worst paths
 # $(1) layer RC file, $(2) output folder

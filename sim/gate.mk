@@ -61,9 +61,11 @@ scan-sim-detects:
 	  SCAN_WORK=$(GATE_BUILD)/scan_broken > $(GATE_BUILD)/scan_broken.log 2>&1; status=$$?; \
 	  grep -E 'FAIL|pass$$' $(GATE_BUILD)/scan_broken.log; \
 	  if [ $$status -eq 0 ]; then echo "scan-sim-detects: scan-sim passed a broken netlist"; exit 1; fi; \
-	  for expected in 'scan_chains: FAIL chain 2: .*646 flip-flops in the netlist, 946 in the chain file' \
+	  length=$$($(PYTHON) -c "import json; print(len(json.load(open('$(GATE_CHAINS)'))['chains'][2]['cells']))"); \
+	  short=$$(( length - 300 )); \
+	  for expected in "scan_chains: FAIL chain 2: .*$$short flip-flops in the netlist, $$length in the chain file" \
 	    'scan_chains: FAIL chain 5: SI of .* is tied to a constant' \
-	    'scan-sim: FAIL chain 2: .*marker after 646 cycles' 'scan-sim: FAIL chain 5: .*marker never seen' \
+	    "scan-sim: FAIL chain 2: .*marker after $$short cycles" 'scan-sim: FAIL chain 5: .*marker never seen' \
 	    'scan-sim: chain 7: .*pass'; do \
 	    grep -q "$$expected" $(GATE_BUILD)/scan_broken.log || { echo "scan-sim-detects: missed '$$expected'"; exit 1; }; \
 	  done; echo "scan-sim-detects: scan-sim caught both broken chains"
