@@ -129,7 +129,7 @@ covers it.
        P + 1023 with ``deferred`` set, and the walk reinserts a deferred flow
        that is more than a slot from due, whatever its count. Fixed in the RTL
        after the first layout pass.
-     - ``slow_pending`` in the variant ``foglia_ccp-s1``
+     - ``slow_pending``, a run of the main testbench
    * - S2
      - high
      - A linked flow due at N while ``desc_ready`` is low for 50 ms (41.5
@@ -203,8 +203,9 @@ covers it.
        at most 3 cycles in a row for a read, and at most 2k + 5 cycles from the
        pointer's arrival with k open insertions into the slot (assertion
        ``a_walk_wait``). Fixed in the RTL after the first layout pass.
-     - ``single_bank`` (the completion period and the lateness that
-       Foglia-CCP ports and registers states for one bank)
+     - ``single_bank``, a run of the main testbench (the completion period
+       and the lateness that Foglia-CCP ports and registers states for one
+       bank)
    * - D7
      - low
      - The first design's port rule has every input go straight into a
@@ -303,6 +304,10 @@ covers it.
      - The global-route stage's margin of 30 ps was less than the estimate
        error that the RC check allows (5% of a path of about 1.17 ns), and
        ``route-04`` lost 33.6 ps there.
-     - Every margin is the measured loss of ``route-04`` with a quarter added,
-       or the bound of its cause where that is larger. Global route has 60 ps.
+     - Every margin is the larger measured loss of ``route-04`` and
+       ``route-05`` with a quarter added, or the bound of its cause where that
+       is larger (commit dd9ab02). The margins for the loss from each stage to
+       the next are 25 ps after synthesis, 195 ps after the floorplan, 90 ps
+       after placement, 75 ps after the clock tree and 60 ps after global
+       route.
      - ``make check-stage-margins`` on the sign-off run

@@ -234,11 +234,12 @@ flow write and a reinsertion from its decision until its write. Admission and
 the walk read both need two free entries beyond the pops that may become
 reinsertions. This is the rule for case D6 of the Foglia-CCP design review, as
 given in Foglia-CCP design specification, Calendar unit, Held flow words. The
-walk's bound of 4 cycles there rests on the 21 entries of the design against
-the 13 completions in flight at full load, which is beyond the size of this
-model. The model checks instead that the walk never waits for an entry in a
-cycle in which admission takes one, and the deadlock property shows that it
-never waits for ever.
+walk's bound of at most 3 cycles in a row for a read, or 2k + 5 cycles with
+k open insertions into the slot (Calendar unit, Release engine), rests on the
+21 entries of the design against the 13 completions in flight at full load,
+which is beyond the size of this model. The model checks instead that the
+walk never waits for an entry in a cycle in which admission takes one, and the
+deadlock property shows that it never waits for ever.
 
 The flow word also carries the deferred bit. Placement is abstracted too, so
 flow 0 is always placed beyond the span (deferred 1) and flow 1 within it, and
@@ -395,12 +396,9 @@ the flow, and the engine and the scrub on free edges only. It therefore checks
 the ordered-port merges and the predecessor rules, but not M1, M2, M6 and M9
 as the RTL does them.
 
-Two points follow from the schedule without a model. With one completion every
-two cycles into one set B bank, the completion read takes the phase-1 edge of
-every frame, so the walk reads at most one flow a frame in that bank. The
-list of hold conditions in Foglia-CCP ports and registers, Completion port,
-ends after the insertion queue item with a comma, and that item names a queue
-that the RTL does not have.
+One point follows from the schedule without a model. With one completion
+every two cycles into one set B bank, the completion read takes the phase-1
+edge of every frame, so the walk reads at most one flow a frame in that bank.
 
 Bench tests
 -----------
@@ -484,8 +482,9 @@ The testbench run ``+test=model_cases`` holds tests 1 to 7.
 Results
 -------
 
-The figures come from one run of ``make model MODEL_THREADS=2`` (build folder
-``build/h_model``) with the models as they are in this commit.
+The figures come from one run of ``make model MODEL_THREADS=2`` on the models
+of commit c8d6fd3, which recorded them and is the last commit to change the
+models.
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +622,6 @@ the older schedule described under Decisions, has no slot words and no set C
 accesses of the engine, places flows by flow number instead of by distance,
 has no urgent scrub, and counts a read that the port answers as a macro
 access. Neither model measures throughput or release time, so the walk's bound
-of 4 cycles (``a_walk_wait``) and the late release of a deferred flow's first
-segment are left to the testbench. Sizes beyond those given above were not
-run.
+of 3 cycles in a row, or 2k + 5 cycles with k open insertions
+(``a_walk_wait``), and the late release of a deferred flow's first segment
+are left to the testbench. Sizes beyond those given above were not run.

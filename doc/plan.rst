@@ -419,8 +419,8 @@ Floorplan
 
 The die is fixed at 211.248 x 152.280 um with the long side west to east, a
 core of 206.928 x 147.960 um (548 rows) inside a 2.16 um margin. The flow
-settings set this outline directly, so the utilization of cells, taps and
-macros at the start follows the netlist (53.87% for the netlist of the first
+settings set this outline directly, so the utilization of cells and macros
+at the start follows the netlist (53.87% for the netlist of the first
 full layout pass). The outline was first sized at the floorplan stage for 54%
 utilization at 1.4:1 from the area measured after synthesis, with a width of
 1.728 um plus a multiple of the 10.8 um M9 strap pitch. That width lets the
@@ -468,9 +468,11 @@ of ``route-04`` is given in Foglia-CCP integration, Release figures.
 Clock trees and scan
 --------------------
 
-``core_clk`` drives 7,335 flip-flops, 72 clock gates and the twelve macro
-clock pins. ``axi_clk`` drives the 230 flip-flops of the AXI side of the
-register unit. Pipeline registers are gated by stage through
+``core_clk`` drives the twelve macro clock pins and every flip-flop and clock
+gate outside the AXI side of the register unit, which ``axi_clk`` drives. The
+routed netlist of ``route-05`` (commit a332101) has 7,480 flip-flops and 74
+clock gates on ``core_clk``, and 230 flip-flops, 3 clock gates and the
+lock-up latch on ``axi_clk``. Pipeline registers are gated by stage through
 ``ccp_clock_gate``, whose test enable is ``scan_en``. The trees are built from
 LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, with the clock
 wires estimated on M5.
@@ -496,10 +498,13 @@ Every flip-flop is swapped for the kit's scan flip-flop after synthesis
 chains are stitched after the clock tree, so that neighbours in a chain share
 a leaf clock net wherever they can and the shift path from ``QN`` to ``SI``
 sees no skew. The leaves follow serpentine columns across the core, the
-registers of each leaf do too, and the order is cut into chains of 945 or 946
-flip-flops. The 230 ``axi_clk`` flip-flops come first, so exactly one chain
-passes from ``axi_clk`` to ``clk``, through one lock-up latch (``DLLx1``,
-clocked by the last ``axi_clk`` flip-flop's clock and open while it is low).
+registers of each leaf do too, and the order is cut into chains of equal
+length, 963 or 964 flip-flops in ``route-05``. The ``axi_clk``
+flip-flops come first, so exactly one chain passes from ``axi_clk`` to
+``clk``, through one lock-up latch (``DLLx1``, clocked by the last
+``axi_clk`` flip-flop's clock and open while it is low). The repair after
+stitching may resize it, and the routed netlist of ``route-05`` has
+``DLLx2`` in its place.
 No chain ends on a synchronizer's first stage. The chain list is written to
 ``build/flow/scan_chains.json`` for the scan shift simulation. Stitching
 after the tree cut the hold buffers of the post-tree repair from 5,061
@@ -1539,9 +1544,12 @@ never read, because the next insertion writes pending 1.
 Scrub
 ~~~~~
 
-A visit starts every 2^cfg_scrub_shift cycles, and a late visit is delayed,
-not lost. The scrub reads the next flow in order 0 to 1,023 through
-the same copy path as the walk. It then writes ``next_send`` = now if the held
+A visit is requested every 2^cfg_scrub_shift cycles, and one request is
+held while the previous visit still runs. A further request merges with the
+held one, so at short intervals two requests can be served by one visit. No
+flow is skipped, because each visit takes the next flow in order. The scrub
+reads the next flow in order 0 to 1,023 through the same copy path as the
+walk. It then writes ``next_send`` = now if the held
 time is before now, and the write is also an update of every held word of the
 flow. The scrub's word takes every update of its flow, and the test is made on
 that word in the cycle of the write, so a next-send time that NS wrote in

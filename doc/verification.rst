@@ -48,13 +48,13 @@ admitted in its accepting cycle and the other one cycle later, which gives the
 phase and the offset of the time count. Each later completion is admitted in
 the first phase-0 cycle that is at or after its accepting edge and at least
 two cycles after the previous admission, or four cycles when both are of one
-flow (a hold). The room rule of the insertion queue can hold the intake back
-for a few cycles, which the ports do not show. Where a run drives that case,
-the model carries an interval of admission cycles and checks ``next_send``
-against the range it gives. The interval is 16 cycles from the steady phase
-of ``workload`` on, in the backlog rounds of ``drop_scrub``, in
-``reinsertion`` and in ``entry_pressure``, and 64 cycles in ``single_bank``.
-Every other admission is checked exactly.
+flow (a hold). The room rule of the table of held flow words (``cal_room``)
+can hold the intake back for a few cycles, which the ports do not show. Where
+a run drives that case, the model carries an interval of admission cycles and
+checks ``next_send`` against the range it gives. The interval is 16 cycles
+from the steady phase of ``workload`` on, in the backlog rounds of
+``drop_scrub``, in ``reinsertion`` and in ``entry_pressure``, and 64 cycles in
+``single_bank``. Every other admission is checked exactly.
 
 A flow's descriptors must split its undropped completions into consecutive
 groups in acceptance order. For each descriptor the bench checks:
@@ -330,8 +330,8 @@ Runs
        round with 3,000 cycles of full load on flows 0 to 255. Every other
        slow flow takes a second completion 4 cycles after its first, a merge
        whose word is loaded before the insertion is placed. The slow flows
-       are deferred and reinserted in bursts, which back up the insertion
-       queue.
+       are deferred and reinserted in bursts, which fill the table of held
+       flow words.
      - Every result within the admission interval, every release against the
        early bound, the counters.
    * - ``entry_pressure``
@@ -479,16 +479,21 @@ completion failed at every distance (``model case 7: FAIL, 7 errors``), and
 Results
 -------
 
-These are the results of the sign-off command's bench check on the RTL with
-the S1, D6 and D7 changes as it stood in the work tree, not yet committed,
-built with Verilator 5.046, assertions enabled and ``+verilator+seed+1``
-(``signoff run signoff/foglia_ccp.toml --only lock,design,bench -j 3``).
+These are the results of the bench check in the CI run of commit a332101
+(``make test``), on the RTL with the S1, D6 and D7 changes of commit c8d6fd3,
+built with Verilator 5.046, assertions enabled and ``+verilator+seed+1``.
 ``time_wrap`` comes from the variant ``designs/foglia_ccp_wrap.json``
-(``-D variant=-wrap -D design=designs/foglia_ccp_wrap.json --only bench``) on
-the same RTL. The design check of that variant fails on the deposit. Cycles
-of a run in a list count from the end of the run before it and include its
-resets. Wall times are Verilator's, for each simulation. No
-assertion fired in any run.
+(``-D variant=-wrap -D design=designs/foglia_ccp_wrap.json --only bench``),
+which the same CI run checks on the same RTL. The design check of that
+variant fails on the deposit. The CI log gives the result of every run and
+the figures of the second table, ``single_bank_interval`` rounded to 2.96.
+The cycles, the wall times and the single-bank figures to four places come
+from an earlier run of the bench check on the same RTL and testbench, made
+in the work tree before the testbench was committed in e72a0fa (``signoff
+run signoff/foglia_ccp.toml --only lock,design,bench -j 3``). Cycles of a run
+in a list count from the end of the run before it and include its resets.
+Wall times are Verilator's, for each simulation. No assertion fired in any
+run.
 
 .. list-table::
    :header-rows: 1
@@ -737,10 +742,12 @@ the results above:
 The check reports no figures for each module. The one branch not reached is
 the ``else`` arm of ``if (walk_wait != 6'd63) walk_wait <= walk_wait + 6'd1;``
 (``ccp_calendar.sv`` line 1382), the saturation of the walk's wait count at
-63. The assertion ``a_walk_wait`` holds the wait to 4 cycles in a row while
-the release queue has room, and no run reached the saturation otherwise. A
-coverage run on an earlier state of the change also missed a placement at or past the
-pointer's limit, which the present RTL reaches.
+63. The assertion ``a_walk_wait`` holds the wait to at most 3 cycles in a
+row, or 2k + 5 cycles with k insertions into the slot still open, while the
+entry table and the release queue have room, and no run reached the
+saturation otherwise. A coverage run on an earlier state of the change also
+missed a placement at or past the pointer's limit, which the present RTL
+reaches.
 
 The earlier branches that runs were extended for are still reached:
 
@@ -798,9 +805,11 @@ OpenROAD runs with two threads (``CHECK_THREADS``) and one session at a time.
        standard cells.
      - ``slvt_limit`` in the flow settings
    * - ``check-utilization``
-     - Cells, taps and macros cover 54% of the core area, within one point,
-       in the floorplan database, and at most ``utilization_end_limit`` in
-       the final database.
+     - Standard cells and macros cover 54% of the core area, within one
+       point, in the floorplan database (``CHECK_START``, which holds no tap
+       cells yet). Cells, taps and macros cover at most
+       ``utilization_end_limit`` in the final database. Fill and decap cells
+       are left out of both.
      - Foglia-CCP design specification, Floorplan, and the flow settings
    * - ``check-instances``
      - The placed instances are within 15% of 82,000 and below the
@@ -989,12 +998,18 @@ first in which it is high.
 Gate-level results
 ~~~~~~~~~~~~~~~~~~
 
-The final netlist did not exist yet when these runs were made, so
-``GATE_NETLIST`` named three earlier netlists of the flow: the synthesized
-one, the stitched one, and one written with ``write_verilog`` from the
-clock-tree database, which has the clock buffers and the buffers added by
-repair. Times are wall times of the make target on the shared machine, with
-Icarus Verilog 13.0.
+These runs were made on netlists of ``route-01`` (commit 14c44df, the RTL
+before commit c8d6fd3), whose chains were stitched before the clock tree.
+That run made no final netlist, so ``GATE_NETLIST`` named three earlier
+netlists of the flow: the synthesized one, the stitched one, and one written
+with ``write_verilog`` from the clock-tree database, which has the clock
+buffers and the buffers added by repair. Times are wall times of the make
+target on the shared machine, with Icarus Verilog 13.0.
+
+The final netlist of ``route-04``, also of the RTL before commit c8d6fd3,
+passed ``scan-sim`` (8 chains of 945 flip-flops) and ``xsim`` in
+``rebuild-01``. No gate-level simulation of a netlist of the current RTL is
+recorded here yet.
 
 .. list-table::
    :header-rows: 1
