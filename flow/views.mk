@@ -170,3 +170,83 @@ $(FLOW_BUILD)/reports/route_timing.txt: $(flow_hash)/report_route.sha256
 
 .PHONY: route-report
 route-report: $(FLOW_BUILD)/reports/route_timing.txt
+
+# Compare the timing models with the block's own port timing
+# Each corner times the routed block in OpenROAD and then its model alone in
+# OpenSTA, one session each, on the SDC the models were written with. With
+# the derates taken out of both frames, route-05's FF model matched the block
+# within 0.01 ps on every input row and within +0.83 ps on every output
+# setup row, which is the load interpolation of its tables. A model that is
+# optimistic on hold hides hold misses at the top, so that limit is kept near
+# this noise. Pessimism only costs the top some margin.
+VIEWS_COMPARE_STA ?= sta
+VIEWS_COMPARE_SETUP_LIMIT ?= 5 20
+VIEWS_COMPARE_HOLD_LIMIT ?= 2 10
+views_compare_dir := $(VIEWS_BUILD)/compare
+views_compare_tests := $(VIEWS_BUILD)/tests/compare
+
+.PHONY: views-compare views-compare-detects
+
+# Time one side in a session of its own
+# $(1) corner, $(2) block or model, $(3) output table, $(4) log name, $(5) model
+define views_compare_session
+log=$(views_logs)/$(4).log; rm -f $(3); \
+echo "views: compare $(1), $(2) session, log $$log"; \
+$(views_env) VIEWS_MODEL_SDC=$(VIEWS_CHECK_DIR)/foglia_ccp_func_model.sdc VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+  VIEWS_CORNER=$(1) VIEWS_COMPARE_SIDE=$(2) VIEWS_COMPARE_OUT=$(3) VIEWS_COMPARE_LIB=$(5) timeout $(VIEWS_TIMEOUT) \
+  $(if $(filter block,$(2)),$(OPENROAD),$(VIEWS_COMPARE_STA)) -no_init -exit $(flow_scripts)/views_compare.tcl > $$log 2>&1; \
+  code=$$?; grep -E '^views_compare: ' $$log; \
+  grep -E '^(\[WARNING|\[ERROR|Warning|Error)' $$log | sort | uniq -c | sed "s/^ */views: $(4) /"; \
+  if [ $$code -ne 0 ]; then tail -n 5 $$log; echo "views_compare: FAIL $(1) $(2) session stopped with status $$code"; status=1; fi
+endef
+
+# $(1) corner, $(2) folder, $(3) model name, $(4) more arguments
+define views_compare_ports
+$(PYTHON) $(flow_scripts)/views_compare.py --corner $(1) --block $(2)/block_$(1).txt --model $(2)/model_$(3).txt \
+  --table $(2)/ports_$(3).txt --setup-limit $(VIEWS_COMPARE_SETUP_LIMIT) --hold-limit $(VIEWS_COMPARE_HOLD_LIMIT) $(4)
+endef
+
+views-compare:
+	@mkdir -p $(views_logs) $(views_compare_dir)
+	@echo "views: comparing the models in $(VIEWS_CHECK_DIR) with $(VIEWS_DB)"
+	@hashes=$$(sha256sum $(VIEWS_DB) $(VIEWS_CHECK_DIR)/foglia_ccp_func_model.sdc $(views_corners:%=$(VIEWS_CHECK_DIR)/foglia_ccp_%.spef) \
+	  $(views_corners:%=$(VIEWS_CHECK_DIR)/foglia_ccp_%.lib)) || { echo "views: views-compare is missing an input"; exit 1; }; \
+	  echo "$$hashes" | sed 's/^/views: /'
+	@status=0; for corner in $(views_corners); do \
+	  $(call views_compare_session,$$corner,block,$(views_compare_dir)/block_$$corner.txt,compare_block_$$corner); \
+	  $(call views_compare_session,$$corner,model,$(views_compare_dir)/model_$$corner.txt,compare_model_$$corner,$(VIEWS_CHECK_DIR)/foglia_ccp_$$corner.lib); \
+	  $(call views_compare_ports,$$corner,$(views_compare_dir),$$corner) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views: views-compare failed, tables in $(views_compare_dir)"; exit 1; fi; \
+	echo "views: every model in $(VIEWS_CHECK_DIR) within the limits, tables in $(views_compare_dir)"
+
+# Show that views-compare fails on a damaged FF model
+# The whole model is compared first, because the damage must show as a
+# move against it and not only as a failure.
+views-compare-detects:
+	@mkdir -p $(views_logs) $(views_compare_tests)
+	@dir=$(views_compare_tests); lib=$(VIEWS_CHECK_DIR)/foglia_ccp_FF.lib; status=0; \
+	  $(PYTHON) tests/cases/lib_shifted.py $$lib $$dir/foglia_ccp_FF_shifted.lib --hold-shift -20 || exit 1; \
+	  $(PYTHON) tests/cases/lib_shifted.py $$lib $$dir/foglia_ccp_FF_dropped.lib --drop-pin cmp_valid || exit 1; \
+	  $(call views_compare_session,FF,block,$$dir/block_FF.txt,detects_block_FF); \
+	  $(call views_compare_session,FF,model,$$dir/model_FF.txt,detects_model_FF,$$lib); \
+	  $(call views_compare_session,FF,model,$$dir/model_shifted.txt,detects_model_shifted,$$dir/foglia_ccp_FF_shifted.lib); \
+	  $(call views_compare_session,FF,model,$$dir/model_dropped.txt,detects_model_dropped,$$dir/foglia_ccp_FF_dropped.lib); \
+	  head -c 30000 $$dir/block_FF.txt > $$dir/block_cut.txt; \
+	  [ $$status -eq 0 ] || { echo "views: views-compare-detects could not time the cases"; exit 1; }; \
+	  $(call views_compare_ports,FF,$$dir,FF) > $$dir/whole.log; \
+	  grep -q 'FAIL FF unreadable' $$dir/whole.log && { cat $$dir/whole.log; exit 1; }; \
+	  $(call views_compare_ports,FF,$$dir,shifted,--baseline $$dir/ports_FF.txt --hold-shift -20) > $$dir/shifted.log; \
+	  shifted=$$?; grep -E '^views_compare: FF (setup|hold):|rows moved' $$dir/shifted.log; \
+	  $(call views_compare_ports,FF,$$dir,dropped) > $$dir/dropped.log; dropped=$$?; \
+	  grep -E 'FAIL FF port' $$dir/dropped.log; \
+	  $(PYTHON) $(flow_scripts)/views_compare.py --corner FF --block $$dir/block_cut.txt --model $$dir/model_FF.txt \
+	    --table $$dir/ports_cut.txt --setup-limit $(VIEWS_COMPARE_SETUP_LIMIT) --hold-limit $(VIEWS_COMPARE_HOLD_LIMIT) > $$dir/cut.log; \
+	  cut=$$?; grep -E 'FAIL FF unreadable' $$dir/cut.log; \
+	  [ $$shifted -ne 0 ] && grep -q -E 'FF [1-9][0-9]* input hold rows moved by \+20.00 ps against the whole model, 0 rows otherwise' $$dir/shifted.log \
+	    || { echo "views: views-compare missed the hold arcs lowered by 20 ps"; status=1; }; \
+	  [ $$dropped -ne 0 ] && grep -q 'FAIL FF port cmp_valid is missing from the model' $$dir/dropped.log \
+	    || { echo "views: views-compare missed the model without cmp_valid"; status=1; }; \
+	  [ $$cut -ne 0 ] && grep -q 'FAIL FF unreadable: .*block_cut.txt' $$dir/cut.log \
+	    || { echo "views: views-compare read a cut block table"; status=1; }; \
+	  [ $$status -eq 0 ] && echo "views: views-compare caught every damaged case"
