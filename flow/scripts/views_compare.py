@@ -21,14 +21,16 @@ def read_frame(path, side, corner):
         raise Unreadable(f"{path}: {error.strerror}")
     if not lines or lines[0].split() != ["frame", side, corner]:
         raise Unreadable(f"{path}: no 'frame {side} {corner}' header")
-    ports, rows, empty = {}, {}, set()
+    ports, rows, empty, clocks = {}, {}, set(), {}
     count = None
     for number, line in enumerate(lines[1:], 2):
         words = line.split()
         where = f"{path} line {number}"
         if count is not None:
             raise Unreadable(f"{where}: text after the end line")
-        if words[:1] == ["port"] and len(words) == 4 and words[2] in ("input", "output") \
+        if words[:1] == ["clock"] and len(words) == 3 and words[1] not in clocks:
+            clocks[words[1]] = words[2]
+        elif words[:1] == ["port"] and len(words) == 4 and words[2] in ("input", "output") \
                 and words[3] in ("clock", "data"):
             ports[words[1]] = (words[2], words[3])
         elif words[:1] == ["none"] and len(words) == 4 and words[2] in CHECKS and words[3] in EDGES:
@@ -53,6 +55,12 @@ def read_frame(path, side, corner):
     if count != len(rows):
         raise Unreadable(f"{path}: {len(rows)} rows, the end line gives {count}")
 
+    if not clocks:
+        raise Unreadable(f"{path}: no clock line")
+    for clock, source in clocks.items():
+        if ports.get(source, (None, None))[1] != "clock":
+            raise Unreadable(f"{path}: clock {clock} comes from {source}, which is no clock port")
+
     # Every data port needs a row or an explicit none for each check and edge
     for (port, check, edge, _clock) in rows:
         if port not in ports or ports[port][1] != "data":
@@ -63,7 +71,7 @@ def read_frame(path, side, corner):
                 found = any(key[:3] == (port, check, edge) for key in rows)
                 if kind == "data" and found == ((port, check, edge) in empty):
                     raise Unreadable(f"{path}: {port} {check} {edge} needs either rows or none")
-    return ports, rows, empty
+    return ports, rows, empty, clocks
 
 
 def frame_shift(port, direction, check, block, model):
@@ -94,8 +102,15 @@ def frame_shift(port, direction, check, block, model):
     raise Unreadable(f"{port} setup: the bound is {block_bound:.2f} ps in the block and {bound:.2f} ps in the model")
 
 
-def compare(block_ports, block_rows, block_empty, model_ports, model_rows, model_empty, limits):
+def compare(block_frame, model_frame, limits, exempt=None):
+    """Rows of both frames side by side. Output rows of the exempt check are kept out of the limits."""
+    block_ports, block_rows, block_empty, block_clocks = block_frame
+    model_ports, model_rows, model_empty, model_clocks = model_frame
     problems, table, untimed = [], [], []
+    for clock in sorted(set(block_clocks) | set(model_clocks)):
+        if block_clocks.get(clock) != model_clocks.get(clock):
+            problems.append(f"clock {clock} comes from {block_clocks.get(clock, 'nothing')} in the block, "
+                            f"from {model_clocks.get(clock, 'nothing')} in the model")
     for port in sorted(set(block_ports) | set(model_ports)):
         if port not in model_ports:
             problems.append(f"port {port} is missing from the model")
@@ -131,24 +146,34 @@ def compare(block_ports, block_rows, block_empty, model_ports, model_rows, model
             continue
         difference = model["slack"] + shift - block["slack"]
         optimistic, pessimistic = limits[check]
-        over = difference > optimistic or difference < -pessimistic
-        table.append(dict(port=port, check=check, edge=edge, clock=clock, block=block["slack"],
-                          model=model["slack"], shift=shift, difference=difference, over=over,
-                          note=note, far=block["far"]))
+        beyond = difference > optimistic or difference < -pessimistic
+        direction = block_ports[port][0]
+
+        # Exempt the output check that the model's arcs are not fitted to
+        # An output edge has one arc, from the late path, for both checks, so
+        # the other check keeps the early and late gap of the block's paths.
+        exempted = direction == "output" and check == exempt
+        table.append(dict(port=port, direction=direction, check=check, edge=edge, clock=clock,
+                          block=block["slack"], model=model["slack"], shift=shift, difference=difference,
+                          beyond=beyond, over=beyond and not exempted, exempt=exempted, note=note,
+                          far=block["far"]))
     return problems, table, untimed
 
 
-def write_table(path, corner, table, untimed, limits):
+def write_table(path, corner, table, untimed, limits, exempt):
     with open(path, "w") as handle:
         handle.write(f"# Port slacks of foglia_ccp and of its {corner} model, in ps\n")
         handle.write("# shift: the reference latency that the model frame lacks, added to the model's slack\n")
         handle.write("# difference: model slack plus shift less block slack, positive where the model is optimistic\n")
         for check in CHECKS:
             handle.write(f"# {check} limit: +{limits[check][0]} ps optimistic, -{limits[check][1]} ps pessimistic\n")
+        if exempt:
+            handle.write(f"# exempt: output {exempt} rows, since the {corner} model's output arcs are fitted "
+                         f"to the other check\n")
         handle.write(f"{'port':<16} {'clock':<9} {'check':<5} {'edge':<4} {'block':>9} {'model':>9} "
                      f"{'shift':>8} {'difference':>10}  verdict  block path\n")
         for row in table:
-            verdict = "OVER" if row["over"] else "ok"
+            verdict = "exempt" if row["exempt"] else "OVER" if row["over"] else "ok"
             extra = f" ({row['note']})" if row["note"] else ""
             handle.write(f"{row['port']:<16} {row['clock']:<9} {row['check']:<5} {row['edge']:<4} "
                          f"{row['block']:9.2f} {row['model']:9.2f} {row['shift']:8.2f} "
@@ -160,7 +185,7 @@ def write_table(path, corner, table, untimed, limits):
 
 def summarize(corner, table, limits):
     for check in CHECKS:
-        rows = [row for row in table if row["check"] == check]
+        rows = [row for row in table if row["check"] == check and not row["exempt"]]
         if not rows:
             print(f"views_compare: FAIL {corner} {check}: no port timed")
             continue
@@ -175,6 +200,38 @@ def summarize(corner, table, limits):
         print(f"views_compare: {corner} {check}: {ports} ports, worst {worst['difference']:+.2f} ps at "
               f"{worst['port']} {worst['edge']} {worst['clock']}, mean {mean:+.2f} ps, "
               f"range {low:+.2f} to {high:+.2f} ps, {over} rows over +{optimistic}/-{pessimistic} ps")
+
+
+def summarize_exempt(corner, table, limits, exempt):
+    rows = [row for row in table if row["exempt"]]
+    fitted = "setup" if exempt == "hold" else "hold"
+    if not rows:
+        print(f"views_compare: FAIL {corner} EXCEPTION output {exempt}: no row to exempt")
+        return False
+    worst = max(rows, key=lambda row: abs(row["difference"]))
+    optimistic, pessimistic = limits[exempt]
+    print(f"views_compare: {corner} EXCEPTION output {exempt}: {len(rows)} rows not judged, the {corner} "
+          f"model's output arcs are fitted to {fitted}; worst {worst['difference']:+.2f} ps at {worst['port']} "
+          f"{worst['edge']} {worst['clock']}, {sum(row['beyond'] for row in rows)} rows beyond "
+          f"+{optimistic}/-{pessimistic} ps")
+    return True
+
+
+def output_checks(words):
+    """Corner to the check that its model's output arcs are fitted to, from CORNER=CHECK words."""
+    checks = {}
+    for word in words:
+        corner, _, check = word.partition("=")
+        if not corner or check not in CHECKS or corner in checks:
+            raise SystemExit(f"views_compare: '{word}' names no corner and check")
+        checks[corner] = check
+    return checks
+
+
+def exempt_check(corner, words):
+    """The output check that is left out of the limits at this corner, or None."""
+    fitted = output_checks(words).get(corner)
+    return None if fitted is None else "hold" if fitted == "setup" else "setup"
 
 
 def check_baseline(path, table, ports, hold_shift):
@@ -213,23 +270,28 @@ def main():
     parser.add_argument("--hold-limit", type=float, nargs=2, required=True, metavar=("OPTIMISTIC", "PESSIMISTIC"))
     parser.add_argument("--baseline", help="table of the whole model, when this one is damaged")
     parser.add_argument("--hold-shift", type=float, default=0.0, help="ps added to the damaged model's hold arcs")
+    parser.add_argument("--output-checks", nargs="*", default=[], metavar="CORNER=CHECK",
+                        help="check that each corner's output arcs are fitted to; the other one is exempt")
     arguments = parser.parse_args()
     limits = dict(setup=arguments.setup_limit, hold=arguments.hold_limit)
+    exempt = exempt_check(arguments.corner, arguments.output_checks)
 
     try:
-        block_ports, block_rows, block_empty = read_frame(arguments.block, "block", arguments.corner)
-        model_ports, model_rows, model_empty = read_frame(arguments.model, "model", arguments.corner)
+        block = read_frame(arguments.block, "block", arguments.corner)
+        model = read_frame(arguments.model, "model", arguments.corner)
     except Unreadable as error:
         print(f"views_compare: FAIL {arguments.corner} unreadable: {error}")
         return 1
-    problems, table, untimed = compare(block_ports, block_rows, block_empty, model_ports, model_rows,
-                                       model_empty, limits)
-    write_table(arguments.table, arguments.corner, table, untimed, limits)
+    block_ports = block[0]
+    problems, table, untimed = compare(block, model, limits, exempt)
+    write_table(arguments.table, arguments.corner, table, untimed, limits, exempt)
     print(f"views_compare: {arguments.corner} table {arguments.table}, {len(table)} rows compared, "
           f"{len(untimed)} with no path or a clock")
     for problem in problems:
         print(f"views_compare: FAIL {arguments.corner} {problem}")
     summarize(arguments.corner, table, limits)
+    if exempt and not summarize_exempt(arguments.corner, table, limits, exempt):
+        problems.append("exception")
     over = sorted((row for row in table if row["over"]), key=lambda row: -abs(row["difference"]))
     for row in over[:5]:
         print(f"views_compare: FAIL {arguments.corner} {row['check']} {row['port']} {row['edge']} "
@@ -248,10 +310,11 @@ def main():
             problems.append("baseline")
 
     for check in CHECKS:
-        if not any(row["check"] == check for row in table):
+        if not any(row["check"] == check and not row["exempt"] for row in table):
             problems.append(f"no {check} row")
     failed = bool(problems) or any(row["over"] for row in table)
-    print(f"views_compare: {arguments.corner} {'FAIL' if failed else 'PASS'}")
+    print(f"views_compare: {arguments.corner} {'FAIL' if failed else 'PASS'}"
+          f"{f', output {exempt} rows exempt' if exempt else ''}")
     return 1 if failed else 0
 
 

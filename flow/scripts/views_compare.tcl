@@ -84,9 +84,11 @@ if {$side eq "block"} {
 
 # Name the clock ports
 set clock_ports {}
+set clock_lines {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
+    lappend clock_lines "clock [get_name $clock] [get_full_name $source]"
   }
 }
 
@@ -99,6 +101,7 @@ proc ui {time} { format %.4f [sta::time_sta_ui $time] }
 
 set channel [open $out.new w]
 puts $channel "frame $side $corner"
+puts $channel [join $clock_lines \n]
 set rows 0
 dict for {name direction} $ports {
   set kind [expr {$name in $clock_ports ? "clock" : "data"}]

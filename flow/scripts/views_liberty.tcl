@@ -19,7 +19,10 @@ foreach clock {core_clk axi_clk} {
 }
 
 # Write the model
-set lib [file join $out foglia_ccp_$corner.lib]
+# The delivered model is corrected from this one against the block's own
+# port timing.
+file mkdir [file join $out raw]
+set lib [file join $out raw foglia_ccp_$corner.lib]
 write_timing_model -library_name foglia_ccp_$corner -cell_name $top $lib.written
 set channel [open $lib.written]
 set text [read $channel]
