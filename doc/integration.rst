@@ -101,9 +101,17 @@ was therefore closed with the two rising edges aligned at ``clk`` and
 between the pins. Inside the block the two trees are matched at their
 registers, and the flow holds the offset between their mean insertion delays
 within 20 ps either way at SS and at FF. The insertion delays and the offset
-of this release are in Release figures. Build your clock trees so that the
-two rising edges reach the two pins together, and time the skew that is left
-between them in the paths between the clocks, with the block timed flat.
+of this release are in Release figures.
+
+Build your clock trees so that the two rising edges reach the two pins
+together. ``make clock-window`` times the routed block at each corner and
+turns the worst setup and hold slack of the paths between the two clocks into
+the skew that the pins can take. With ``axi_clk`` arriving later than ``clk``,
+the paths into ``axi_clk`` gain setup slack and lose hold slack, and the paths
+into ``core_clk`` do the reverse. The window is narrowest at FF, where the
+hold slack of both directions is smallest. The window of this release is in
+Release figures. Keep the skew that your trees leave between the pins inside
+it at every corner, and time it flat in the paths between the clocks.
 
 Each timing session of the block prints this warning::
 
@@ -439,20 +447,57 @@ block, not its port budgets. Output arcs are tables over the load on the pin,
 and each input pin carries the capacitance of the wire and the buffer behind
 it.
 
-The models were written in a session with the derates of the block loaded
-(5% on cells and nets, 10% on the memories). Whether ``write_timing_model``
-carries them into the arcs was not checked. Put your derate on the
-``foglia_ccp`` cell as on any other, and do not count on that of the block.
+Each model is written by ``write_timing_model`` and then corrected against
+the block itself. ``write_timing_model`` leaves ``set_timing_derate`` out of
+every arc, so its raw setup and hold arcs lack the 5% OCV of the block's own
+paths, and it gives each output edge a single arc from the late path, which
+is optimistic for hold. The views step therefore times the routed block and
+the raw model alone in the same frame, one corner a session, and adds the
+difference of each port, clock, check and edge to the matching table of the
+model. The raw models are kept in ``build/views/raw``.
 
-No step of the flow compares the port timing of a model with the timing of
-the same ports in the block itself. ``views-check`` reads each model back,
-compares its pins with the abstract and counts its arcs by kind, and does
-nothing more. Until such a comparison exists, use the models for planning
-and close the paths between the block and its neighbours flat, with
-``foglia_ccp.v``, the SPEF files and the SDC of each mode. Time hold at FF
-flat with your clock tree too, because the hold margin of the block is
-smallest there and your clock buffer drives ``clk`` with another slew than
-the ``BUFx8_ASAP7_75t_L`` that the block was closed with.
+An output pin has one clock-to-output arc for both checks, so it can be
+exact for one of them only. The SS and TT models are fitted for setup and the
+FF model for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - use it for
+     - exact at the ports
+     - optimistic at the outputs
+   * - ``foglia_ccp_SS.lib``
+     - setup (late analysis)
+     - input setup and hold, output setup
+     - hold
+   * - ``foglia_ccp_TT.lib``
+     - typical setup figures
+     - input setup and hold, output setup
+     - hold
+   * - ``foglia_ccp_FF.lib``
+     - hold (early analysis)
+     - input setup and hold, output hold
+     - setup
+
+Read the SS model for late and the FF model for early analysis. If you time
+hold with the SS or TT model, add the output hold difference given in Release
+figures as a margin at the output pins, or time those paths flat.
+``make views-compare`` repeats the comparison on the delivered models and
+fails if an input row, or the fitted check of an output row, is more than
+2 ps optimistic on hold or 5 ps on setup, or if a port is missing from either
+side. The other output check is printed as an exception with its worst
+difference. ``make views-compare-detects`` shows that the comparison fails on
+a model with hold arcs lowered by 20 ps, with output arcs made 20 ps later,
+without a pin, and on a cut table.
+
+The correction is exact at the conditions that the block was closed with
+(a ``BUFx4_ASAP7_75t_L`` driving each input, a ``BUFx8_ASAP7_75t_L`` on each
+clock port and 5 fF on each output). Away from them each offset stays as it
+was measured while the raw tables follow the slew and the load. Put your own
+derate on the ``foglia_ccp`` cell as on any other. Where the hold margin at
+FF is small, time those paths flat with your clock tree, because your clock
+buffer drives ``clk`` with another slew than the block was closed with.
 
 Release figures
 ---------------
