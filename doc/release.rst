@@ -67,7 +67,11 @@ given in Foglia-CCP integration, Hand-off views.
      - timing models
      - ``flow/scripts/views_liberty.tcl`` with ``VIEWS_CORNER`` set, one
        session for each corner, on the model constraints and the SPEF of the
-       corner
+       corner, writes the raw model into ``build/views/raw``.
+       ``flow/scripts/views_compare.tcl`` then times the block (OpenROAD) and
+       the raw model (OpenSTA) in sessions of their own, and
+       ``flow/scripts/views_correct.py`` adds each port's difference to its
+       tables
    * - ``foglia_ccp_func.sdc``, ``foglia_ccp_shift.sdc``
      - constraints
      - ``flow/scripts/views_sdc.tcl`` with ``VIEWS_MODE`` set, on the SS
@@ -76,6 +80,9 @@ given in Foglia-CCP integration, Hand-off views.
 ``make views-check`` reads the views back with
 ``flow/scripts/views_check.tcl`` and builds nothing, and
 ``make views-check-detects`` shows that it fails on damaged copies.
+``make views-compare`` holds the delivered models to the block's own port
+timing, and ``make clock-window`` gives the skew that the two clock pins can
+take. Both run in ``make signoff``.
 
 Tools
 ~~~~~
@@ -103,8 +110,9 @@ Reruns and restarts do not cover them.
    * - OpenSTA
      - 3.1.0
      - ``sta::version`` in an OpenROAD session, and ``sta -version`` of the
-       separate ``sta`` command, which the flow does not call
-     - timing inside OpenROAD
+       separate ``sta`` command
+     - timing inside OpenROAD, and the ``sta`` command times the raw models
+       in ``make views`` and ``make views-compare``
    * - Yosys
      - 0.69+post (git sha1 v0.69)
      - ``yosys -V``. ``read_slang`` is built in, since ``help read_slang``
