@@ -335,3 +335,10 @@ views-compare-detects:
 	    $$dir/correct_unmatched.log || { echo "views: views-correct left the hold arc of cmp_valid unmatched"; status=1; }; \
 	  ls $$dir/foglia_ccp_FF_corrected_*.lib 2>/dev/null && { echo "views: views-correct wrote a model it failed"; status=1; }; \
 	  [ $$status -eq 0 ] && echo "views: views-compare and views-correct caught every damaged case"
+
+# Pin map of the abstract, the source of the integration guide's picture
+$(VIEWS_BUILD)/pins.png: $(VIEWS_BUILD)/foglia_ccp.lef $(flow_scripts)/pin_map.py
+	@$(flow_env) VIEWS_BUILD=$(VIEWS_BUILD) timeout $(VIEWS_TIMEOUT) $(FLOW_PYTHON) $(flow_scripts)/pin_map.py $@
+
+.PHONY: pin-map
+pin-map: $(VIEWS_BUILD)/pins.png
