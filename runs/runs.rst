@@ -100,6 +100,15 @@ did not produce the figure.
      - 0 after 8 passes
      - 56.7%
      - 211.248 x 152.280
+   * - ``route-06``
+     - detailed route (28 violations), stopped in the repair stage
+     - +66.7 (global route)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - 28 after 8 passes
+     - 56.7%
+     - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
      - +157.1 (+153.2 without)
@@ -111,5 +120,5 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-05.rst, rcfit-01.rst to rcfit-04.rst, rtl-01.rst,
+route-01.rst to route-06.rst, rcfit-01.rst to rcfit-05.rst, rtl-01.rst,
 ir-01.rst and rebuild-01.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
