@@ -505,8 +505,9 @@ Release figures
 The figures below are those of ``route-04`` and its sign-off run
 ``signoff-04``, which ``rebuild-01`` (``signoff-05``) reproduced to the bit.
 That block was built from the RTL before commit c8d6fd3, which fixed S1 and
-D6 and registered ``desc_ready``, and the figures of the current RTL will
-replace them. All timing, power and IR figures rest on the single,
+D6 and registered ``desc_ready``. The blocks of the current RTL
+(``route-05`` and ``route-06``) have not finished a sign-off run, and their
+figures will replace these. All timing, power and IR figures rest on the single,
 typical-only Liberty view of the SRAMs and are estimates. Times are
 extracted, with 5% OCV.
 
@@ -585,6 +586,12 @@ Known limits
   in each draw.
 - One set of extraction rules serves all three corners, and the three SPEF
   files hold the same parasitics.
-- No step compares the port timing of the models with the timing of the
-  block itself, and the skew between ``clk`` and ``axi_clk`` that the paths
-  between the clocks can take at the top was not measured.
+- The SS and TT models are optimistic for hold at the outputs, and the FF
+  model for setup there, because an output has one clock-to-output arc
+  (Timing the block at the top). On the views of ``route-05`` the
+  difference was up to 22.0 ps in the SS model, 15.9 ps in the TT model and
+  12.7 ps in the FF model.
+- The model correction and the skew window were measured on ``route-05``,
+  whose block was not signed off. On that block ``axi_clk`` may arrive from
+  -73.8 to +37.6 ps after ``clk`` at SS, -45.3 to +24.4 ps at TT and -23.1 to
+  +15.6 ps at FF (``make clock-window``).
