@@ -898,6 +898,20 @@ check fails with the expected reason:
        then reports with a malformed setup line
      - the synthesis loss, then the unparsed line
 
+Two more targets judge the hand-off views against the routed block.
+``make views-compare`` times the block and each delivered timing model in the
+same frame, one corner a session, and fails if an input, or the check that an
+output's arc is fitted for, is more than 2 ps optimistic on hold or 5 ps on
+setup, if a port is missing from either side, or if a table cannot be read.
+``make views-compare-detects`` passes only where it fails on a model with its
+hold arcs lowered by 20 ps, one with output arcs made 20 ps later, one
+without a pin, and a cut table. ``make clock-window`` turns the worst slack
+between the two clocks at each corner into the skew that the clock pins can
+take, and fails if that window leaves out aligned clocks or if a database or
+SPEF is missing (seen with a missing SPEF folder). Both run in
+``make signoff``, and the figures on ``route-05``'s views are given in
+Foglia-CCP integration, Known limits.
+
 Gate-level simulations
 ----------------------
 
