@@ -14,6 +14,12 @@ final stage, the views, the sign-off run, the own checks, the simulations,
 the RC check and the views check had not run. The build folder
 (``/var/cache/foglia_ccp/build07``) keeps every finished stage, so a
 ``make signoff`` of the same commit on it goes on from the repair stage.
+The commits after 7d91e79 change no input of a layout stage (``git diff``
+of the stage scripts, the settings, the layer RC, the constraints,
+``design.json`` and the RTL is empty). They change the timing models, which
+are now corrected per port, and add ``views-compare`` and ``clock-window`` to
+``make signoff``, so a later commit on the same build redoes only those
+views and checks.
 
 Stages
 ------
