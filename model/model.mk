@@ -1,6 +1,6 @@
 # Murphi models of the calendar
 
-# tools and limits
+# Tools and limits
 MODEL_SRC     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= $(abspath $(MODEL_SRC)/../build/model)
 MODEL_NAMES   := ccp_messages ccp_pipeline
@@ -11,7 +11,7 @@ MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         ?= rumur
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --colour off --deadlock-detection stuttering
 
-# faults and their expected errors
+# Faults and their expected errors
 MODEL_FAULTS := \
   "ccp_messages 1 merge into an unlinked flow" \
   "ccp_messages 2 insertion into the slot being drained" \
@@ -32,7 +32,7 @@ MODEL_FAULTS := \
 .PHONY: model model-selftest
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)
 
-# run every checker
+# Run every checker
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 	@passed=0; failed=0; \
 	for name in $(MODEL_NAMES); do \
@@ -88,7 +88,7 @@ model-selftest: $(MODEL_SRC)/ccp_messages.m $(MODEL_SRC)/ccp_pipeline.m
 	echo "model-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# generate and compile checkers
+# Generate and compile checkers
 $(MODEL_BUILD)/%.c: $(MODEL_SRC)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: FAIL, $(RUMUR) is not installed (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(@D)

@@ -3,7 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] layout.tcl]
 
 # Planned size and its tolerance
-# The plan's corrected size counts taps and macros.
+# The size in the design specification, Sizing parameter and sizes, counts
+# taps and macros.
 set planned 82000
 set tolerance 0.15
 
