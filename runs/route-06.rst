@@ -91,12 +91,16 @@ Placement was repaired towards 225 ps, the sum of the later margins, and
 reached +218.5 ps, 29.2 ps more than ``route-05``. The clock-tree stage ended
 at +107.6 ps against +120.6 ps in ``route-05``. Its setup repair reached
 +118.5 ps (+120.4 ps in ``route-05``), short of its target of 135 ps
-(``margin(cts)`` plus ``margin(groute)``), and hold repair then took 12.7 ps. The worst paths after the tree run from
-``u_calendar.retry_flow[8]`` to the enable pins of the entry clock gates
-(``gen_entry[*].u_gate``), as in ``route-05``. A clock gate is clocked ahead
-of the registers below it, and the leaves that the tree stage splits for
-clock slew delay the launching registers further, so these paths lose what
-the split adds.
+(``margin(cts)`` plus ``margin(groute)``), and hold repair then took 12.7 ps. The worst paths after the tree run from ``u_calendar.retry_flow[8]`` to the
+enable pins of the entry clock gates (``gen_entry[*].u_gate``), as in
+``route-05``, while placement's worst paths were in ``u_filter`` and
+``u_gap``. Timed again on the clock-tree database at SS, the worst of them has
+849.4 ps of data path in 26 stages, among them a hold buffer of 29.3 ps right
+after the launching flip-flop and a chain of four ``BUFx12f`` placement
+buffers (136.2 ps) that drives the enables of the entry gates. The gate's
+clock pin is reached 33.7 ps after the launching flip-flop's, so the path
+does not lose to the tree's skew. Why the setup repair stops on it was not
+examined.
 
 The stage loss is measured from what each stage reached, and each stage
 repairs towards the sum of the margins after it. Raising ``margin(place)``
@@ -104,9 +108,8 @@ from the loss of ``route-05`` therefore raised the placement target and the
 placement slack, while the clock-tree stage stayed near +110 to +120 ps.
 The loss grew by the same amount, and the derivation of ``route-05`` does
 not converge. The margin must instead cover what the clock-tree stage can
-reach, or the clock-gate enable paths must gain the time that the tree
-takes from them (clock gates placed or clocked later, or their enables
-registered earlier). Neither was tried in this session.
+reach, or the enable paths of the entry gates must be shortened at their
+cause. Neither was tried in this session.
 
 Global route on the fitted layer RC lost 40.9 ps against its 75 ps margin,
 and its second repair round brought hold at FF from +8.0 ps back to +20.0 ps.

@@ -161,9 +161,9 @@ block (Foglia-CCP integration, Timing the block at the top).
 Open items stand in `signoff/pending`:
 
 - The stage margins. Placement is repaired towards the sum of the later
-  margins, while the clock-tree stage reaches about +110 to +120 ps, held
-  back by the clock-gate enable paths behind the leaves that the tree splits
-  for clock slew. Raising the placement margin from `route-05`'s loss raised
+  margins, while the clock-tree stage reaches about +110 to +120 ps, where
+  its setup repair stops on the paths from `u_calendar.retry_flow[8]` to the
+  enables of the entry clock gates. Raising the placement margin from `route-05`'s loss raised
   the placement slack and the loss with it. `route-04` missed at global
   route, `route-05` at the clock tree and `route-06` at placement.
 - The RC check. The fit of `rcfit-04` leaves 10 of the 500 worst paths of
