@@ -115,7 +115,7 @@ current RTL as far as each run went.
 | stage margins | no stage loses more than its margin | placement lost 110.9 ps to the clock-tree stage against 90 ps; the other measured stages kept theirs | `route-06`, 7d91e79 (open) |
 | power at SS | no limit | 83.46 mW | `signoff-04`, 817f963 |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 9 min 44 s | clean clone of a332101, at a lower priority beside `route-05`'s placement |
+| CI time | about 20 minutes | 15 min 26 s (9 min 44 s for a332101 beside a placement) | clean clone of ea400c3, beside the repair stage of `route-06` |
 
 The bench figures come from the simulation of the RTL with the kit's
 behavioural SRAM models. The timing figures use the SRAMs' single,
@@ -185,5 +185,6 @@ CI (`.ci/run`) installs its Debian packages, then runs `make ci`: the bench,
 coverage, mutants and the time-wrap run beside the flow through global
 placement, its checks, `make early` and the floorplan script. It took 9 min
 44 s in a clean clone of a332101, at a lower priority beside the placement of
-`route-05`, and 26 min 52 s in a clean clone of fa377ab beside the detailed
-route of `route-06`.
+`route-05`, 26 min 52 s in a clean clone of fa377ab beside the detailed
+route of `route-06`, and 15 min 26 s in a clean clone of ea400c3 beside that
+run's repair stage.
