@@ -81,8 +81,9 @@ violations after its eight passes (``route-05``: 30,597 to 0). The first pass
 took 42 min on 14 threads beside a CI run, against 25 min in ``route-05``.
 The repair stage cleared 10 of the 28 markers by dropping a rail via stack
 and destroyed the wires of the 11 signal nets under the other 18. Its
-detailed route of those nets was still in its first pass after more than
-20 minutes, because the router's first pass runs over the whole block.
+detailed route of those nets ran a first pass over the whole block for
+about 37 minutes and ended it with 760 violations. The later passes were
+still running when the session landed.
 
 What the run showed
 -------------------

@@ -101,7 +101,7 @@ did not produce the figure.
      - 56.7%
      - 211.248 x 152.280
    * - ``route-06``
-     - detailed route (28 violations), stopped in the repair stage
+     - detailed route (28 violations), stopped in the repair stage's reroute
      - +66.7 (global route)
      - 0
      - +20.0 (FF, global route)
