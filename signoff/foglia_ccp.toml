@@ -67,6 +67,11 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10)"
 
 [[allow]]
+what = "constant_output"
+names = ["desc_data[53]"]
+reason = "the descriptor's count field is 8 bits wide and carries 1 to 127 from the flow's 7-bit pending count, so its top bit is always 0"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lock-up latch where a scan chain passes from axi_clk to clk flip-flops, transparent only while its launching clock is low"
