@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the eight chains are stitched by placement"
 
+# Registers that synthesis moved
+[[retimed]]
+registers = ["u_filter.write_word[0]", "u_regs.aw_address"]
+reason = "synthesis ties write_word[0], whose next state is always 1, to a constant, and keeps the MAPPED lookup of the write address in a flip-flop loaded with the next address's decode"
+
 # Reset ports
 # In the shift mode test_mode bypasses the synchronizers and the SDC times
 # both resets as inputs, so they cross only in the functional mode.
