@@ -288,7 +288,8 @@ covers it.
      - The tree stage upsizes or splits every leaf whose register or clock
        gate pins exceed 45 ps at SS on the placement estimate, which aims at
        54 ps at TT after routing, a tenth under the limit.
-     - the sign-off clock slew check at TT, and ``make check-clocks``
+     - the sign-off clock slew check at TT (43.7 ps on ``signoff-06``), and
+       ``make check-clocks``
    * - L2
      - medium
      - The layer RC fit of ``rcfit-03`` fitted per-net capacitance while the
@@ -298,16 +299,22 @@ covers it.
        nets of the worst paths, and the check gives the global-routed cells
        the routed block's masters. Ten paths over M6 above ``u_bank_b0``
        still miss.
-     - ``make rc-check`` on the sign-off run
+     - ``make rc-check`` on the sign-off run, which fails on ``signoff-06``
+       with 30 of 500 (open). The per-cut via fit of ``rcfit-06`` is not
+       in the release flow.
    * - L3
      - medium
      - The global-route stage's margin of 30 ps was less than the estimate
        error that the RC check allows (5% of a path of about 1.17 ns), and
        ``route-04`` lost 33.6 ps there.
-     - Every margin is the larger measured loss of ``route-04`` and
-       ``route-05`` with a quarter added, or the bound of its cause where that
-       is larger (commit dd9ab02). The margins for the loss from each stage to
-       the next are 25 ps after synthesis, 195 ps after the floorplan, 90 ps
-       after placement, 75 ps after the clock tree and 60 ps after global
-       route.
-     - ``make check-stage-margins`` on the sign-off run
+     - Each margin of the release is the loss that ``route-04`` measured
+       with a quarter added, or the bound of its cause where that is larger
+       (commit a332101): 25 ps after synthesis, 215 ps after the floorplan,
+       75 ps after placement, 60 ps after the clock tree and 60 ps after
+       global route. ``route-05`` then lost 68.7 ps after the clock tree.
+       The margins of ``route-06``, derived from both runs, missed after
+       placement, where the tree clocks the entry gates ahead of their
+       launching registers. Timing that lead before the tree is not in the
+       release flow.
+     - ``make check-stage-margins`` on the sign-off run, which fails on
+       ``signoff-06`` (open)

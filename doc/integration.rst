@@ -15,7 +15,7 @@ Pins
 .. figure:: pins.png
 
    Outline, macros and pins of the block, drawn by
-   ``flow/scripts/pin_map.py`` from the abstract of ``route-04`` and the
+   ``flow/scripts/pin_map.py`` from the abstract of ``route-05`` and the
    macro placement in its DEF.
 
 Each signal pin is a 0.024 x 0.084 um shape on the die edge. The pins of the
@@ -224,7 +224,7 @@ rails. M5 straps across each macro join its supply pins to the M8 straps
 (Foglia-CCP design specification, Power grid).
 
 ``VDD`` and ``VSS`` are pins on M9 only, each with 29 shapes in the abstract
-of ``route-04``. The long shapes reach from about 2.1 um inside the south edge
+of ``route-05``. The long shapes reach from about 2.1 um inside the south edge
 to 2.1 um inside the north edge.
 
 .. list-table::
@@ -273,19 +273,25 @@ kit has only an inverted output, and each stage inverts.
      - clocks
      - lock-up latch
    * - 0
-     - 945
-     - 945
+     - 964
+     - 964
      - ``axi_clk``, then ``clk``
      - ``scan_lockup_0`` (``DLLx2_ASAP7_75t_L``) after the 230th flip-flop
-   * - 1 to 7
-     - 945 each
-     - 945 each
+   * - 1 to 5
+     - 964 each
+     - 964 each
+     - ``clk``
+     - none
+   * - 6 and 7
+     - 963 each
+     - 963 each
      - ``clk``
      - none
 
-The chains are those of ``route-04``. Each inverts an odd number of times,
-which means that ``scan_out[n]`` shows the complement of the bit shifted into
-``scan_in[n]``. The flow writes the order of each chain to
+The chains are those of ``route-05``. Chains 0 to 5 invert an even number of
+times, so ``scan_out[n]`` shows the bit shifted into ``scan_in[n]``. Chains 6
+and 7 invert an odd number of times, so their ``scan_out[n]`` shows its
+complement. The flow writes the order and the inversions of each chain to
 ``build/flow/scan_chains.json``.
 
 In the shift mode ``scan_en`` and ``test_mode`` are high. All clock gates are
@@ -502,14 +508,10 @@ buffer drives ``clk`` with another slew than the block was closed with.
 Release figures
 ---------------
 
-The figures below are those of ``route-04`` and its sign-off run
-``signoff-04``, which ``rebuild-01`` (``signoff-05``) reproduced to the bit.
-That block was built from the RTL before commit c8d6fd3, which fixed S1 and
-D6 and registered ``desc_ready``. The blocks of the current RTL
-(``route-05`` and ``route-06``) have not finished a sign-off run, and their
-figures will replace these. All timing, power and IR figures rest on the single,
-typical-only Liberty view of the SRAMs and are estimates. Times are
-extracted, with 5% OCV.
+The figures below are those of ``route-05`` (commit a332101), the block of
+release 1.0, and of its sign-off run ``signoff-06``. All timing, power and IR
+figures rest on the single, typical-only Liberty view of the SRAMs and are
+estimates. Times are extracted, with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -519,56 +521,60 @@ extracted, with 5% OCV.
      - value
      - run
    * - worst setup slack, functional mode (estimate)
-     - +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF
-     - ``signoff-04``
+     - +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF
+     - ``signoff-06``
    * - worst setup slack, shift mode (estimate)
-     - +2,154.2 ps at SS
-     - ``signoff-04``
+     - +2,204.7 ps at SS
+     - ``signoff-06``
    * - worst hold slack, both modes (estimate)
-     - +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF
-     - ``signoff-04``
+     - +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF
+     - ``signoff-06``
    * - mean insertion delay at the registers (estimate)
-     - ``core_clk`` 294.7 ps at SS and 182.9 ps at FF, ``axi_clk`` 292.9 ps
-       at SS and 177.2 ps at FF
-     - ``make check-clocks`` on ``route-04``
+     - ``core_clk`` 284.5 ps at SS and 176.6 ps at FF, ``axi_clk`` 284.9 ps
+       at SS and 171.0 ps at FF
+     - ``make check-clocks`` in ``signoff-06``
    * - offset of the trees, ``axi_clk`` minus ``core_clk`` (estimate)
-     - -1.9 ps at SS, -5.8 ps at FF
-     - ``make check-clocks`` on ``route-04`` and ``rebuild-01``
+     - +0.3 ps at SS, -5.6 ps at FF
+     - ``make check-clocks`` in ``signoff-06``
    * - skew at the registers (estimate)
-     - 71.5 ps for ``core_clk``, 17.2 ps for ``axi_clk``, at SS
-     - ``make check-clocks`` on ``route-04``
+     - 72.4 ps for ``core_clk``, 21.7 ps for ``axi_clk``, at SS
+     - ``make check-clocks`` in ``signoff-06``
    * - skew at the port registers (estimate)
-     - 28.8 ps for ``core_clk`` (336 registers), 11.5 ps for ``axi_clk``
+     - 16.0 ps for ``core_clk`` (328 registers), 14.2 ps for ``axi_clk``
        (76 registers), at SS
-     - ``signoff-04``
-   * - worst clock slew (estimate)
-     - 59.6 ps at TT, against 60 ps
-     - ``signoff-04``
+     - ``signoff-06``
+   * - worst clock-pin slew (estimate)
+     - 43.7 ps at TT, against 60 ps
+     - ``signoff-06``
    * - clock tree arcs of the models, rising, minimum to maximum (estimate)
-     - ``clk`` 160.6 to 330.0 ps and ``axi_clk`` 275.0 to 299.8 ps at SS,
-       ``clk`` 127.5 to 248.1 ps and ``axi_clk`` 204.0 to 224.7 ps at TT,
-       ``clk`` 108.2 to 201.5 ps and ``axi_clk`` 164.6 to 181.7 ps at FF
-     - views of ``route-04``
+     - ``clk`` 165.9 to 321.6 ps and ``axi_clk`` 262.8 to 295.2 ps at SS,
+       ``clk`` 131.3 to 246.7 ps and ``axi_clk`` 196.0 to 220.4 ps at TT,
+       ``clk`` 110.9 to 202.9 ps and ``axi_clk`` 157.5 to 178.1 ps at FF
+     - views of ``signoff-06``
    * - clock pin capacitance in the SS model
-     - ``clk`` 15.7 fF, ``axi_clk`` 0.8 fF
-     - views of ``route-04``
+     - ``clk`` 16.6 fF, ``axi_clk`` 0.7 fF
+     - views of ``signoff-06``
    * - static IR drop at SS, block alone (estimate)
-     - 1.30% (8.18 mV) on ``VDD`` at macro C3, 0.99% (6.27 mV) on ``VSS``
-       at macro C0
-     - ``signoff-04``
+     - 1.30% (8.17 mV) on ``VDD``, 0.99% (6.27 mV) on ``VSS``
+     - ``signoff-06``
    * - drop that your grid may add at the M9 pins within 3% (estimate)
      - 1.70% (10.7 mV) on ``VDD``, 2.01% (12.6 mV) on ``VSS``
-     - from ``signoff-04``
+     - from ``signoff-06``
    * - power at SS, testbench workload (estimate)
-     - 83.46 mW, of which 70.60 mW in the macros, 3.87 mW in the clock
-       network, 3.54 mW sequential and 5.44 mW combinational
-     - ``signoff-04``
+     - 82.93 mW, of which 70.59 mW in the macros, 3.70 mW in the clock
+       network, 3.44 mW sequential and 5.20 mW combinational
+     - ``signoff-06``
    * - scan chains
-     - 8 chains of 945 flip-flops, and the shift simulation passes
-     - ``route-04``, ``rebuild-01``
+     - 8 chains of 963 or 964 flip-flops and one lock-up latch, and the shift
+       simulation passes
+     - ``signoff-06``
    * - views check
      - all views read back
-     - ``route-04``, ``rebuild-01``
+     - ``signoff-06``
+   * - skew window of the clock pins, ``axi_clk`` after ``clk``
+     - -73.8 to +37.6 ps at SS, -45.3 to +24.4 ps at TT, -23.1 to +15.6 ps
+       at FF
+     - ``make clock-window`` in ``signoff-06``
 
 Known limits
 ------------
@@ -588,10 +594,9 @@ Known limits
   files hold the same parasitics.
 - The SS and TT models are optimistic for hold at the outputs, and the FF
   model for setup there, because an output has one clock-to-output arc
-  (Timing the block at the top). On the views of ``route-05`` the
-  difference was up to 22.0 ps in the SS model, 15.9 ps in the TT model and
-  12.7 ps in the FF model.
-- The model correction and the skew window were measured on ``route-05``,
-  whose block was not signed off. On that block ``axi_clk`` may arrive from
-  -73.8 to +37.6 ps after ``clk`` at SS, -45.3 to +24.4 ps at TT and -23.1 to
-  +15.6 ps at FF (``make clock-window``).
+  (Timing the block at the top). On the views of ``signoff-06`` the
+  difference is up to 22.0 ps in the SS model, 15.9 ps in the TT model and
+  12.1 ps in the FF model.
+- The block is not signed off by the specification's own rule: its stage
+  margins and its layer RC estimate fail the project's checks (see the
+  README's open items). Neither affects the delivered views.

@@ -18,10 +18,24 @@ The release
 
    * - item
      - value
+   * - routed block
+     - ``route-05``, built by ``make signoff`` from an empty build folder at
+       commit a332101
    * - release commit
-     - to be filled at the release commit
+     - the commit tagged ``v1.0``, which differs from afaa8a8 only in
+       documents and run records. Its stage scripts, settings, RTL,
+       constraints and layer RC equal those of a332101, so ``make signoff``
+       at the release commit reuses route-05's databases. From an empty
+       build folder it runs the stages that built route-05 (``rebuild-01``
+       showed that the flow repeats a build to the bit at a fixed thread
+       count).
    * - sign-off run
-     - to be filled at the release commit
+     - ``signoff-06``: ``make signoff`` at commit afaa8a8, whose inputs
+       equal the release commit's (runs/signoff-06.rst)
+   * - result
+     - ``SIGNOFF PASS``. The project's stage-margin and RC checks fail, and
+       ``signoff run --release`` fails on those two rows of
+       ``signoff/pending`` alone.
 
 Only a ``signoff run`` that ends ``SIGNOFF PASS`` signs the block off.
 ``make signoff`` runs it on the routed block together with the time-wrap run,
@@ -489,5 +503,5 @@ hold only for it. The setting comments in ``flow/settings.tcl`` and
      - Compare the hold slack that repair aimed at on the estimate with the
        hold slack at FF at sign-off, and set the margin so that the slack
        you want survives that loss with room to spare. ``route-04`` aimed at
-       10 ps, ``signoff-04`` read +5.0 ps at FF on it, and ``foglia_ccp`` now
-       aims at 20 ps.
+       10 ps and ``signoff-04`` read +5.0 ps at FF on it. ``route-05`` aimed at
+       20 ps and ``signoff-06`` read +11.3 ps at FF.

@@ -1022,8 +1022,12 @@ target on the shared machine, with Icarus Verilog 13.0.
 
 The final netlist of ``route-04``, also of the RTL before commit c8d6fd3,
 passed ``scan-sim`` (8 chains of 945 flip-flops) and ``xsim`` in
-``rebuild-01``. No gate-level simulation of a netlist of the current RTL is
-recorded here yet.
+``rebuild-01``. The final netlist of ``route-05``, the block of release 1.0,
+passed ``scan-sim`` (six chains of 964 and two of 963 flip-flops, each
+marker after its length) and ``xsim`` (every control output known from
+cycle 16 to cycle 428) in ``make signoff`` at commit 47090bd, and the
+sign-off run's gate-level bench passed 22 of 22 items on it in
+``signoff-06``.
 
 .. list-table::
    :header-rows: 1

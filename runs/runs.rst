@@ -92,16 +92,17 @@ did not produce the figure.
      - 55.7%
      - 211.248 x 152.280
    * - ``route-05``
-     - GDS and route report, stopped in the sign-off run
-     - +15.6 (extracted)
+     - GDS and full sign-off (``signoff-06``, the release run)
+     - +16.9 (extracted)
      - 0
-     - +11.1 (FF, extracted)
+     - +11.3 (FF, extracted)
      - 0
      - 0 after 8 passes
      - 56.7%
      - 211.248 x 152.280
    * - ``route-06``
-     - detailed route (28 violations), stopped in the repair stage's reroute
+     - detailed route (28 violations); the repair stage's reroute stopped
+       with DRT-1231
      - +66.7 (global route)
      - 0
      - +20.0 (FF, global route)
@@ -121,4 +122,4 @@ did not produce the figure.
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
 route-01.rst to route-06.rst, rcfit-01.rst to rcfit-05.rst, rtl-01.rst,
-ir-01.rst and rebuild-01.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

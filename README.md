@@ -10,18 +10,26 @@ are set through an AXI4-Lite slave on the north edge.
 
 ![Routed block](doc/layout.png)
 
-The routed block of `route-05` (commit a332101, drawn from its GDS by
-`make layout-image`): set A, B and C macros in two rows along the north and
-south edges, the datapath in the band between them.
+The routed block of `route-05` (commit a332101), the block of release 1.0,
+drawn from its GDS by `make layout-image`: set A, B and C macros in two rows
+along the north and south edges, the datapath in the band between them.
 
 ## Status
 
-The block is not signed off at the current RTL, and release 1.0 has not been
-cut. The last `SIGNOFF PASS` is `signoff-04`, on the RTL before the S1 and D6
-fixes. The current RTL has been laid out twice (`route-05` and `route-06`),
-and neither run reached the end of `make signoff` within its session. Two
-checks of the project are open in `signoff/pending`, the stage margins and
-the layer RC estimate (see Open items below).
+Release 1.0 is the routed block of `route-05`. Its sign-off run `signoff-06`
+(`make signoff` at commit afaa8a8 on route-05's databases) ends `SIGNOFF
+PASS`, and every simulation, the scan shift, the views check and the chain
+checks pass on it. The block is still not signed off by the specification's
+own rule, because two of the project's checks fail on that run:
+
+- the stage margins, since the clock-tree stage lost 68.7 ps of setup WNS to
+  global route against its margin of 60 ps;
+- the layer RC estimate, since 30 of the 500 worst paths after global route
+  are more than 5% off the extracted delay.
+
+Each was attempted three times with a different derivation (Open items
+below), so the release goes out with `signoff run --release` failing on these
+two rows of `signoff/pending` alone.
 
 ## Documents
 
@@ -76,57 +84,42 @@ fail.
 
 ## Targets and results
 
-The RTL was changed after the first full layout pass to fix S1 and D6 (commit
-c8d6fd3, frozen again there). The bench, mutant and coverage figures below
-are of the current RTL. The extracted timing, slew, IR drop and power figures
-are still those of `signoff-04`, which was built from the RTL before that
-change (commit 817f963). `route-05` and `route-06` give the figures of the
-current RTL as far as each run went.
+Every figure below comes from `signoff-06`, the release run on `route-05`,
+unless its row names another run. The timing figures are extracted, with 5%
+OCV, and rest on the SRAMs' single, typical-only Liberty view with a 10%
+derate, so they are estimates. The bench figures come from the simulation of
+the RTL with the kit's behavioural SRAM models.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| completion interval | at most 2.0 cycles | 2.0 | CI run of a332101 (`make test`) |
-| descriptor interval under backlog | at most 2.0 cycles (0.55 a cycle: 1.82) | 1.135 | CI run of a332101 |
-| same-flow interval | at most 4.0 cycles | 4.0 | CI run of a332101 |
-| link latency | at most 28 cycles | 26 | CI run of a332101 |
-| completion interval, every flow in one set B bank | the interface's formula, 2.96 cycles at the run's load | 2.96 | CI run of a332101 |
-| mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | CI run of a332101 |
-| mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | CI run of a332101 |
-| coverage | 90% of lines and branches | 951 of 951 lines, 460 of 461 branches | CI run of a332101 |
-| setup WNS at SS, func, after placement (ideal clocks) | stage margins | +218.5 ps, TNS 0 (+189.3 ps in `route-05`) | `route-06`, 7d91e79 |
-| setup WNS at SS after the clock trees and repair | stage margins | +107.6 ps, TNS 0 (+120.6 ps in `route-05`) | `route-06`, 7d91e79 |
-| setup WNS after global route (estimate) | met at sign-off | +66.7 ps at SS, TNS 0, hold +20.0 ps at FF (+51.9 and +8.0 ps in `route-05`) | `route-06`, 7d91e79 |
-| setup and hold after routing, extracted, func, the repair stage's session | met | setup +15.6 ps at SS, TNS 0; hold +25.1 ps at SS, +11.1 ps at FF | `route-05`, a332101 |
-| setup WNS, extracted, func | met | +17.9 ps at SS, +260.7 ps at TT, +334.7 ps at FF, TNS 0 | `signoff-04`, 817f963 |
-| setup WNS, extracted, shift | met | +2,154.2 ps at SS, +2,248.1 ps at TT, +2,300.8 ps at FF, TNS 0 | `signoff-04`, 817f963 |
-| hold, extracted, both modes | met | +21.5 ps at SS, +11.4 ps at TT, +5.0 ps at FF | `signoff-04`, 817f963 |
-| clock-pin slew at TT | at most 60 ps (sign-off) | 59.6 ps; the tree stage of `route-05` holds every register and clock-gate pin within 45 ps at SS on the estimate | `signoff-04`, 817f963; `route-05` |
-| clock trees matched | within 20 ps at SS and FF | -9.1 ps at SS, +0.7 ps at FF (core_clk minus axi_clk, estimate) | `route-05`, a332101 |
-| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch | `route-05`, a332101 |
-| outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | `route-05`, a332101 |
-| starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | `route-05`, a332101 |
-| end utilization | at most 62% (flow settings) | 56.69% after global route | `route-05`, a332101 |
-| SLVT share | at most 28% | 327 of 82,833 cells (0.4%) after global route | `route-05`, a332101 |
-| placed instances | at most 100,000 | 89,241 after global route (82,833 cells, 6,396 taps, 12 macros) | `route-05`, a332101 |
-| detailed routing | no violation | 0 after 8 passes in `route-04` and `route-05`; 28 after 8 passes in `route-06`, left to the repair stage | `route-04`, 817f963; `route-05`, a332101; `route-06`, 7d91e79 |
-| static IR drop | at most 3% a rail | 1.30% (8.2 mV) on VDD, 0.99% (6.3 mV) on VSS, at the macros | `signoff-04`, 817f963 |
-| slew at SS | at most 320 ps (Liberty) | worst 280.4 ps, none over | `signoff-04`, 817f963 |
-| layer RC estimate after global route | 500 worst paths within 5% | 10 of 500 over, worst +9.13%, on the block of the fit; 30 of 500 over, from -7.04% to +6.85%, on the fixed RTL's block, which the fit did not use; 10 of the same 500 with the via resistance scaled by the routed via count (a probe) | `rcfit-04` on `route-04`; `route-05`, a332101; `rcfit-05` (open) |
-| stage margins | no stage loses more than its margin | placement lost 110.9 ps to the clock-tree stage against 90 ps; the other measured stages kept theirs | `route-06`, 7d91e79 (open) |
-| power at SS | no limit | 83.46 mW | `signoff-04`, 817f963 |
+| completion interval | at most 2.0 cycles | 2.0 | `signoff-06`, afaa8a8 |
+| descriptor interval under backlog | at most 2.0 cycles | 1.135 | `signoff-06` |
+| same-flow interval | at most 4.0 cycles | 4.0 | `signoff-06` |
+| link latency | at most 28 cycles | 26 | `signoff-06` |
+| completion interval, every flow in one set B bank | the interface's formula, 2.96 cycles at the run's load | 2.96 | `signoff-06` |
+| mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | `signoff-06` |
+| mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | `signoff-06` |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff-06` |
+| setup WNS, func | met | +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF, TNS 0 | `signoff-06` |
+| setup WNS, shift | met | +2,204.7 ps at SS, +2,287.0 ps at TT, +2,331.6 ps at FF | `signoff-06` |
+| hold, both modes | met | +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF | `signoff-06` |
+| clock-pin slew | at most 60 ps at TT (sign-off), with a tenth to spare | 43.7 ps | `signoff-06` |
+| clock trees matched | within 20 ps at SS and FF | axi_clk minus core_clk +0.3 ps at SS, -5.6 ps at FF | `make check-clocks` in `signoff-06` |
+| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes | `signoff-06` |
+| outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | `signoff-06` |
+| starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | `signoff-06` |
+| end utilization | at most 62% (flow settings) | 56.69% | `signoff-06` |
+| SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | `signoff-06` |
+| placed instances | at most 100,000 | 89,241 (82,833 cells, 6,396 taps, 12 macros) | `signoff-06` |
+| routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged | `route-05`, a332101; `signoff-06` |
+| static IR drop | at most 3% a rail | 1.30% (8.17 mV) on VDD, 0.99% (6.27 mV) on VSS | `signoff-06` |
+| power at SS | no limit | 82.93 mW, 70.59 mW of it in the macros | `signoff-06` |
+| layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
+| stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 15 min 26 s (9 min 44 s for a332101 beside a placement) | clean clone of ea400c3, beside the repair stage of `route-06` |
-
-The bench figures come from the simulation of the RTL with the kit's
-behavioural SRAM models. The timing figures use the SRAMs' single,
-typical-only Liberty view with a 10% derate, so they are estimates.
+| CI time | about 20 minutes | 15 min 26 s | clean clone of ea400c3, beside the repair stage of `route-06` |
 
 ## What is closed and what is open
-
-The last full sign-off, `signoff-04` (`signoff run signoff/foglia_ccp.toml -j 8
---record`, commit 817f963), ended `SIGNOFF PASS` on the RTL before the S1 and
-D6 fixes, and `rebuild-01` reproduced it to the bit from an empty build
-folder (commit 0e2deee).
 
 The RTL change (commit c8d6fd3) fixes second-review case S1 (a flow placed at
 the calendar's limit with several pending segments was released before its
@@ -140,41 +133,41 @@ thousand cycles before the 26-bit wrap by a bench-only deposit. Both Murphi
 models check that no segment leaves before its due time (`make model`: 2
 passed, 15 planted faults caught).
 
-`route-05` (commit a332101) routed the fixed RTL with no violation and
-reached its GDS, with setup +15.6 ps at SS and hold +11.1 ps at FF on the
-extracted block. It was stopped during its sign-off run. `route-06`, the
-clean-checkout `make signoff` of commit 7d91e79, reached detailed routing
-with 28 violations, and was stopped in the repair stage, which was rerouting
-the 11 nets under them. Its build folder keeps every finished stage.
+`route-05` (commit a332101) is the first layout of that RTL. `make signoff`
+built it from an empty build folder and was stopped during its sign-off run.
+`route-06` (commit 7d91e79) added two repair rounds at global route and
+margins derived from `route-04` and `route-05`. Its detailed route left 28
+violations, and the repair stage's reroute stopped with DRT-1231 on a pin
+that no marker named, so it never reached a GDS. Commit 6fcb414 therefore set
+the stage scripts and settings back to route-05's, and `signoff-06` ran
+`make signoff` on route-05's databases, which make reused because every
+stage's inputs were unchanged. That run found two entries missing from the
+sign-off configuration: `desc_data[53]`, which the RTL change made a constant
+output, and two registers that synthesis moved (`runs/signoff-06.rst`).
 
-The hand-off views gained two steps after commit 7d91e79, both tried on the
-views of `route-05`. Each Liberty model is now corrected per port against the
-block's own timing, because `write_timing_model` leaves the OCV derates out
-of its arcs (the raw models were up to 25.4 ps optimistic on hold at SS and
-15.3 ps at FF), and `make views-compare` holds the delivered models to the
-block (Foglia-CCP integration, Timing the block at the top).
-`make clock-window` gives the skew that the two clock pins can take (-23.1 to
-+15.6 ps at FF on `route-05`).
+Layout finding L1 (clock-pin slew 59.6 ps at TT in `signoff-04`) is closed:
+the tree stage's slew target holds the routed block to 43.7 ps. The hand-off
+views are built and checked on the released block, with each Liberty model
+corrected per port against the block's own timing (Foglia-CCP integration,
+Timing the block at the top).
 
 ## Open items
 
-Open items stand in `signoff/pending`:
+Both open items stand in `signoff/pending`, each after three attempts:
 
-- The stage margins. Placement is repaired towards the sum of the later
-  margins, while the clock-tree stage reaches about +110 to +120 ps, where
-  its setup repair stops on the paths from `u_calendar.retry_flow[8]` to the
-  enables of the entry clock gates. Raising the placement margin from `route-05`'s loss raised
-  the placement slack and the loss with it. `route-04` missed at global
-  route, `route-05` at the clock tree and `route-06` at placement.
-- The RC check. The fit of `rcfit-04` leaves 10 of the 500 worst paths of
-  `route-04` and 30 of `route-05` more than 5% off the extracted delay after
-  global route. `rcfit-05` traced most low misses to the routed via count
-  (1.6 times the estimate's) and the high misses to M6 over the set B macros,
-  where one value a layer cannot serve the wire over the macros and over the
-  cell rows.
-
-The release still needs the end of a `make signoff` run of the current RTL,
-and the release figures in Foglia-CCP integration are those of `signoff-04`.
+- The stage margins. `route-04`'s margins missed at global route (33.6 ps
+  against 30), `route-05`'s margins, derived from route-04's losses, missed
+  at the clock tree (68.7 ps against 60), and `route-06`'s, derived from
+  both, missed at placement (110.9 ps against 90). On route-06 the tree
+  clocked the 21 entry gates 126 to 184 ps ahead of their launching
+  registers, while placement had timed their enables on ideal clocks.
+- The layer RC estimate. The fit of `rcfit-04` leaves 10 of the 500 worst
+  paths of `route-04` and 30 of `route-05` beyond 5%. A per-cut via fit
+  (`rcfit-06`) leaves 2 on route-05 and 10 on the held-out route-04, and
+  tuning the layer values on path delay passed route-05 but raised route-04
+  to 29. The remaining misses run on M6 over the set B macros, where the
+  extracted capacitance is about half the layer's value, so one value a
+  layer cannot meet the check on this floorplan.
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
