@@ -596,7 +596,7 @@ Known limits
   model for setup there, because an output has one clock-to-output arc
   (Timing the block at the top). On the views of ``signoff-06`` the
   difference is up to 22.0 ps in the SS model, 15.9 ps in the TT model and
-  12.1 ps in the FF model.
+  12.7 ps in the FF model (``make views-compare``).
 - The block is not signed off by the specification's own rule: its stage
   margins and its layer RC estimate fail the project's checks (see the
   README's open items). Neither affects the delivered views.

@@ -137,3 +137,62 @@ fixes, on ``route-04`` (commit 817f963).
    * - descriptor interval under backlog
      - 1.133 cycles
      - 1.135 cycles
+
+The rest of make signoff
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``bench-wrap``
+     - pass (5 of 5 items)
+   * - ``own-checks``
+     - SLVT share 0.39%, utilization 53.32% at the start and 56.69% at the
+       end, 89,241 placed instances and the clock trees pass. The stage
+       margins fail (below).
+   * - ``scan-sim``
+     - pass, six chains of 964 and two of 963 flip-flops
+   * - ``xsim``
+     - pass, every control output known from cycle 16 to cycle 428
+   * - ``rc-check``
+     - fails, 30 of 500 paths beyond 5% (below)
+   * - ``views-check``
+     - pass, every view read back
+   * - ``views-compare``
+     - pass at SS, TT and FF, with the output rows of the one-arc outputs
+       exempt (up to +22.0 ps of hold at SS, +15.9 ps at TT, +12.7 ps of
+       setup at FF)
+   * - ``clock-window``
+     - ``axi_clk`` may arrive from -73.8 to +37.6 ps after ``clk`` at SS,
+       -45.3 to +24.4 ps at TT and -23.1 to +15.6 ps at FF
+   * - ``check-stitched``, ``check-stitched-detects``
+     - 72 passed, and every planted fault caught
+
+The two failures are those of ``signoff/pending``::
+
+   check-stage-margins: place       cts            189.3         120.6      68.7          75
+   check-stage-margins: cts         groute         120.6          51.9      68.7          60   over
+   check-stage-margins: groute      route           51.9          15.6      36.3          60
+   FAIL check-stage-margins: cts lost 68.7 ps to groute, more than its margin of 60 ps
+
+   rc-check: 471 of 500 extracted paths pass the same pins as the estimate
+   rc-check: error of the estimated data-path delay: mean -1.88%, mean magnitude 3.12%, from -7.04% to +6.85%
+   rc-check: FAIL 30 of 500 paths are more than 5% off the extracted delay
+
+``make signoff`` took 2 h 0 min, beside the placement, clock tree, global
+route and detailed route of ``route-07``.
+
+Not run or not judged
+---------------------
+
+- The layout stages were not run again. They are route-05's, made from an
+  empty build folder at a332101, and make reused them because every input
+  hash was unchanged.
+- The sign-off run judged the drc deck on 71 of the die's 352 windows, and
+  31,006 markers in 19 rules that stock blocks break too were not judged.
+- The rtl check rests 88 of its 24,296 compare points on random runs, by the
+  ``[[retimed]]`` entries above.
+- ``signoff run --release`` was started on the same databases after this
+  run. Its result is recorded in the README.

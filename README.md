@@ -28,8 +28,9 @@ own rule, because two of the project's checks fail on that run:
   are more than 5% off the extracted delay.
 
 Each was attempted three times with a different derivation (Open items
-below), so the release goes out with `signoff run --release` failing on these
-two rows of `signoff/pending` alone.
+below), so the release goes out from route-05 with these two rows in
+`signoff/pending`. `signoff run --release` bars a release while any row is
+open, so it cannot pass until both are closed.
 
 ## Documents
 
