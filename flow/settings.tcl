@@ -22,28 +22,31 @@ set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 set clock_buffer_drives {4 8 12 16}
 
 # Setup margins in ps: the most WNS that a stage may lose to the next one
-# Each margin is the loss that route-04 measured (rebuild-01 measured the
-# same) with a quarter added for a changed netlist, or the bound of its cause
-# where that is larger. Synthesis targets the period less the uncertainty and
-# all five margins.
+# Each margin is the larger loss of route-04 and route-05 with a quarter
+# added, or the bound of its cause where that is larger. Synthesis targets the
+# period less the uncertainty and all five margins.
 # The scan swap puts a mux in front of every flip-flop's D input, about 18 ps
 # at SS, and neither synthesis nor the floorplan sees a wire. Route-04 lost
-# 13.3 ps.
+# 13.3 ps and route-05 18.0 ps.
 set margin(synth) 25
 # Placed wires and repair_design buffering, on the fan-out of slot_shift in
 # the calendar and on the set B read data, which runs from the far end of
-# each macro's pin edge to the bank mux in the band. Route-04 lost 153.5 ps,
-# and the floorplan's own WNS rises by 15.1 ps once desc_ready reaches only
-# a flip-flop, since the next path there is a read path. Fixing the macros'
-# nearest flip-flops beside their pins moved the loss by 3.9 ps (place-04),
-# because no macro pin drives a flip-flop directly.
-set margin(floorplan) 215
+# each macro's pin edge to the bank mux in the band. Route-04 lost 153.5 ps
+# and route-05 147.5 ps. Fixing the macros' nearest flip-flops beside their
+# pins moved the loss by 3.9 ps (place-04), because no macro pin drives a
+# flip-flop directly.
+set margin(floorplan) 195
 # The clock tree trades ideal clocks for skew, and the macros' hold buffers
-# sit on their input paths. Route-04 lost 56.5 ps.
-set margin(place) 75
-# Global-route parasitics replace the placement estimate, and detours round
-# the macro rows lengthen the band's nets. Route-04 lost 45.2 ps.
-set margin(cts) 60
+# sit on their input paths. The leaves split for clock slew put the clock
+# gates' enable paths behind their registers. Route-04 lost 56.5 ps and
+# route-05 68.7 ps.
+set margin(place) 90
+# Global-route parasitics, with the layer RC fitted on the block, replace the
+# placement estimate on the platform's RC, and detours round the macro rows
+# lengthen the band's nets. Route-04 lost 45.2 ps, and route-05's clock-tree
+# database loses 56.6 ps with two repair rounds at global route (68.7 ps with
+# one, of which 18.4 ps is the change of RC).
+set margin(cts) 75
 # Detailed routing and extraction replace the global-route estimate, which
 # the layer RC check allows 5% of a path's delay, 58 ps of a path that uses
 # the whole 1,168.7 ps budget. Route-04 lost 33.6 ps.

@@ -28,19 +28,24 @@ estimate_parasitics -global_routing
 report_stage_slack groute "after global route"
 
 # Repair what the routed wires cost
-# Changed nets are routed again incrementally.
-global_route -start_incremental
-set_flow_dont_use $place_repair_vt
-repair_design -slew_margin $groute_slew_margin -cap_margin $place_cap_margin
-repair_timing -setup -setup_margin $margin(groute) -skip_pin_swap
-set_flow_dont_use $place_vt
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
-global_route -end_incremental -guide_file [file join $build groute.guide] \
-  -congestion_report_file [file join $build reports groute_congestion_repair.rpt]
-estimate_parasitics -global_routing
-report_stage_slack groute "after repair"
+# Changed nets are routed again incrementally. The buffers and moves of one
+# round reroute their nets, which in route-05 took 18.6 ps of setup at SS and
+# 12 ps of hold at FF after a single round, so a second round repairs on the
+# rerouted wires.
+foreach round {1 2} {
+  global_route -start_incremental
+  set_flow_dont_use $place_repair_vt
+  repair_design -slew_margin $groute_slew_margin -cap_margin $place_cap_margin
+  repair_timing -setup -setup_margin $margin(groute) -skip_pin_swap
+  set_flow_dont_use $place_vt
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_connect
+  global_route -end_incremental -guide_file [file join $build groute.guide] \
+    -congestion_report_file [file join $build reports groute_congestion_repair$round.rpt]
+  estimate_parasitics -global_routing
+  report_stage_slack groute "after repair round $round"
+}
 check_slvt_share groute
 check_placement -verbose
 

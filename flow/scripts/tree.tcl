@@ -237,7 +237,8 @@ for {set added 0} {$added < 24} {incr added} {
   puts [format "tree: buffer %d on %s, offset %.1f ps at %s" $added $port [dict get $offsets $corner_setup] $corner_setup]
 }
 dict for {corner offset} $offsets {
-  puts [format "tree: %s offset core_clk minus axi_clk %.1f ps" $corner $offset]
+  set verdict [expr {abs($offset) <= $tree_match_limit ? "within" : "over"}]
+  puts [format "tree: %s offset core_clk minus axi_clk %.1f ps, %s %s ps" $corner $offset $verdict $tree_match_limit]
 }
 
 # Report the clock pins against the slew target
