@@ -37,9 +37,11 @@ set margin(synth) 25
 # flip-flop directly.
 set margin(floorplan) 195
 # The clock tree trades ideal clocks for skew, and the macros' hold buffers
-# sit on their input paths. The leaves split for clock slew put the clock
-# gates' enable paths behind their registers. Route-04 lost 56.5 ps and
-# route-05 68.7 ps.
+# sit on their input paths. Route-04 lost 56.5 ps and route-05 68.7 ps.
+# Route-06 lost 110.9 ps, most of it on the enables of the entry gates,
+# which the tree clocked about 171 ps ahead of their launching registers
+# while placement had timed them on ideal clocks. The stages before the
+# tree now time that lead (gate_clock_lead below).
 set margin(place) 90
 # Global-route parasitics, with the layer RC fitted on the block, replace the
 # placement estimate on the platform's RC, and detours round the macro rows
@@ -51,6 +53,15 @@ set margin(cts) 75
 # the layer RC check allows 5% of a path's delay, 58 ps of a path that uses
 # the whole 1,168.7 ps budget. Route-04 lost 33.6 ps.
 set margin(groute) 60
+
+# Clock gates before the tree
+# The tree clocks each clock gate ahead of the registers by the gate and its
+# gated subtree. On the clock-tree database of route-06 at SS that lead was
+# 121.5 ps for the median and 184.3 ps for the worst of the 78 gates, against
+# the mean arrival at the 2,632 registers behind no gate. Every stage before
+# the tree times the gates' enables against a clock this much earlier, so
+# that placement repairs them.
+set gate_clock_lead 185
 
 # Synthesis
 # ABC maps for delay against the period less uncertainty and every later

@@ -27,8 +27,32 @@ set setup_target [expr {$margin(cts) + $margin(groute)}]
 set_flow_dont_use $place_repair_vt
 repair_timing -setup -setup_margin $setup_target -skip_pin_swap
 report_stage_slack cts "after setup repair"
+
+# Put the tree back on LVT
+# Setup repair swaps clock buffers and gates to SLVT like any other cell. In
+# route-06 it swapped the branch above the entry gates, which clocked the
+# gates earlier and cost their enables 17 ps.
+set block [ord::get_db_block]
+set restored 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_$vt_tag(SLVT) $master]} continue
+  set clock [string match ICG* $master]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock 1 }
+  }
+  if {!$clock} continue
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _$vt_tag(LVT)]]
+  incr restored
+}
+puts "cts: $restored clock cells put back on LVT"
+estimate_parasitics -placement
+report_stage_slack cts "after the tree's Vt restored"
+
+# Repair hold without giving up the setup target
 set_flow_dont_use $place_vt
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_target
 report_stage_slack cts "after hold repair"
 check_slvt_share cts
 

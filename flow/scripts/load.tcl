@@ -63,6 +63,21 @@ proc set_flow_rc {} {
 
 proc read_mode_sdc {mode} {
   read_sdc [file join $::env(FLOW_CONSTRAINTS) foglia_ccp_$mode.sdc]
+
+  # Clock the gates early until the tree exists
+  # A latency on a gate's clock pin reaches its gated registers too, so they
+  # are set back to zero.
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend registers $pin
+      }
+    }
+    set gates [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+    set_clock_latency 0 $registers
+    set_clock_latency -$::gate_clock_lead $gates
+  }
 }
 
 proc stage_done {stage} {
