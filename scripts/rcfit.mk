@@ -19,7 +19,7 @@ rcfit_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_B
   RCFIT_BUILD=$(RCFIT_BUILD) RCFIT_ROUTED=$(RCFIT_ROUTED) RCFIT_GROUTED=$(RCFIT_GROUTED) \
   RCFIT_RULES=$(RCFIT_RULES) RCFIT_SPEF=$(RCFIT_BUILD)/foglia_ccp.spef RCFIT_PATHS=$(RCFIT_PATHS)
 
-.PHONY: rc-fit rc-check rc-check-detects rcfit-force
+.PHONY: rc-fit rc-check rc-check-detects rc-check-pins-detects rcfit-force
 rcfit-force:
 
 # Run one OpenROAD step of the fit or the check, keeping its log
@@ -90,3 +90,17 @@ rc-check-detects: $(RCFIT_BUILD)/foglia_ccp.spef
 .PHONY: rcfit-scaled-check
 rcfit-scaled-check:
 	$(call rcfit_check,$(RCFIT_BUILD)/tests/layer_rc_scaled.tcl,$(RCFIT_BUILD)/tests)
+
+# Show that the check fails when a pair's pins form no path
+rc-check-pins-detects: $(RCFIT_BUILD)/foglia_ccp.spef
+	@test -f $(RCFIT_BUILD)/check/pairs.tsv || { echo "rcfit: $(RCFIT_BUILD)/check/pairs.tsv is missing, run make rc-check first"; exit 1; }
+	@mkdir -p $(RCFIT_BUILD)/tests/pins
+	@rm -f $(RCFIT_BUILD)/tests/pins/extracted.txt
+	@$(PYTHON) tests/cases/rc_pins.py $(RCFIT_BUILD)/check/pairs.tsv $(RCFIT_BUILD)/tests/pins/pairs.tsv
+	$(call rcfit_openroad,extracted,$(RCFIT_BUILD)/tests/pins/extracted.log,RCFIT_OUT=$(RCFIT_BUILD)/tests/pins)
+	@$(PYTHON) $(rcfit_scripts)/paths.py compare --out $(RCFIT_BUILD)/tests/pins --count $(RCFIT_PATHS) \
+	  > $(RCFIT_BUILD)/tests/pins/compare.log 2>&1; status=$$?; cat $(RCFIT_BUILD)/tests/pins/compare.log; \
+	  if [ $$status -eq 0 ]; then echo "rcfit: rc-check passed a pair whose pins form no path"; exit 1; fi; \
+	  grep -q "finds no path through the estimate's pins" $(RCFIT_BUILD)/tests/pins/compare.log || \
+	    { echo "rcfit: rc-check failed for another reason"; exit 1; }; \
+	  echo "rcfit: rc-check caught the pair without a path"

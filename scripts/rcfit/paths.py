@@ -96,7 +96,10 @@ def read_pairs(out):
 
 
 def read_extracted(out):
-    path = os.path.join(out, "extracted.txt")
+    return read_records(os.path.join(out, "extracted.txt"))
+
+
+def read_records(path):
     if not os.path.exists(path):
         fail(f"{path} is missing")
     records = {}
@@ -134,12 +137,16 @@ def compare(options):
         text = records[pair["index"]].strip()
         if text == "missing":
             fail(f"{where}: a pin is missing from the routed block")
+        if text == "no path":
+            fail(f"{where}: the extracted session finds no path through the estimate's pins")
         checks = load_json(text, f"extracted {where}")
         if not checks:
             fail(f"{where}: no path in the extracted session")
         path = launch_of(checks[0], f"extracted {where}")
         if path["to"] != pair["to"] or path["from"] != pair["from"]:
             fail(f"{where}: the extracted path runs from {path['from']} to {path['to']}")
+        if path["pins"] != pair["pins"]:
+            fail(f"{where}: the extracted path leaves the estimate's pins")
         estimated = pair["delay"]
         extracted = path["delay"] * 1e12
         rows.append({"pair": pair, "estimated": estimated, "extracted": extracted,
@@ -155,7 +162,7 @@ def compare(options):
     worst = max(rows, key=lambda row: abs(row["error"]))
     outside = [row for row in rows if abs(row["error"]) > limit]
     say(f"{len(rows)} paths, layer RC from {options.rc}")
-    say(f"{sum(row['same'] for row in rows)} of {len(rows)} extracted paths pass the same pins as the estimate")
+    say(f"every extracted path is timed through the estimate's pins")
     say(f"error of the estimated data-path delay: mean {100 * sum(errors) / len(errors):+.2f}%, "
         f"mean magnitude {100 * sum(abs(error) for error in errors) / len(errors):.2f}%, "
         f"from {100 * min(errors):+.2f}% to {100 * max(errors):+.2f}%")
