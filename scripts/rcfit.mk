@@ -11,7 +11,6 @@ RCFIT_PLATFORM_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RCFIT_RC ?= flow/layer_rc.tcl
 RCFIT_PATHS ?= 500
 RCFIT_RUN ?=
-RCFIT_BLOCK ?=
 RCFIT_TIMEOUT ?= 3600
 
 rcfit_scripts := scripts/rcfit
@@ -55,24 +54,11 @@ $(RCFIT_BUILD)/lengths/M7.spef: $(RCFIT_BUILD)/hash/lengths.sha256 $(RCFIT_BUILD
 	@rm -rf $(RCFIT_BUILD)/lengths
 	$(call rcfit_openroad,lengths,$(RCFIT_BUILD)/lengths.log)
 
-# Fit the layers per net, then tune them on the worst paths' delay
-rcfit_tune := $(RCFIT_BUILD)/tune
+# Fit the layers and write the flow's layer RC
 rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef $(RCFIT_BUILD)/lengths/M7.spef
-	@mkdir -p $(rcfit_tune)
 	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --lengths $(RCFIT_BUILD)/lengths \
 	  --platform-rc $(RCFIT_PLATFORM_RC) --routed $(RCFIT_ROUTED) --grouted $(RCFIT_GROUTED) \
-	  --run "$(RCFIT_RUN)" --block "$(RCFIT_BLOCK)" --output $(rcfit_tune)/per_net.tcl \
-	  --values $(rcfit_tune)/per_net.json --report $(RCFIT_BUILD)/fit.txt
-	@rm -f $(rcfit_tune)/estimated.json $(rcfit_tune)/pairs.tsv $(rcfit_tune)/extracted.txt
-	$(call rcfit_openroad,estimate,$(rcfit_tune)/estimate.log,RCFIT_RC=$(rcfit_tune)/per_net.tcl RCFIT_OUT=$(rcfit_tune))
-	@$(PYTHON) $(rcfit_scripts)/paths.py select --out $(rcfit_tune) --count $(RCFIT_PATHS)
-	$(call rcfit_openroad,extracted,$(rcfit_tune)/extracted.log,RCFIT_OUT=$(rcfit_tune))
-	@$(PYTHON) $(rcfit_scripts)/tune.py trials --start $(rcfit_tune)/per_net.tcl --values $(rcfit_tune)/per_net.json \
-	  --folder $(rcfit_tune)
-	$(call rcfit_openroad,sweep,$(rcfit_tune)/sweep.log,RCFIT_TRIALS=$(rcfit_tune)/trials RCFIT_PAIRS=$(rcfit_tune)/pairs.tsv)
-	@$(PYTHON) $(rcfit_scripts)/tune.py solve --start $(rcfit_tune)/per_net.tcl --values $(rcfit_tune)/per_net.json \
-	  --folder $(rcfit_tune) --name "$(if $(RCFIT_BLOCK),$(RCFIT_BLOCK),$(RCFIT_GROUTED))" --run "$(RCFIT_RUN)" \
-	  --output $(RCFIT_RC) --report $(RCFIT_BUILD)/tune.txt
+	  --run "$(RCFIT_RUN)" --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
 
 # Compare the global-route estimate with extraction on the worst paths
 # $(1) layer RC file, $(2) output folder
