@@ -11,6 +11,7 @@ RCFIT_PLATFORM_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RCFIT_RC ?= flow/layer_rc.tcl
 RCFIT_PATHS ?= 500
 RCFIT_RUN ?=
+RCFIT_BLOCK ?=
 RCFIT_TIMEOUT ?= 3600
 
 rcfit_scripts := scripts/rcfit
@@ -58,7 +59,7 @@ $(RCFIT_BUILD)/lengths/M7.spef: $(RCFIT_BUILD)/hash/lengths.sha256 $(RCFIT_BUILD
 rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef $(RCFIT_BUILD)/lengths/M7.spef
 	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --lengths $(RCFIT_BUILD)/lengths \
 	  --platform-rc $(RCFIT_PLATFORM_RC) --routed $(RCFIT_ROUTED) --grouted $(RCFIT_GROUTED) \
-	  --run "$(RCFIT_RUN)" --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
+	  --run "$(RCFIT_RUN)" --block "$(RCFIT_BLOCK)" --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
 
 # Compare the global-route estimate with extraction on the worst paths
 # $(1) layer RC file, $(2) output folder

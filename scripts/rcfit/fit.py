@@ -223,7 +223,6 @@ def main():
     parser.add_argument("--run", default="")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--values", default="")
     parser.add_argument("--block", default="")
     options = parser.parse_args()
 
@@ -348,16 +347,10 @@ def main():
         return (float(share @ np.array([layer_r[name] for name in metals])),
                 float(share @ np.array([layer_c[name] for name in metals])))
 
-    def share_of(group):
-        used_length = np.array([[net[name] for name in metals] for net in group]).sum(axis=0)
-        return (used_length / used_length.sum()).tolist() if used_length.sum() > 0 else None
-
     wire_rc = {"signal": mean_rc(used), "clock": mean_rc(clock)}
-    shares = {"signal": share_of(used), "clock": share_of(clock)}
     if wire_rc["clock"] is None:
         note("no routed clock net, so the clock wire RC is the signal one")
         wire_rc["clock"] = wire_rc["signal"]
-        shares["clock"] = shares["signal"]
     for kind in ("signal", "clock"):
         note(f"{kind} wire {wire_rc[kind][0]:.2f} ohm/um, {wire_rc[kind][1]:.4f} fF/um")
 
@@ -398,13 +391,6 @@ def main():
         for name in ("V7", "V8"):
             script.write(f"set_layer_rc -via {name} -resistance {platform_vias[name]:.5E}\n")
     note(f"wrote {options.output}")
-
-    # Keep the values and the layer shares for the path-delay step
-    if options.values:
-        with open(options.values, "w") as values:
-            json.dump({"metals": metals, "cuts": cuts, "layer_r": layer_r, "layer_c": layer_c,
-                       "via_r": estimate_via_r, "shares": shares}, values, indent=1)
-        note(f"wrote {options.values}")
     with open(options.report, "w") as report:
         report.write("\n".join(lines) + "\n")
 
