@@ -175,7 +175,11 @@ Stages
 
 The stages run in the order of the table. All files are in ``build/flow``
 unless another folder is named. Every stage also reads ``vt_flavors`` and
-``corner_setup``, which choose the Liberty files that it loads.
+``corner_setup``, which choose the Liberty files that it loads. Every stage
+that times the block before the tree (the reports of synthesis, the
+floorplan and placement, ``gplace`` and ``place``) also reads
+``gate_clock_lead``, which ``read_mode_sdc`` in ``load.tcl`` applies to the
+clock pins of the clock gates.
 
 .. list-table::
    :header-rows: 1
