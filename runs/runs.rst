@@ -110,6 +110,15 @@ did not produce the figure.
      - 28 after 8 passes
      - 56.7%
      - 211.248 x 152.280
+   * - ``route-07``
+     - global route; detailed routing still running when recorded
+     - +64.0 (global route)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - -
+     - 56.9%
+     - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
      - +157.1 (+153.2 without)
@@ -121,5 +130,5 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-06.rst, rcfit-01.rst to rcfit-05.rst, rtl-01.rst,
+route-01.rst to route-07.rst, rcfit-01.rst to rcfit-06.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -118,7 +118,7 @@ the RTL with the kit's behavioural SRAM models.
 | layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 15 min 26 s | clean clone of ea400c3, beside the repair stage of `route-06` |
+| CI time | about 20 minutes | 19 min 27 s | clean clone of d3d7228 (the release documents with the flow after the release), beside detailed routing and a sign-off run |
 
 ## What is closed and what is open
 
@@ -152,6 +152,28 @@ views are built and checked on the released block, with each Liberty model
 corrected per port against the block's own timing (Foglia-CCP integration,
 Timing the block at the top).
 
+## After release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. The commits after it change the
+flow for the next run, and no run of them has reached a routed block yet:
+
+- Every stage before the tree times each clock gate's clock pin 185 ps early
+  (`gate_clock_lead`), with the gated registers at zero, so that placement
+  repairs the gates' enables. On `route-06` the tree clocked the entry gates
+  126 to 184 ps ahead of their launching registers.
+- After setup repair the clock-tree stage puts any clock cell that the repair
+  swapped to SLVT back on LVT, and hold repair keeps the setup target.
+- Global route repairs twice, and the margins are derived from `route-04`
+  and `route-05`, as in `route-06`.
+- Global route uses the layer RC of `rcfit-06`, a per-net fit with a per-cut
+  via fit, and `make rc-check` times each path through the estimate's own
+  pins.
+
+`route-07` runs this flow (runs/route-07.rst). Its placement lost 77.5 ps to
+the clock-tree stage against a margin of 90 ps (110.9 ps in `route-06`), and
+global route lost 77.8 ps against 75 ps. To rebuild release 1.0 itself,
+check out `v1.0`.
+
 ## Open items
 
 Both open items stand in `signoff/pending`, each after three attempts:
@@ -181,4 +203,6 @@ placement, its checks, `make early` and the floorplan script. It took 9 min
 44 s in a clean clone of a332101, at a lower priority beside the placement of
 `route-05`, 26 min 52 s in a clean clone of fa377ab beside the detailed
 route of `route-06`, and 15 min 26 s in a clean clone of ea400c3 beside that
-run's repair stage.
+run's repair stage. On the flow after the release it took 19 min 27 s in a
+clean clone of d3d7228 beside the detailed route of `route-07` and a
+sign-off run.
