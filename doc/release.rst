@@ -31,7 +31,7 @@ The release
        count).
    * - sign-off run
      - ``signoff-06``: ``make signoff`` at commit afaa8a8, whose inputs
-       equal the release commit's (runs/signoff-06.rst)
+       equal the release commit's (Foglia-CCP runs, ``signoff-06``)
    * - result
      - ``SIGNOFF PASS``. The project's stage-margin and RC checks fail, and
        ``signoff run --release`` fails on those two rows of

@@ -14,7 +14,7 @@ The run was stopped during its sign-off run, so this record holds the stages
 through detailed routing, the repair stage's extracted timing, the route
 report and an RC check run beside it. The sign-off run and the own checks
 were not recorded. They were run later on a copy of this build
-folder, as ``signoff-06`` (signoff-06.rst), and this block became release
+folder, as ``signoff-06``, and this block became release
 1.0.
 
 Stages

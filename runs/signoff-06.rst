@@ -3,9 +3,9 @@ signoff-06: the release run on route-05
 
 ``route-05`` (commit a332101) is the block of release 1.0. It was built by
 ``make signoff`` in a fresh clone of a332101 from an empty build folder, and
-that run was stopped during its sign-off run (route-05.rst). ``route-06``,
+that run was stopped during its sign-off run (its record, ``route-05``). ``route-06``,
 the next clean-checkout run, stopped in its repair stage with DRT-1231
-(route-06.rst), so commit 6fcb414 set the stage scripts and settings back to
+(its record, ``route-06``), so commit 6fcb414 set the stage scripts and settings back to
 those of a332101. Every layout stage's input hash then equals route-05's, so
 ``make signoff`` on a copy of route-05's build folder reuses each database
 and reruns only the views and the checks. The RTL, ``design.json``, the

@@ -144,7 +144,7 @@ the stage scripts and settings back to route-05's, and `signoff-06` ran
 `make signoff` on route-05's databases, which make reused because every
 stage's inputs were unchanged. That run found two entries missing from the
 sign-off configuration: `desc_data[53]`, which the RTL change made a constant
-output, and two registers that synthesis moved (`runs/signoff-06.rst`).
+output, and two registers that synthesis moved (Foglia-CCP runs, `signoff-06`).
 
 Layout finding L1 (clock-pin slew 59.6 ps at TT in `signoff-04`) is closed:
 the tree stage's slew target holds the routed block to 43.7 ps. The hand-off
@@ -169,7 +169,7 @@ flow for the next run, and no run of them has reached a routed block yet:
   via fit, and `make rc-check` times each path through the estimate's own
   pins.
 
-`route-07` runs this flow (runs/route-07.rst). Its placement lost 77.5 ps to
+`route-07` runs this flow (Foglia-CCP runs, `route-07`). Its placement lost 77.5 ps to
 the clock-tree stage against a margin of 90 ps (110.9 ps in `route-06`), and
 global route lost 77.8 ps against 75 ps. To rebuild release 1.0 itself,
 check out `v1.0`.
