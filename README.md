@@ -118,7 +118,7 @@ the RTL with the kit's behavioural SRAM models.
 | layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 19 min 27 s | clean clone of d3d7228 (the release documents with the flow after the release), beside detailed routing and a sign-off run |
+| CI time | about 20 minutes | 25 min 6 s (19 min 27 s for d3d7228) | clean clone of b3618bb, beside the detailed route of `route-07` and a sign-off run |
 
 ## What is closed and what is open
 
@@ -204,5 +204,5 @@ placement, its checks, `make early` and the floorplan script. It took 9 min
 `route-05`, 26 min 52 s in a clean clone of fa377ab beside the detailed
 route of `route-06`, and 15 min 26 s in a clean clone of ea400c3 beside that
 run's repair stage. On the flow after the release it took 19 min 27 s in a
-clean clone of d3d7228 beside the detailed route of `route-07` and a
-sign-off run.
+clean clone of d3d7228 and 25 min 6 s in a clean clone of b3618bb, each
+beside the detailed route of `route-07` and a sign-off run.
