@@ -17,8 +17,12 @@ commit 9f3b0f3, whose ``build/`` was a link to an empty folder, started at
 The make process was stopped once during the clock-tree stage by a command
 meant for another run. Its OpenROAD session finished and wrote ``cts.odb``,
 and a second ``make signoff`` on the same build folder went on from there.
-Detailed routing started at 05:33 UTC and had not ended when this record was
-written.
+Detailed routing started at 05:33 UTC on 14 threads. Its first pass ended
+with 31,267 violations, and 47 minutes into its second pass the kernel's
+out-of-memory killer stopped it (``anon-rss`` 30.7 GB), while a CI run and a
+sign-off run shared the machine's 48 GB. No ``route.odb`` was written. The
+next run goes on from ``groute.odb``, since no input of the earlier stages
+changed, and must have the machine's memory to itself while it routes.
 
 Stages
 ------
@@ -95,5 +99,5 @@ under-estimated before the via fit. The loss counts from what the tree stage
 reached (+141.8 ps), 6.8 ps above its target, because legalization gained
 5.3 ps after repair.
 
-Not checked yet: detailed routing and every later stage, the RC check on
-this block, and the sign-off run.
+Not checked: detailed routing and every later stage, the RC check on this
+block, and the sign-off run.

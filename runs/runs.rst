@@ -111,7 +111,7 @@ did not produce the figure.
      - 56.7%
      - 211.248 x 152.280
    * - ``route-07``
-     - global route; detailed routing still running when recorded
+     - global route; detailed routing stopped by the out-of-memory killer
      - +64.0 (global route)
      - 0
      - +20.0 (FF, global route)
