@@ -33,9 +33,10 @@ The release
      - ``signoff-06``: ``make signoff`` at commit afaa8a8, whose inputs
        equal the release commit's (Foglia-CCP runs, ``signoff-06``)
    * - result
-     - ``SIGNOFF PASS``. The project's stage-margin and RC checks fail, and
-       ``signoff run --release`` fails on those two rows of
-       ``signoff/pending`` alone.
+     - ``SIGNOFF PASS`` in ``signoff-06``, and ``signoff run --release`` at
+       ``v1.0`` on the same databases ends ``SIGNOFF PASS`` (29 passed). The
+       project's stage-margin and RC checks fail and stay open in
+       ``signoff/pending``.
 
 Only a ``signoff run`` that ends ``SIGNOFF PASS`` signs the block off.
 ``make signoff`` runs it on the routed block together with the time-wrap run,

@@ -194,5 +194,11 @@ Not run or not judged
   31,006 markers in 19 rules that stock blocks break too were not judged.
 - The rtl check rests 88 of its 24,296 compare points on random runs, by the
   ``[[retimed]]`` entries above.
-- ``signoff run --release`` was started on the same databases after this
-  run. Its result is recorded in the README.
+- ``signoff run signoff/foglia_ccp.toml --release -j 8`` ran twice on the
+  same databases. At ee5595d it failed only its record check, because that
+  commit's ``runs/signoff.csv`` still held the figures of ``signoff-04``
+  (``cell_area_um2`` 10,147 against 9,844.5, ``synth_cells`` 75,045 against
+  76,899, and no ``bench_single_bank_interval``). At ``v1.0``, whose file
+  holds this run's figures, it ended ``SIGNOFF PASS foglia_ccp: 29 passed``
+  in 46 min. The project's two failing checks are not among the checks that
+  its release bars judge.

@@ -29,8 +29,10 @@ own rule, because two of the project's checks fail on that run:
 
 Each was attempted three times with a different derivation (Open items
 below), so the release goes out from route-05 with these two rows in
-`signoff/pending`. `signoff run --release` bars a release while any row is
-open, so it cannot pass until both are closed.
+`signoff/pending`. `signoff run signoff/foglia_ccp.toml --release -j 8` at
+the tag `v1.0` on route-05's databases ends `SIGNOFF PASS` (29 passed, in
+46 min), because its release bars judge only its own checks. The two rows
+are the project's checks, and they stay open.
 
 ## Documents
 
