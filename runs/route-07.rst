@@ -20,7 +20,7 @@ and a second ``make signoff`` on the same build folder went on from there.
 Detailed routing started at 05:33 UTC on 14 threads. Its first pass ended
 with 31,267 violations, and 47 minutes into its second pass the kernel's
 out-of-memory killer stopped it (``anon-rss`` 30.7 GB), while a CI run and a
-sign-off run shared the machine's 48 GB. No ``route.odb`` was written. Where this build folder is kept, the next run
+sign-off run ran beside it on the machine's 48 GB. No ``route.odb`` was written. Where this build folder is kept, the next run
 goes on from ``groute.odb``, since no input of the earlier stages changed. It
 must have the machine's memory to itself while it routes.
 

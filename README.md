@@ -174,7 +174,7 @@ flow for the next run, and no run of them has reached a routed block yet:
 `route-07` runs this flow (Foglia-CCP runs, `route-07`). Its placement lost 77.5 ps to
 the clock-tree stage against a margin of 90 ps (110.9 ps in `route-06`), and
 global route lost 77.8 ps against 75 ps. Its detailed route was stopped by
-the out-of-memory killer while a CI run and a sign-off run shared the
+the out-of-memory killer while a CI run and a sign-off run ran on the same
 machine, so it has no routed block yet. To rebuild release 1.0 itself, check
 out `v1.0`.
 
