@@ -163,12 +163,12 @@ $(FLOW_BUILD)/cts.odb: $(flow_hash)/cts.sha256
 cts: $(FLOW_BUILD)/cts.odb
 
 # Routing
-$(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(flow_scripts)/groute.tcl $(flow_scripts)/repair.tcl \
-  $(flow_scripts)/stage_report.tcl $(FLOW_LAYER_RC) $(flow_layout_session) $(flow_sdc) FORCE
+# Global route repairs to the slack of the cts report less its margin.
+$(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/reports/cts_timing.txt $(flow_scripts)/groute.tcl \
+  $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(FLOW_LAYER_RC) $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
-# The cts report goes first, since the groute report reads its slack.
-$(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256 | $(FLOW_BUILD)/reports/cts_timing.txt
+$(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256
 	$(call flow_openroad,groute,$(FLOW_TIMEOUT_PLACE))
 
 groute: $(FLOW_BUILD)/groute.odb
@@ -184,7 +184,7 @@ $(FLOW_BUILD)/route.odb: $(flow_hash)/route.sha256
 
 route: $(FLOW_BUILD)/route.odb
 
-$(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(flow_scripts)/eco.tcl $(flow_scripts)/grid_repair.tcl \
+$(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/eco.tcl $(flow_scripts)/grid_repair.tcl \
   $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/repair.tcl $(flow_layout_session) FORCE
 	$(flow_update_hash)
 

@@ -41,16 +41,17 @@ foreach inst [$block getInsts] {
 }
 
 # Swap the LVT logic cells of the worst path to SLVT, one path at a time,
-# until every path has the margin. The resizer's own threshold-voltage move
+# until every path has the setup target. The resizer's own threshold-voltage move
 # (repair_timing -sequence vt_swap) crashed on this block with extracted
 # parasitics, so the swaps are made here. Clock-tree cells, flip-flops,
 # latches and clock gates keep their masters.
+set eco_target [setup_target route $eco_setup_margin]
 set lvt _ASAP7_75t_$vt_tag(LVT)
 set slvt _ASAP7_75t_$vt_tag(SLVT)
 set db [ord::get_db]
 for {set round 1} {$round <= 100} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
-    -slack_max $eco_setup_margin]
+    -slack_max $eco_target]
   if {![llength $ends]} break
   set end [lindex $ends 0]
   set path [$end path]

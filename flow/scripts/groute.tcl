@@ -31,14 +31,17 @@ report_stage_slack groute "after global route"
 # Changed nets are routed again incrementally. The buffers and moves of one
 # round reroute their nets, which in route-05 took 18.6 ps of setup at SS and
 # 12 ps of hold at FF after a single round, so a second round repairs on the
-# rerouted wires.
-foreach round {1 2} {
+# rerouted wires, and a third follows only where the second ended below the
+# setup target. Hold repair keeps the setup target, as at the tree stage.
+set groute_target [setup_target groute $margin(groute)]
+foreach round {1 2 3} {
+  if {$round == 3 && [corner_slack $corner_setup max] >= $groute_target} break
   global_route -start_incremental
   set_flow_dont_use $place_repair_vt
   repair_design -slew_margin $groute_slew_margin -cap_margin $place_cap_margin
-  repair_timing -setup -setup_margin $margin(groute) -skip_pin_swap
+  repair_timing -setup -setup_margin $groute_target -skip_pin_swap
   set_flow_dont_use $place_vt
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $groute_target
   detailed_placement
   global_connect
   global_route -end_incremental -guide_file [file join $build groute.guide] \

@@ -31,3 +31,21 @@ proc check_slvt_share {stage} {
   puts [format "%s: %d of %d cells are SLVT, %.1f%%" $stage $slvt $logic [expr {100.0 * $slvt / $logic}]]
   if {$slvt > $::slvt_limit * $logic} { error "$stage: SLVT above [expr {100 * $::slvt_limit}]% of the cells" }
 }
+
+# Setup target of a repair after the tree
+# A stage that ends above its own target leaves the next one more to lose, so
+# the next stage repairs up to that slack less the margin between them too.
+proc setup_target {stage floor} {
+  set previous [dict get {groute cts route groute} $stage]
+  set path [file join $::build reports ${previous}_timing.txt]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nsetup wns (-?[0-9.]+) ps, tns \S+ ps at \S+ in func after } "\n$text" -> wns]} {
+    error "$stage: no setup wns line in $path"
+  }
+  set target [expr {max($floor, $wns - $::margin($previous))}]
+  puts [format "%s: setup target %.1f ps, %s ended at %.1f ps with a margin of %s ps" \
+    $stage $target $previous $wns $::margin($previous)]
+  return $target
+}
