@@ -135,19 +135,43 @@ for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
     puts "eco: the markers name no signal net"
     break
   }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  foreach net [$block getNets] {
-    if {$net ni $nets} {
-      $net clearGuides
-    }
-  }
   set report [file join $build reports eco_drc_$round.rpt]
-  detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
+  set route_log [file join $build logs eco_route_$round.log]
+  for {set attempt 1} {1} {incr attempt} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    foreach net [$block getNets] {
+      if {$net ni $nets} {
+        $net clearGuides
+      }
+    }
+    set command [list detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} {
+      break
+    }
+
+    # Reroute the net of a pin that lost its access point
+    # The router can stop on a pin of a net that no marker names (DRT-1231).
+    # That net is rerouted as well, with the guides of the global route read
+    # back, since every other net lost them above.
+    set channel [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
+    close $channel
+    if {!$found || $attempt > 3} {
+      error "eco: detailed routing of round $round stopped: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin of DRT-1231 is not in the database"
+    }
+    lappend nets [$iterm getNet]
+    puts "eco: round $round stopped at pin $pin without access, its net [[$iterm getNet] getName] is rerouted too"
+    read_guides [file join $build groute.guide]
+  }
   if {![file exists $report]} {
     close [open $report w]
   }
