@@ -119,6 +119,15 @@ did not produce the figure.
      - -
      - 56.9%
      - 211.248 x 152.280
+   * - ``groute-01``
+     - global route, study with M6 kept off the set B macros
+     - +67.2 (+72.6 without)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - -
+     - 56.9%
+     - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
      - +157.1 (+153.2 without)
@@ -130,5 +139,5 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-07.rst, rcfit-01.rst to rcfit-06.rst, rtl-01.rst,
+route-01.rst to route-07.rst, rcfit-01.rst to rcfit-06.rst, groute-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
