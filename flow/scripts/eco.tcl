@@ -116,11 +116,11 @@ foreach net {VDD VSS} {
 }
 
 # Reroute the nets of the markers that are left
-# The marked nets keep their global-route guides, and every other net keeps
-# its wires but loses its guides, so that the router's first pass routes the
-# marked nets alone and later passes rip up only around their markers. With
-# all guides kept, the router routes the whole block again. Each pass still
-# takes about as long as a pass of the full route.
+# Every net keeps its global-route guides, and only the marked nets lose
+# their wires. The router's first pass still takes about as long as a pass of
+# the full route, and the later passes work around the markers. In route-06,
+# where every other net had lost its guides, the first pass left 760
+# violations from 18 markers and the third stopped with DRT-1231.
 set nets {}
 foreach marker $left {
   foreach net [lindex $marker 2] {
@@ -144,20 +144,14 @@ for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
         odb::dbWire_destroy $wire
       }
     }
-    foreach net [$block getNets] {
-      if {$net ni $nets} {
-        $net clearGuides
-      }
-    }
     set command [list detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1]
     if {![catch {tee -file $route_log $command} message]} {
       break
     }
 
     # Reroute the net of a pin that lost its access point
-    # The router can stop on a pin of a net that no marker names (DRT-1231).
-    # That net is rerouted as well, with the guides of the global route read
-    # back, since every other net lost them above.
+    # The router can stop on a pin of a net that no marker names (DRT-1231),
+    # and that net is rerouted as well.
     set channel [open $route_log]
     set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
     close $channel
@@ -170,7 +164,6 @@ for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
     }
     lappend nets [$iterm getNet]
     puts "eco: round $round stopped at pin $pin without access, its net [[$iterm getNet] getName] is rerouted too"
-    read_guides [file join $build groute.guide]
   }
   if {![file exists $report]} {
     close [open $report w]
