@@ -183,6 +183,7 @@ check_antennas -report_file [file join $build reports antenna.rpt]
 
 # Repair the last setup misses on the extracted block
 source [file join $scripts eco_timing.tcl]
+source [file join $scripts eco_hold.tcl]
 
 write_db [file join $build eco.odb]
 stage_done eco
