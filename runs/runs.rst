@@ -119,6 +119,16 @@ did not produce the figure.
      - -
      - 56.9%
      - 211.248 x 152.280
+   * - ``route-08``
+     - detailed route (0 violations); the repair stage's hold reroute did
+       not finish
+     - +16.6 (extracted, after the swaps)
+     - 0
+     - -5.0 (FF, extracted, before hold repair)
+     - 0
+     - 0 after 8 passes
+     - 56.9%
+     - 211.248 x 152.280
    * - ``groute-01``
      - global route, study with M6 kept off the set B macros
      - +67.2 (+72.6 without)
@@ -139,5 +149,5 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-07.rst, rcfit-01.rst to rcfit-06.rst, groute-01.rst, rtl-01.rst,
+route-01.rst to route-08.rst, rcfit-01.rst to rcfit-06.rst, groute-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -157,7 +157,7 @@ Timing the block at the top).
 ## After release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. The commits after it change the
-flow for the next run, and no run of them has reached a routed block yet:
+flow for the next run:
 
 - Every stage before the tree times each clock gate's clock pin 185 ps early
   (`gate_clock_lead`), with the gated registers at zero, so that placement
@@ -165,18 +165,31 @@ flow for the next run, and no run of them has reached a routed block yet:
   126 to 184 ps ahead of their launching registers.
 - After setup repair the clock-tree stage puts any clock cell that the repair
   swapped to SLVT back on LVT, and hold repair keeps the setup target.
-- Global route repairs twice, and the margins are derived from `route-04`
-  and `route-05`, as in `route-06`.
+- Global route repairs up to three times, and the margins are derived from
+  `route-04` and `route-05`. Global route and the repair stage repair setup
+  to the larger of their own target and the previous stage's slack less the
+  margin between them.
 - Global route uses the layer RC of `rcfit-06`, a per-net fit with a per-cut
   via fit, and `make rc-check` times each path through the estimate's own
   pins.
+- The repair stage inserts hold buffers in front of every endpoint below
+  10 ps of hold on the extracted block, and its reroute keeps every net's
+  guides and reroutes the net of a pin that loses its access point
+  (DRT-1231).
 
-`route-07` runs this flow (Foglia-CCP runs, `route-07`). Its placement lost 77.5 ps to
-the clock-tree stage against a margin of 90 ps (110.9 ps in `route-06`), and
-global route lost 77.8 ps against 75 ps. Its detailed route was stopped by
-the out-of-memory killer while a CI run and a sign-off run ran on the same
-machine, so it has no routed block yet. To rebuild release 1.0 itself, check
-out `v1.0`.
+`route-07` and `route-08` run this flow (Foglia-CCP runs). Placement lost
+77.5 ps to the clock-tree stage against a margin of 90 ps (110.9 ps in
+`route-06`), and global route, repairing to the tree stage's +141.8 ps less
+its margin, lost 69.2 ps against 75 ps (77.8 ps in `route-07`). Detailed
+routing ended with no violation. On the extracted block, setup at SS was
++16.6 ps after 12 threshold-voltage swaps, and hold missed by 18.5 ps at SS
+and 5.0 ps at FF on `scan_in[6]` into the head of chain 6. The repair stage
+stopped there. Its new hold repair inserted 9 buffers, and the reroute of
+their 17 nets, with every other net keeping its guides, reworked the whole
+block in the router's first pass (354 violations at 60% of it), so it could
+not finish in the session that started it. `route-08` therefore has no GDS
+and no sign-off run, and release 1.0 stays the block of `route-05`. To
+rebuild release 1.0 itself, check out `v1.0`.
 
 ## Open items
 
@@ -209,4 +222,6 @@ placement, its checks, `make early` and the floorplan script. It took 9 min
 route of `route-06`, and 15 min 26 s in a clean clone of ea400c3 beside that
 run's repair stage. On the flow after the release it took 19 min 27 s in a
 clean clone of d3d7228 and 25 min 6 s in a clean clone of b3618bb, each
-beside the detailed route of `route-07` and a sign-off run.
+beside the detailed route of `route-07` and a sign-off run, and 23 min 10 s
+in a clean clone of d929670, at a lower priority beside the last pass of
+`route-08`'s detailed route and its repair stage.
