@@ -33,11 +33,12 @@ database.
 Detailed routing
 ----------------
 
-Detailed routing ran on 14 threads and ended with no violation after 8
-passes, in 3 h 53 min (``route-05``: 2 h 43 min). Passes 5 to 8 worked on 14
-to 12 violations, mostly on one thread, and took 57 min between them::
+Detailed routing ran on 14 threads and ended with no violation, in 3 h
+53 min (``route-05``: 2 h 43 min). Its passes left 31,267, 7,196, 6,104,
+263, 14, 13, 12, 12 and 0 violations. The last four worked on 14 to 12
+violations and took 88 min between them, three of them mostly on one
+thread::
 
-   violations after each pass: 31,267  7,196  6,104  263  14  13  12  12  0
    route: 0 violations after detailed routing
    route: done in 14006.03 s
 
@@ -123,7 +124,7 @@ Results
      - 56.0 ps (to this database)
      - 60 ps
      - -18.5 ps at SS, -5.0 ps at FF
-     - 5 min
+     - 7 min
 
 Open and not checked
 --------------------
@@ -135,7 +136,7 @@ Open and not checked
   on the views' SPEF, which does not exist for this run.
 - The RC check was not run on this block.
 - Routing a few ECO nets needs a way that leaves every other net's wiring
-  as it is. The flow's notes name one (the held nets made special in a
-  scratch session from the DEF, and the new wiring spliced back), which was
-  not tried here. The alternative is to repair this hold miss before
+  as it is. The notes of ``signoff help closing`` name one (the held nets
+  made special in a scratch session from the DEF, and the new wiring spliced
+  back), which was not tried here. The alternative is to repair this hold miss before
   detailed routing, where global route saw the path above +20 ps of hold.
