@@ -188,8 +188,10 @@ routing on ``route_threads``. A stage that exceeds its time-out
 Stages
 ~~~~~~
 
-The stages run in the order of the table. All files are in ``build/flow``
-unless another folder is named. Every stage also reads ``vt_flavors`` and
+The stages run in the order of the table, which describes the flow of the
+commit you have checked out. The flow that built release 1.0 is the one at
+the tag ``v1.0``. All files are in ``build/flow`` unless another folder is
+named. Every stage also reads ``vt_flavors`` and
 ``corner_setup``, which choose the Liberty files that it loads. Every stage
 that times the block before the tree (the reports of synthesis, the
 floorplan and placement, ``gplace`` and ``place``) also reads
@@ -272,11 +274,11 @@ clock pins of the clock gates.
        ``hold_margin``, ``margin(cts)``, ``margin(groute)``
    * - ``groute``
      - ``groute.tcl``, ``repair.tcl``, ``stage_report.tcl``
-     - ``cts.odb``, ``flow/layer_rc.tcl``
+     - ``cts.odb``, ``reports/cts_timing.txt``, ``flow/layer_rc.tcl``
      - ``groute.odb``, ``groute.guide``, ``reports/groute_timing.txt``
      - ``min_clock_layer``, ``groute_adjustment``, ``groute_iterations``,
-       ``groute_slew_margin``, ``hold_margin``, ``margin(groute)``,
-       ``place_repair_vt``, ``slvt_limit``
+       ``groute_slew_margin``, ``hold_margin``, ``margin(cts)``,
+       ``margin(groute)``, ``place_repair_vt``, ``slvt_limit``
    * - ``route``
      - ``route.tcl``
      - ``groute.odb``
@@ -284,11 +286,13 @@ clock pins of the clock gates.
      - ``route_iterations``, ``route_threads``, ``min_clock_layer``
    * - ``eco``
      - ``eco.tcl``, ``grid_repair.tcl``, ``eco_timing.tcl``,
-       ``eco_extract.tcl``, ``repair.tcl``
-     - ``route.odb``, ``reports/route_drc.rpt``
+       ``eco_hold.tcl``, ``eco_extract.tcl``, ``repair.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``,
+       ``reports/groute_timing.txt``
      - ``eco.odb``
-     - ``eco_rounds``, ``eco_setup_margin``, ``route_iterations``,
-       ``tree_corners``, ``slvt_limit``
+     - ``eco_rounds``, ``eco_setup_margin``, ``margin(groute)``,
+       ``route_iterations``, ``tree_corners``, ``place_vt``, ``slvt_limit``,
+       and the hold margin of 10 ps in ``eco_hold.tcl``
    * - ``final``
      - ``final.tcl``, ``gds.py``
      - ``eco.odb``
