@@ -200,14 +200,20 @@ Both open items stand in `signoff/pending`, each after three attempts:
   at the clock tree (68.7 ps against 60), and `route-06`'s, derived from
   both, missed at placement (110.9 ps against 90). On route-06 the tree
   clocked the 21 entry gates 126 to 184 ps ahead of their launching
-  registers, while placement had timed their enables on ideal clocks.
+  registers, while placement had timed their enables on ideal clocks. On
+  the flow after the release, `route-08` kept every loss within its margin
+  through global route, and its loss to the routed block is not measured
+  yet (After release 1.0).
 - The layer RC estimate. The fit of `rcfit-04` leaves 10 of the 500 worst
   paths of `route-04` and 30 of `route-05` beyond 5%. A per-cut via fit
   (`rcfit-06`) leaves 2 on route-05 and 10 on the held-out route-04, and
   tuning the layer values on path delay passed route-05 but raised route-04
   to 29. The remaining misses run on M6 over the set B macros, where the
   extracted capacitance is about half the layer's value, so one value a
-  layer cannot meet the check on this floorplan.
+  layer cannot meet the check on this floorplan. Keeping M6 off those macros
+  (`groute-01`) routes globally without overflow but costs 5.4 ps at global
+  route and moves 60 of the 500 worst paths onto detours, so it is not in
+  the flow.
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
