@@ -211,9 +211,9 @@ Both open items stand in `signoff/pending`, each after three attempts:
   to 29. The remaining misses run on M6 over the set B macros, where the
   extracted capacitance is about half the layer's value, so one value a
   layer cannot meet the check on this floorplan. Keeping M6 off those macros
-  (`groute-01`) routes globally without overflow but costs 5.4 ps at global
-  route and moves 60 of the 500 worst paths onto detours, so it is not in
-  the flow.
+  (`groute-01`) routes globally without overflow, but it costs 5.4 ps of
+  setup at global route, and the 48 crossing paths that stay among the 500
+  worst lose 16.9 ps each on average, so it is not in the flow.
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
