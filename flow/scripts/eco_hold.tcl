@@ -78,15 +78,7 @@ if {$hold_ends > 0} {
   }
 
   # Extract the block again
-  write_db $eco_copy
-  if {[catch {exec openroad -no_init -exit [file join $scripts eco_extract.tcl] \
-      > [file join $build logs eco_extract_hold.log] 2>@1} message]} {
-    error "eco: the extraction session failed, see [file join $build logs eco_extract_hold.log]: $message"
-  }
-  file delete $eco_copy
-  foreach corner $tree_corners {
-    read_spef -corner $corner $eco_spef
-  }
+  extract_copy eco_extract_hold.log
   report_stage_slack eco "after hold repair"
 }
 

@@ -17,18 +17,21 @@ set eco_spef [file join $build eco_extracted.spef]
 # parasitics at both corners; the kit has one rule set and no scale is
 # applied at any corner.
 set eco_copy [file join $build eco_extract.odb]
-write_db $eco_copy
 set ::env(ECO_EXTRACT_DB) $eco_copy
 set ::env(ECO_EXTRACT_RULES) $eco_rules
 set ::env(ECO_EXTRACT_SPEF) $eco_spef
-if {[catch {exec openroad -no_init -exit [file join $scripts eco_extract.tcl] \
-    > [file join $build logs eco_extract.log] 2>@1} message]} {
-  error "eco: the extraction session failed, see [file join $build logs eco_extract.log]: $message"
+proc extract_copy {log} {
+  write_db $::eco_copy
+  set log [file join $::build logs $log]
+  if {[catch {exec openroad -no_init -exit [file join $::scripts eco_extract.tcl] > $log 2>@1} message]} {
+    error "eco: the extraction session failed, see $log: $message"
+  }
+  file delete $::eco_copy
+  foreach corner $::tree_corners {
+    read_spef -corner $corner $::eco_spef
+  }
 }
-file delete $eco_copy
-foreach corner $tree_corners {
-  read_spef -corner $corner $eco_spef
-}
+extract_copy eco_extract.log
 set ::clock_tree_built 1
 read_mode_sdc func
 report_stage_slack eco "on the extracted block"
