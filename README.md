@@ -186,7 +186,7 @@ routing ended with no violation. On the extracted block, setup at SS was
 and 5.0 ps at FF on `scan_in[6]` into the head of chain 6. The repair stage
 stopped there. Its new hold repair inserted 9 buffers, and the reroute of
 their 17 nets, with every other net keeping its guides, reworked the whole
-block in the router's first pass (354 violations at 60% of it), so it could
+block in the router's first pass (559 violations after 34 min), so it could
 not finish in the session that started it. `route-08` therefore has no GDS
 and no sign-off run, and release 1.0 stays the block of `route-05`. To
 rebuild release 1.0 itself, check out `v1.0`.
