@@ -87,9 +87,9 @@ left violations that grew as the pass went on (222 at 30%, 484 at 80%)::
 
    [INFO DRT-0199]   Number of violations = 559.
    [INFO DRT-0267] cpu time = 04:14:24, elapsed time = 00:33:59, memory = 28354.03 (MB), peak = 30618.74 (MB)
- Each
-pass takes about as long as a pass of the full route, so this way of routing
-an ECO costs hours on this block, as the guide-clearing reroute did in
+
+Each pass takes about as long as a pass of the full route, so this way of
+routing an ECO costs hours on this block, as the guide-clearing reroute did in
 ``route-06``. The session ended during this reroute, and no ``eco.odb`` was
 written.
 
