@@ -90,8 +90,8 @@ left violations that grew as the pass went on (222 at 30%, 484 at 80%)::
 
 Each pass takes about as long as a pass of the full route, so this way of
 routing an ECO costs hours on this block, as the guide-clearing reroute did in
-``route-06``. The session ended during this reroute, and no ``eco.odb`` was
-written.
+``route-06``. The reroute was in its second pass when this record was
+written, and it was stopped there, so no ``eco.odb`` exists.
 
 Results
 -------
@@ -133,7 +133,7 @@ Results
 Open and not checked
 --------------------
 
-- The hold repair after routing and its reroute did not finish, so the
+- The hold repair after routing and its reroute were stopped, so the
   block has no repair-stage database, no GDS, no views and no sign-off run.
 - The loss from global route is measured here on the repair stage's own
   extraction. The stage-margin check reads it from the routed block's report
