@@ -229,5 +229,6 @@ route of `route-06`, and 15 min 26 s in a clean clone of ea400c3 beside that
 run's repair stage. On the flow after the release it took 19 min 27 s in a
 clean clone of d3d7228 and 25 min 6 s in a clean clone of b3618bb, each
 beside the detailed route of `route-07` and a sign-off run, and 23 min 10 s
-in a clean clone of d929670, at a lower priority beside the last pass of
-`route-08`'s detailed route and its repair stage.
+in a clean clone of d929670 and 13 min 44 s in a clean clone of ebb54aa,
+each at a lower priority beside `route-08`'s detailed route or its repair
+stage.
