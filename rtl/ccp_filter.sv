@@ -116,7 +116,8 @@ module ccp_filter (
   logic [7:0]  bank_addr;
   logic [63:0] bank_wdata;
   logic [63:0] bank_rdata [4];
-  logic [63:0] write_word;
+  logic [63:1] write_word;
+  logic [63:0] write_data;
 
   assign read_en = valid[1];
   assign write_en = valid[6];
@@ -131,7 +132,11 @@ module ccp_filter (
   assign bank_addr = ({8{sweep}} & sweep_addr)
                    | ({8{write_en}} & carry6.flow[9:2])
                    | ({8{read_en}} & carry1.flow[9:2]);
-  assign bank_wdata = sweep ? '0 : write_word;
+  // Mark the entry as written
+  // Bit 0 of a written word is always 1 and a swept word is all zero, so the
+  // mark is a constant here rather than a register.
+  assign write_data = {write_word, 1'b1};
+  assign bank_wdata = sweep ? '0 : write_data;
 
   // Place the four banks
   ccp_sram_256x64 u_bank_a0 (
@@ -181,7 +186,7 @@ module ccp_filter (
 
   // Select the bypass word in X + 3
   // The read missed only the write-back of the completion admitted in X - 4.
-  // That word still sits in write_word, because the next completion can
+  // That word still sits in write_data, because the next completion can
   // reload it at the end of X + 3 at the earliest.
   logic        bypass_hit;
   logic [63:0] filter_word;
@@ -189,7 +194,7 @@ module ccp_filter (
   assign bypass_hit = valid[7] && carry3.flow == carry7.flow;
 
   always_ff @(posedge stage_clk[4]) begin
-    filter_word <= bypass_hit ? write_word : read_word;
+    filter_word <= bypass_hit ? write_data : read_word;
     carry4 <= carry3;
     rtt4 <= rtt3;
   end
@@ -273,7 +278,7 @@ module ccp_filter (
   logic [6:0] fraction_min6;
 
   always_ff @(posedge stage_clk[6]) begin
-    write_word <= {rtt5, diff_next, min5, grad_neg ? neg_step5 : 3'd0, 1'b1};
+    write_word <= {rtt5, diff_next, min5, grad_neg ? neg_step5 : 3'd0};
     first6 <= first5;
     grad_pos6 <= grad_pos;
     lead_rtt6 <= index_rtt[11:7];

@@ -40,8 +40,8 @@ reason = "scan flip-flops are swapped in after synthesis and the eight chains ar
 
 # Registers that synthesis moved
 [[retimed]]
-registers = ["u_filter.write_word[0]", "u_regs.aw_address"]
-reason = "synthesis ties write_word[0], whose next state is always 1, to a constant, and keeps the MAPPED lookup of the write address in a flip-flop loaded with the next address's decode"
+registers = ["u_regs.aw_address"]
+reason = "synthesis keeps the MAPPED lookup of the write address in a flip-flop loaded with the next address's decode"
 
 # Reset ports
 # In the shift mode test_mode bypasses the synchronizers and the SDC times
