@@ -22,37 +22,32 @@ set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 set clock_buffer_drives {4 8 12 16}
 
 # Setup margins in ps: the most WNS that a stage may lose to the next one
-# Each margin is the larger loss of route-04 and route-05 with a quarter
-# added, or the bound of its cause where that is larger. Synthesis targets the
-# period less the uncertainty and all five margins.
+# Each margin is the loss that route-08 measured at that stage with about a
+# sixth added, or the bound of its cause where that is larger. Synthesis
+# targets the period less the uncertainty and all five margins.
 # The scan swap puts a mux in front of every flip-flop's D input, about 18 ps
-# at SS, and neither synthesis nor the floorplan sees a wire. Route-04 lost
-# 13.3 ps and route-05 18.0 ps.
-set margin(synth) 25
-# Placed wires and repair_design buffering, on the fan-out of slot_shift in
-# the calendar and on the set B read data, which runs from the far end of
-# each macro's pin edge to the bank mux in the band. Route-04 lost 153.5 ps
-# and route-05 147.5 ps. Fixing the macros' nearest flip-flops beside their
-# pins moved the loss by 3.9 ps (place-04), because no macro pin drives a
-# flip-flop directly.
-set margin(floorplan) 195
+# at SS, and neither synthesis nor the floorplan sees a wire. Route-08 lost
+# 8.0 ps.
+set margin(synth) 20
+# Placed wires and repair_design buffering cost the fan-out of slot_shift in
+# the calendar, the set B read data and the entry gates' enables 139.4 ps in
+# route-08 before setup repair (147.5 and 153.5 ps in route-05 and route-04,
+# before the gate lead was timed). Repair then reached 225.3 ps, so the
+# stage as the check reads it gained 40.1 ps.
+set margin(floorplan) 160
 # The clock tree trades ideal clocks for skew, and the macros' hold buffers
-# sit on their input paths. Route-04 lost 56.5 ps and route-05 68.7 ps.
-# Route-06 lost 110.9 ps, most of it on the enables of the entry gates,
-# which the tree clocked about 171 ps ahead of their launching registers
-# while placement had timed them on ideal clocks. The stages before the
-# tree now time that lead (gate_clock_lead below).
+# sit on their input paths. Route-08 lost 77.5 ps.
 set margin(place) 90
 # Global-route parasitics, with the layer RC fitted on the block, replace the
 # placement estimate on the platform's RC, and detours round the macro rows
-# lengthen the band's nets. Route-04 lost 45.2 ps, and route-05's clock-tree
-# database loses 56.6 ps with two repair rounds at global route (68.7 ps with
-# one, of which 18.4 ps is the change of RC).
+# lengthen the band's nets. Global route repairs to the tree stage's slack
+# less this margin, and route-08 lost 69.2 ps.
 set margin(cts) 75
 # Detailed routing and extraction replace the global-route estimate, which
 # the layer RC check allows 5% of a path's delay, 58 ps of a path that uses
-# the whole 1,168.7 ps budget. Route-04 lost 33.6 ps.
-set margin(groute) 60
+# the whole 1,168.7 ps budget. Route-08's routed block, extracted before any
+# threshold-voltage swap, lost 62.6 ps.
+set margin(groute) 75
 
 # Clock gates before the tree
 # The tree clocks each clock gate ahead of the registers by the gate and its
