@@ -45,7 +45,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j4 --output-sync=target SIGNOFF_JOBS=4 flow-ci early
 
 # Layout, views and the full sign-off
-layout: final layout-image views route-report
+layout: final layout-image views final-report
 
 signoff-run: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full

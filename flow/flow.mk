@@ -185,13 +185,17 @@ $(FLOW_BUILD)/route.odb: $(flow_hash)/route.sha256
 route: $(FLOW_BUILD)/route.odb
 
 $(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/eco.tcl $(flow_scripts)/grid_repair.tcl \
-  $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_hold.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/repair.tcl $(flow_layout_session) FORCE
+  $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_hold.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/repair.tcl \
+  $(flow_scripts)/stage_report.tcl $(flow_layout_session) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/eco.odb: $(flow_hash)/eco.sha256
 	$(call flow_openroad,eco,$(FLOW_TIMEOUT_ROUTE))
 
 eco: $(FLOW_BUILD)/eco.odb
+
+# The repair stage reports the routed block on its first extraction.
+$(FLOW_BUILD)/reports/route_timing.txt: $(FLOW_BUILD)/eco.odb ;
 
 # Fill, netlist and GDS
 $(flow_hash)/final.sha256: $(FLOW_BUILD)/eco.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE

@@ -156,22 +156,22 @@ views-check-detects: $(views_files)
 	    grep -q -E "$$expected" $(views_logs)/damaged.log || { echo "views: views-check missed '$$expected'"; exit 1; }; \
 	  done; echo "views: views-check caught every damaged view"
 
-# Timing of the routed block on the extracted parasitics, for the stage
-# margin check
-$(flow_hash)/report_route.sha256: $(VIEWS_DB) $(VIEWS_BUILD)/foglia_ccp_SS.spef $(VIEWS_BUILD)/foglia_ccp_FF.spef \
-  $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/report.tcl $(flow_scripts)/stage_report.tcl \
+# Timing of the final block on the views' parasitics, beside the repair
+# stage's first extraction in the stage margin check
+$(flow_hash)/report_final.sha256: $(VIEWS_DB) $(VIEWS_BUILD)/foglia_ccp_SS.spef $(VIEWS_BUILD)/foglia_ccp_FF.spef \
+  $(FLOW_BUILD)/reports/route_timing.txt $(flow_scripts)/report.tcl $(flow_scripts)/stage_report.tcl \
   $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
-$(FLOW_BUILD)/reports/route_timing.txt: $(flow_hash)/report_route.sha256
+$(FLOW_BUILD)/reports/final_timing.txt: $(flow_hash)/report_final.sha256
 	@mkdir -p $(flow_logs)
-	@echo "flow: report after route, log $(flow_logs)/report_route.log"
-	@$(views_env) FLOW_REPORT_STAGE=route timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
-	  $(flow_scripts)/report.tcl > $(flow_logs)/report_route.log 2>&1 || { tail -n 20 $(flow_logs)/report_route.log; exit 1; }
-	@grep -E '^report: ' $(flow_logs)/report_route.log
+	@echo "flow: report after final, log $(flow_logs)/report_final.log"
+	@$(views_env) FLOW_REPORT_STAGE=final timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
+	  $(flow_scripts)/report.tcl > $(flow_logs)/report_final.log 2>&1 || { tail -n 20 $(flow_logs)/report_final.log; exit 1; }
+	@grep -E '^report: ' $(flow_logs)/report_final.log
 
-.PHONY: route-report
-route-report: $(FLOW_BUILD)/reports/route_timing.txt
+.PHONY: final-report
+final-report: $(FLOW_BUILD)/reports/final_timing.txt
 
 # Compare the timing models with the block's own port timing
 # Each corner times the routed block in OpenROAD and then its model alone in

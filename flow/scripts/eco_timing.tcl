@@ -36,6 +36,12 @@ set ::clock_tree_built 1
 read_mode_sdc func
 report_stage_slack eco "on the extracted block"
 
+# Report the routed block before any swap
+# The swaps below repair to global route's slack less its margin, so the
+# stage margin check judges detailed routing on this first extraction.
+source [file join $scripts stage_report.tcl]
+write_stage_report route $corner_setup $tree_corners
+
 # Keep every cell's master before the swaps
 set block [ord::get_db_block]
 set masters {}

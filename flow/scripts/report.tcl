@@ -13,21 +13,21 @@ if {$stage in {synth floorplan place}} {
 if {$stage eq "synth"} {
   read_verilog [file join $build synth.v]
   link_design $top
-} elseif {$stage eq "route"} {
+} elseif {$stage eq "final"} {
   read_db [file join $build final $top.odb]
 } else {
   read_db [file join $build $stage.odb]
 }
 read_mode_sdc func
-if {$stage eq "route"} {
-  # The routed block is timed on the parasitics that the views extract
+if {$stage eq "final"} {
+  # The final block is timed on the parasitics that the views extract
   foreach corner $hold_corners {
     read_spef -corner $corner [file join $::env(VIEWS_BUILD) ${top}_$corner.spef]
   }
 } else {
   set_flow_rc
 }
-if {$stage ni {synth floorplan place route}} {
+if {$stage ni {synth floorplan place final}} {
   set_wire_rc -clock -layer $tree_layer
 }
 if {$stage in {place cts}} {

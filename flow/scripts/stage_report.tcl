@@ -71,14 +71,18 @@ proc write_stage_report {stage corner {hold_corners {}}} {
     set tns [sta::total_negative_slack_cmd max]
   }
   report_line [format "setup wns %.1f ps, tns %.1f ps at %s in func after %s" [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $corner $stage]
-  set previous [dict get {synth {} floorplan synth place floorplan cts place groute cts route groute} $stage]
+  set previous [dict get {synth {} floorplan synth place floorplan cts place groute cts route groute final route} $stage]
   set previous_report [file join $::build reports ${previous}_timing.txt]
   if {$previous ne "" && [file exists $previous_report]} {
     set channel [open $previous_report]
     regexp {setup wns (-?[0-9.]+) ps} [read $channel] -> previous_wns
     close $channel
     set loss [expr {$previous_wns - [sta::time_sta_ui $wns]}]
-    report_line [format "setup loss from %s %.1f ps against a margin of %d ps" $previous $loss $::margin($previous)]
+    if {[info exists ::margin($previous)]} {
+      report_line [format "setup loss from %s %.1f ps against a margin of %d ps" $previous $loss $::margin($previous)]
+    } else {
+      report_line [format "setup gain from %s %.1f ps by the repair stage" $previous [expr {-$loss}]]
+    }
   }
   if {[llength $hold_corners]} {
     foreach hold_corner $hold_corners {

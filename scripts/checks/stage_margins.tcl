@@ -42,7 +42,7 @@ proc wns_of {stage} {
 
 set faults {}
 set wns {}
-foreach stage $stages {
+foreach stage [list {*}$stages final] {
   dict set wns $stage [wns_of $stage]
 }
 
@@ -66,6 +66,16 @@ foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
   if {$loss > $margin($stage)} {
     lappend faults [format "%s lost %.1f ps to %s, more than its margin of %s ps" $stage $loss $next $margin($stage)]
   }
+}
+
+# Show what the repair stage's swaps gained
+# The route figure is the repair stage's first extraction, before any swap,
+# and the final block is timed on the views' parasitics.
+if {[dict get $wns route] ne "" && [dict get $wns final] ne ""} {
+  set gain [expr {[dict get $wns final] - [dict get $wns route]}]
+  puts [format "%s: the repair stage took setup from %.1f ps to %.1f ps, a gain of %.1f ps" $check \
+    [dict get $wns route] [dict get $wns final] $gain]
+  puts [format "figure gain_repair_ps %.1f" $gain]
 }
 
 if {[llength $faults]} { fail_now [join $faults "; "] }

@@ -5,7 +5,7 @@ import argparse
 import os
 
 # Setup WNS in ps after each stage
-WNS = {"synth": 312.3, "floorplan": 299.8, "place": 133.7, "cts": 96.0, "groute": 70.0, "route": 50.0}
+WNS = {"synth": 312.3, "floorplan": 299.8, "place": 133.7, "cts": 96.0, "groute": 70.0, "route": 50.0, "final": 55.0}
 
 
 def main():
