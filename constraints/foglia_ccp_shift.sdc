@@ -10,6 +10,7 @@ set shift_period 5000
 create_clock -name core_clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 36 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_max_transition -clock_path 60 [get_clocks core_clk]
 
 # AXI clock
 # The tester drives both clock ports from one source during shift, so the
@@ -17,6 +18,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_ports axi_clk]
 set_clock_uncertainty -setup 36 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+set_max_transition -clock_path 60 [get_clocks axi_clk]
 
 # Propagate clocks once the tree exists
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
