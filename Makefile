@@ -53,7 +53,7 @@ signoff-run: layout
 # Run every check even when one fails, and fail at the end
 signoff: layout
 	@status=0; \
-	for target in signoff-run bench-wrap own-checks scan-sim xsim rc-check views-check views-compare clock-window check-stitched check-stitched-detects; do \
+	for target in signoff-run bench-wrap own-checks scan-sim xsim rc-check views-check views-compare clock-window check-stitched check-stitched-detects eco-route-detects; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \

@@ -185,8 +185,8 @@ $(FLOW_BUILD)/route.odb: $(flow_hash)/route.sha256
 route: $(FLOW_BUILD)/route.odb
 
 $(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/eco.tcl $(flow_scripts)/grid_repair.tcl \
-  $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_hold.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/repair.tcl \
-  $(flow_scripts)/stage_report.tcl $(flow_layout_session) FORCE
+  $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_hold.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/eco_route.tcl \
+  $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(flow_layout_session) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/eco.odb: $(flow_hash)/eco.sha256
@@ -196,6 +196,19 @@ eco: $(FLOW_BUILD)/eco.odb
 
 # The repair stage reports the routed block on its first extraction.
 $(FLOW_BUILD)/reports/route_timing.txt: $(FLOW_BUILD)/eco.odb ;
+
+# Show that the held-wiring check of the ECO route catches a moved wire
+.PHONY: eco-route-detects
+eco-route-detects: $(FLOW_BUILD)/route.odb
+	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
+	@echo "flow: planting a moved wire on one held net of $(FLOW_BUILD)/route.odb"
+	@$(flow_env) CASE_IN=$(FLOW_BUILD)/route.odb CASE_OUT=$(FLOW_BUILD)/tests/eco_route \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/eco_planted.tcl \
+	  > $(flow_logs)/eco_planted.log 2>&1; status=$$?; \
+	  grep -E '^(eco_planted|eco_route): ' $(flow_logs)/eco_planted.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/eco_planted.log; echo "flow: eco-route-detects failed"; exit 1; fi; \
+	  grep -q '^eco_planted: caught the planted change' $(flow_logs)/eco_planted.log || { echo "flow: the planted change was not caught"; exit 1; }; \
+	  rm -rf $(FLOW_BUILD)/tests/eco_route; echo "flow: the held-wiring check caught the planted change"
 
 # Fill, netlist and GDS
 $(flow_hash)/final.sha256: $(FLOW_BUILD)/eco.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE

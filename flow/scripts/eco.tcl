@@ -1,9 +1,13 @@
 # Routing repair
 
 source [file join [file dirname [info script]] load.tcl]
+if {[info exists ::env(ECO_THREADS)]} {
+  set_thread_count $::env(ECO_THREADS)
+}
 read_kit_corners $tree_corners $vt_flavors
 read_db [file join $build route.odb]
 source [file join $scripts repair.tcl]
+source [file join $scripts eco_route.tcl]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Mend the supply vias that the deck rejects
@@ -116,11 +120,9 @@ foreach net {VDD VSS} {
 }
 
 # Reroute the nets of the markers that are left
-# Every net keeps its global-route guides, and only the marked nets lose
-# their wires. The router's first pass still takes about as long as a pass of
-# the full route, and the later passes work around the markers. In route-06,
-# where every other net had lost its guides, the first pass left 760
-# violations from 18 markers and the third stopped with DRT-1231.
+# Only the marked nets are routed, with every other net held as it is. A
+# round that leaves violations is not kept, and the next one routes the nets
+# of its markers as well.
 set nets {}
 foreach marker $left {
   foreach net [lindex $marker 2] {
@@ -130,46 +132,25 @@ foreach marker $left {
   }
 }
 puts "eco: [llength $left] markers left for rerouting, on [llength $nets] signal nets"
-for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
-  if {[llength $nets] == 0} {
-    puts "eco: the markers name no signal net"
+if {[llength $left] > 0 && [llength $nets] == 0} {
+  error "eco: the [llength $left] markers name no signal net"
+}
+for {set round 1} {[llength $nets] > 0} {incr round} {
+  if {$round > $eco_rounds} {
+    error "eco: [llength $left] markers left after $eco_rounds rounds of rerouting"
+  }
+  lassign [eco_route $nets markers_$round] violations report names
+  if {$violations == 0} {
+    puts "eco: round $round rerouted [llength $names] nets, no marker left"
     break
   }
-  set report [file join $build reports eco_drc_$round.rpt]
-  set route_log [file join $build logs eco_route_$round.log]
-  for {set attempt 1} {1} {incr attempt} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
-        odb::dbWire_destroy $wire
-      }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ni $nets} {
+      lappend nets $net
     }
-    set command [list detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1]
-    if {![catch {tee -file $route_log $command} message]} {
-      break
-    }
-
-    # Reroute the net of a pin that lost its access point
-    # The router can stop on a pin of a net that no marker names (DRT-1231),
-    # and that net is rerouted as well.
-    set channel [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
-    close $channel
-    if {!$found || $attempt > 3} {
-      error "eco: detailed routing of round $round stopped: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: pin $pin of DRT-1231 is not in the database"
-    }
-    lappend nets [$iterm getNet]
-    puts "eco: round $round stopped at pin $pin without access, its net [[$iterm getNet] getName] is rerouted too"
-  }
-  if {![file exists $report]} {
-    close [open $report w]
   }
   set left [read_markers $report]
-  set nets {}
   foreach marker $left {
     foreach net [lindex $marker 2] {
       if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
@@ -177,13 +158,15 @@ for {set round 1} {[llength $left] > 0 && $round <= $eco_rounds} {incr round} {
       }
     }
   }
-  puts "eco: round $round rerouted nets, [llength $left] markers left, on [llength $nets] signal nets"
+  puts "eco: round $round left [llength $left] markers, [llength $nets] signal nets for the next round"
 }
-check_antennas -report_file [file join $build reports antenna.rpt]
 
 # Repair the last setup misses on the extracted block
 source [file join $scripts eco_timing.tcl]
 source [file join $scripts eco_hold.tcl]
+
+# Check antennas on the final wiring
+check_antennas -report_file [file join $build reports antenna.rpt]
 
 write_db [file join $build eco.odb]
 stage_done eco

@@ -5,7 +5,8 @@
 # detailed routing 18.5 ps short of hold at SS on scan_in[6] into the head of
 # a chain, whose clock arrived 35.9 ps after the ports' reference. Hold
 # buffers go in front of every endpoint below the margin, only the new cells
-# are placed, and only their nets are routed again.
+# are placed, and only their nets are routed again, with every other wire
+# held.
 
 # Keep this much hold at every corner on the extracted block
 # Route-05 kept 11.3 ps at FF after aiming at 20 ps before routing, and on
@@ -55,24 +56,19 @@ if {$hold_ends > 0} {
   global_connect
 
   # Route the nets of the new cells again
+  # Only these nets are routed, in a scratch session where every other net
+  # is held as it is.
   set changed {}
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $changed} continue
       lappend changed $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
     }
   }
   puts "eco: [llength $changed] nets of the hold buffers routed again"
   global_route -end_incremental
-  set report [file join $build reports eco_hold_drc.rpt]
-  detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "eco: $violations violations after routing the hold buffers"
+  lassign [eco_route $changed hold] violations report
   if {$violations > 0} {
     error "eco: routing the hold buffers left $violations violations, see $report"
   }
