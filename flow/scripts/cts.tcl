@@ -52,7 +52,7 @@ report_stage_slack cts "after the tree's Vt restored"
 
 # Repair hold without giving up the setup target
 set_flow_dont_use $place_vt
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_target
+repair_hold_by_class cts $setup_target
 report_stage_slack cts "after hold repair"
 check_slvt_share cts
 

@@ -41,7 +41,7 @@ foreach round {1 2 3} {
   repair_design -slew_margin $groute_slew_margin -cap_margin $place_cap_margin
   repair_timing -setup -setup_margin $groute_target -skip_pin_swap
   set_flow_dont_use $place_vt
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $groute_target
+  repair_hold_by_class groute $groute_target
   detailed_placement
   global_connect
   global_route -end_incremental -guide_file [file join $build groute.guide] \
