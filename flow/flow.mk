@@ -165,7 +165,7 @@ cts: $(FLOW_BUILD)/cts.odb
 # Routing
 # Global route repairs to the slack of the cts report less its margin.
 $(flow_hash)/groute.sha256: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/reports/cts_timing.txt $(flow_scripts)/groute.tcl \
-  $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(FLOW_LAYER_RC) $(flow_layout_session) $(flow_sdc) FORCE
+  $(flow_scripts)/macro_obstruct.tcl $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(FLOW_LAYER_RC) $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/groute.odb: $(flow_hash)/groute.sha256

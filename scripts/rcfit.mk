@@ -14,11 +14,16 @@ RCFIT_RUN ?=
 RCFIT_BLOCK ?=
 RCFIT_TIMEOUT ?= 3600
 
+# Set B macros, over which the fit reports each net's M6 wire
+RCFIT_BANKS ?= u_calendar.u_bank_b0.u_macro u_calendar.u_bank_b1.u_macro \
+  u_calendar.u_bank_b2.u_macro u_calendar.u_bank_b3.u_macro
+
 rcfit_scripts := scripts/rcfit
 rcfit_env = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) FLOW_BUILD=$(FLOW_BUILD) \
   FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) DESIGN_JSON=$(DESIGN_JSON) RCFIT_THREADS=$(RCFIT_THREADS) \
   RCFIT_BUILD=$(RCFIT_BUILD) RCFIT_ROUTED=$(RCFIT_ROUTED) RCFIT_GROUTED=$(RCFIT_GROUTED) \
-  RCFIT_RULES=$(RCFIT_RULES) RCFIT_SPEF=$(RCFIT_BUILD)/foglia_ccp.spef RCFIT_PATHS=$(RCFIT_PATHS)
+  RCFIT_RULES=$(RCFIT_RULES) RCFIT_SPEF=$(RCFIT_BUILD)/foglia_ccp.spef RCFIT_PATHS=$(RCFIT_PATHS) \
+  RCFIT_BANKS="$(RCFIT_BANKS)"
 
 .PHONY: rc-fit rc-check rc-check-detects rc-check-pins-detects rcfit-force
 rcfit-force:
@@ -38,6 +43,7 @@ $(RCFIT_BUILD)/hash/extract.sha256: rcfit-force
 	@test -f $(RCFIT_RULES) || { echo "rcfit: $(RCFIT_RULES) is missing"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(RCFIT_ROUTED) $(RCFIT_RULES) $(rcfit_scripts)/extract.tcl > $@.new
+	@echo "banks $(RCFIT_BANKS)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "rcfit: routed block or rules changed"; fi
 
 $(RCFIT_BUILD)/foglia_ccp.spef: $(RCFIT_BUILD)/hash/extract.sha256
@@ -59,7 +65,8 @@ $(RCFIT_BUILD)/lengths/M7.spef: $(RCFIT_BUILD)/hash/lengths.sha256 $(RCFIT_BUILD
 rc-fit: $(RCFIT_BUILD)/foglia_ccp.spef $(RCFIT_BUILD)/lengths/M7.spef
 	@$(PYTHON) $(rcfit_scripts)/fit.py --nets $(RCFIT_BUILD)/nets.tsv --lengths $(RCFIT_BUILD)/lengths \
 	  --platform-rc $(RCFIT_PLATFORM_RC) --routed $(RCFIT_ROUTED) --grouted $(RCFIT_GROUTED) \
-	  --run "$(RCFIT_RUN)" --block "$(RCFIT_BLOCK)" --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
+	  --run "$(RCFIT_RUN)" --block "$(RCFIT_BLOCK)" --banks "$(RCFIT_BANKS)" --flow-home "$(FLOW_HOME)" \
+	  --output $(RCFIT_RC) --report $(RCFIT_BUILD)/fit.txt
 
 # Compare the global-route estimate with extraction on the worst paths
 # $(1) layer RC file, $(2) output folder

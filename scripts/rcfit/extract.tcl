@@ -13,6 +13,20 @@ read_db $routed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Put the platform's via resistance back before extracting
+# OpenRCX takes each via's resistance from the cut layers of the database, and
+# the rules hold none. Global route writes the fitted layer RC, whose vias
+# stand for the estimate's sparse vias, into every later database. Route-08's
+# routed block carried it (V3 61.4 ohm against 17.2) and extracted 2.4 to 5.5
+# times the via resistance on V2 to V6.
+set_flow_rc
+set tech [ord::get_db_tech]
+set cut_values {}
+foreach cut {V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend cut_values "$cut [format %.2f [[$tech findLayer $cut] getResistance]]"
+}
+puts "extract: via resistance from $rc_script, ohm: [join $cut_values {, }]"
+
 # Extract with the platform's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
@@ -28,11 +42,45 @@ proc via_name {shape} {
   return V$level
 }
 
+# Find the set B macros for the M6 measure
+set banks {}
+foreach name $::env(RCFIT_BANKS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "extract: no macro $name in $routed" }
+  lappend banks [$inst getBBox]
+}
+
+# Length of an M6 segment's centre line over the banks
+proc over_banks {shape banks} {
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  set length 0
+  foreach box $banks {
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set centre [expr {($y0 + $y1) / 2}]
+      if {$centre <= [$box yMin] || $centre >= [$box yMax]} continue
+      set half [expr {($y1 - $y0) / 2}]
+      set low [expr {max($x0 + $half, [$box xMin])}]
+      set high [expr {min($x1 - $half, [$box xMax])}]
+    } else {
+      set centre [expr {($x0 + $x1) / 2}]
+      if {$centre <= [$box xMin] || $centre >= [$box xMax]} continue
+      set half [expr {($x1 - $x0) / 2}]
+      set low [expr {max($y0 + $half, [$box yMin])}]
+      set high [expr {min($y1 - $half, [$box yMax])}]
+    }
+    if {$high > $low} { set length [expr {$length + $high - $low}] }
+  }
+  return $length
+}
+
 # Sum the routed length by layer and the vias by cut
 set metals {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set cuts {V1 V2 V3 V4 V5 V6 V7 V8}
 set table [open [file join $out nets.tsv] w]
-puts $table [join [concat net type $metals $cuts {resistance_ohm capacitance_ff coupling_ff}] \t]
+puts $table [join [concat net type $metals $cuts {M6_over_banks resistance_ohm capacitance_ff coupling_ff}] \t]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set path_iterator [odb::dbWirePathItr]
@@ -47,6 +95,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach name [concat $metals $cuts] { set amount($name) 0 }
+  set over 0
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
@@ -61,11 +110,15 @@ foreach net [$block getNets] {
       # Segments carry a half-width extension at each end, so the centre
       # line is the long side less the short one.
       set amount($layer) [expr {$amount($layer) + abs($dx - $dy)}]
+      if {$layer eq "M6" && $banks ne {}} {
+        set over [expr {$over + [over_banks $shape $banks]}]
+      }
     }
   }
   set row [list [$net getName] [string tolower $type]]
   foreach name $metals { lappend row [format %.4f [expr {$amount($name) / double($dbu)}]] }
   foreach name $cuts { lappend row $amount($name) }
+  lappend row [format %.4f [expr {$over / double($dbu)}]]
   # The total cap is to ground only, the SPEF adds the coupling to it
   set coupling [$net getTotalCouplingCap]
   lappend row [format %.4f [$net getTotalResistance]]
@@ -76,6 +129,7 @@ foreach net [$block getNets] {
 }
 close $table
 puts "extract: $written routed nets written to [file join $out nets.tsv], $skipped without a wire"
+puts "extract: M6 measured over [llength $banks] macros ($::env(RCFIT_BANKS))"
 if {$written == 0} { error "extract: no routed signal net in $routed" }
 
 # Record the routed masters for the estimate

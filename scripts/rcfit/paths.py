@@ -149,7 +149,7 @@ def compare(options):
             fail(f"{where}: the extracted path leaves the estimate's pins")
         estimated = pair["delay"]
         extracted = path["delay"] * 1e12
-        rows.append({"pair": pair, "estimated": estimated, "extracted": extracted,
+        rows.append({"pair": pair, "estimated": estimated, "extracted": extracted, "slack": path["slack"] * 1e12,
                      "error": (estimated - extracted) / extracted, "same": path["pins"] == pair["pins"]})
 
     lines = []
@@ -190,10 +190,12 @@ def compare(options):
         say(f"  {label}  {count:4d}  {bar}")
 
     with open(os.path.join(options.out, "paths.tsv"), "w") as table:
-        table.write("index\tfrom\tto\testimated_ps\textracted_ps\terror_percent\tsame_pins\n")
+        table.write("index\tfrom\tto\testimated_ps\textracted_ps\terror_percent\t"
+                    "estimated_slack_ps\textracted_slack_ps\tsame_pins\n")
         for row in rows:
             table.write(f"{row['pair']['index']}\t{row['pair']['from']}\t{row['pair']['to']}\t"
                         f"{row['estimated']:.1f}\t{row['extracted']:.1f}\t{100 * row['error']:+.2f}\t"
+                        f"{row['pair']['slack']:.1f}\t{row['slack']:.1f}\t"
                         f"{'yes' if row['same'] else 'no'}\n")
     if outside:
         say(f"FAIL {len(outside)} of {len(rows)} paths are more than {100 * limit:.0f}% off the extracted delay")
