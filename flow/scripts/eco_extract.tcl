@@ -9,6 +9,11 @@
 source [file join [file dirname [info script]] load.tcl]
 read_kit $corner_setup $vt_flavors
 read_db $::env(ECO_EXTRACT_DB)
+
+# Extract with the kit's via resistance
+# A database written by global route before that stage restored it carries
+# the layer fit's per-cut values.
+set_flow_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_EXTRACT_RULES)
 write_spef $::env(ECO_EXTRACT_SPEF)

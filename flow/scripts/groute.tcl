@@ -19,6 +19,7 @@ unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 # Route signals and clocks on M2 to M7
 # M1 carries only the cells' own pins, and M8 and M9 the supply straps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source [file join $scripts macro_obstruct.tcl]
 foreach {layer adjustment} $groute_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -54,5 +55,11 @@ check_placement -verbose
 
 # Report at the setup corner and save
 write_stage_report groute $corner_setup $tree_corners
+
+# Put the platform's RC back before saving
+# set_layer_rc writes into the technology, and OpenRCX reads each via's
+# resistance from there. Route-08's block carried the fit's per-cut values,
+# up to 5.5 times the kit's, into its extraction.
+set_flow_rc
 write_db [file join $build groute.odb]
 stage_done groute

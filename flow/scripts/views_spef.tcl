@@ -17,6 +17,11 @@ if {!$routed} {
 }
 puts "views_spef: $routed routed signal nets at $corner"
 
+# Extract with the kit's via resistance
+# A database written by global route before that stage restored it carries
+# the layer fit's per-cut values.
+set_flow_rc
+
 # Extract with the corner's rules
 # The kit has one rule set, and no scale is applied at any corner.
 define_process_corner -ext_model_index 0 $corner
