@@ -45,9 +45,9 @@ set margin(place) 90
 set margin(cts) 75
 # Detailed routing and extraction replace the global-route estimate, which
 # the layer RC check allows 5% of a path's delay, 58 ps of a path that uses
-# the whole 1,168.7 ps budget. Route-08's routed block, extracted before any
-# threshold-voltage swap, lost 62.6 ps.
-set margin(groute) 75
+# the whole 1,168.7 ps budget. Route-08's routed block, extracted with the
+# kit's via resistance, lost 2.6 ps.
+set margin(groute) 60
 
 # Clock gates before the tree
 # The tree clocks each clock gate ahead of the registers by the gate and its
