@@ -318,3 +318,77 @@ covers it.
        release flow.
      - ``make check-stage-margins`` on the sign-off run, which fails on
        ``signoff-06`` (open)
+   * - L4
+     - high
+     - On ``route-08``, ``scan_in[6]`` into ``u_calendar.entry_flow[143]``,
+       the head of chain 6, had +20.6 ps of hold at SS after global route
+       and -18.5 ps on the extracted block. The global-route estimate
+       clocks every pin 36 to 47 ps late at SS, because it overestimates
+       the clock nets' wire capacitance (the nets with the tree's
+       non-default rule extract at 0.615 of it), and the error differs
+       between the port budgets' reference register and a chain head.
+     - Hold is repaired by path class after the tree and at global route:
+       shift paths within one leaf to 16 ps, every other path to 25 ps and
+       the scan inputs to 50 ps, each 10 ps plus the loss that 99% of the
+       class showed (``hold-01``). The repair stage keeps its hold
+       insertion as a fallback. The estimate itself is not corrected.
+     - the repair stage's hold count and ``signoff run`` hold at every
+       corner on the sign-off run; ``hold-01``
+   * - L5
+     - high
+     - The repair stage's reroute of the 17 nets of 9 hold buffers on
+       ``route-08`` sent the router over the whole block (559 violations
+       after a 34 min first pass), as ``route-06``'s guide-clearing reroute
+       had done, so a metal ECO took hours.
+     - Changed nets are routed in a scratch session from the block's DEF
+       in which every other net is special wiring, and their wiring is
+       spliced back. Every held net's wiring is compared before and after.
+       ``eco-01`` routed the 17 nets with no violation in 316.6 s.
+     - ``make eco-route-detects`` (a moved wire on one held net fails the
+       comparison), and ``eco-01``
+   * - L6
+     - medium
+     - Detailed routing took 3 h 53 min on ``route-08`` beside CI and other
+       runs, against 1 h 30 min on an idle machine for release 1.0's
+       commit. Passes 5 to 7 spent 49 min on the same 12 to 13 spacing and
+       short markers on M2 to M6, which only the stubborn-tiles pass
+       cleared.
+     - Detailed routing runs alone on the machine, and the route stage
+       writes each pass's markers, so that their place is recorded. The
+       cause of the stubborn markers is not yet removed.
+     - the route stage's record of the sign-off run
+   * - L7
+     - medium
+     - Global route charges M6 over the set B macros the layer's full
+       capacitance, and about half of it extracts there, so 11 of the 500
+       worst paths of ``route-08`` missed the 5% RC check on that layer
+       alone.
+     - Global route puts M6 obstructions over ``u_bank_b0`` to
+       ``u_bank_b3``, which detailed routing keeps (``rcfit-07``: no
+       overflow, 0.6 ps of setup after repair). Moving the set B pins
+       would have put macro pins into the gap that the floorplan keeps
+       free between sets A and B.
+     - ``make rc-check`` on the sign-off run
+   * - L8
+     - medium
+     - The margins of release 1.0 were derived from ``route-04`` and
+       ``route-05``, before the gate lead was timed. On ``route-07`` the
+       floorplan stage gained 40.1 ps against a margin of 195 ps, and the
+       repair stage repaired setup to global route's slack less its margin,
+       so the last loss passed by construction.
+     - The margins are derived from ``route-08``'s losses (420 ps in all,
+       then 405 ps), and the check reads the routed block on the repair
+       stage's first extraction, before any swap, with the swaps' gain
+       beside it.
+     - ``make check-stage-margins`` on the sign-off run
+   * - L9
+     - high
+     - Global route wrote the layer fit's per-cut via resistance into the
+       database's technology (V3 at 61.4 ohm against the kit's 17.2), and
+       OpenRCX reads via resistance from there, so every block after
+       ``rcfit-06`` was extracted with 2.4 to 5.5 times the kit's values on
+       V2 to V6. ``route-08`` read +10.0 ps of setup at SS where the kit's
+       values give +70.0 ps.
+     - Global route puts the platform's values back before it saves, and
+       the repair stage's and the views' extractions set them again.
+     - ``rcfit-07``, and the views' extraction on the sign-off run

@@ -405,9 +405,9 @@ Open and not checked
   extraction of that block, and its RC check, were not run, so the cost on
   the ``writeback_entry[0]`` paths that set the extracted worst slack is
   estimated, not measured.
-- The repair stage's extraction and the views' SPEF still take the via
-  resistance of the database. Those scripts were not changed in this run, so
-  any block built after ``rcfit-06`` is extracted with inflated vias until
-  they load the platform's values before extracting.
+- The repair stage's extraction and the views' SPEF took the via
+  resistance of the database in this run. Since commit 8284c28 global route
+  saves the platform's values and both extractions load them before
+  extracting, which no run has exercised yet.
 - Hold on ``route-08`` with the platform's vias and the floorplan of (c) were
   not run.
