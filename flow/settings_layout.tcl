@@ -20,20 +20,21 @@ set tree_match_buffer BUFx4_ASAP7_75t_L
 set tree_match_limit 20
 
 # Hold repair after the tree and at global route
-# Each margin is the 10 ps that the repair stage keeps on the extracted block,
-# plus the hold that 99% of the class's endpoints within 40 ps of hold lost
-# from the global-route estimate to the extraction of route-08, rounded up.
-# FF binds every register class, since at SS only four endpoints lie within
-# 40 ps on the estimate. Shift paths between flip-flops of one leaf share
-# their clock path and lost 3.4 ps at FF, and every other register path up
-# to 12.0 ps (shift paths between leaves).
-set hold_margin_leaf 16
-set hold_margin 25
+# Each margin is the 10 ps that the repair stage keeps on the extracted block
+# plus the most that an endpoint of its class lost from the global-route
+# estimate to route-08's extraction with the kit's via resistance, rounded
+# up, so that the repair stage inserts no buffer. FF binds every register
+# class, since at SS no register endpoint lies within 40 ps on the estimate.
+# Shift paths between flip-flops of one leaf share their clock path and lost
+# at most 7.1 ps at FF. Of every other register path, a macro input lost the
+# most, 16.2 ps (shift paths between leaves 11.0 ps).
+set hold_margin_leaf 18
+set hold_margin 27
 # A scan input runs as a bare wire from the south pins to the head of its
 # chain, and it is timed against one reference register's clock, so neither
 # the estimate's error on that long wire nor the clock error between the
-# reference and the head cancels. The heads lost up to 39.1 ps at SS and
-# 32.8 ps at FF. The margin comes from SS and holds at both corners, since
+# reference and the head cancels. The heads lost up to 37.2 ps at SS and
+# 29.9 ps at FF. The margin comes from SS and holds at both corners, since
 # repair_timing takes one margin for all. The other inputs pass a port buffer
 # and lost no more than the register paths.
 set hold_margin_scan_in 50

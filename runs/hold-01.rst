@@ -348,6 +348,55 @@ on one leaf, 25.0 ps on the shift paths between leaves and on the other
 register paths, 25.1 ps on the macro inputs and 53.9 ps on the chain heads
 (71.6 ps at SS).
 
+With the kit's via resistance
+----------------------------
+
+``rcfit-07`` then found that route-08's extraction carried the layer fit's
+per-cut via resistance (finding L9), and the comparison was made again on an
+extraction of the same ``route.odb`` with the kit's values. The same scripts
+reproduce every figure above on the old extraction. Every clock pin then
+arrives another 10 to 12 ps early against the estimate, while the spread
+against the reference register stays about the same, so the cause is still
+the estimate's clock capacitance. The routed block reads +70.0 ps of setup
+at SS, and hold still fails on the head of chain 6 (-16.7 ps at SS, -3.9 ps
+at FF, both corners loaded). Hold lost from global route to the extraction
+at FF, on endpoints within 40 ps on the estimate (60 ps for the scan
+inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - 99%
+     - worst
+   * - shift paths on one leaf
+     - 6,583
+     - 2.9 ps
+     - 7.1 ps
+   * - shift paths between leaves
+     - 865
+     - 7.8 ps
+     - 11.0 ps
+   * - other register paths
+     - 2,681
+     - 6.8 ps
+     - 10.0 ps
+   * - macro inputs
+     - 142
+     - 5.0 ps
+     - 16.2 ps
+   * - scan inputs (SS)
+     - 6
+     - 32.7 ps
+     - 37.2 ps
+
+The flow's margins now take the worst loss of each class rather than its
+99% figure, so that the repair stage inserts no hold buffer on the routed
+block: 18 ps for shift paths on one leaf, 27 ps for every other register
+path (the macro inputs bind) and 50 ps for the scan inputs. No stage was run
+with these margins in this study.
+
 Open and not checked
 --------------------
 
@@ -356,7 +405,7 @@ Open and not checked
   loss exceeds the 99% figure (up to 18.9 ps at FF on other register paths)
   can still fall below it.
 - The margins come from route-08's block alone, on the layer RC of
-  ``rcfit-06``.
+  ``rcfit-06``, and the flow now estimates with ``rcfit-07``'s.
 - The clock estimate was not fixed in the flow, and the tree with the
   non-default rule on every clock net was not tried.
 - Reversing each leaf's part of a chain so that it runs towards the leaf
