@@ -10,13 +10,26 @@ set tree_root_buffer BUFx12_ASAP7_75t_L
 # placement estimate reads low against the global route on a long leaf, so
 # the tree stage holds the estimate at SS, the slowest corner, to 45 ps.
 set tree_sink_slew 45
-# Leaves over the target are split at their widest gap, in up to three rounds.
-set tree_split_rounds 3
+# Buffer inputs and clock gate clock pins on the trunk aim lower, at 38 ps.
+# On route-08 the estimate read trunk pins up to 1.57 times low against the
+# extraction (trunk pins estimated at 30 to 40 ps), and 38 ps times 1.57 is
+# within the 60 ps that the constraints allow at every corner.
+set tree_trunk_slew 38
+# The wire from each clock port to its root is cut into lengths of at most
+# 75 um, over which a BUFx12 on route-08 drove another BUFx12 with 34 ps of
+# slew at SS on the extraction.
+set tree_root_segment 75
+# Nets over a target are upsized, split or given a level of buffers, in up to
+# twelve rounds, since each split adds a load to the net above. Eight rounds
+# left six pins over target on route-08's placement.
+set tree_split_rounds 12
 # A macro's clock pin takes about 25 fF, which a BUFx4 drove with 85 ps of
 # slew at SS.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-# The AXI root is delayed by buffers of this size until the trees match.
-set tree_match_buffer BUFx4_ASAP7_75t_L
+# The earlier root is delayed by buffers of this size until the trees match.
+# They drive the port's wire to the first repeater, which a BUFx4 at the AXI
+# port drove with 85 ps of slew at SS on release 1.0.
+set tree_match_buffer BUFx12_ASAP7_75t_L
 set tree_match_limit 20
 
 # Hold repair after the tree and at global route

@@ -8,7 +8,7 @@ CHECK_START ?= $(FLOW_BUILD)/floorplan.odb
 CHECK_PARASITICS ?= $(FLOW_BUILD)/final $(VIEWS_BUILD)
 CHECK_REPORTS ?= $(FLOW_BUILD)/reports
 CHECK_LIMITS ?= signoff/foglia_ccp.limits.toml
-CHECK_CORNERS ?= SS FF
+CHECK_CORNERS ?= SS TT FF
 CHECK_MODES ?= func shift
 
 check_logs := $(CHECKS_BUILD)/logs
@@ -66,7 +66,9 @@ endef
 
 # Show that each check fails on a bad input
 # The heavy copy of the final block has every other cell swapped to SLVT and
-# 25,000 cells added. The clock copy hangs one macro on another's clock net.
+# 25,000 cells added. The clock copy hangs one macro on another's clock net,
+# and the slew copy has both root buffers swapped to BUFx2, which the
+# project's own constraints must fail at every corner.
 # The case settings give a synthesis margin under the 12.5 ps that the case
 # reports lose, and an end utilization limit of 50%, under any layout of the
 # block.
@@ -75,6 +77,7 @@ own-checks-detects:
 	@echo "checks: writing the bad inputs into $(check_cases)"
 	$(call check_case,checks_heavy,heavy)
 	$(call check_case,checks_macro_clock,macro_clock)
+	$(call check_case,checks_clock_slew,clock_slew)
 	@$(PYTHON) tests/cases/checks_reports.py --out $(check_cases)/reports
 	@$(PYTHON) tests/cases/checks_reports.py --out $(check_cases)/reports_bogus --garble place
 	$(call check_openroad,check-slvt,slvt,detect_slvt,CHECK_FINAL=$(check_cases)/heavy.odb,above the limit of 28%)
@@ -86,6 +89,12 @@ own-checks-detects:
 	  --expect 'mean insertion delays .* differ by' -- \
 	  $(PYTHON) scripts/checks/clocks.py --database $(check_cases)/macro_clock.odb --parasitics $(check_cases)/none \
 	  --scratch $(CHECKS_BUILD)/scratch --logs $(check_logs)/detect --corners SS --modes func \
+	  --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) --openroad $(OPENROAD)
+	@$(flow_env) $(check_run) --timeout $$(( 6 * $(CHECK_TIMEOUT) )) --name check-clocks --log $(check_logs)/detect_clock_slew.log \
+	  --expect 'SS func: core_clk slew over the clock-path max transition of 60' --expect 'TT shift: axi_clk slew over the clock-path max transition of 60' \
+	  --expect 'FF func: core_clk slew over the clock-path max transition of 60' --expect 'FF shift: axi_clk slew over the clock-path max transition of 60' -- \
+	  $(PYTHON) scripts/checks/clocks.py --database $(check_cases)/clock_slew.odb --parasitics $(check_cases)/none \
+	  --scratch $(CHECKS_BUILD)/scratch --logs $(check_logs)/detect_slew --corners 'SS TT FF' --modes 'func shift' \
 	  --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) --openroad $(OPENROAD)
 	@$(flow_env) FLOW_OVERRIDE=tests/cases/checks_settings.tcl CHECK_REPORTS=$(check_cases)/reports $(check_run) \
 	  --name check-stage-margins --log $(check_logs)/detect_stage_margins.log --expect 'synth lost 12.5 ps to floorplan' -- \

@@ -93,32 +93,70 @@ dict for {name old_net} $macro_clocks {
 global_connect
 detailed_placement
 
-# Find the clock pins of registers and clock gates over the slew target
-proc slow_clock_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+# Walk the trees from their ports
+# Buffer inputs and clock gate clock pins are the trunk, register and macro
+# clock pins the sinks.
+proc tree_loads {} {
+  set loads {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$::block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
   }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate [string match ICG* $master]
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {$gate || [string match BUF* $master]} {
+        lappend loads [list trunk $iterm]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        lappend loads [list sink $iterm]
+      }
+    }
+  }
+  return $loads
+}
+
+# Find the tree pins over their slew target
+proc slow_clock_pins {} {
   set slow {}
-  foreach pin $pins {
+  foreach load [tree_loads] {
+    lassign $load role iterm
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]
-    if {$slew > $::tree_sink_slew} { lappend slow [list $slew $pin] }
+    set target [expr {$role eq "trunk" ? $::tree_trunk_slew : $::tree_sink_slew}]
+    if {$slew > $target} { lappend slow [list $slew $role $pin $iterm] }
   }
   return [lsort -real -decreasing -index 0 $slow]
 }
 
-# Split a leaf net at the widest gap between its loads
-# The loads beyond the gap move to a copy of the leaf buffer, fed from the
-# same net, so that they keep their depth in the tree.
-proc split_leaf {net} {
-  set driver [[$net getFirstOutput] getInst]
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Part a net's loads at the widest gap between them
+# The part away from the driver comes first.
+proc part_loads {net} {
+  set from [lrange [net_ends $net] 0 1]
   set box [$net getTermBBox]
   set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] $axis] $iterm] }
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [center_of [$iterm getBBox]] $axis] $iterm] }
   }
-  if {[llength $loads] < 2} return
+  if {[llength $loads] < 2} { return {} }
   set loads [lsort -integer -index 0 $loads]
   set cut 1
   for {set index 1} {$index < [llength $loads]} {incr index} {
@@ -126,59 +164,199 @@ proc split_leaf {net} {
     if {$gap > [lindex $loads $cut 0] - [lindex $loads [expr {$cut - 1}] 0]} { set cut $index }
   }
   set middle [expr {([lindex $loads $cut 0] + [lindex $loads [expr {$cut - 1}] 0]) / 2}]
-  if {[lindex [$driver getLocation] $axis] < $middle} {
-    set far [lrange $loads $cut end]
-  } else {
-    set far [lrange $loads 0 [expr {$cut - 1}]]
+  set low [lmap load [lrange $loads 0 [expr {$cut - 1}]] { lindex $load 1 }]
+  set high [lmap load [lrange $loads $cut end] { lindex $load 1 }]
+  if {[lindex $from $axis] < $middle} {
+    return [list $high $low]
   }
-
-  set name [$driver getName]_split
-  while {[$::block findInst $name] ne "NULL"} { append name _1 }
-  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
-  set copy_net [odb::dbNet_create $::block ${name}_y]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set x 0
-  set y 0
-  foreach load $far {
-    set iterm [lindex $load 1]
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts [format "tree: %s split, %d of %d loads moved to %s" [$net getName] [llength $far] [llength $loads] $name]
+  return [list $low $high]
 }
 
-# Upsize or split the leaves that leave a clock pin over the slew target
+# Move loads to a new buffer
+# The buffer goes to the middle of the loads, or a share of the way there
+# from the point given.
+proc hang_loads {name master input loads {from {}} {share 1.0}} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [center_of [$iterm getBBox]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  if {[llength $from]} {
+    lassign $from from_x from_y
+    set x [expr {int($from_x + $share * ($x - $from_x))}]
+    set y [expr {int($from_y + $share * ($y - $from_y))}]
+  }
+
+  while {[$::block findInst $name] ne "NULL"} { append name _1 }
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_y]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $name
+}
+
+# Split a net at the widest gap between its loads
+# The loads beyond the gap move to a copy of the driver, fed from the same
+# net, so that they keep their depth in the tree.
+proc split_net {net} {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [part_loads $net] far near
+  set name [hang_loads [$driver getName]_split [$driver getMaster] [[$driver findITerm A] getNet] $far]
+  puts [format "tree: %s split, %d of %d loads moved to %s" [$net getName] [llength $far] \
+    [expr {[llength $far] + [llength $near]}] $name]
+}
+
+# Add a level of buffers below a net, one for each part of its loads
+# Used where the driver cannot be copied, a port or a clock gate or a buffer
+# fed by a port. Every sink below the net then gains a buffer's delay.
+proc add_level {net master} {
+  set from [lrange [net_ends $net] 0 1]
+  foreach part [part_loads $net] {
+    set name [hang_loads tree_level_[$net getId] $master $net $part $from 0.5]
+    puts [format "tree: %s gets %s for %d loads" [$net getName] $name [llength $part]]
+  }
+}
+
+# Find where a net is driven and the middle of its loads
+proc net_ends {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set from [center_of [$driver getBBox]]
+  } else {
+    set from [center_of [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]]
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center_of [$iterm getBBox]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  return [list {*}$from [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Put a buffer in front of every load of a net
+proc add_repeater {net master x y} {
+  set index 0
+  while {[$::block findInst tree_repeater_$index] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $::block $master tree_repeater_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $::block tree_repeater_${index}_y]
+  $buffer_net setSigType CLOCK
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $buffer_net
+    incr loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  puts [format "tree: %s cut by tree_repeater_%d, %d loads" [$net getName] $index $loads]
+}
+
+# Cut the wire from each clock port to its root
+# The roots sit amid their sinks, 84 and 106 um from the ports on route-08's
+# placement, and the port's driver left 84 ps at the core root on route-08's
+# extraction.
+set largest [$db findMaster [lindex $buffers end]]
+foreach port {clk axi_clk} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [net_ends $net] from_x from_y to_x to_y
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double([$block getDbUnitsPerMicron])}]
+  set cuts [expr {int(ceil($length / $tree_root_segment)) - 1}]
+  for {set cut $cuts} {$cut >= 1} {incr cut -1} {
+    set share [expr {$cut / double($cuts + 1)}]
+    add_repeater [[$block findBTerm $port] getNet] $largest \
+      [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
+  }
+  puts [format "tree: %s root %.1f um from its port, %d repeaters" $port $length $cuts]
+}
+
+# Repair every tree net that leaves a pin over its slew target
 # The tree builder ends a leaf at 15 sinks whatever their spread, and the
 # AXI leaves reached registers 147 um apart. A split adds wire to the net
-# above, so a leaf buffer is first given the largest size.
+# above, which a later round repairs in turn, so a buffer is first given the
+# largest size. The trunk target lies under the sinks' because the estimate
+# read trunk pins up to 1.57 times low against route-08's extraction.
 set_propagated_clock [all_clocks]
-set largest [$db findMaster [lindex $buffers end]]
+set largest_gate [$db findMaster [lindex $clock_gates end]]
 for {set round 0} {$round < $tree_split_rounds} {incr round} {
+  # Time the whole block before reading slews
+  # The slew property alone left the slews of earlier rounds on nets that a
+  # split had changed, so the same pins were repaired again and again.
   estimate_parasitics -placement
-  set leaves {}
-  foreach entry [slow_clock_pins] {
-    set net [[sta::sta_to_db_pin [lindex $entry 1]] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [lsearch $buffers [[[$driver getInst] getMaster] getName]] < 0} continue
-    dict set leaves [$net getName] $net
+  sta::worst_slack_cmd max
+  set slow [slow_clock_pins]
+  set nets {}
+  set worst {}
+  foreach entry $slow {
+    set net [[lindex $entry 3] getNet]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    dict set worst [$net getName] [format "%.1f ps at %s" [lindex $entry 0] [get_full_name [lindex $entry 2]]]
   }
-  if {![dict size $leaves]} break
-  dict for {name net} $leaves {
-    set driver [[$net getFirstOutput] getInst]
-    if {[$driver getMaster] ne $largest} {
-      puts "tree: $name upsized from [[$driver getMaster] getName] to [$largest getName]"
-      $driver swapMaster $largest
+  if {![dict size $nets]} break
+  set repaired 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getInst] getMaster]}]
+    set role port
+    if {$master ne "" && [lsearch $buffers [$master getName]] >= 0} {
+      set role buffer
+    } elseif {$master ne "" && [lsearch $clock_gates [$master getName]] >= 0} {
+      set role gate
+    } elseif {$master ne ""} {
+      set role other
+    }
+
+    set fed_by_buffer 0
+    if {$role in {buffer gate}} {
+      set input [[$driver getInst] findITerm [expr {$role eq "gate" ? "CLK" : "A"}]]
+      set above_driver [[$input getNet] getFirstOutput]
+      set above_master [expr {$above_driver eq "NULL" ? "" : [[[$above_driver getInst] getMaster] getName]}]
+      set fed_by_buffer [expr {[lsearch [concat $buffers $clock_gates] $above_master] >= 0}]
+    }
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    incr repaired
+    puts "tree: $name has [dict get $worst $name]"
+    if {$role eq "buffer" && $master ne $largest} {
+      puts "tree: $name upsized from [$master getName] to [$largest getName]"
+      [$driver getInst] swapMaster $largest
+    } elseif {$role eq "gate" && $master ne $largest_gate} {
+      puts "tree: $name upsized from [$master getName] to [$largest_gate getName]"
+      [$driver getInst] swapMaster $largest_gate
+    } elseif {$loads < 2} {
+      puts "tree: $name left as it is, driven by a $role with one load"
+      incr repaired -1
+    } elseif {$role eq "buffer" && $fed_by_buffer} {
+      split_net $net
+    } elseif {$role in {buffer gate port}} {
+      add_level $net $largest
     } else {
-      split_leaf $net
+      puts "tree: $name left as it is, driven by a $role"
+      incr repaired -1
     }
   }
+  global_connect
+  detailed_placement
+  puts "tree: round $round, [llength $slow] clock pins over target on [dict size $nets] nets, $repaired nets repaired"
+  if {!$repaired} break
 }
 
 # Measure the trees at every corner
@@ -241,15 +419,30 @@ dict for {corner offset} $offsets {
   puts [format "tree: %s offset core_clk minus axi_clk %.1f ps, %s %s ps" $corner $offset $verdict $tree_match_limit]
 }
 
-# Report the clock pins against the slew target
-# The target is on the placement estimate, and sign-off judges the routed
-# block, so a pin left over it is reported and the flow goes on.
+# Report the tree pins against their slew targets
+# The targets are on the placement estimate, and sign-off judges the routed
+# block, so a pin left over them is reported and the flow goes on.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set worst {}
+foreach load [tree_loads] {
+  lassign $load role iterm
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $worst $role] || $slew > [lindex [dict get $worst $role] 0]} {
+    dict set worst $role [list $slew [get_full_name $pin]]
+  }
+}
+dict for {role entry} $worst {
+  puts [format "tree: worst %s slew %.1f ps at %s" $role {*}$entry]
+}
 set slow [slow_clock_pins]
 if {[llength $slow]} {
-  lassign [lindex $slow 0] slew pin
-  puts [format "tree: %d clock pins over %s ps, worst %.1f ps at %s" [llength $slow] $tree_sink_slew $slew [get_full_name $pin]]
+  lassign [lindex $slow 0] slew role pin
+  puts [format "tree: %d clock pins over target (trunk %s ps, sinks %s ps), worst %.1f ps at %s" \
+    [llength $slow] $tree_trunk_slew $tree_sink_slew $slew [get_full_name $pin]]
 } else {
-  puts "tree: every register and clock gate clock pin within $tree_sink_slew ps"
+  puts "tree: every trunk pin within $tree_trunk_slew ps and every sink within $tree_sink_slew ps"
 }
 
 # Legalize and save

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock trees at the setup and hold corners, one OpenROAD session each."""
+"""Clock trees at every corner, one OpenROAD session each."""
 
 import argparse
 import os
@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--parasitics", required=True, help="folders searched in turn for foglia_ccp_CORNER.spef")
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--corners", default="SS FF")
+    parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)

@@ -242,7 +242,7 @@ foreach clock {core_clk axi_clk} {
   say [format "%s worst slew %.1f ps at %s over %d tree pins" $clock $worst_slew $worst_pin [llength [dict get $tree pins]]]
   puts [format "figure %s %s %s worst_slew_ps %.1f" $corner $mode $clock $worst_slew]
   if {$limit eq ""} {
-    say "$clock has no clock-path max transition in the constraints"
+    fail "$clock has no clock-path max transition in the constraints, so its slew cannot be judged"
   } elseif {[llength $over]} {
     fail [format "%s slew over the clock-path max transition of %s ps at %d pins, worst %.1f ps at %s" \
       $clock $limit [llength $over] $worst_slew $worst_pin]
