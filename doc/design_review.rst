@@ -9,7 +9,7 @@ specification was written and the block was laid out.
 
 The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
 reviewed in the same way, from the requirements and the changed specification
-alone. Its findings are E1 to E6. L1 to L3 came up in the layout flow's own
+alone. Its findings are E1 to E6. L1 to L10 came up in the layout flow's own
 results. Each row names the testbench run (``+test=``) or the flow check that
 covers it.
 
@@ -392,3 +392,19 @@ covers it.
      - Global route puts the platform's values back before it saves, and
        the repair stage's and the views' extractions set them again.
      - ``rcfit-07``, and the views' extraction on the sign-off run
+   * - L10
+     - medium
+     - The trunk of the clock trees read 90.7 ps of slew at SS on the input
+       of ``u_bank_a0``'s clock buffer, 85.3 ps on ``clkbuf_0_axi_clk/A``
+       and 82.3 ps at FF on a branch of ``u_calendar.fetch_gclk`` in release
+       1.0, against the 60 ps that sign-off allows at the clock pins at TT.
+       The tree stage held only register and gate clock pins to a target,
+       and the long nets above the leaves set the slew (the FF figure is
+       the net's, the same SPEF at every corner).
+     - The constraints set a clock-path limit of 60 ps, and the tree stage
+       repairs every tree net to 38 ps on trunk pins and 45 ps on sinks on
+       the placement estimate, with repeaters on each port's wire to its
+       root (``clock-01``: 2 of 51 pins left over 60 ps at SS on the
+       estimate, for 113 ps more core insertion).
+     - ``make check-clocks`` at SS, TT and FF in both modes on the sign-off
+       run

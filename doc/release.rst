@@ -271,14 +271,17 @@ clock pins of the clock gates.
      - ``cts.odb``
      - ``tree_corners``, ``tree_layer``, ``place_slew_margin``,
        ``place_cap_margin``, ``place_repair_vt``, ``slvt_limit``,
-       ``hold_margin``, ``margin(cts)``, ``margin(groute)``
+       ``hold_margin_leaf``, ``hold_margin``, ``hold_margin_scan_in``,
+       ``margin(cts)``, ``margin(groute)``
    * - ``groute``
-     - ``groute.tcl``, ``repair.tcl``, ``stage_report.tcl``
+     - ``groute.tcl``, ``macro_obstruct.tcl``, ``repair.tcl``,
+       ``stage_report.tcl``
      - ``cts.odb``, ``reports/cts_timing.txt``, ``flow/layer_rc.tcl``
      - ``groute.odb``, ``groute.guide``, ``reports/groute_timing.txt``
      - ``min_clock_layer``, ``groute_adjustment``, ``groute_iterations``,
-       ``groute_slew_margin``, ``hold_margin``, ``margin(cts)``,
-       ``margin(groute)``, ``place_repair_vt``, ``slvt_limit``
+       ``groute_slew_margin``, ``hold_margin_leaf``, ``hold_margin``,
+       ``hold_margin_scan_in``, ``margin(cts)``, ``margin(groute)``,
+       ``place_repair_vt``, ``slvt_limit``
    * - ``route``
      - ``route.tcl``
      - ``groute.odb``
@@ -286,10 +289,11 @@ clock pins of the clock gates.
      - ``route_iterations``, ``route_threads``, ``min_clock_layer``
    * - ``eco``
      - ``eco.tcl``, ``grid_repair.tcl``, ``eco_timing.tcl``,
-       ``eco_hold.tcl``, ``eco_extract.tcl``, ``repair.tcl``
+       ``eco_hold.tcl``, ``eco_extract.tcl``, ``eco_route.tcl``,
+       ``repair.tcl``, ``stage_report.tcl``
      - ``route.odb``, ``reports/route_drc.rpt``,
        ``reports/groute_timing.txt``
-     - ``eco.odb``
+     - ``eco.odb``, ``reports/route_timing.txt``
      - ``eco_rounds``, ``eco_setup_margin``, ``margin(groute)``,
        ``route_iterations``, ``tree_corners``, ``place_vt``, ``slvt_limit``,
        and the hold margin of 10 ps in ``eco_hold.tcl``
@@ -320,8 +324,10 @@ way. ``flow/scripts/report.tcl`` (which reads ``tree_corners`` and
 ``tree_layer``) writes ``reports/synth_timing.txt``,
 ``floorplan_timing.txt``, ``place_timing.txt`` and ``cts_timing.txt`` before
 global routing starts, the ``groute`` stage writes
-``reports/groute_timing.txt``, and ``make route-report`` writes ``reports/route_timing.txt`` on the SPEF files of
-the views. The check holds the setup WNS that each stage loses to the next one
+``reports/groute_timing.txt``, the ``eco`` stage writes
+``reports/route_timing.txt`` on its first extraction, before any swap, and
+``make final-report`` writes ``reports/final_timing.txt`` on the SPEF files
+of the views. The check holds the setup WNS that each stage loses to the next one
 to the ``margin`` of that stage.
 
 Reruns and restarts
@@ -493,7 +499,7 @@ hold only for it. The setting comments in ``flow/settings.tcl`` and
    * - setting
      - how to derive it for the new block
    * - ``margin`` of each stage
-     - Route the block once, run ``make route-report`` and
+     - Route the block once, run ``make final-report`` and
        ``make check-stage-margins``, and read the setup WNS that each stage
        lost to the next. Each margin is that loss with a quarter added, or
        the bound of its cause where that is larger. Synthesis aims at the
@@ -508,7 +514,7 @@ hold only for it. The setting comments in ``flow/settings.tcl`` and
      - Compare the clock-pin slew that the tree stage reads at SS with the
        slew that sign-off reads at TT on the extracted block, and set the
        target so that sign-off keeps a tenth under its limit.
-   * - ``hold_margin``
+   * - ``hold_margin_leaf``, ``hold_margin``, ``hold_margin_scan_in``
      - Compare the hold slack that repair aimed at on the estimate with the
        hold slack at FF at sign-off, and set the margin so that the slack
        you want survives that loss with room to spare. ``route-04`` aimed at

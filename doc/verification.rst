@@ -820,8 +820,9 @@ OpenROAD runs with two threads (``CHECK_THREADS``) and one session at a time.
      - The mean insertion delays of ``core_clk`` and ``axi_clk`` at their
        registers differ by at most 20 ps at SS and FF in both modes. Each
        macro clock pin is driven by a buffer of its own on the register
-       tree. No pin of a tree is over a clock-path maximum transition that
-       the constraints set.
+       tree. Each clock has a clock-path maximum transition in the
+       constraints, and no pin of its tree, buffers, gates and clock pins
+       alike, is over it at SS, TT or FF in either mode.
      - Foglia-CCP design specification, Clock trees and scan, and the mode
        constraints
    * - ``check-stage-margins``
@@ -836,10 +837,10 @@ except fill, so tap cells and macros are counted, as they are in the planned
 size. ``check-utilization`` leaves out fill only and counts every instance,
 because the cells of the floorplan database are not placed yet.
 
-``check-clocks`` runs one OpenROAD session for each corner (SS and FF) and
-mode (func and shift), because a session with several corners mixes their
-latencies. Clocks are propagated, and parasitics are read from
-``foglia_ccp_SS.spef`` and ``foglia_ccp_FF.spef`` in ``build/flow/final`` or,
+``check-clocks`` runs one OpenROAD session for each corner (SS, TT and FF)
+and mode (func and shift), because a session with several corners mixes
+their latencies. Clocks are propagated, and parasitics are read from the
+corner's ``foglia_ccp_CORNER.spef`` in ``build/flow/final`` or,
 where they are not there, in ``build/views``. A SPEF older than the database
 is a failure. Where neither folder holds the files, parasitics are estimated
 from placement with the clock wires on ``tree_layer``, as in the clock tree
@@ -850,18 +851,21 @@ midway between the early and the late arrival so that the derates cancel. The
 script prints the minimum, mean and maximum at the register clock pins and,
 separately, at the twelve macro clock pins, the skew (maximum less minimum at
 the registers), and the offset between the two trees' register means. The
-worst slew over every pin of each tree is printed. It is compared with a
-clock-path maximum transition only where the constraints, as read back from
-the timer, set one. In the shift mode the timer stops the clock at a clock
+worst slew over every pin of each tree is printed and compared with the
+clock-path maximum transition that the constraints set, as read back from
+the timer. A clock without one is a failure. In the shift mode the timer stops the clock at a clock
 gate whose SE is held high, so the gates' SE pins are held low for the
 measurement.
 
 ``check-stage-margins`` reads the setup WNS lines of the stage reports in
 ``build/flow/reports`` for synth, floorplan, place, cts, groute and route, and
 prints the loss between each pair of neighbours beside the margin. The route
-report (``make route-report``) times the final block, after the repair
-stage, on the SPEFs of the views at SS and FF, so the margin of groute is
-held against detailed routing, extraction and the repair stage together.
+report is written by the repair stage on its first extraction of the routed
+block, before any threshold-voltage swap, because the swaps repair setup to
+global route's slack less its margin and would pass that loss by
+construction. The final report (``make final-report``) times the final block
+on the SPEFs of the views at SS and FF, and the check prints the swaps' gain
+from the route report to it. A missing report is a failure.
 
 You can see each check fail with::
 
@@ -891,8 +895,11 @@ check fails with the expected reason:
    * - ``check-clocks``
      - a copy whose macro ``u_bank_a0`` is clocked from the net of
        ``u_bank_a1``, and constraints with a clock-path maximum transition of
-       10 ps and 60 ps of source latency on ``axi_clk``, at SS in func
-     - shared macro clock net, slew over the limit, and the offset
+       10 ps and 60 ps of source latency on ``axi_clk``, at SS in func; then
+       a copy with both root buffers swapped to BUFx2, on the project's
+       constraints at every corner and mode
+     - shared macro clock net, slew over the limit, and the offset; then
+       slew over the 60 ps limit
    * - ``check-stage-margins``
      - generated reports and settings with ``margin(synth)`` set to 5 ps,
        then reports with a malformed setup line

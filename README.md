@@ -67,7 +67,7 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | `make groute`, `make route`, `make eco`, `make final` | global and detailed routing; the repair of supply vias, of the nets that the router left with violations and of the last setup misses by threshold-voltage swaps on the extracted block; fill, netlist, DEF and GDS |
 | `make layout-image` | a picture of the routed GDS, `build/flow/final/foglia_ccp.png` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty for SS, TT and FF, and an SDC for each mode into `build/views` |
-| `make route-report` | timing of the routed block on the SPEFs of the views, for the stage-margin check (part of `make layout`) |
+| `make final-report` | timing of the final block on the SPEFs of the views, beside the repair stage's first extraction in the stage-margin check (part of `make layout`) |
 | `make signoff` | the layout and views, then `signoff run` in full, the time-wrap run, the project's own checks, the gate-level simulations, the RC check, the views check and the chain checks on the stitched block; it fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | SLVT share, utilization at start and end, placed instances, clock trees, stage margins |
 | `make scan-sim`, `make xsim` | scan shift through all eight chains, and the four-state reset simulation, on the final netlist |
