@@ -919,6 +919,15 @@ SPEF is missing (seen with a missing SPEF folder). Both run in
 ``make signoff``, and the figures on ``route-05``'s views are given in
 Foglia-CCP integration, Known limits.
 
+The repair stage routes the nets that it changes with every other net's
+wiring held, and it stops unless the DEF text of every held net, and of the
+special nets, is the same before and after the ECO route.
+``make eco-route-detects`` runs that comparison on a DEF of the routed block
+three times: after clearing a net that is listed as changed, after writing a
+held net again from its own text, and after moving the first point of that
+held net by 36 nm. It passes only where the first two pass and the third
+fails. It runs in ``make signoff``.
+
 Gate-level simulations
 ----------------------
 

@@ -1,0 +1,91 @@
+route-09: the flow of release 1.1 from an empty build folder
+============================================================
+
+This run builds the block with every change after release 1.0 from an empty
+build folder (``build12``). ``make place`` ran in a fresh clone of commit
+7a19d04, started at 19:09 UTC, and ``make groute`` and then ``make -j3
+signoff SIGNOFF_ARGS=--record`` ran in the same clone, brought forward to
+commits 30a7313 and cb9aa00. Those commits change only the stages from the
+clock trees on and the documents, so make reused synthesis to placement by
+their input hashes and ran the rest. Nothing else ran on the machine from
+the start of detailed routing.
+
+The run carries, against ``route-08``:
+
+- the filter's written mark as a constant (no ``u_filter.write_word[0]``);
+- setup margins derived from ``route-08``'s losses (405 ps in all);
+- the clock-path transition limit of 60 ps in the constraints and the tree
+  stage's trunk repair (``clock-01``);
+- hold repair by path class at 18, 27 and 50 ps (``hold-01``);
+- the layer RC of ``rcfit-07`` and M6 kept off the set B macros;
+- the kit's via resistance saved by global route and set again before every
+  extraction (finding L9);
+- the repair stage's report of the routed block before any swap, and its
+  ECO route with every other net held (``eco-01``);
+- each detailed routing pass's markers written to ``reports``.
+
+Stages to global route
+----------------------
+
+Synthesis gave the same worst path as ``route-08``, from the read data of
+``u_bank_b0`` to the entry gates' enables, and placement repaired setup
+towards the 225 ps of the later margins::
+
+   report: setup wns 159.5 ps, tns 0.0 ps at SS in func after floorplan
+   report: setup wns 216.3 ps, tns 0.0 ps at SS in func after place
+   tree: worst trunk slew 44.4 ps at tree_level_18473_split_1/A
+   tree: SS offset core_clk minus axi_clk -6.9 ps, within 20 ps
+   cts: 6812 same-leaf scan inputs, hold buffers 5732 at 18 ps, 2576 at 27 ps, 16 from the scan inputs at 50 ps
+   cts: legal, setup wns 138.0 ps, tns 0.0 ps at SS, hold 38.5 ps at SS, hold 15.7 ps at FF
+   groute: after global route, setup wns 12.3 ps, tns 0.0 ps at SS, hold 19.7 ps at SS, hold -0.4 ps at FF
+   groute: setup target 63.0 ps, cts ended at 138.0 ps with a margin of 75 ps
+   groute: after repair round 2, setup wns 63.1 ps, tns 0.0 ps at SS, hold 39.3 ps at SS, hold 17.9 ps at FF
+
+The tree stage inserted 5,732, 1,311 and 16 hold buffers in its three passes
+(RSZ-0032), 7,059 in all, against 7,450 in ``route-08`` at a single margin of
+20 ps. The class counts that the stage prints count every new cell named
+``hold*`` and read higher. Its trunk repair took the core insertion delay to
+416.6 ps at SS (313.7 ps with ``route-08``'s tree on this placement), and the
+AXI tree was matched to it with nine BUFx12. Global route ended with no
+overflow, with the M6 obstructions over ``u_bank_b0`` to ``u_bank_b3`` in
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - loss
+     - margin
+     - hold at SS, FF
+     - instances
+   * - synthesis
+     - +159.5 ps
+     - -
+     - -
+     - -
+     - -
+   * - floorplan
+     - +159.5 ps
+     - 0.0 ps
+     - 20 ps
+     - -
+     - -
+   * - placement
+     - +216.3 ps
+     - -56.8 ps
+     - 160 ps
+     - -
+     - -
+   * - clock trees and repair
+     - +138.0 ps
+     - 78.3 ps
+     - 90 ps
+     - +38.5 ps, +15.7 ps
+     - -
+   * - global route and two repair rounds
+     - +63.1 ps
+     - 74.9 ps
+     - 75 ps
+     - +39.3 ps, +17.9 ps
+     - 90,602

@@ -113,7 +113,7 @@ the RTL with the kit's behavioural SRAM models.
 | starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | `signoff-06` |
 | end utilization | at most 62% (flow settings) | 56.69% | `signoff-06` |
 | SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | `signoff-06` |
-| placed instances | at most 100,000 | 89,241 (82,833 cells, 6,396 taps, 12 macros) | `signoff-06` |
+| placed instances | about 50,000 in the specification's estimate, about 82,000 in the corrected plan at a release queue depth of 8 (Foglia-CCP design specification, Sizing parameter and sizes), at most 100,000 (the ceiling) | 89,241 (82,833 cells, 6,396 taps, 12 macros) | `signoff-06` |
 | routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged | `route-05`, a332101; `signoff-06` |
 | static IR drop | at most 3% a rail | 1.30% (8.17 mV) on VDD, 0.99% (6.27 mV) on VSS | `signoff-06` |
 | power at SS | no limit | 82.93 mW, 70.59 mW of it in the macros | `signoff-06` |
@@ -156,40 +156,37 @@ Timing the block at the top).
 
 ## After release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The commits after it change the
-flow for the next run:
+Release 1.0 is the commit tagged `v1.0`, and it stays the current release
+until a run of the flow below is signed off. To rebuild release 1.0, check
+out `v1.0` and run `make signoff` there. The commits after it change the flow
+for release 1.1:
 
 - Every stage before the tree times each clock gate's clock pin 185 ps early
-  (`gate_clock_lead`), with the gated registers at zero, so that placement
-  repairs the gates' enables. On `route-06` the tree clocked the entry gates
-  126 to 184 ps ahead of their launching registers.
-- After setup repair the clock-tree stage puts any clock cell that the repair
-  swapped to SLVT back on LVT, and hold repair keeps the setup target.
-- Global route repairs up to three times, and the margins are derived from
-  `route-04` and `route-05`. Global route and the repair stage repair setup
-  to the larger of their own target and the previous stage's slack less the
-  margin between them.
-- Global route uses the layer RC of `rcfit-06`, a per-net fit with a per-cut
-  via fit, and `make rc-check` times each path through the estimate's own
-  pins.
-- The repair stage inserts hold buffers in front of every endpoint below
-  10 ps of hold on the extracted block, and its reroute keeps every net's
-  guides and reroutes the net of a pin that loses its access point
-  (DRT-1231).
+  (`gate_clock_lead`), so that placement repairs the gates' enables.
+- The setup margins are derived from `route-08`'s losses (405 ps in all,
+  445 ps before), and global route and the repair stage repair setup to the
+  larger of their own target and the previous stage's slack less the margin
+  between them. The stage-margin check reads the routed block on the repair
+  stage's first extraction, before any threshold-voltage swap.
+- Global route saves the kit's via resistance in the database, and every
+  extraction sets it again (finding L9). Since `rcfit-06` the layer fit's
+  per-cut values had reached the extraction, and `route-08` read +10.0 ps of
+  setup at SS where the kit's values give +70.0 ps.
+- Global route uses the layer RC of `rcfit-07`, fitted on `route-08`, and
+  keeps M6 off the set B macros.
+- Hold is repaired by path class after the tree and at global route (18 ps
+  for shift paths on one leaf, 27 ps for other register paths, 50 ps for the
+  scan inputs), from the losses that `hold-01` measured.
+- The constraints carry a clock-path transition limit of 60 ps, the tree
+  stage repairs the trunk as well as the leaves (`clock-01`), and
+  `make check-clocks` holds every tree pin to the limit at SS, TT and FF.
+- The repair stage routes changed nets in a scratch session with every other
+  net's wiring held, and compares the held wiring before and after
+  (`eco-01`: 17 nets in 316.6 s on `route-08`'s block).
+- The filter forms the written mark of its bank word as a constant, where
+  release 1.0 had the register `u_filter.write_word[0]`.
 
-`route-07` and `route-08` run this flow (Foglia-CCP runs). Placement lost
-77.5 ps to the clock-tree stage against a margin of 90 ps (110.9 ps in
-`route-06`), and global route, repairing to the tree stage's +141.8 ps less
-its margin, lost 69.2 ps against 75 ps (77.8 ps in `route-07`). Detailed
-routing ended with no violation. On the extracted block, setup at SS was
-+16.6 ps after 12 threshold-voltage swaps, and hold missed by 18.5 ps at SS
-and 5.0 ps at FF on `scan_in[6]` into the head of chain 6. The repair stage
-stopped there. Its new hold repair inserted 9 buffers, and the reroute of
-their 17 nets, with every other net keeping its guides, reworked the whole
-block in the router's first pass (559 violations after 34 min), so it could
-not finish in the session that started it. `route-08` therefore has no GDS
-and no sign-off run, and release 1.0 stays the block of `route-05`. To
-rebuild release 1.0 itself, check out `v1.0`.
+`route-09` runs this flow from an empty build folder (Foglia-CCP runs).
 
 ## Open items
 
