@@ -138,6 +138,55 @@ did not produce the figure.
      - -
      - 56.9%
      - 211.248 x 152.280
+   * - ``eco-01``
+     - repair stage on ``route-08``'s routed block, the 17 nets of 9 hold
+       buffers routed with every other net's wiring held
+     - +16.7 (extracted, after hold repair)
+     - 0
+     - +10.4 (FF, extracted)
+     - -
+     - 0 on the 17 nets
+     - 56.9%
+     - 211.248 x 152.280
+   * - ``hold-01``
+     - clock tree and global route, study of hold by path class on
+       ``route-08``'s stitched block
+     - +70.6 (global route)
+     - 0
+     - +16.0 (FF, global route)
+     - 0
+     - -
+     - -
+     - 211.248 x 152.280
+   * - ``clock-01``
+     - clock tree to global route, study of the trunk's slew on
+       ``route-08``'s placement
+     - +69.8 (global route)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - -
+     - -
+     - 211.248 x 152.280
+   * - ``rcfit-07``
+     - layer RC fit and check on ``route-08``, and global route with M6 kept
+       off the set B macros
+     - +69.0 (global route, with the obstruction)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - -
+     - -
+     - 211.248 x 152.280
+   * - ``route-09``
+     - global route (detailed routing in progress when this row was written)
+     - +63.1 (global route)
+     - 0
+     - +17.9 (FF, global route)
+     - 0
+     - -
+     - 57.2%
+     - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
      - +157.1 (+153.2 without)
@@ -149,5 +198,6 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-08.rst, rcfit-01.rst to rcfit-06.rst, groute-01.rst, rtl-01.rst,
+route-01.rst to route-09.rst, rcfit-01.rst to rcfit-07.rst, groute-01.rst, eco-01.rst,
+hold-01.rst, clock-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
