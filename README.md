@@ -34,6 +34,10 @@ the tag `v1.0` on route-05's databases ends `SIGNOFF PASS` (29 passed, in
 46 min), because its release bars judge only its own checks. The two rows
 are the project's checks, and they stay open.
 
+Release 1.0 is still the current release. Release 1.1 is to be the block of
+`route-09`, which runs the flow after release 1.0 from an empty build folder
+(After release 1.0), once its sign-off run passes.
+
 ## Documents
 
 | document | file | contents |
@@ -120,7 +124,7 @@ the RTL with the kit's behavioural SRAM models.
 | layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 25 min 6 s (19 min 27 s for d3d7228) | clean clone of b3618bb, beside the detailed route of `route-07` and a sign-off run |
+| CI time | about 20 minutes | 7 min 7 s | clean clone of cb9aa00, at a lower priority beside the placement of `route-09` |
 
 ## What is closed and what is open
 
@@ -190,27 +194,36 @@ for release 1.1:
 
 ## Open items
 
-Both open items stand in `signoff/pending`, each after three attempts:
+Both results of the specification that release 1.0 misses stand in
+`signoff/pending`, and neither has been measured on a sign-off run of the
+flow above yet:
 
-- The stage margins. `route-04`'s margins missed at global route (33.6 ps
-  against 30), `route-05`'s margins, derived from route-04's losses, missed
-  at the clock tree (68.7 ps against 60), and `route-06`'s, derived from
-  both, missed at placement (110.9 ps against 90). On route-06 the tree
-  clocked the 21 entry gates 126 to 184 ps ahead of their launching
-  registers, while placement had timed their enables on ideal clocks. On
-  the flow after the release, `route-08` kept every loss within its margin
-  through global route, and its loss to the routed block is not measured
-  yet (After release 1.0).
-- The layer RC estimate. The fit of `rcfit-04` leaves 10 of the 500 worst
-  paths of `route-04` and 30 of `route-05` beyond 5%. A per-cut via fit
-  (`rcfit-06`) leaves 2 on route-05 and 10 on the held-out route-04, and
-  tuning the layer values on path delay passed route-05 but raised route-04
-  to 29. The remaining misses run on M6 over the set B macros, where the
-  extracted capacitance is about half the layer's value, so one value a
-  layer cannot meet the check on this floorplan. Keeping M6 off those macros
-  (`groute-01`) routes globally without overflow, but it costs 5.4 ps of
-  setup at global route, and the 48 crossing paths that stay among the 500
-  worst lose 16.9 ps each on average, so it is not in the flow.
+- The stage margins. Release 1.0's block lost 68.7 ps from the clock-tree
+  stage to global route against 60 ps. On `route-09` every stage to global
+  route kept its margin (0.0 of 20, -56.8 of 160, 78.3 of 90 and 74.9 of
+  75 ps). Its loss to the routed block is not measured yet.
+- The layer RC estimate. The fit of `rcfit-07` leaves 20 of route-08's 500
+  worst paths beyond 5% in its own sample (11 on M6 over the set B macros, 9
+  on sparse M4 and M5 wire or vias) and 1 of route-05's. The check has not
+  run on `route-09`, whose global route keeps M6 off the set B macros.
+
+`route-09`'s detailed routing was still running when this was written
+(Foglia-CCP runs). Its passes left most of their markers within 1.5 um of
+the set B macros' pin edges, where the M6 obstruction covers the pins, so
+each pin had to be reached on M4 between the macros' supply strips
+(finding L6). Further items:
+
+- The global-route estimate clocks the pins 45 to 59 ps late on average at
+  SS, by class, because it overestimates the clock nets' wire capacitance, and the hold margins by
+  path class stand in for a corrected estimate (finding L4).
+- The tree stage's trunk repair adds about 100 ps of core insertion delay,
+  and on the placement estimate one trunk pin stays over its 38 ps target
+  (44.4 ps on `route-09`). Whether every tree pin meets 60 ps at SS on the
+  extracted block is not measured yet.
+- With hold margins that cover each class's worst measured loss, the tree
+  stage inserted 7,059 hold buffers on `route-09`, against 7,450 on
+  `route-08`. Shift paths within one leaf take most of them, and reordering
+  a chain within its leaf gained 0.1 ps (`hold-01`).
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
@@ -228,4 +241,5 @@ clean clone of d3d7228 and 25 min 6 s in a clean clone of b3618bb, each
 beside the detailed route of `route-07` and a sign-off run, and 23 min 10 s
 in a clean clone of d929670 and 13 min 44 s in a clean clone of ebb54aa,
 each at a lower priority beside `route-08`'s detailed route or its repair
-stage.
+stage, and 7 min 7 s in a clean clone of cb9aa00 at a lower priority beside
+the placement of `route-09`.
