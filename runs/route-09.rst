@@ -89,3 +89,56 @@ place.
      - 75 ps
      - +39.3 ps, +17.9 ps
      - 90,602
+
+Detailed routing
+----------------
+
+Detailed routing ran alone on the machine on 14 threads, from 20:15 UTC.
+Each pass now writes its markers (``reports/route_drc.rpt-N.rpt``, from
+pass 1 on). The passes left these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - 0
+     - 31,454
+     - 17 min 26 s
+   * - 1
+     - 7,546
+     - 24 min 13 s
+   * - 2
+     - 6,528
+     - 18 min 47 s
+   * - 3
+     - 470
+     - 12 min 17 s
+   * - 4
+     - 104
+     - 5 min 51 s
+   * - 5
+     - 88
+     - 4 min 47 s
+   * - 6
+     - 57
+     - 20 min 43 s
+
+From pass 4 on most markers are shorts and spacing on M4 and M6 at the pin
+edges of the set B macros: 42 of the 57 markers of pass 6 lie within 1.5 um
+of the east edge of ``u_bank_b0`` to ``u_bank_b3`` (x = 149.668 and
+172.888 um), where the pins are. Some name the macro, the supply nets or the
+M6 obstruction itself::
+
+   violation type: Short
+   	srcs: net:u_calendar.u_bank_b2.rdata\[56\] net:VSS
+   	bbox = (149.5090, 133.9200) - (149.6200, 133.9440) on Layer M4
+   violation type: Short
+   	srcs: obstruction:  net:u_calendar.u_bank_b2.rdata\[57\]
+   	bbox = (149.5570, 132.7360) - (149.6260, 132.7680) on Layer M6
+
+The obstruction covers each macro up to its pin edge, so the router must
+reach every pin on M4 alone, between the macro's supply strips. The cheap
+fix is to stop the obstruction a few tracks short of the pin edge. It needs
+global and detailed routing again, and it is not in this run.
