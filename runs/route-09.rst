@@ -93,7 +93,12 @@ place.
 Detailed routing
 ----------------
 
-Detailed routing ran alone on the machine on 14 threads, from 20:15 UTC.
+Detailed routing ran alone on the machine on 14 threads, from 20:15 UTC,
+and ended after 2 h 35 min (9,295 s) with 38 violations::
+
+   route: 38 violations after detailed routing
+   route: done in 9294.953 s
+
 Each pass now writes its markers (``reports/route_drc.rpt-N.rpt``, from
 pass 1 on). The passes left these counts:
 
@@ -124,6 +129,12 @@ pass 1 on). The passes left these counts:
    * - 6
      - 57
      - 20 min 43 s
+   * - 7
+     - 57
+     - 17 min 26 s
+   * - 8 (stubborn tiles)
+     - 38
+     - 29 min 59 s
 
 From pass 4 on most markers are shorts and spacing on M4 and M6 at the pin
 edges of the set B macros: 42 of the 57 markers of pass 6 lie within 1.5 um
@@ -138,7 +149,23 @@ M6 obstruction itself::
    	srcs: obstruction:  net:u_calendar.u_bank_b2.rdata\[57\]
    	bbox = (149.5570, 132.7360) - (149.6260, 132.7680) on Layer M6
 
-The obstruction covers each macro up to its pin edge, so the router must
-reach every pin on M4 alone, between the macro's supply strips. The cheap
-fix is to stop the obstruction a few tracks short of the pin edge. It needs
-global and detailed routing again, and it is not in this run.
+All 38 markers that the route left lie within 1.5 um of those pin edges.
+The obstruction covers each macro up to its pin edge and takes M6 away over
+the channel's neighbour as well, so the nets of the pins must leave the
+6.5 um channel between two macros on the lower layers, past the macros'
+supply strips on M4. The cheap fix is to stop the obstruction a few tracks
+short of the pin edge. It needs global and detailed routing again, and it is
+not in this run.
+
+Repair stage
+------------
+
+The repair stage routed the 19 nets of the 38 markers in its scratch
+session, with every other net held (``eco-01``), which left 1 violation in
+268 s. That round was not spliced in, and the second round routes 20 nets::
+
+   eco_route: 84354 nets held as 1906101 special shapes, 19 nets to route
+   eco_route: 32594 cells kept near the changed nets, 58008 removed
+   eco_route: routed in 268.3 s
+   eco_route: 1 violations after routing
+   eco: round 1 left 1 markers, 20 signal nets for the next round
