@@ -161,11 +161,40 @@ Repair stage
 ------------
 
 The repair stage routed the 19 nets of the 38 markers in its scratch
-session, with every other net held (``eco-01``), which left 1 violation in
-268 s. That round was not spliced in, and the second round routes 20 nets::
+session, with every other net held (``eco-01``). The first round left 1
+violation in 268 s and was not spliced in. The second round routed 20 nets
+with no violation, and every held net kept its wiring::
 
-   eco_route: 84354 nets held as 1906101 special shapes, 19 nets to route
-   eco_route: 32594 cells kept near the changed nets, 58008 removed
-   eco_route: routed in 268.3 s
-   eco_route: 1 violations after routing
    eco: round 1 left 1 markers, 20 signal nets for the next round
+   eco_route: 84373 nets compared, every held net kept its wiring
+   eco: 20 nets of markers_2 routed with no violation in 322.7 s, 234.9 s of it in the router
+   eco: round 2 rerouted 20 nets, no marker left
+
+On its first extraction, with the kit's via resistance, the routed block met
+setup with +21.6 ps at SS, so no cell was swapped, and no endpoint lay below
+the 10 ps of hold that the stage keeps, so it inserted no hold buffer::
+
+   eco: on the extracted block, setup wns 21.6 ps, tns 0.0 ps at SS, hold 38.6 ps at SS, hold 15.3 ps at FF
+   eco: 0 cells swapped to another threshold voltage
+   eco: 0 endpoints below 10 ps of hold at SS
+   eco: 0 endpoints below 10 ps of hold at FF
+   eco: done in 893.712 s
+   setup loss from groute 41.5 ps against a margin of 60 ps
+
+Every loss from synthesis to the routed block is therefore within its
+margin on this run. The final stage wrote the GDS, and the views were being
+written when this record was closed. The sign-off run, the own checks (the
+stage margins, the clock slew at every corner), the RC check and the
+simulations on this block have not run yet.
+
+Open and not checked
+--------------------
+
+- ``make signoff`` was stopped during the views, at the end of the session
+  that started it. A later session resumes it in the same build folder,
+  where make reuses every finished stage by its input hashes.
+- The routing markers at the set B pin edges come from the M6 obstruction
+  and cost about an hour of detailed routing. The obstruction should stop
+  short of the pin edge, which needs a new global and detailed route.
+- The tree's trunk slew on the extracted block, the RC check and the views
+  check are not measured.

@@ -179,12 +179,13 @@ did not produce the figure.
      - -
      - 211.248 x 152.280
    * - ``route-09``
-     - global route (detailed routing in progress when this row was written)
-     - +63.1 (global route)
+     - repair stage (38 markers after 9 passes, rerouted locally); views
+       and sign-off not run yet
+     - +21.6 (extracted, no swap)
      - 0
-     - +17.9 (FF, global route)
+     - +15.3 (FF, extracted, no hold buffer)
      - 0
-     - -
+     - 0 after the repair stage
      - 57.2%
      - 211.248 x 152.280
    * - ``place-04``

@@ -199,19 +199,22 @@ Both results of the specification that release 1.0 misses stand in
 flow above yet:
 
 - The stage margins. Release 1.0's block lost 68.7 ps from the clock-tree
-  stage to global route against 60 ps. On `route-09` every stage to global
-  route kept its margin (0.0 of 20, -56.8 of 160, 78.3 of 90 and 74.9 of
-  75 ps). Its loss to the routed block is not measured yet.
+  stage to global route against 60 ps. On `route-09` every stage kept its
+  margin, from synthesis to the repair stage's first extraction of the
+  routed block (0.0 of 20, -56.8 of 160, 78.3 of 90, 74.9 of 75 and 41.5 of
+  60 ps), but `make check-stage-margins` has not run on it yet.
 - The layer RC estimate. The fit of `rcfit-07` leaves 20 of route-08's 500
   worst paths beyond 5% in its own sample (11 on M6 over the set B macros, 9
   on sparse M4 and M5 wire or vias) and 1 of route-05's. The check has not
   run on `route-09`, whose global route keeps M6 off the set B macros.
 
-`route-09`'s detailed routing was still running when this was written
-(Foglia-CCP runs). Its passes left most of their markers within 1.5 um of
-the set B macros' pin edges, where the M6 obstruction covers the pins, so
-each pin had to be reached on M4 between the macros' supply strips
-(finding L6). Further items:
+`route-09` was routed, and its repair stage left it with no marker, +21.6 ps
+of setup at SS with no swap and +15.3 ps of hold at FF with no hold buffer.
+Its `make signoff` was stopped during the views, so it has no sign-off run
+yet (Foglia-CCP runs). Detailed routing left 38 markers, all within 1.5 um
+of the set B macros' pin edges, where the M6 obstruction covers the pins,
+and the repair stage rerouted their nets in 10 min with every other net
+held (findings L5 and L6). Further items:
 
 - The global-route estimate clocks the pins 45 to 59 ps late on average at
   SS, by class, because it overestimates the clock nets' wire capacitance, and the hold margins by
