@@ -217,8 +217,9 @@ and the repair stage rerouted their nets in 10 min with every other net
 held (findings L5 and L6). Further items:
 
 - The global-route estimate clocks the pins 45 to 59 ps late on average at
-  SS, by class, because it overestimates the clock nets' wire capacitance, and the hold margins by
-  path class stand in for a corrected estimate (finding L4).
+  SS, by class, because it overestimates the clock nets' wire capacitance,
+  and the hold margins by path class stand in for a corrected estimate
+  (finding L4).
 - The tree stage's trunk repair adds about 100 ps of core insertion delay,
   and on the placement estimate one trunk pin stays over its 38 ps target
   (44.4 ps on `route-09`). Whether every tree pin meets 60 ps at SS on the
