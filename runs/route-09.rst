@@ -182,7 +182,8 @@ the 10 ps of hold that the stage keeps, so it inserted no hold buffer::
    setup loss from groute 41.5 ps against a margin of 60 ps
 
 Every loss from synthesis to the routed block is therefore within its
-margin on this run. The final stage wrote the GDS, and the views were being
+margin on this run. The final stage wrote the GDS, which ``make
+layout-image`` drew as ``route-09.png`` in this folder, and the views were being
 written when this record was closed. The sign-off run, the own checks (the
 stage margins, the clock slew at every corner), the RC check and the
 simulations on this block have not run yet.
