@@ -124,7 +124,7 @@ the RTL with the kit's behavioural SRAM models.
 | layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 7 min 7 s | clean clone of cb9aa00, at a lower priority beside the placement of `route-09` |
+| CI time | about 20 minutes | 6 min 58 s | clean clone of 67c90ee, with nothing else running |
 
 ## What is closed and what is open
 
@@ -245,5 +245,6 @@ clean clone of d3d7228 and 25 min 6 s in a clean clone of b3618bb, each
 beside the detailed route of `route-07` and a sign-off run, and 23 min 10 s
 in a clean clone of d929670 and 13 min 44 s in a clean clone of ebb54aa,
 each at a lower priority beside `route-08`'s detailed route or its repair
-stage, and 7 min 7 s in a clean clone of cb9aa00 at a lower priority beside
-the placement of `route-09`.
+stage, 7 min 7 s in a clean clone of cb9aa00 at a lower priority beside the
+placement of `route-09`, and 6 min 58 s in a clean clone of 67c90ee with
+nothing else running.
