@@ -23,6 +23,12 @@ set tree_root_segment 75
 # twelve rounds, since each split adds a load to the net above. Eight rounds
 # left six pins over target on route-08's placement.
 set tree_split_rounds 12
+# A net over its target with one load can be neither split nor given a level.
+# It is cut at its middle by a repeater once its load lies over 30 um from
+# its driver. On route-09 such a net, 83 um from a BUFx12 to its one load,
+# was left at 44.4 ps on the estimate and read 81.1 ps at SS on the
+# extraction, over the 60 ps that the constraints allow.
+set tree_cut_length 30
 # A macro's clock pin takes about 25 fF, which a BUFx4 drove with 85 ps of
 # slew at SS.
 set macro_clock_buffer BUFx12_ASAP7_75t_L

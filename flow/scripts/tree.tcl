@@ -342,8 +342,16 @@ for {set round 0} {$round < $tree_split_rounds} {incr round} {
       puts "tree: $name upsized from [$master getName] to [$largest_gate getName]"
       [$driver getInst] swapMaster $largest_gate
     } elseif {$loads < 2} {
-      puts "tree: $name left as it is, driven by a $role with one load"
-      incr repaired -1
+      # Cut a long wire to a single load at its middle
+      lassign [net_ends $net] from_x from_y to_x to_y
+      set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double([$block getDbUnitsPerMicron])}]
+      if {$role in {buffer gate port} && $length > $tree_cut_length} {
+        puts [format "tree: %s cut at its middle, %.1f um from its driver to its load" $name $length]
+        add_repeater $net $largest [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+      } else {
+        puts [format "tree: %s left as it is, driven by a %s with one load %.1f um away" $name $role $length]
+        incr repaired -1
+      }
     } elseif {$role eq "buffer" && $fed_by_buffer} {
       split_net $net
     } elseif {$role in {buffer gate port}} {
