@@ -9,7 +9,7 @@ specification was written and the block was laid out.
 
 The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
 reviewed in the same way, from the requirements and the changed specification
-alone. Its findings are E1 to E6. L1 to L10 came up in the layout flow's own
+alone. Its findings are E1 to E6. L1 to L14 came up in the layout flow's own
 results. Each row names the testbench run (``+test=``) or the flow check that
 covers it.
 
@@ -408,3 +408,50 @@ covers it.
        estimate, for 113 ps more core insertion).
      - ``make check-clocks`` at SS, TT and FF in both modes on the sign-off
        run
+   * - L11
+     - high
+     - On ``route-09``'s extracted block, ``tree_level_18473_split_1/A`` had
+       81.1 ps of clock slew at SS and 75.6 ps at TT, against the 60 ps
+       limit. The tree stage had left its net, 83 um from a BUFx12 to its
+       one load, at 44.4 ps on the placement estimate, over the 38 ps
+       target, because a net with one load could be neither split nor given
+       a level, and the stage only reported it.
+     - A net over its target with one load more than 30 um away
+       (``tree_cut_length``) is cut at its middle by a repeater. On
+       ``route-10``'s placement the stage cut two such nets (77.2 and
+       83.0 um) and left every trunk pin within 38 ps on the estimate.
+     - ``make check-clocks`` at SS, TT and FF in both modes on ``route-10``
+   * - L12
+     - high
+     - ``route-09``'s sign-off run failed routing and DRC on 7 corner-spacing
+       markers on M2 and M3 (M2.S.6, M3.S.6). Each is between a net that
+       the repair stage had rerouted in its scratch session and a held
+       net. The scratch router sees the held nets as special wiring and
+       did not report these markers. OpenROAD's ``check_drc`` on the
+       repaired block finds all 7 (17 corner-spacing markers in a 35 x 45 um
+       box, against 10 before the repair).
+     - Not fixed. A ``check_drc`` after each spliced round was written and
+       tried on ``route-09``: it took 9.7 GB for a 35 x 45 um box, and on
+       the box of the 20 rerouted nets the session was killed for memory
+       at 45 GB. ``route-10`` removes the cause of the markers that the
+       repair stage rerouted (L13).
+     - the sign-off run's routing and DRC on ``route-10``
+   * - L13
+     - medium
+     - On ``route-09`` all 38 markers that detailed routing left after 9
+       passes lay within 1.5 um of the set B pin edges, and passes 6 to 8
+       took 68 min. The M6 obstruction over the set B macros (L7) reached
+       the pin edge, so the pins' nets had to leave the 6.5 um channel
+       between two macros on M4 and M5, past the macros' supply strips.
+     - Each obstruction stops 2.16 um short of the macro's pin edge, the
+       side of its clock pin.
+     - the route stage's record of ``route-10``
+   * - L14
+     - medium
+     - ``rc-check`` on ``route-09`` with the layer RC of ``rcfit-07`` left 3
+       of 500 paths beyond 5%, all low (mean -1.94%), where the same file
+       read route-08 high (mean +1.02%). The fit was made on a block whose
+       M6 crossed the set B macros, and ``route-09`` has none there.
+     - ``rcfit-08`` is fitted on ``route-09`` (in-sample: 2 of 500 beyond
+       5%, mean -0.21%) and is the flow's layer RC for ``route-10``.
+     - ``make rc-check`` on ``route-10``, a block that the fit did not see

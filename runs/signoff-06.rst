@@ -198,7 +198,7 @@ Not run or not judged
   same databases. At ee5595d it failed only its record check, because that
   commit's ``runs/signoff.csv`` still held the figures of ``signoff-04``
   (``cell_area_um2`` 10,147 against 9,844.5, ``synth_cells`` 75,045 against
-  76,899, and no ``bench_single_bank_interval``). At ``v1.0``, whose file
-  holds this run's figures, it ended ``SIGNOFF PASS foglia_ccp: 29 passed``
-  in 46 min. The project's two failing checks are not among the checks that
+  76,899, and no ``bench_single_bank_interval``). At 5ab4109, the release
+  1.0 commit, whose file holds this run's figures, it ended ``SIGNOFF PASS
+  foglia_ccp: 29 passed`` in 46 min. The project's two failing checks are not among the checks that
   its release bars judge.
