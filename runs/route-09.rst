@@ -183,19 +183,74 @@ the 10 ps of hold that the stage keeps, so it inserted no hold buffer::
 
 Every loss from synthesis to the routed block is therefore within its
 margin on this run. The final stage wrote the GDS, which ``make
-layout-image`` drew as ``route-09.png`` in this folder, and the views were being
-written when this record was closed. The sign-off run, the own checks (the
-stage margins, the clock slew at every corner), the RC check and the
-simulations on this block have not run yet.
+layout-image`` drew as ``route-09.png`` in this folder.
 
-Open and not checked
---------------------
+The sign-off run
+----------------
 
-- ``make signoff`` was stopped during the views, at the end of the session
-  that started it. A later session resumes it in the same build folder,
-  where make reuses every finished stage by its input hashes.
-- The routing markers at the set B pin edges come from the M6 obstruction
-  and cost about an hour of detailed routing. The obstruction should stop
-  short of the pin edge, which needs a new global and detailed route.
-- The tree's trunk slew on the extracted block, the RC check and the views
-  check are not measured.
+The next session ran ``make -j3 signoff SIGNOFF_ARGS=--record`` in the same
+build folder at commit 98bead0, whose commits after cb9aa00 change only
+documents. Make reused every stage through ``final`` by its input hashes,
+with each stage's commit as above, and built the views, ``make
+final-report`` and the checks. ``signoff run`` (8 jobs, 1,847 s) ended::
+
+   SIGNOFF FAIL foglia_ccp (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing and DRC checks found the same 7 corner-spacing markers, 1 on M2
+and 6 on M3 (M2.S.6 and M3.S.6, 20 nm)::
+
+   fail rules/Corner_Spacing/M3: 6 in .../routing/violations.txt: _003425_ and _018349_ at 151.299 77.467 um, _018349_ and _027329_ at 152.919 78.666 um, _031792_ and u_calendar.u_bank_b2.rdata[44] at 154.791 85.962 um and 3 more
+
+Each of the 7 is between one of the 20 nets that the repair stage rerouted
+and a net that it held (finding L12). OpenROAD's ``check_drc`` on a 35 x 45
+um box around them (140 to 175 um by 50 to 95 um) gave 17 corner-spacing
+markers on the repaired block and 10 on ``route.odb``, the other marker
+types unchanged (65, 8, 12 and 11). The scratch router sees held nets as
+special wiring and did not report them.
+
+Timing on the views' SPEF: setup +21.6 ps at SS, hold +15.3 ps (FF), every
+other check of the run passed. The project's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-09
+   * - ``check-slvt``
+     - PASS, 463 of 84,194 cells (0.55%)
+   * - ``check-utilization``
+     - PASS, 53.29% at the start, 57.16% at the end
+   * - ``check-instances``
+     - PASS, 90,602 placed instances (+10.5% on the plan of 82,000)
+   * - ``check-clocks``
+     - FAIL at SS, TT and FF in both modes: one pin over 60 ps,
+       ``tree_level_18473_split_1/A`` at 81.1 ps (SS), 75.6 ps (TT) and
+       73.4 ps (FF) (finding L11). Core skew at the registers 102.6 ps at SS;
+       axi_clk minus core_clk +7.0 ps at SS.
+   * - ``check-stage-margins``
+     - PASS: 0.0 of 20, -56.8 of 160, 78.3 of 90, 74.9 of 75 and 41.5 of 60
+       ps, with no gain from swaps
+   * - ``rc-check``
+     - FAIL, 3 of 500 beyond 5%, from -7.81% to +3.12% (``rcfit-08``, finding
+       L14)
+   * - ``make scan-sim``, ``make xsim``
+     - PASS: 8 chains of 963 and 964 flip-flops shift; every control output
+       known from cycle 16
+   * - ``make views-check``, ``make views-compare``
+     - PASS
+   * - ``make clock-window``
+     - axi_clk may arrive from -43.4 to +20.0 ps after clk at FF
+   * - ``make check-stitched`` and its detect target, ``make
+       eco-route-detects``, ``make bench-wrap``
+     - PASS
+
+Fixes for the next run
+----------------------
+
+- L11: the tree stage cuts a one-load net over its target at its middle.
+- L13: the M6 obstructions stop 2.16 um short of the set B pin edges, so
+  that detailed routing leaves no markers there for the repair stage.
+- L14: ``rcfit-08``, fitted on this block.
+
+L12, the repair stage's scratch route, is not fixed (Foglia-CCP design
+review). ``route-10`` runs these fixes.

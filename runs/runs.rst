@@ -179,14 +179,24 @@ did not produce the figure.
      - -
      - 211.248 x 152.280
    * - ``route-09``
-     - repair stage (38 markers after 9 passes, rerouted locally); views
-       and sign-off not run yet
+     - sign-off run at 98bead0: FAIL on 7 corner-spacing markers of the
+       repair stage's reroute; ``check-clocks`` and ``rc-check`` fail, the
+       stage margins pass
      - +21.6 (extracted, no swap)
      - 0
      - +15.3 (FF, extracted, no hold buffer)
      - 0
      - 0 after the repair stage
      - 57.2%
+     - 211.248 x 152.280
+   * - ``rcfit-08``
+     - layer RC check and fit on ``route-09``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
@@ -199,6 +209,6 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-09.rst, rcfit-01.rst to rcfit-07.rst, groute-01.rst, eco-01.rst,
+route-01.rst to route-09.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
