@@ -430,12 +430,16 @@ covers it.
        did not report these markers. OpenROAD's ``check_drc`` on the
        repaired block finds all 7 (17 corner-spacing markers in a 35 x 45 um
        box, against 10 before the repair).
-     - Not fixed. A ``check_drc`` after each spliced round was written and
-       tried on ``route-09``: it took 9.7 GB for a 35 x 45 um box, and on
-       the box of the 20 rerouted nets the session was killed for memory
-       at 45 GB. ``route-10`` removes the cause of the markers that the
-       repair stage rerouted (L13).
-     - the sign-off run's routing and DRC on ``route-10``
+     - Every spliced round is checked by ``check_drc`` on the 10 um tiles
+       that the rerouted wiring touches, in two sessions for each DEF, against
+       the same tiles of the block before the first round; a new marker adds
+       its nets to the rerouted ones, up to three attempts. One check of the
+       whole box had taken 9.7 GB for 35 x 45 um, and 45 GB (killed) for the
+       box of the 20 rerouted nets; a 10 um tile takes 1.8 GB. On
+       ``route-09``'s DEFs before and after its repair the tiled check found
+       exactly the 7 markers (37 tiles, 216 markers before, 223 after, 510 s).
+     - the tiled check on ``route-09``'s DEFs, and the sign-off run's routing
+       and DRC on ``route-10``
    * - L13
      - medium
      - On ``route-09`` all 38 markers that detailed routing left after 9

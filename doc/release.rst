@@ -257,8 +257,10 @@ clock pins of the clock gates.
      - ``place.odb``
      - ``tree.odb``
      - ``tree_corners``, ``tree_layer``, ``tree_root_buffer``,
-       ``tree_sink_slew``, ``tree_split_rounds``, ``macro_clock_buffer``,
-       ``tree_match_buffer``, ``clock_buffer_drives``, ``place_vt``
+       ``tree_sink_slew``, ``tree_trunk_slew``, ``tree_root_segment``,
+       ``tree_split_rounds``, ``tree_cut_length``, ``macro_clock_buffer``,
+       ``tree_match_buffer``, ``tree_match_limit``, ``clock_buffer_drives``,
+       ``place_vt``
    * - ``stitch``
      - ``stitch.tcl``
      - ``tree.odb``
@@ -281,7 +283,8 @@ clock pins of the clock gates.
      - ``min_clock_layer``, ``groute_adjustment``, ``groute_iterations``,
        ``groute_slew_margin``, ``hold_margin_leaf``, ``hold_margin``,
        ``hold_margin_scan_in``, ``margin(cts)``, ``margin(groute)``,
-       ``place_repair_vt``, ``slvt_limit``
+       ``place_repair_vt``, ``slvt_limit``, and the M6 clearance of 2.16 um
+       at the set B pin edges in ``macro_obstruct.tcl``
    * - ``route``
      - ``route.tcl``
      - ``groute.odb``
@@ -296,7 +299,9 @@ clock pins of the clock gates.
      - ``eco.odb``, ``reports/route_timing.txt``
      - ``eco_rounds``, ``eco_setup_margin``, ``margin(groute)``,
        ``route_iterations``, ``tree_corners``, ``place_vt``, ``slvt_limit``,
-       and the hold margin of 10 ps in ``eco_hold.tcl``
+       the hold margin of 10 ps in ``eco_hold.tcl``, and the tile (10 um),
+       sessions (2) and attempts (3) of the check of each reroute in
+       ``eco_route.tcl``
    * - ``final``
      - ``final.tcl``, ``gds.py``
      - ``eco.odb``

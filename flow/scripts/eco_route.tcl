@@ -280,12 +280,134 @@ proc eco_compare_wiring {before after changed} {
   puts "eco_route: [expr {[dict size $old] - 1}] nets compared, every held net kept its wiring"
 }
 
+# Tiles of a check around a net's wiring
+# Returns the keys "ix iy" of the tiles of the given size that the net's
+# wiring touches, from its DEF text. Patches and vias count at their point.
+proc eco_check_tiles {text size} {
+  set tiles {}
+  foreach path [eco_def_paths $text] {
+    set last {}
+    foreach step [lindex $path 2] {
+      set kind [lindex $step 0]
+      if {$kind eq "P"} {
+        lassign $step kind x y
+        if {$last eq ""} {
+          set last [list $x $y]
+        }
+        lassign $last x0 y0
+        for {set ix [expr {min($x0, $x) / $size}]} {$ix <= max($x0, $x) / $size} {incr ix} {
+          for {set iy [expr {min($y0, $y) / $size}]} {$iy <= max($y0, $y) / $size} {incr iy} {
+            dict set tiles "$ix $iy" 1
+          }
+        }
+        set last [list $x $y]
+      }
+    }
+  }
+  return [dict keys $tiles]
+}
+
+# Check tiles of two DEFs with the router's rules, in sessions of their own
+# The scratch router sees held nets as special wiring, and on route-09 it
+# left 7 corner-spacing markers on M2 and M3 between rerouted and held nets
+# that it had not reported and that sign-off's deck found. check_drc on the
+# block, where every net is regular wiring, finds them. On the whole block it
+# took 9.7 GB for a 35 x 45 um box, and 1.8 GB for a 10 x 10 um one, so each
+# DEF is checked tile by tile in two sessions. The result maps each DEF to
+# its markers, each marker's text (type, nets and box) to its nets.
+set eco_check_tile 10.0
+set eco_check_sessions 2
+proc eco_check_defs {defs tiles label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set size [expr {round($::eco_check_tile * $dbu)}]
+  set overlap [expr {round(0.5 * $dbu)}]
+  set folder [file join $::build eco_route]
+  set channels {}
+  set reports {}
+  foreach def $defs {
+    for {set part 0} {$part < $::eco_check_sessions} {incr part} {
+      set tile_file [file join $folder ${label}_tiles_$part.txt]
+      set channel [open $tile_file w]
+      set index 0
+      foreach tile [lsort $tiles] {
+        if {$index % $::eco_check_sessions == $part} {
+          lassign $tile ix iy
+          puts $channel [list [expr {$ix * $size - $overlap}] [expr {$iy * $size - $overlap}] \
+            [expr {($ix + 1) * $size + $overlap}] [expr {($iy + 1) * $size + $overlap}]]
+        }
+        incr index
+      }
+      close $channel
+      set name [file rootname [file tail $def]]_check_$part
+      set report [file join $folder $name.rpt]
+      set log [file join $::build logs eco_check_$name.log]
+      file delete $report
+      set command [list env ECO_CHECK_DEF=$def ECO_CHECK_TILES=$tile_file ECO_CHECK_OUT=$report \
+        openroad -no_init -exit [file join $::scripts eco_route.tcl]]
+      lappend channels [open "|[list sh -c "exec $command > $log 2>&1"]" r]
+      lappend reports $def $report $log
+    }
+  }
+  foreach channel $channels {
+    read $channel
+    if {[catch {close $channel} message]} {
+      error "eco: a check session of $label failed: $message"
+    }
+  }
+  set result [dict create]
+  foreach {def report log} $reports {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\neco_check: (\d+) tiles checked} $text -> count]} {
+      error "eco: the check session of $report wrote no tile count, see $log"
+    }
+    if {![dict exists $result $def]} {
+      dict set result $def [dict create]
+    }
+    set markers [dict get $result $def]
+    set record {}
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      if {[string match "violation type:*" $line]} {
+        if {[llength $record]} { dict set markers [join $record " | "] $nets }
+        set record [list $line]
+        set nets {}
+      } elseif {[string match "srcs:*" $line]} {
+        lappend record $line
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend nets $name
+        }
+      } elseif {[string match "bbox = *" $line]} {
+        lappend record $line
+      } else {
+        close $channel
+        error "eco: unparsed line in $report: $line"
+      }
+    }
+    close $channel
+    if {[llength $record]} { dict set markers [join $record " | "] $nets }
+    dict set result $def $markers
+  }
+  return $result
+}
+
 # Route changed nets in a scratch session and splice their wiring back
 # The scratch session reads the block from a DEF, because a session from the
 # database crashed this way, and turns every other net into special wiring,
-# so that the router can neither move nor rip up a held wire. It returns the
-# number of violations left, and splices nothing unless that is zero.
-proc eco_route {nets label} {
+# so that the router can neither move nor rip up a held wire. A scratch route
+# that leaves violations is not spliced. A spliced route is checked by
+# check_drc on the tiles of the changed nets' new wiring, against the same
+# tiles of the block before the first attempt. A marker that was not there
+# before adds its nets to the changed ones, and they are routed again, up to
+# eco_check_attempts times. It returns the number of violations or new
+# markers left, their report and the nets that were routed.
+set eco_check_attempts 3
+proc eco_route {nets label {attempt 1} {baseline ""}} {
   set block [ord::get_db_block]
   set start [clock milliseconds]
   set names [lsort -unique [lmap net $nets {$net getName}]]
@@ -371,7 +493,89 @@ proc eco_route {nets label} {
   file delete $input
   puts [format "eco: %d nets of %s routed with no violation in %.1f s, %s s of it in the router" \
     [llength $names] $label [expr {([clock milliseconds] - $start) / 1000.0}] $route_time]
-  return [list 0 $report $names]
+
+  # Check the new wiring against the block before the first attempt
+  if {$baseline eq ""} {
+    set baseline $before
+  }
+  set size [expr {round($::eco_check_tile * [$block getDbUnitsPerMicron])}]
+  set tiles {}
+  foreach name $names {
+    lappend tiles {*}[eco_check_tiles [dict get $spliced $name] $size]
+  }
+  set tiles [lsort -unique $tiles]
+  set check_start [clock milliseconds]
+  set checked [eco_check_defs [list $baseline $after] $tiles $label]
+  set before_markers [dict get $checked $baseline]
+  set after_markers [dict get $checked $after]
+  set added {}
+  set added_nets {}
+  dict for {text marker_nets} $after_markers {
+    if {[dict exists $before_markers $text]} continue
+    lappend added $text
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the check after $label is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND} && $name ni $names && $name ni $added_nets} {
+        lappend added_nets $name
+      }
+    }
+  }
+  puts [format "eco: check_drc on %d tiles of %s: %d markers before, %d after, %d of them new, in %.1f s" \
+    [llength $tiles] $label [dict size $before_markers] [dict size $after_markers] [llength $added] \
+    [expr {([clock milliseconds] - $check_start) / 1000.0}]]
+  if {![llength $added]} {
+    return [list 0 $report $names]
+  }
+  set new_report [file join $::build reports eco_${label}_check.rpt]
+  set channel [open $new_report w]
+  foreach text $added {
+    puts "eco: new marker after $label: $text"
+    puts $channel [join [lmap part [split $text "|"] {string trim $part}] "\n"]
+  }
+  close $channel
+  if {$attempt >= $::eco_check_attempts} {
+    puts "eco: [llength $added] new markers left after $attempt attempts at $label, see $new_report"
+    return [list [llength $added] $new_report $names]
+  }
+  puts "eco: $label routed again with [llength $added_nets] more nets of the new markers"
+  set again [lmap name [concat $names $added_nets] {$block findNet $name}]
+  return [eco_route $again ${label}_again$attempt [expr {$attempt + 1}] $baseline]
+}
+
+# Check session
+if {[info exists ::env(ECO_CHECK_DEF)] && ![info exists ::eco_route_loaded]} {
+  source [file join [file dirname [info script]] load.tcl]
+  set_thread_count 2
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs_of $vt_flavors] $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(ECO_CHECK_DEF)
+  set start [clock milliseconds]
+  set channel [open $::env(ECO_CHECK_TILES)]
+  set boxes [split [string trim [read $channel]] "\n"]
+  close $channel
+  set out [open $::env(ECO_CHECK_OUT) w]
+  set count 0
+  foreach box $boxes {
+    if {$box eq ""} continue
+    set tile_report $::env(ECO_CHECK_OUT).tile
+    file delete $tile_report
+    drt::check_drc -box $box -output_file $tile_report
+    if {![file exists $tile_report]} {
+      error "eco_check: check_drc wrote no report for the tile $box"
+    }
+    set channel [open $tile_report]
+    puts -nonewline $out [read $channel]
+    close $channel
+    incr count
+  }
+  close $out
+  file delete $::env(ECO_CHECK_OUT).tile
+  puts [format "eco_check: %d tiles checked in %.1f s" $count [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # Scratch session
