@@ -201,14 +201,15 @@ $(FLOW_BUILD)/reports/route_timing.txt: $(FLOW_BUILD)/eco.odb ;
 .PHONY: eco-route-detects
 eco-route-detects: $(FLOW_BUILD)/route.odb
 	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
-	@echo "flow: planting a moved wire on one held net of $(FLOW_BUILD)/route.odb"
+	@echo "flow: planting a moved wire and a short on one held net of $(FLOW_BUILD)/route.odb"
 	@$(flow_env) CASE_IN=$(FLOW_BUILD)/route.odb CASE_OUT=$(FLOW_BUILD)/tests/eco_route \
 	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit tests/cases/eco_planted.tcl \
 	  > $(flow_logs)/eco_planted.log 2>&1; status=$$?; \
 	  grep -E '^(eco_planted|eco_route): ' $(flow_logs)/eco_planted.log; \
 	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/eco_planted.log; echo "flow: eco-route-detects failed"; exit 1; fi; \
 	  grep -q '^eco_planted: caught the planted change' $(flow_logs)/eco_planted.log || { echo "flow: the planted change was not caught"; exit 1; }; \
-	  rm -rf $(FLOW_BUILD)/tests/eco_route; echo "flow: the held-wiring check caught the planted change"
+	  grep -q '^eco_planted: the tiled check caught the planted short' $(flow_logs)/eco_planted.log || { echo "flow: the planted short was not caught"; exit 1; }; \
+	  rm -rf $(FLOW_BUILD)/tests/eco_route; echo "flow: the held-wiring check caught the planted change, and the tiled check the planted short"
 
 # Fill, netlist and GDS
 $(flow_hash)/final.sha256: $(FLOW_BUILD)/eco.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE

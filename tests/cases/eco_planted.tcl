@@ -50,3 +50,44 @@ if {[string first "$held_name differs" $message] < 0} {
   error "eco_planted: the comparison failed for another reason: $message"
 }
 puts "eco_planted: caught the planted change: $message"
+
+# Plant a short on the held net and check that the tiled check finds it
+# The held net gets a copy of another routed net's first segment, which
+# check_drc reports as a short between the two. The check runs in sessions
+# of its own, on the tiles of the held net's wiring, as in the repair stage.
+set ::build $folder
+set ::scripts [file join [pwd] flow scripts]
+file mkdir [file join $folder eco_route] [file join $folder logs]
+set texts [eco_def_nets $before]
+set other ""
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net eq $changed || $net eq $held} continue
+  set path [lindex [eco_def_paths [dict get $texts [$net getName]]] 0]
+  lassign [lindex $path 2] first second
+  if {[lindex $path 0] in {M2 M3 M4 M5} && [lindex $first 0] eq "P" && [lindex $second 0] eq "P"
+      && [lrange $first 1 2] ne [lrange $second 1 2]} {
+    set other $net
+    set segment "NEW [lindex $path 0] ( [lindex $first 1] [lindex $first 2] ) ( [lindex $second 1] [lindex $second 2] )"
+    break
+  }
+}
+if {$other eq ""} {
+  error "eco_planted: no routed net with a first segment on M2 to M5"
+}
+set last [string last ";" $text]
+set short_text "[string range $text 0 [expr {$last - 1}]] $segment [string range $text $last end]"
+eco_wire_net $block $held $short_text
+set shorted [file join $folder eco_short.def]
+write_def $shorted
+set tiles [eco_check_tiles $short_text [expr {round($::eco_check_tile * [$block getDbUnitsPerMicron])}]]
+set checked [eco_check_defs [list $before $shorted] $tiles planted]
+set found {}
+dict for {marker nets} [dict get $checked $shorted] {
+  if {![dict exists [dict get $checked $before] $marker] && $held_name in $nets} {
+    lappend found $marker
+  }
+}
+if {![llength $found]} {
+  error "eco_planted: the tiled check on [llength $tiles] tiles passed a copy of [$other getName]'s segment on $held_name"
+}
+puts "eco_planted: the tiled check caught the planted short on [llength $tiles] tiles: [lindex $found 0]"
