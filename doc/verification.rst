@@ -928,6 +928,18 @@ held net again from its own text, and after moving the first point of that
 held net by 36 nm. It passes only where the first two pass and the third
 fails. It runs in ``make signoff``.
 
+The repair stage also checks each spliced reroute with OpenROAD's
+``check_drc`` on the 10 um tiles that the new wiring touches, since the
+scratch router does not apply every rule against special wiring (finding
+L12). The same tiles of the DEF before the first attempt give the markers
+that were already there, and a marker found only after the splice sends its
+nets into another attempt. ``make eco-route-detects`` then copies another
+routed net's first segment onto the held net and expects the tiled check to
+report the new marker. On ``route-09``'s routed block it reported the short
+between ``_000001_`` and ``_000002_`` on M3 from 3 tiles, and on ``route-09``'s
+DEFs before and after its repair round it found the 7 corner-spacing markers
+that sign-off's DRC had found there, and no other new marker.
+
 Gate-level simulations
 ----------------------
 
