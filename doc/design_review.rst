@@ -448,7 +448,10 @@ covers it.
        the pin edge, so the pins' nets had to leave the 6.5 um channel
        between two macros on M4 and M5, past the macros' supply strips.
      - Each obstruction stops 2.16 um short of the macro's pin edge, the
-       side of its clock pin.
+       side of its clock pin. On ``route-10`` detailed routing then left 2
+       markers after 9 passes (2 h 6 min), both M6 wires at an obstruction's
+       new edge. The obstructions draw no shape, so the repair stage removes
+       them and drops the markers that name only an obstruction and one net.
      - the route stage's record of ``route-10``
    * - L14
      - medium

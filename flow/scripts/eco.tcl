@@ -14,7 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 source [file join $scripts grid_repair.tcl]
 
 # Read the markers of a router report
-# Each marker is a list of its layer, its box in database units and its nets.
+# Each marker is a list of its layer, its box in database units, its nets and
+# whether it names an obstruction.
 proc read_markers {report} {
   if {![file exists $report]} {
     error "eco: router report $report is missing"
@@ -27,7 +28,9 @@ proc read_markers {report} {
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" $line]} {
       set nets {}
+      set obstruction 0
     } elseif {[regexp {^\s*srcs:} $line]} {
+      set obstruction [regexp {obstruction:} $line]
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -39,7 +42,7 @@ proc read_markers {report} {
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
         match x1 y1 x2 y2 layer]} {
       set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-      lappend markers [list $layer $box $nets]
+      lappend markers [list $layer $box $nets $obstruction]
     } elseif {[string trim $line] ne ""} {
       close $file
       error "eco: unparsed line in $report: $line"
@@ -77,13 +80,56 @@ proc stack_shapes {net box reach} {
   return $shapes
 }
 
+set block [ord::get_db_block]
+set stack_patch_limit [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set markers [read_markers [file join $build reports route_drc.rpt]]
+
+# Remove the M6 obstructions over the set B macros
+# Global route puts them there (macro_obstruct.tcl) to keep signal wire off M6
+# over these macros, and detailed routing keeps to them. They draw no shape,
+# so a marker between a wire and one of them is void once it is gone. On
+# route-10 both markers that detailed routing left were of that kind, M6
+# wires at an obstruction's edge by the pin side.
+set removed 0
+set removed_boxes {}
+foreach obstruction [$block getObstructions] {
+  set shape [$obstruction getBBox]
+  if {[[$shape getTechLayer] getName] ne "M6"} continue
+  foreach bank {b0 b1 b2 b3} {
+    set box [[$block findInst u_calendar.u_bank_$bank.u_macro] getBBox]
+    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
+        && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+      lappend removed_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+      break
+    }
+  }
+}
+set kept {}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+foreach marker $markers {
+  lassign $marker layer box nets obstruction
+  lassign $box x1 y1 x2 y2
+  set void 0
+  foreach removed_box $removed_boxes {
+    lassign $removed_box ox1 oy1 ox2 oy2
+    if {$obstruction && [llength $nets] <= 1 && $layer eq "M6"
+        && $x2 >= $ox1 - $reach && $x1 <= $ox2 + $reach && $y2 >= $oy1 - $reach && $y1 <= $oy2 + $reach} {
+      set void 1
+    }
+  }
+  if {!$void} {
+    lappend kept $marker
+  }
+}
+puts "eco: $removed M6 obstructions removed, [expr {[llength $markers] - [llength $kept]}] of [llength $markers] markers named only one of them and a net"
+set markers $kept
+
 # Drop each rail stack that a marker names
 # A marker between a signal and a patch of a rail stack is cleared by
 # removing that whole stack. The rail still reaches its straps through the
 # stacks at the other straps, 10.8 um away on either side.
-set block [ord::get_db_block]
-set stack_patch_limit [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set markers [read_markers [file join $build reports route_drc.rpt]]
 set left {}
 set dropped 0
 foreach marker $markers {
