@@ -210,6 +210,7 @@ for {set round 1} {[llength $nets] > 0} {incr round} {
 # Repair the last setup misses on the extracted block
 source [file join $scripts eco_timing.tcl]
 source [file join $scripts eco_hold.tcl]
+source [file join $scripts eco_skew.tcl]
 
 # Check antennas on the final wiring
 check_antennas -report_file [file join $build reports antenna.rpt]
