@@ -9,7 +9,7 @@ specification was written and the block was laid out.
 
 The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
 reviewed in the same way, from the requirements and the changed specification
-alone. Its findings are E1 to E6. L1 to L14 came up in the layout flow's own
+alone. Its findings are E1 to E6. L1 to L15 came up in the layout flow's own
 results. Each row names the testbench run (``+test=``) or the flow check that
 covers it.
 
@@ -462,3 +462,18 @@ covers it.
      - ``rcfit-08`` is fitted on ``route-09`` (in-sample: 2 of 500 beyond
        5%, mean -0.21%) and is the flow's layer RC for ``route-10``.
      - ``make rc-check`` on ``route-10``, a block that the fit did not see
+   * - L15
+     - high
+     - ``route-10``'s sign-off run failed the port registers' clock arrival
+       at SS: 30 of the 329 ``core_clk`` port registers clocked up to
+       63.7 ps before their mean, against 60.2 ps (5% of the period). They
+       hang on the four leaves under ``clkbuf_0_u_intake.tail_clk_split``, a
+       buffer that the tree stage had split off the tail gate's root net,
+       which clock 10 to 20 ps before the gate's other leaves. No stage
+       measures the port registers' spread.
+     - The repair stage puts a BUFx2 in front of that buffer
+       (``eco_skew.tcl``), placed with every other cell locked and routed
+       with every other wire held; on ``route-10``'s extraction it delays
+       the four leaves by 17.9 ps at SS. The tree stage itself still does
+       not hold the port registers to the window.
+     - the sign-off run's clocks check on ``route-11``

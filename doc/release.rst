@@ -22,7 +22,7 @@ The release
      - ``route-05``, built by ``make signoff`` from an empty build folder at
        commit a332101
    * - release commit
-     - the commit tagged ``v1.0``, which differs from afaa8a8 only in
+     - 5ab4109, which differs from afaa8a8 only in
        documents and run records. Its stage scripts, settings, RTL,
        constraints and layer RC equal those of a332101, so ``make signoff``
        at the release commit reuses route-05's databases. From an empty
@@ -34,9 +34,16 @@ The release
        equal the release commit's (Foglia-CCP runs, ``signoff-06``)
    * - result
      - ``SIGNOFF PASS`` in ``signoff-06``, and ``signoff run --release`` at
-       ``v1.0`` on the same databases ends ``SIGNOFF PASS`` (29 passed). The
+       5ab4109 on the same databases ends ``SIGNOFF PASS`` (29 passed). The
        project's stage-margin and RC checks fail and stay open in
        ``signoff/pending``.
+
+A clone of this repository carries no tags, so each release is named by its
+commit. To rebuild release 1.0, run ``git checkout 5ab4109``, then ``make
+signoff``. The flow after release 1.0, which the stage table below
+describes, has not yet given a block on which ``make signoff`` passes end to
+end; its newest block, ``route-11``, passes ``signoff run`` (the README,
+Status).
 
 Only a ``signoff run`` that ends ``SIGNOFF PASS`` signs the block off.
 ``make signoff`` runs it on the routed block together with the time-wrap run,
@@ -190,7 +197,7 @@ Stages
 
 The stages run in the order of the table, which describes the flow of the
 commit you have checked out. The flow that built release 1.0 is the one at
-the tag ``v1.0``. All files are in ``build/flow`` unless another folder is
+commit 5ab4109. All files are in ``build/flow`` unless another folder is
 named. Every stage also reads ``vt_flavors`` and
 ``corner_setup``, which choose the Liberty files that it loads. Every stage
 that times the block before the tree (the reports of synthesis, the
@@ -292,16 +299,17 @@ clock pins of the clock gates.
      - ``route_iterations``, ``route_threads``, ``min_clock_layer``
    * - ``eco``
      - ``eco.tcl``, ``grid_repair.tcl``, ``eco_timing.tcl``,
-       ``eco_hold.tcl``, ``eco_extract.tcl``, ``eco_route.tcl``,
-       ``repair.tcl``, ``stage_report.tcl``
+       ``eco_hold.tcl``, ``eco_skew.tcl``, ``eco_extract.tcl``,
+       ``eco_route.tcl``, ``repair.tcl``, ``stage_report.tcl``
      - ``route.odb``, ``reports/route_drc.rpt``,
        ``reports/groute_timing.txt``
      - ``eco.odb``, ``reports/route_timing.txt``
      - ``eco_rounds``, ``eco_setup_margin``, ``margin(groute)``,
        ``route_iterations``, ``tree_corners``, ``place_vt``, ``slvt_limit``,
-       the hold margin of 10 ps in ``eco_hold.tcl``, and the tile (10 um),
+       the hold margin of 10 ps in ``eco_hold.tcl``, the tile (10 um),
        sessions (2) and attempts (3) of the check of each reroute in
-       ``eco_route.tcl``
+       ``eco_route.tcl``, and the clock buffer that ``eco_skew.tcl`` delays
+       and the delay cell that it puts in front of it
    * - ``final``
      - ``final.tcl``, ``gds.py``
      - ``eco.odb``

@@ -252,5 +252,7 @@ Fixes for the next run
   that detailed routing leaves no markers there for the repair stage.
 - L14: ``rcfit-08``, fitted on this block.
 
-L12, the repair stage's scratch route, is not fixed (Foglia-CCP design
-review). ``route-10`` runs these fixes.
+``route-10`` runs these fixes. L12, the repair stage's scratch route, was
+fixed afterwards by the tiled check of commit da04ad7, which on this block's
+DEFs before and after its repair round found exactly the 7 markers
+(Foglia-CCP design review).

@@ -198,6 +198,28 @@ did not produce the figure.
      - -
      - -
      - 211.248 x 152.280
+   * - ``route-10``
+     - sign-off run at 546cc7d: FAIL on one item, the port registers'
+       clock arrival at SS (63.7 ps against 60.2 ps); routing, DRC,
+       ``check-clocks`` and the stage margins pass, ``rc-check`` fails
+       (21 of 500)
+     - +20.7 (extracted, no swap)
+     - 0
+     - +17.0 (FF, extracted, no hold buffer)
+     - 0
+     - 0 (2 markers at the M6 obstructions' edges, void once they were removed)
+     - 57.2%
+     - 211.248 x 152.280
+   * - ``route-11``
+     - ``route-10``'s routed block with the repair stage of 006267a (one
+       clock delay buffer): ``signoff run`` PASS (28 passed); ``make signoff`` not yet run end to end
+     - +20.7 (extracted)
+     - 0
+     - +17.0 (FF, extracted)
+     - 0
+     - 0
+     - 57.2%
+     - 211.248 x 152.280
    * - ``place-04``
      - placement, with and without the macros' nearest flip-flops fixed
      - +157.1 (+153.2 without)
@@ -209,6 +231,6 @@ did not produce the figure.
      - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-09.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
+route-01.rst to route-11.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -12,31 +12,42 @@ are set through an AXI4-Lite slave on the north edge.
 
 The routed block of `route-05` (commit a332101), the block of release 1.0,
 drawn from its GDS by `make layout-image`: set A, B and C macros in two rows
-along the north and south edges, the datapath in the band between them.
+along the north and south edges, the datapath in the band between them. The
+picture of `route-10`, the newest block of the flow after release 1.0, is
+`runs/route-10.png`.
 
 ## Status
 
-Release 1.0 is the routed block of `route-05`. Its sign-off run `signoff-06`
-(`make signoff` at commit afaa8a8 on route-05's databases) ends `SIGNOFF
-PASS`, and every simulation, the scan shift, the views check and the chain
-checks pass on it. The block is still not signed off by the specification's
-own rule, because two of the project's checks fail on that run:
+Release 1.0 is commit 5ab4109, the routed block of `route-05`, and it is
+still the current release. To rebuild it, run `git checkout 5ab4109`, then
+`make signoff`. A clone of this repository carries no tags, so each release
+is named by its commit. Its sign-off run `signoff-06` (`make signoff` at
+commit afaa8a8 on route-05's databases) ends `SIGNOFF PASS`, and
+`signoff run signoff/foglia_ccp.toml --release -j 8` at 5ab4109 on the same
+databases ends `SIGNOFF PASS` (29 passed, in 46 min). Two of the project's
+own checks fail on that block: the stage margins (the clock-tree stage lost
+68.7 ps to global route against 60 ps) and the layer RC estimate (30 of the
+500 worst paths beyond 5%). The block is therefore not signed off by the
+specification's own rule, and both rows stay in `signoff/pending`.
 
-- the stage margins, since the clock-tree stage lost 68.7 ps of setup WNS to
-  global route against its margin of 60 ps;
-- the layer RC estimate, since 30 of the 500 worst paths after global route
-  are more than 5% off the extracted delay.
+Release 1.1 is not cut. `route-10` (Foglia-CCP runs, `route-10`) is the
+newest build of the flow after release 1.0, at commits e32e7c8 (to detailed
+routing) and 546cc7d (the repair stage on). Its sign-off run ends `SIGNOFF
+FAIL` on one item: at SS, 30 of the 329 `core_clk` port registers clock up
+to 63.7 ps before their mean arrival, against the 60.2 ps (5% of the period)
+that sign-off allows (finding L15). Every other item of the run passes, among
+them routing and DRC, setup (+20.7 ps at SS) and hold (+17.0 ps at FF). Of
+the project's checks, the clock trees (every pin within 60 ps at every
+corner) and the stage margins pass, and the layer RC estimate misses (21 of
+500 paths beyond 5%).
 
-Each was attempted three times with a different derivation (Open items
-below), so the release goes out from route-05 with these two rows in
-`signoff/pending`. `signoff run signoff/foglia_ccp.toml --release -j 8` at
-the tag `v1.0` on route-05's databases ends `SIGNOFF PASS` (29 passed, in
-46 min), because its release bars judge only its own checks. The two rows
-are the project's checks, and they stay open.
-
-Release 1.0 is still the current release. Release 1.1 is to be the block of
-`route-09`, which runs the flow after release 1.0 from an empty build folder
-(After release 1.0), once its sign-off run passes.
+`route-11` is `route-10`'s routed block with one more repair-stage step, at
+commit 006267a: a BUFx2 delays the clock of the four early leaves (Foglia-CCP
+runs, `route-11`). Its sign-off run ends `SIGNOFF PASS foglia_ccp: 28
+passed`, with the worst port register 59.4 ps before the mean at SS, within
+the 60.2 ps. The rest of its `make signoff` ran in parts at the same commit
+(the project's checks, the simulations, the views and chain checks pass; the RC check misses as on `route-10`), so `make signoff` has not run end to end on it, and
+`signoff run --release` has not run; release 1.1 waits on both.
 
 ## Documents
 
@@ -44,7 +55,7 @@ Release 1.0 is still the current release. Release 1.1 is to be the block of
 | --- | --- | --- |
 | Foglia-CCP ports and registers | `doc/interface.rst` | ports, registers and the behaviour seen at them |
 | Foglia-CCP design specification | `doc/plan.rst` | arithmetic, pipeline, memories, calendar, configuration, resets, unit designs |
-| Foglia-CCP design review | `doc/design_review.rst` | the review table: R1 to R12, S1 to S4, D1 to D7, the change review's E1 to E6 and the layout findings L1 to L3 |
+| Foglia-CCP design review | `doc/design_review.rst` | the review table: R1 to R12, S1 to S4, D1 to D7, the change review's E1 to E6 and the layout findings L1 to L15 |
 | Foglia-CCP verification | `doc/verification.rst` | the testbench runs, coverage, the gate-level simulations and the project's own physical checks |
 | Calendar protocol models | `doc/models.rst` | the Murphi models of the calendar and what they decided |
 | Foglia-CCP integration | `doc/integration.rst` | the user guide for the chip top: pins, clocks, resets, budgets, power grid, scan and the hand-off views |
@@ -91,40 +102,45 @@ fail.
 
 ## Targets and results
 
-Every figure below comes from `signoff-06`, the release run on `route-05`,
-unless its row names another run. The timing figures are extracted, with 5%
-OCV, and rest on the SRAMs' single, typical-only Liberty view with a 10%
-derate, so they are estimates. The bench figures come from the simulation of
-the RTL with the kit's behavioural SRAM models.
+The release 1.0 column comes from `signoff-06`, the release run on
+`route-05` (commit afaa8a8), unless its cell names another run. The `route-10`
+column comes from the sign-off run of `route-10`'s `make signoff` at commit
+546cc7d (Foglia-CCP runs, `route-10`), which is not signed off. The timing
+figures are extracted, with 5% OCV, and rest on the SRAMs' single,
+typical-only Liberty view with a 10% derate, so they are estimates. The bench
+figures come from the simulation of the RTL with the kit's behavioural SRAM
+models.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.0 | `route-10` |
 | --- | --- | --- | --- |
-| completion interval | at most 2.0 cycles | 2.0 | `signoff-06`, afaa8a8 |
-| descriptor interval under backlog | at most 2.0 cycles | 1.135 | `signoff-06` |
-| same-flow interval | at most 4.0 cycles | 4.0 | `signoff-06` |
-| link latency | at most 28 cycles | 26 | `signoff-06` |
-| completion interval, every flow in one set B bank | the interface's formula, 2.96 cycles at the run's load | 2.96 | `signoff-06` |
-| mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | `signoff-06` |
-| mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | `signoff-06` |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff-06` |
-| setup WNS, func | met | +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF, TNS 0 | `signoff-06` |
-| setup WNS, shift | met | +2,204.7 ps at SS, +2,287.0 ps at TT, +2,331.6 ps at FF | `signoff-06` |
-| hold, both modes | met | +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF | `signoff-06` |
-| clock-pin slew | at most 60 ps at TT (sign-off), with a tenth to spare | 43.7 ps | `signoff-06` |
-| clock trees matched | within 20 ps at SS and FF | axi_clk minus core_clk +0.3 ps at SS, -5.6 ps at FF | `make check-clocks` in `signoff-06` |
-| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes | `signoff-06` |
-| outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | `signoff-06` |
-| starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | `signoff-06` |
-| end utilization | at most 62% (flow settings) | 56.69% | `signoff-06` |
-| SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | `signoff-06` |
-| placed instances | about 50,000 in the specification's estimate, about 82,000 in the corrected plan at a release queue depth of 8 (Foglia-CCP design specification, Sizing parameter and sizes), at most 100,000 (the ceiling) | 89,241 (82,833 cells, 6,396 taps, 12 macros) | `signoff-06` |
-| routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged | `route-05`, a332101; `signoff-06` |
-| static IR drop | at most 3% a rail | 1.30% (8.17 mV) on VDD, 0.99% (6.27 mV) on VSS | `signoff-06` |
-| power at SS | no limit | 82.93 mW, 70.59 mW of it in the macros | `signoff-06` |
-| layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | `make rc-check` in `signoff-06` |
-| stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open); the other stages kept theirs | `make check-stage-margins` in `signoff-06` |
-| `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed | CI run of a332101 |
-| CI time | about 20 minutes | 6 min 58 s | clean clone of 67c90ee, with nothing else running |
+| completion interval | at most 2.0 cycles | 2.0 | 2.0 |
+| descriptor interval under backlog | at most 2.0 cycles | 1.135 | 1.135 |
+| same-flow interval | at most 4.0 cycles | 4.0 | 4.0 |
+| link latency | at most 28 cycles | 26 | 26 |
+| completion interval, every flow in one set B bank | the interface's formula, 2.96 cycles at the run's load | 2.96 | 2.96 |
+| mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | 28 of 30 (93%) |
+| mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | 20 of 20 (100%) |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches |
+| setup WNS, func | met | +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF, TNS 0 | +20.7 ps at SS, +302.3 ps at TT, +384.5 ps at FF, TNS 0 |
+| setup WNS, shift | met | +2,204.7 ps at SS, +2,287.0 ps at TT, +2,331.6 ps at FF | +2,112.9 ps at SS, +2,217.6 ps at TT, +2,272.5 ps at FF |
+| hold, both modes | met | +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF | +21.8 ps at SS, +25.4 ps at TT, +17.0 ps at FF |
+| clock-pin slew | at most 60 ps at TT (sign-off), with a tenth to spare | 43.7 ps | 43.9 ps |
+| clock-tree pin slew, trunk included | at most 60 ps at SS, TT and FF (constraints) | not checked in release 1.0 (finding L10) | 53.4 ps at SS, 46.6 ps at TT, 44.5 ps at FF (`make check-clocks`) |
+| port registers' clock arrival | within 5% of the period (60.2 ps) of their mean at every corner (sign-off) | met (the sign-off run's clocks check passed) | missed at SS: 63.7 ps, 30 of 329 registers over; 49.6 ps at TT, 41.6 ps at FF (finding L15). On `route-11`, with the repair stage's delay buffer: 59.4 ps at SS, 46.7 ps at TT, 39.6 ps at FF, met |
+| clock trees matched | within 20 ps at SS and FF | axi_clk minus core_clk +0.3 ps at SS, -5.6 ps at FF (`make check-clocks`) | -0.9 ps at SS, -0.2 ps at FF (`make check-clocks`) |
+| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes | 963 or 964 flip-flops each, shift simulation passes |
+| outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | the same |
+| starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | 53.29% |
+| end utilization | at most 62% (flow settings) | 56.69% | 57.20% |
+| SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | 636 of 84,333 cells (0.75%) |
+| placed instances | about 50,000 in the specification's estimate, about 82,000 in the corrected plan at a release queue depth of 8 (Foglia-CCP design specification, Sizing parameter and sizes), at most 100,000 (the ceiling) | 89,241 (82,833 cells, 6,396 taps, 12 macros) | 90,741 (84,333 cells, 6,396 taps, 12 macros) |
+| routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged (`route-05`, a332101) | 2 router markers after 9 passes, both against M6 obstructions that the repair stage removes; 0 violations and 0 DRC markers judged in sign-off |
+| static IR drop | at most 3% a rail | 1.30% (8.17 mV) on VDD, 0.99% (6.27 mV) on VSS | 1.30% (8.18 mV) on VDD, 0.99% (6.27 mV) on VSS |
+| power at SS | no limit | 82.93 mW, 70.59 mW of it in the macros | 83.29 mW, 70.60 mW of it in the macros |
+| layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | 21 of 500 over, from -5.28% to +16.31% (open; best figure 3 of 500 on `route-09`) |
+| stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open) | every stage within its margin (80.6 of 90, 74.8 of 75, 40.2 of 60 ps) |
+| `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed (CI run of a332101) | PARTIAL, 4 passed, the lock not applicable in that clone (CI run of e9e9e73) |
+| CI time | about 20 minutes | 6 min 58 s (clean clone of 67c90ee, nothing else running) | 10 min 28 s (clean clone of e9e9e73, beside the repair stage of `route-10`) |
 
 ## What is closed and what is open
 
@@ -160,10 +176,7 @@ Timing the block at the top).
 
 ## After release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, and it stays the current release
-until a run of the flow below is signed off. To rebuild release 1.0, check
-out `v1.0` and run `make signoff` there. The commits after it change the flow
-for release 1.1:
+The commits after release 1.0 (5ab4109) change the flow for release 1.1:
 
 - Every stage before the tree times each clock gate's clock pin 185 ps early
   (`gate_clock_lead`), so that placement repairs the gates' enables.
@@ -172,62 +185,63 @@ for release 1.1:
   larger of their own target and the previous stage's slack less the margin
   between them. The stage-margin check reads the routed block on the repair
   stage's first extraction, before any threshold-voltage swap.
-- Global route saves the kit's via resistance in the database, and every
-  extraction sets it again (finding L9). Since `rcfit-06` the layer fit's
-  per-cut values had reached the extraction, and `route-08` read +10.0 ps of
-  setup at SS where the kit's values give +70.0 ps.
-- Global route uses the layer RC of `rcfit-07`, fitted on `route-08`, and
-  keeps M6 off the set B macros.
 - Hold is repaired by path class after the tree and at global route (18 ps
   for shift paths on one leaf, 27 ps for other register paths, 50 ps for the
-  scan inputs), from the losses that `hold-01` measured.
-- The constraints carry a clock-path transition limit of 60 ps, the tree
-  stage repairs the trunk as well as the leaves (`clock-01`), and
-  `make check-clocks` holds every tree pin to the limit at SS, TT and FF.
-- The repair stage routes changed nets in a scratch session with every other
-  net's wiring held, and compares the held wiring before and after
-  (`eco-01`: 17 nets in 316.6 s on `route-08`'s block).
+  scan inputs), from the losses that `hold-01` measured (finding L4).
+- The constraints carry a clock-path transition limit of 60 ps. The tree
+  stage repairs the trunk as well as the leaves (`clock-01`, L10) and cuts a
+  long wire to a single load at its middle (L11), and `make check-clocks`
+  holds every tree pin to the limit at SS, TT and FF.
+- Global route keeps M6 off the set B macros, 2.16 um short of their pin
+  edges (L7, L13), uses the layer RC of `rcfit-08`, fitted on `route-09`
+  (L14), and saves the kit's via resistance in the database, which every
+  extraction sets again (L9).
+- The repair stage removes the M6 obstructions, routes changed nets in a
+  scratch session with every other net's wiring held and compares the held
+  wiring before and after (`eco-01`, L5), checks every spliced reroute with
+  `check_drc` on the tiles of its wiring (L12), and delays the early branch
+  of the intake tail registers' clock by one buffer (L15).
 - The filter forms the written mark of its bank word as a constant, where
   release 1.0 had the register `u_filter.write_word[0]`.
 
-`route-09` runs this flow from an empty build folder (Foglia-CCP runs).
+`route-09` ran this flow (without L11 to L15) from an empty build folder;
+its sign-off run failed routing and DRC on 7 corner-spacing markers of the
+repair stage's reroute (L12), and `check-clocks` on one trunk pin at 81.1 ps
+(L11). `route-10` carries L11 to L14 and fails one sign-off item, the port
+registers' clock arrival at SS (L15). `route-11` is `route-10`'s routed block
+with the repair stage of L15 (Foglia-CCP runs).
 
 ## Open items
 
-Both results of the specification that release 1.0 misses stand in
-`signoff/pending`, and neither has been measured on a sign-off run of the
-flow above yet:
-
+- Release 1.1 is not cut. Its candidate is `route-11`, whose sign-off run
+  passes. `make signoff` in `route-11`'s build folder (make reuses every
+  stage) and `signoff run signoff/foglia_ccp.toml --release` at the same
+  commit have still to pass, and the release commit is then named in this
+  README and in the release notes.
 - The stage margins. Release 1.0's block lost 68.7 ps from the clock-tree
-  stage to global route against 60 ps. On `route-09` every stage kept its
-  margin, from synthesis to the repair stage's first extraction of the
-  routed block (0.0 of 20, -56.8 of 160, 78.3 of 90, 74.9 of 75 and 41.5 of
-  60 ps), but `make check-stage-margins` has not run on it yet.
-- The layer RC estimate. The fit of `rcfit-07` leaves 20 of route-08's 500
-  worst paths beyond 5% in its own sample (11 on M6 over the set B macros, 9
-  on sparse M4 and M5 wire or vias) and 1 of route-05's. The check has not
-  run on `route-09`, whose global route keeps M6 off the set B macros.
-
-`route-09` was routed, and its repair stage left it with no marker, +21.6 ps
-of setup at SS with no swap and +15.3 ps of hold at FF with no hold buffer.
-Its `make signoff` was stopped during the views, so it has no sign-off run
-yet (Foglia-CCP runs). Detailed routing left 38 markers, all within 1.5 um
-of the set B macros' pin edges, where the M6 obstruction covers the pins,
-and the repair stage rerouted their nets in 10 min with every other net
-held (findings L5 and L6). Further items:
-
+  stage to global route against 60 ps. The flow after the release keeps
+  every margin on `route-09` and `route-10`, but neither block is signed
+  off, so the row stays in `signoff/pending`.
+- The layer RC estimate, after its fourth attempt, stays listed with its
+  best figure: 3 of 500 paths beyond 5% on `route-09`. `route-10`, which
+  `rcfit-08` was not fitted on, has 21 of 500 beyond 5%, each with at least
+  21 ps of extracted slack (`signoff/pending`; Foglia-CCP runs, `route-10`).
+- No stage holds the port registers' clock arrival to the sign-off window;
+  the repair stage's delay buffer on `route-11` names one branch of this
+  block (L15).
 - The global-route estimate clocks the pins 45 to 59 ps late on average at
   SS, by class, because it overestimates the clock nets' wire capacitance,
   and the hold margins by path class stand in for a corrected estimate
   (finding L4).
-- The tree stage's trunk repair adds about 100 ps of core insertion delay,
-  and on the placement estimate one trunk pin stays over its 38 ps target
-  (44.4 ps on `route-09`). Whether every tree pin meets 60 ps at SS on the
-  extracted block is not measured yet.
-- With hold margins that cover each class's worst measured loss, the tree
-  stage inserted 7,059 hold buffers on `route-09`, against 7,450 on
-  `route-08`. Shift paths within one leaf take most of them, and reordering
-  a chain within its leaf gained 0.1 ps (`hold-01`).
+- The tree stage's trunk repair adds about 100 ps of core insertion delay
+  against `route-08`'s tree, and the core skew at the registers rose to
+  127.2 ps at SS on `route-10` (102.6 ps on `route-09`).
+- The tree stage inserted 8,211 hold buffers on `route-10` (7,059 on
+  `route-09`). Shift paths within one leaf take most of them.
+- The repair stage's rounds take their baseline for the tiled check from the
+  start of each round, so a marker that a spliced attempt of an earlier
+  round left in the block counts as present before the next round (seen on
+  `route-10`'s first repair stage, which was stopped).
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
@@ -246,5 +260,8 @@ beside the detailed route of `route-07` and a sign-off run, and 23 min 10 s
 in a clean clone of d929670 and 13 min 44 s in a clean clone of ebb54aa,
 each at a lower priority beside `route-08`'s detailed route or its repair
 stage, 7 min 7 s in a clean clone of cb9aa00 at a lower priority beside the
-placement of `route-09`, and 6 min 58 s in a clean clone of 67c90ee with
-nothing else running.
+placement of `route-09`, 6 min 58 s in a clean clone of 67c90ee with
+nothing else running, 8 min 49 s in a clean clone of e32e7c8 beside the tree
+stage of `route-10` and the sign-off run of `route-09`, and 10 min 28 s in a
+clean clone of e9e9e73 at a lower priority beside the repair stage of
+`route-10`.
