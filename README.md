@@ -45,9 +45,11 @@ corner) and the stage margins pass, and the layer RC estimate misses (21 of
 commit 006267a: a BUFx2 delays the clock of the four early leaves (Foglia-CCP
 runs, `route-11`). Its sign-off run ends `SIGNOFF PASS foglia_ccp: 28
 passed`, with the worst port register 59.4 ps before the mean at SS, within
-the 60.2 ps. The rest of its `make signoff` ran in parts at the same commit
-(the project's checks, the simulations, the views and chain checks pass; the RC check misses as on `route-10`), so `make signoff` has not run end to end on it, and
-`signoff run --release` has not run; release 1.1 waits on both.
+the 60.2 ps. The rest of its `make signoff` ran in parts at the same commit:
+the time-wrap run, the project's checks, the simulations, the views checks
+and the chain checks pass, and the RC check misses as on `route-10`. So
+`make signoff` has not run end to end on it, and `signoff run --release`
+has not run; release 1.1 waits on both.
 
 ## Documents
 
