@@ -476,4 +476,5 @@ covers it.
        with every other wire held; on ``route-10``'s extraction it delays
        the four leaves by 17.9 ps at SS. The tree stage itself still does
        not hold the port registers to the window.
-     - the sign-off run's clocks check on ``route-11``
+     - the sign-off run's clocks check on ``route-11`` (``signoff-07``:
+       59.4 ps at SS, 0 of 329 over)

@@ -15,8 +15,8 @@ Pins
 .. figure:: pins.png
 
    Outline, macros and pins of the block, drawn by
-   ``flow/scripts/pin_map.py`` from the abstract of ``route-05`` and the
-   macro placement in its DEF.
+   ``flow/scripts/pin_map.py`` (``make pin-map``) from the abstract of
+   ``route-11`` and the macro placement in its DEF.
 
 Each signal pin is a 0.024 x 0.084 um shape on the die edge. The pins of the
 west and east edges are on M4 and those of the north and south edges on M5.
@@ -40,27 +40,31 @@ Positions are measured from the south-west corner of the die.
      - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
      - east
      - M4
-     - y from 64.5 to 107.0 um
+     - y from 100.7 to 107.0 um
    * - AXI4-Lite
      - ``s_axi_*``
      - north
      - M5
-     - x from 51.3 to 130.8 um
-   * - core clock and scan
-     - ``clk``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[0,3,6,7]``
+     - x from 61.1 to 130.8 um
+   * - core clock and scan inputs
+     - ``clk``, ``scan_en``, ``scan_in[7:0]``
      - south
      - M5
-     - x from 50.8 to 54.6 um
-   * - AXI clock, resets and test mode
-     - ``axi_clk``, ``rst_n``, ``test_mode``, ``axi_rst_n``
+     - x from 50.8 to 51.7 um
+   * - AXI clock, resets, test mode and scan outputs
+     - ``scan_out[3,1]``, ``scan_out[6]``, ``axi_clk``, ``axi_rst_n``,
+       ``scan_out[7]``, ``test_mode``, ``scan_out[4,5]``,
+       ``scan_out[2,0]``, ``rst_n``, in this order from west to east
      - south
      - M5
-     - x from 102.9 to 107.2 um
-   * - scan outputs
-     - ``scan_out[1,2,4,5]``
-     - south
-     - M5
-     - x from 127.6 to 130.8 um
+     - x from 68.4 to 85.4 um
+
+The positions are the pin centres in the abstract of ``route-11``. The
+flow places the pins with the first global placement, so they moved from
+release 1.0, whose table is in this guide at commit 5ab4109: the
+descriptors and the AXI4-Lite pins lie in shorter ranges, and the south pins
+other than the core clock and the scan inputs lie between x = 68.4 and
+85.4 um.
 
 The north and south pins lie in the gap between the set A and set B macros,
 and the west and east pins in the band between the two macro rows
@@ -224,7 +228,7 @@ rails. M5 straps across each macro join its supply pins to the M8 straps
 (Foglia-CCP design specification, Power grid).
 
 ``VDD`` and ``VSS`` are pins on M9 only, each with 29 shapes in the abstract
-of ``route-05``. The long shapes reach from about 2.1 um inside the south edge
+of ``route-11``. The long shapes reach from about 2.1 um inside the south edge
 to 2.1 um inside the north edge.
 
 .. list-table::
@@ -288,7 +292,8 @@ kit has only an inverted output, and each stage inverts.
      - ``clk``
      - none
 
-The chains are those of ``route-05``. Chains 0 to 5 invert an even number of
+The chains are those of ``route-11`` (``build/flow/scan_chains.json``), with
+the lengths and the lock-up latch of release 1.0. Chains 0 to 5 invert an even number of
 times, so ``scan_out[n]`` shows the bit shifted into ``scan_in[n]``. Chains 6
 and 7 invert an odd number of times, so their ``scan_out[n]`` shows its
 complement. The flow writes the order and the inversions of each chain to
@@ -508,10 +513,11 @@ buffer drives ``clk`` with another slew than the block was closed with.
 Release figures
 ---------------
 
-The figures below are those of ``route-05`` (commit a332101), the block of
-release 1.0, and of its sign-off run ``signoff-06``. All timing, power and IR
-figures rest on the single, typical-only Liberty view of the SRAMs and are
-estimates. Times are extracted, with 5% OCV.
+The figures below are those of ``route-11``, the block of release 1.1, and
+of its sign-off run ``signoff-07`` (``make signoff`` at commit 5715853 in
+route-11's build folder). All timing, power and IR figures rest on the
+single, typical-only Liberty view of the SRAMs and are estimates. Times are
+extracted, with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -521,60 +527,65 @@ estimates. Times are extracted, with 5% OCV.
      - value
      - run
    * - worst setup slack, functional mode (estimate)
-     - +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF
-     - ``signoff-06``
+     - +20.7 ps at SS, +301.8 ps at TT, +384.4 ps at FF
+     - ``signoff-07``
    * - worst setup slack, shift mode (estimate)
-     - +2,204.7 ps at SS
-     - ``signoff-06``
+     - +2,112.9 ps at SS
+     - ``signoff-07``
    * - worst hold slack, both modes (estimate)
-     - +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF
-     - ``signoff-06``
+     - +21.2 ps at SS, +25.4 ps at TT, +17.0 ps at FF
+     - ``signoff-07``
    * - mean insertion delay at the registers (estimate)
-     - ``core_clk`` 284.5 ps at SS and 176.6 ps at FF, ``axi_clk`` 284.9 ps
-       at SS and 171.0 ps at FF
-     - ``make check-clocks`` in ``signoff-06``
+     - ``core_clk`` 387.7 ps at SS and 235.6 ps at FF, ``axi_clk`` 386.7 ps
+       at SS and 235.4 ps at FF
+     - ``make check-clocks`` in ``signoff-07``
    * - offset of the trees, ``axi_clk`` minus ``core_clk`` (estimate)
-     - +0.3 ps at SS, -5.6 ps at FF
-     - ``make check-clocks`` in ``signoff-06``
+     - -1.0 ps at SS, -0.2 ps at FF
+     - ``make check-clocks`` in ``signoff-07``
    * - skew at the registers (estimate)
-     - 72.4 ps for ``core_clk``, 21.7 ps for ``axi_clk``, at SS
-     - ``make check-clocks`` in ``signoff-06``
-   * - skew at the port registers (estimate)
-     - 16.0 ps for ``core_clk`` (328 registers), 14.2 ps for ``axi_clk``
-       (76 registers), at SS
-     - ``signoff-06``
+     - 127.2 ps for ``core_clk``, 32.7 ps for ``axi_clk``, at SS
+     - ``make check-clocks`` in ``signoff-07``
+   * - port registers' clock arrival, worst distance from their mean
+       (estimate)
+     - ``core_clk`` 59.4 ps at SS, 46.7 ps at TT and 39.6 ps at FF (329
+       registers, against 60.2 ps), ``axi_clk`` 11.2 ps at SS (76
+       registers, against 120.5 ps)
+     - ``signoff-07``
    * - worst clock-pin slew (estimate)
-     - 43.7 ps at TT, against 60 ps
-     - ``signoff-06``
+     - 43.9 ps at TT, against 60 ps
+     - ``signoff-07``
    * - clock tree arcs of the models, rising, minimum to maximum (estimate)
-     - ``clk`` 165.9 to 321.6 ps and ``axi_clk`` 262.8 to 295.2 ps at SS,
-       ``clk`` 131.3 to 246.7 ps and ``axi_clk`` 196.0 to 220.4 ps at TT,
-       ``clk`` 110.9 to 202.9 ps and ``axi_clk`` 157.5 to 178.1 ps at FF
-     - views of ``signoff-06``
+     - ``clk`` 232.7 to 456.9 ps and ``axi_clk`` 356.8 to 397.6 ps at SS,
+       ``clk`` 175.2 to 343.2 ps and ``axi_clk`` 267.7 to 297.9 ps at TT,
+       ``clk`` 142.0 to 278.1 ps and ``axi_clk`` 217.2 to 241.3 ps at FF
+     - views of ``signoff-07``
    * - clock pin capacitance in the SS model
-     - ``clk`` 16.6 fF, ``axi_clk`` 0.7 fF
-     - views of ``signoff-06``
+     - ``clk`` 5.1 fF, ``axi_clk`` 1.5 fF
+     - views of ``signoff-07``
    * - static IR drop at SS, block alone (estimate)
-     - 1.30% (8.17 mV) on ``VDD``, 0.99% (6.27 mV) on ``VSS``
-     - ``signoff-06``
+     - 1.30% (8.18 mV) on ``VDD``, 0.99% (6.27 mV) on ``VSS``
+     - ``signoff-07``
    * - drop that your grid may add at the M9 pins within 3% (estimate)
      - 1.70% (10.7 mV) on ``VDD``, 2.01% (12.6 mV) on ``VSS``
-     - from ``signoff-06``
+     - from ``signoff-07``
    * - power at SS, testbench workload (estimate)
-     - 82.93 mW, of which 70.59 mW in the macros, 3.70 mW in the clock
-       network, 3.44 mW sequential and 5.20 mW combinational
-     - ``signoff-06``
+     - 83.29 mW, of which 70.60 mW in the macros, 3.97 mW in the clock
+       network, 3.44 mW sequential and 5.28 mW combinational
+     - ``signoff-07``
    * - scan chains
      - 8 chains of 963 or 964 flip-flops and one lock-up latch, and the shift
        simulation passes
-     - ``signoff-06``
+     - ``signoff-07``
    * - views check
      - all views read back
-     - ``signoff-06``
+     - ``signoff-07``
    * - skew window of the clock pins, ``axi_clk`` after ``clk``
-     - -73.8 to +37.6 ps at SS, -45.3 to +24.4 ps at TT, -23.1 to +15.6 ps
+     - -87.6 to +74.4 ps at SS, -59.2 to +51.5 ps at TT, -40.9 to +32.3 ps
        at FF
-     - ``make clock-window`` in ``signoff-06``
+     - ``make clock-window`` in ``signoff-07``
+
+The figures of release 1.0 (``route-05``, ``signoff-06``) are in the
+integration guide at commit 5ab4109.
 
 Known limits
 ------------
@@ -588,15 +599,17 @@ Known limits
 - The GDS holds the SRAM macros as empty cells. The kit has no LVS deck, and
   the LVS check of the block traced the metal and vias of the GDS to the pins
   of the cells, took the macros as their LEF pins and extracted no device.
-- The drc check of sign-off ran its deck on 71 of the 352 windows of the die
-  in each draw.
 - One set of extraction rules serves all three corners, and the three SPEF
   files hold the same parasitics.
 - The SS and TT models are optimistic for hold at the outputs, and the FF
   model for setup there, because an output has one clock-to-output arc
-  (Timing the block at the top). On the views of ``signoff-06`` the
-  difference is up to 22.0 ps in the SS model, 15.9 ps in the TT model and
-  12.7 ps in the FF model (``make views-compare``).
-- The block is not signed off by the specification's own rule: its stage
-  margins and its layer RC estimate fail the project's checks (see the
-  README's open items). Neither affects the delivered views.
+  (Timing the block at the top). On the views of ``signoff-07`` the
+  difference is up to 21.7 ps in the SS model, 15.6 ps in the TT model and
+  12.3 ps in the FF model (``make views-compare``).
+- The drc check of sign-off ran its deck on 71 of the 352 windows of the die
+  in ``signoff-07``, as in each draw.
+- The port registers of ``core_clk`` clock up to 59.4 ps from their mean at
+  SS, 0.9 ps inside the sign-off window of 5% of the period.
+- The layer RC estimate of global route misses the project's check (21 of
+  the 500 worst paths beyond 5%; see the README's open items). It does not
+  affect the delivered views, which are built from the extracted block.

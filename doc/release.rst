@@ -1,7 +1,7 @@
-Foglia-CCP release 1.0
+Foglia-CCP release 1.1
 ======================
 
-Release 1.0 delivers ``foglia_ccp``, the TIMELY transmit pacer of one 400G
+Release 1.1 delivers ``foglia_ccp``, the TIMELY transmit pacer of one 400G
 NIC port, as one flat hard block in ASAP7 at 830.08 MHz with its twelve SRAM
 macros inside. The block is built from the RTL to the GDS by the Yosys and
 OpenROAD flow of this repository, which ``make`` drives, and it is signed off
@@ -19,36 +19,91 @@ The release
    * - item
      - value
    * - routed block
-     - ``route-05``, built by ``make signoff`` from an empty build folder at
-       commit a332101
+     - ``route-11``: synthesis to placement at 7a19d04 (``route-09``), the
+       tree to detailed routing at e32e7c8 (``route-10``), and the repair
+       stage, the final stage and the views at 006267a (Foglia-CCP runs,
+       ``route-09``, ``route-10`` and ``route-11``)
    * - release commit
-     - 5ab4109, which differs from afaa8a8 only in
-       documents and run records. Its stage scripts, settings, RTL,
-       constraints and layer RC equal those of a332101, so ``make signoff``
-       at the release commit reuses route-05's databases. From an empty
-       build folder it runs the stages that built route-05 (``rebuild-01``
-       showed that the flow repeats a build to the bit at a fixed thread
-       count).
+     - this commit, which differs from 006267a only in documents and run
+       records. Its stage scripts, settings, RTL, constraints and layer RC
+       equal those of 006267a, so ``make signoff`` at the release commit
+       reuses route-11's databases. From an empty build folder it runs every
+       stage at that commit's flow (``rebuild-01`` showed that the flow
+       repeats a build to the bit at a fixed thread count; no build from an
+       empty folder has run at the release commit).
    * - sign-off run
-     - ``signoff-06``: ``make signoff`` at commit afaa8a8, whose inputs
-       equal the release commit's (Foglia-CCP runs, ``signoff-06``)
+     - ``signoff-07``: ``make signoff`` at commit 5715853 in route-11's
+       build folder, which reused every stage (Foglia-CCP runs,
+       ``signoff-07``)
    * - result
-     - ``SIGNOFF PASS`` in ``signoff-06``, and ``signoff run --release`` at
-       5ab4109 on the same databases ends ``SIGNOFF PASS`` (29 passed). The
-       project's stage-margin and RC checks fail and stay open in
-       ``signoff/pending``.
+     - ``SIGNOFF PASS`` in ``signoff-07`` (27 passed; the lock is not
+       applicable in its clone, which has no locked copy beside it). Of the
+       other targets of ``make signoff``, ``make rc-check`` alone fails (21
+       of 500 paths beyond 5%), listed after its fourth attempt.
+       ``signoff run --release`` runs at this commit on the same databases
+       as the last step of the release.
 
 A clone of this repository carries no tags, so each release is named by its
-commit. To rebuild release 1.0, run ``git checkout 5ab4109``, then ``make
-signoff``. The flow after release 1.0, which the stage table below
-describes, has not yet given a block on which ``make signoff`` passes end to
-end; its newest block, ``route-11``, passes ``signoff run`` (the README,
-Status).
+commit. To rebuild release 1.1, check out this commit, then run ``make
+signoff``. To rebuild release 1.0, run ``git checkout 5ab4109``, then
+``make signoff``.
 
 Only a ``signoff run`` that ends ``SIGNOFF PASS`` signs the block off.
 ``make signoff`` runs it on the routed block together with the time-wrap run,
 the project's own checks, the gate-level simulations, the RC check, the views
 check and the chain checks, and fails if any of them fails.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the constraints' clocks and budgets, the outline, the pins' edges
+and layers, the macros and the power grid are those of release 1.0, apart
+from the filter's written mark (below). The pin positions along the edges
+moved, because the flow places the pins with the first global placement
+(Foglia-CCP integration, Pins). The findings are those of Foglia-CCP design review,
+L4 to L15. The flow changed:
+
+- The filter forms the written mark of its bank word as a constant, where
+  release 1.0 had the register ``u_filter.write_word[0]``.
+- Every stage before the tree times each clock gate's clock pin 185 ps early
+  (``gate_clock_lead``), so that placement repairs the gates' enables.
+- The setup margins are derived from ``route-08``'s losses (405 ps in all),
+  and global route and the repair stage repair to the larger of their own
+  target and the previous stage's slack less the margin between them. The
+  stage-margin check reads the routed block on the repair stage's first
+  extraction, before any swap.
+- Hold is repaired by path class after the tree and at global route: 18 ps
+  for shift paths on one leaf, 27 ps for other register paths and 50 ps for
+  the scan inputs (``hold-01``, finding L4).
+- The constraints carry a clock-path transition limit of 60 ps. The tree
+  stage repairs the trunk as well as the leaves (``clock-01``, L10), and
+  cuts a long wire to a single load at its middle (L11). ``make
+  check-clocks`` holds every tree pin to the limit at SS, TT and FF.
+- Global route keeps M6 off the set B macros, 2.16 um short of their pin
+  edges (L7, L13), uses the layer RC of ``rcfit-08``, fitted on
+  ``route-09`` (L14), and saves the kit's via resistance in the database,
+  which every extraction sets again (L9).
+- The repair stage removes the M6 obstructions, routes changed nets in a
+  scratch session with every other net held, compares the held wiring before
+  and after (``eco-01``, L5), and checks every spliced reroute with
+  ``check_drc`` on the tiles of its wiring (L12). It then delays the early
+  branch of the intake tail registers' clock by one BUFx2
+  (``eco_skew.tcl``, L15).
+- Each detailed routing pass writes its markers (L6).
+
+What release 1.1 leaves open is listed in the README, Open items. The layer
+RC estimate misses its check (21 of the 500 worst paths beyond 5% on
+``route-11``) and is listed after its fourth attempt, and the port
+registers' clock arrival at SS is 0.9 ps inside the sign-off window.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 5ab4109, the block of ``route-05`` (commit a332101)
+and its sign-off run ``signoff-06``. ``signoff run --release`` ended
+``SIGNOFF PASS`` there (29 passed), while the project's stage-margin and RC
+checks failed. Its flow is the one described by the release notes at that
+commit.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -196,7 +251,8 @@ Stages
 ~~~~~~
 
 The stages run in the order of the table, which describes the flow of the
-commit you have checked out. The flow that built release 1.0 is the one at
+commit you have checked out, which is the flow of release 1.1 unless a
+later commit changed it. The flow that built release 1.0 is the one at
 commit 5ab4109. All files are in ``build/flow`` unless another folder is
 named. Every stage also reads ``vt_flavors`` and
 ``corner_setup``, which choose the Liberty files that it loads. Every stage
@@ -532,4 +588,6 @@ hold only for it. The setting comments in ``flow/settings.tcl`` and
        hold slack at FF at sign-off, and set the margin so that the slack
        you want survives that loss with room to spare. ``route-04`` aimed at
        10 ps and ``signoff-04`` read +5.0 ps at FF on it. ``route-05`` aimed at
-       20 ps and ``signoff-06`` read +11.3 ps at FF.
+       20 ps and ``signoff-06`` read +11.3 ps at FF. ``route-11`` aimed at
+       27 ps for register paths (18 ps for shift paths on one leaf) and
+       ``signoff-07`` read +17.0 ps at FF.

@@ -1055,7 +1055,11 @@ passed ``scan-sim`` (six chains of 964 and two of 963 flip-flops, each
 marker after its length) and ``xsim`` (every control output known from
 cycle 16 to cycle 428) in ``make signoff`` at commit 47090bd, and the
 sign-off run's gate-level bench passed 22 of 22 items on it in
-``signoff-06``.
+``signoff-06``. The final netlist of ``route-11``, the block of release
+1.1, passed ``scan-sim`` (the same chain lengths, each marker after its
+length) and ``xsim`` (every control output known from cycle 16 to cycle 428)
+in ``signoff-07``, and the sign-off run's gate-level bench passed 22 of 22
+items on it there.
 
 .. list-table::
    :header-rows: 1

@@ -95,7 +95,6 @@ own make:
        eco-route-detects``
      - PASS, with the planted short caught by the tiled check
 
-So ``make signoff`` has not yet run end to end on this block, and
-``signoff run --release`` has not run on it. Both are the next step towards
-release 1.1: ``make signoff`` in this build folder reuses every stage by its
-input hashes.
+So ``make signoff`` had not run end to end on this block when this run
+ended. ``signoff-07`` then ran it in one command in this build folder, which
+reused every stage by its input hashes (Foglia-CCP runs, ``signoff-07``).

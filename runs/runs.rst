@@ -212,7 +212,19 @@ did not produce the figure.
      - 211.248 x 152.280
    * - ``route-11``
      - ``route-10``'s routed block with the repair stage of 006267a (one
-       clock delay buffer): ``signoff run`` PASS (28 passed); ``make signoff`` not yet run end to end
+       clock delay buffer), the block of release 1.1: ``signoff run`` PASS
+       (28 passed), and ``make signoff`` end to end in ``signoff-07``
+     - +20.7 (extracted)
+     - 0
+     - +17.0 (FF, extracted)
+     - 0
+     - 0
+     - 57.2%
+     - 211.248 x 152.280
+   * - ``signoff-07``
+     - ``make signoff`` at 5715853 on ``route-11``, every stage reused:
+       ``signoff run`` PASS (27 passed, lock not applicable in the clone);
+       every other target passes but ``rc-check`` (21 of 500, listed)
      - +20.7 (extracted)
      - 0
      - +17.0 (FF, extracted)
@@ -233,4 +245,4 @@ did not produce the figure.
 Each run has its record in this folder (place-01.rst to place-04.rst,
 route-01.rst to route-11.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
-ir-01.rst, rebuild-01.rst and signoff-06.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+ir-01.rst, rebuild-01.rst, signoff-06.rst and signoff-07.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -10,46 +10,38 @@ are set through an AXI4-Lite slave on the north edge.
 
 ![Routed block](doc/layout.png)
 
-The routed block of `route-05` (commit a332101), the block of release 1.0,
-drawn from its GDS by `make layout-image`: set A, B and C macros in two rows
-along the north and south edges, the datapath in the band between them. The
-picture of `route-10`, the newest block of the flow after release 1.0, is
-`runs/route-10.png`.
+The routed block of `route-11`, the block of release 1.1, drawn from its GDS
+by `make layout-image`: set A, B and C macros in two rows along the north and
+south edges, the datapath in the band between them.
 
 ## Status
 
-Release 1.0 is commit 5ab4109, the routed block of `route-05`, and it is
-still the current release. To rebuild it, run `git checkout 5ab4109`, then
-`make signoff`. A clone of this repository carries no tags, so each release
-is named by its commit. Its sign-off run `signoff-06` (`make signoff` at
-commit afaa8a8 on route-05's databases) ends `SIGNOFF PASS`, and
-`signoff run signoff/foglia_ccp.toml --release -j 8` at 5ab4109 on the same
-databases ends `SIGNOFF PASS` (29 passed, in 46 min). Two of the project's
-own checks fail on that block: the stage margins (the clock-tree stage lost
-68.7 ps to global route against 60 ps) and the layer RC estimate (30 of the
-500 worst paths beyond 5%). The block is therefore not signed off by the
-specification's own rule, and both rows stay in `signoff/pending`.
+Release 1.1 is cut at this commit, the routed block of `route-11`
+(Foglia-CCP runs, `route-11`). To rebuild it, check out this commit and run
+`make signoff`. A clone of this repository carries no tags, so each
+release is named by its commit. Its sign-off run
+`signoff-07` is one `make signoff` at commit 5715853 in route-11's build
+folder, which reused every stage (Foglia-CCP runs, `signoff-07`). Its
+`signoff run` ends `SIGNOFF PASS foglia_ccp: 27 passed` (the lock is not
+applicable in that clone, which has no locked copy beside it), and every
+other target of `make signoff` passes except the RC check, which misses on
+21 of the 500 worst paths and is listed after its fourth attempt (Open
+items). `signoff run signoff/foglia_ccp.toml --release` runs at this commit on
+the same databases as the last step of the release.
 
-Release 1.1 is not cut. `route-10` (Foglia-CCP runs, `route-10`) is the
-newest build of the flow after release 1.0, at commits e32e7c8 (to detailed
-routing) and 546cc7d (the repair stage on). Its sign-off run ends `SIGNOFF
-FAIL` on one item: at SS, 30 of the 329 `core_clk` port registers clock up
-to 63.7 ps before their mean arrival, against the 60.2 ps (5% of the period)
-that sign-off allows (finding L15). Every other item of the run passes, among
-them routing and DRC, setup (+20.7 ps at SS) and hold (+17.0 ps at FF). Of
-the project's checks, the clock trees (every pin within 60 ps at every
-corner) and the stage margins pass, and the layer RC estimate misses (21 of
-500 paths beyond 5%).
+What is signed off: the block of `route-11`, by `signoff run` in
+`signoff-07`. Its
+timing meets at SS, TT and FF in both modes (setup +20.7 ps at SS, hold
++17.0 ps at FF), the port registers clock within the sign-off window at
+every corner (59.4 ps at SS against 60.2 ps), routing and DRC have no
+violation, and the project's own checks pass, the stage margins among them,
+but for the RC check. What stays open is listed under Open items.
 
-`route-11` is `route-10`'s routed block with one more repair-stage step, at
-commit 006267a: a BUFx2 delays the clock of the four early leaves (Foglia-CCP
-runs, `route-11`). Its sign-off run ends `SIGNOFF PASS foglia_ccp: 28
-passed`, with the worst port register 59.4 ps before the mean at SS, within
-the 60.2 ps. The rest of its `make signoff` ran in parts at the same commit:
-the time-wrap run, the project's checks, the simulations, the views checks
-and the chain checks pass, and the RC check misses as on `route-10`. So
-`make signoff` has not run end to end on it, and `signoff run --release`
-has not run; release 1.1 waits on both.
+Release 1.0 is commit 5ab4109, the routed block of `route-05`. To rebuild
+it, run `git checkout 5ab4109`, then `make signoff`. Its sign-off run
+`signoff-06` ended `SIGNOFF PASS` and `signoff run --release` there ended
+`SIGNOFF PASS` (29 passed), while its stage margins and its layer RC
+estimate failed the project's checks.
 
 ## Documents
 
@@ -61,7 +53,7 @@ has not run; release 1.1 waits on both.
 | Foglia-CCP verification | `doc/verification.rst` | the testbench runs, coverage, the gate-level simulations and the project's own physical checks |
 | Calendar protocol models | `doc/models.rst` | the Murphi models of the calendar and what they decided |
 | Foglia-CCP integration | `doc/integration.rst` | the user guide for the chip top: pins, clocks, resets, budgets, power grid, scan and the hand-off views |
-| Foglia-CCP release 1.0 | `doc/release.rst` | release notes: views and how each is built, the tools as installed, the flow by stage and how to retarget it |
+| Foglia-CCP release 1.1 | `doc/release.rst` | release notes: views and how each is built, the tools as installed, the flow by stage and how to retarget it |
 | Foglia-CCP runs | `runs/runs.rst` | the table of runs, with a record for each run that decided something |
 
 ## Tools
@@ -105,15 +97,14 @@ fail.
 ## Targets and results
 
 The release 1.0 column comes from `signoff-06`, the release run on
-`route-05` (commit afaa8a8), unless its cell names another run. The `route-10`
-column comes from the sign-off run of `route-10`'s `make signoff` at commit
-546cc7d (Foglia-CCP runs, `route-10`), which is not signed off. The timing
-figures are extracted, with 5% OCV, and rest on the SRAMs' single,
-typical-only Liberty view with a 10% derate, so they are estimates. The bench
-figures come from the simulation of the RTL with the kit's behavioural SRAM
-models.
+`route-05` (commit afaa8a8), and the release 1.1 column from `signoff-07`,
+the `make signoff` of `route-11` at commit 5715853, unless a cell names
+another run. The timing figures are extracted, with 5% OCV, and rest on the
+SRAMs' single, typical-only Liberty view with a 10% derate, so they are
+estimates. The bench figures come from the simulation of the RTL with the
+kit's behavioural SRAM models.
 
-| target | specification | release 1.0 | `route-10` |
+| target | specification | release 1.0 | release 1.1 (`route-11`) |
 | --- | --- | --- | --- |
 | completion interval | at most 2.0 cycles | 2.0 | 2.0 |
 | descriptor interval under backlog | at most 2.0 cycles | 1.135 | 1.135 |
@@ -123,26 +114,26 @@ models.
 | mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | 28 of 30 (93%) |
 | mutants, control logic | at least 70% of 20 | 20 of 20 (100%) | 20 of 20 (100%) |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches |
-| setup WNS, func | met | +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF, TNS 0 | +20.7 ps at SS, +302.3 ps at TT, +384.5 ps at FF, TNS 0 |
+| setup WNS, func | met | +16.9 ps at SS, +307.1 ps at TT, +422.9 ps at FF, TNS 0 | +20.7 ps at SS, +301.8 ps at TT, +384.4 ps at FF, TNS 0 |
 | setup WNS, shift | met | +2,204.7 ps at SS, +2,287.0 ps at TT, +2,331.6 ps at FF | +2,112.9 ps at SS, +2,217.6 ps at TT, +2,272.5 ps at FF |
-| hold, both modes | met | +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF | +21.8 ps at SS, +25.4 ps at TT, +17.0 ps at FF |
+| hold, both modes | met | +25.2 ps at SS, +21.3 ps at TT, +11.3 ps at FF | +21.2 ps at SS, +25.4 ps at TT, +17.0 ps at FF |
 | clock-pin slew | at most 60 ps at TT (sign-off), with a tenth to spare | 43.7 ps | 43.9 ps |
 | clock-tree pin slew, trunk included | at most 60 ps at SS, TT and FF (constraints) | not checked in release 1.0 (finding L10) | 53.4 ps at SS, 46.6 ps at TT, 44.5 ps at FF (`make check-clocks`) |
-| port registers' clock arrival | within 5% of the period (60.2 ps) of their mean at every corner (sign-off) | met (the sign-off run's clocks check passed) | missed at SS: 63.7 ps, 30 of 329 registers over; 49.6 ps at TT, 41.6 ps at FF (finding L15). On `route-11`, with the repair stage's delay buffer: 59.4 ps at SS, 46.7 ps at TT, 39.6 ps at FF, met |
-| clock trees matched | within 20 ps at SS and FF | axi_clk minus core_clk +0.3 ps at SS, -5.6 ps at FF (`make check-clocks`) | -0.9 ps at SS, -0.2 ps at FF (`make check-clocks`) |
-| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes | 963 or 964 flip-flops each, shift simulation passes |
+| port registers' clock arrival | within 5% of the period (60.2 ps) of their mean at every corner (sign-off) | met (the sign-off run's clocks check passed) | 59.4 ps at SS, 46.7 ps at TT, 39.6 ps at FF for `core_clk` (0 of 329 over), 11.2 ps at SS for `axi_clk`; `route-10`, without the repair stage's delay buffer, missed at SS with 63.7 ps (finding L15) |
+| clock trees matched | within 20 ps at SS and FF | axi_clk minus core_clk +0.3 ps at SS, -5.6 ps at FF (`make check-clocks`) | -1.0 ps at SS, -0.2 ps at FF (`make check-clocks`) |
+| scan | eight chains of equal length | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes | 963 or 964 flip-flops each, one lock-up latch, shift simulation passes |
 | outline | 1.4:1, long side west to east; die at most 32,200 um2 | core 206.928 x 147.960 um (1.40), die 211.248 x 152.280 um (32,168.8 um2) | the same |
 | starting utilization | 54% at the freeze, then set by the fixed outline | 53.32% | 53.29% |
 | end utilization | at most 62% (flow settings) | 56.69% | 57.20% |
-| SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | 636 of 84,333 cells (0.75%) |
-| placed instances | about 50,000 in the specification's estimate, about 82,000 in the corrected plan at a release queue depth of 8 (Foglia-CCP design specification, Sizing parameter and sizes), at most 100,000 (the ceiling) | 89,241 (82,833 cells, 6,396 taps, 12 macros) | 90,741 (84,333 cells, 6,396 taps, 12 macros) |
-| routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged (`route-05`, a332101) | 2 router markers after 9 passes, both against M6 obstructions that the repair stage removes; 0 violations and 0 DRC markers judged in sign-off |
+| SLVT share | at most 28% | 327 of 82,833 cells (0.39%) | 636 of 84,334 cells (0.75%) |
+| placed instances | about 50,000 in the specification's estimate, about 82,000 in the corrected plan at a release queue depth of 8 (Foglia-CCP design specification, Sizing parameter and sizes), at most 100,000 (the ceiling) | 89,241 (82,833 cells, 6,396 taps, 12 macros) | 90,742 (84,334 cells, 6,396 taps, 12 macros) |
+| routing and DRC | no violation | 0 router violations after 8 passes, 0 DRC markers judged (`route-05`, a332101) | 0 violations and 0 DRC markers judged in sign-off; the detailed route of `route-10` left 2 markers, both against M6 obstructions that the repair stage removes, and the repair stage's reroutes left none |
 | static IR drop | at most 3% a rail | 1.30% (8.17 mV) on VDD, 0.99% (6.27 mV) on VSS | 1.30% (8.18 mV) on VDD, 0.99% (6.27 mV) on VSS |
 | power at SS | no limit | 82.93 mW, 70.59 mW of it in the macros | 83.29 mW, 70.60 mW of it in the macros |
-| layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | 21 of 500 over, from -5.28% to +16.31% (open; best figure 3 of 500 on `route-09`) |
+| layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | 21 of 500 over, from -5.28% to +16.31% (listed after the fourth attempt; best figure 3 of 500 on `route-09`) |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open) | every stage within its margin (80.6 of 90, 74.8 of 75, 40.2 of 60 ps) |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed (CI run of a332101) | PARTIAL, 4 passed, the lock not applicable in that clone (CI run of e9e9e73) |
-| CI time | about 20 minutes | 6 min 58 s (clean clone of 67c90ee, nothing else running) | 10 min 28 s (clean clone of e9e9e73, beside the repair stage of `route-10`) |
+| CI time | about 20 minutes | 6 min 58 s (clean clone of 67c90ee, nothing else running) | 8 min 12 s (clean clone of 5715853, nothing else running) |
 
 ## What is closed and what is open
 
@@ -176,7 +167,14 @@ views are built and checked on the released block, with each Liberty model
 corrected per port against the block's own timing (Foglia-CCP integration,
 Timing the block at the top).
 
-## After release 1.0
+Release 1.1 closes release 1.0's stage-margin miss: on `route-11` every
+stage kept its margin (80.6 of 90, 74.8 of 75 and 40.2 of 60 ps in
+`signoff-07`). In the same run `make check-clocks` holds every clock-tree
+pin to the constraints' 60 ps at SS, TT and FF (findings L10 and L11), and
+the sign-off run's clocks check holds the port registers to the sign-off
+window (L15).
+
+## From release 1.0 to release 1.1
 
 The commits after release 1.0 (5ab4109) change the flow for release 1.1:
 
@@ -205,45 +203,52 @@ The commits after release 1.0 (5ab4109) change the flow for release 1.1:
   of the intake tail registers' clock by one buffer (L15).
 - The filter forms the written mark of its bank word as a constant, where
   release 1.0 had the register `u_filter.write_word[0]`.
+- The pins keep their edges and layers, but their positions along the
+  edges moved with the first global placement, which places them
+  (Foglia-CCP integration, Pins).
 
 `route-09` ran this flow (without L11 to L15) from an empty build folder;
 its sign-off run failed routing and DRC on 7 corner-spacing markers of the
 repair stage's reroute (L12), and `check-clocks` on one trunk pin at 81.1 ps
 (L11). `route-10` carries L11 to L14 and fails one sign-off item, the port
 registers' clock arrival at SS (L15). `route-11` is `route-10`'s routed block
-with the repair stage of L15 (Foglia-CCP runs).
+with the repair stage of L15, and `signoff-07` is its `make signoff`
+(Foglia-CCP runs).
 
 ## Open items
 
-- Release 1.1 is not cut. Its candidate is `route-11`, whose sign-off run
-  passes. `make signoff` in `route-11`'s build folder (make reuses every
-  stage) and `signoff run signoff/foglia_ccp.toml --release` at the same
-  commit have still to pass, and the release commit is then named in this
-  README and in the release notes.
-- The stage margins. Release 1.0's block lost 68.7 ps from the clock-tree
-  stage to global route against 60 ps. The flow after the release keeps
-  every margin on `route-09` and `route-10`, but neither block is signed
-  off, so the row stays in `signoff/pending`.
 - The layer RC estimate, after its fourth attempt, stays listed with its
-  best figure: 3 of 500 paths beyond 5% on `route-09`. `route-10`, which
-  `rcfit-08` was not fitted on, has 21 of 500 beyond 5%, each with at least
-  21 ps of extracted slack (`signoff/pending`; Foglia-CCP runs, `route-10`).
-- No stage holds the port registers' clock arrival to the sign-off window;
-  the repair stage's delay buffer on `route-11` names one branch of this
-  block (L15).
+  best figure: 3 of 500 paths beyond 5% on `route-09`. The released block
+  (`route-11`, whose global route is `route-10`'s), which `rcfit-08` was
+  not fitted on, has 21 of 500 beyond 5% (from -5.28% to +16.31%), each with at least
+  21 ps of extracted slack (`signoff/pending`; Foglia-CCP runs, `route-10`
+  and `signoff-07`). `make signoff` therefore exits with this one target
+  failed.
+- The port registers' clock arrival at SS is 0.9 ps inside the sign-off
+  window on the released block. No stage holds the port registers to the
+  window; the repair stage's delay buffer names one branch of this block
+  (L15).
 - The global-route estimate clocks the pins 45 to 59 ps late on average at
   SS, by class, because it overestimates the clock nets' wire capacitance,
   and the hold margins by path class stand in for a corrected estimate
   (finding L4).
 - The tree stage's trunk repair adds about 100 ps of core insertion delay
-  against `route-08`'s tree, and the core skew at the registers rose to
-  127.2 ps at SS on `route-10` (102.6 ps on `route-09`).
-- The tree stage inserted 8,211 hold buffers on `route-10` (7,059 on
-  `route-09`). Shift paths within one leaf take most of them.
+  against `route-08`'s tree, and the core skew at the registers is
+  127.2 ps at SS on the released block (102.6 ps on `route-09`).
+- The tree stage inserted 8,211 hold buffers on `route-10`, whose tree the
+  released block keeps (7,059 on `route-09`). Shift paths within one leaf
+  take most of them.
 - The repair stage's rounds take their baseline for the tiled check from the
   start of each round, so a marker that a spliced attempt of an earlier
   round left in the block counts as present before the next round (seen on
   `route-10`'s first repair stage, which was stopped).
+- The flow places the pins with the first global placement, so a change
+  before placement can move them along their edges; the pins of release 1.1
+  lie elsewhere on their edges than those of release 1.0 (Foglia-CCP
+  integration, Pins).
+- No build of the release 1.1 flow has run from an empty build folder in one
+  command: the released block's stages ran at three commits (Foglia-CCP
+  release 1.1, The release).
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
