@@ -513,7 +513,8 @@ buffer drives ``clk`` with another slew than the block was closed with.
 Release figures
 ---------------
 
-The figures below are those of ``route-11``, the block of release 1.1, and
+The figures below are those of ``route-11``, the block of release 1.1
+(commit 493609a), and
 of its sign-off run ``signoff-07`` (``make signoff`` at commit 5715853 in
 route-11's build folder). All timing, power and IR figures rest on the
 single, typical-only Liberty view of the SRAMs and are estimates. Times are

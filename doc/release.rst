@@ -24,13 +24,14 @@ The release
        stage, the final stage and the views at 006267a (Foglia-CCP runs,
        ``route-09``, ``route-10`` and ``route-11``)
    * - release commit
-     - this commit, which differs from 006267a only in documents and run
+     - 493609a, which differs from 006267a only in documents and run
        records. Its stage scripts, settings, RTL, constraints and layer RC
-       equal those of 006267a, so ``make signoff`` at the release commit
-       reuses route-11's databases. From an empty build folder it runs every
-       stage at that commit's flow (``rebuild-01`` showed that the flow
-       repeats a build to the bit at a fixed thread count; no build from an
-       empty folder has run at the release commit).
+       equal those of 006267a, and each stage's input hashes there equal
+       those with which route-11's stages ran, so ``make signoff`` at the
+       release commit reuses route-11's databases. From an empty build
+       folder it runs every stage on the same inputs (``rebuild-01`` showed
+       that the flow repeats a build to the bit at a fixed thread count; no
+       build from an empty folder has run at the release commit).
    * - sign-off run
      - ``signoff-07``: ``make signoff`` at commit 5715853 in route-11's
        build folder, which reused every stage (Foglia-CCP runs,
@@ -40,11 +41,12 @@ The release
        applicable in its clone, which has no locked copy beside it). Of the
        other targets of ``make signoff``, ``make rc-check`` alone fails (21
        of 500 paths beyond 5%), listed after its fourth attempt.
-       ``signoff run --release`` runs at this commit on the same databases
-       as the last step of the release.
+       ``signoff run --release -j 8`` at 493609a on the same databases ends
+       ``SIGNOFF PASS foglia_ccp: 29 passed`` (the lock and the record among
+       them).
 
 A clone of this repository carries no tags, so each release is named by its
-commit. To rebuild release 1.1, check out this commit, then run ``make
+commit. To rebuild release 1.1, run ``git checkout 493609a``, then ``make
 signoff``. To rebuild release 1.0, run ``git checkout 5ab4109``, then
 ``make signoff``.
 

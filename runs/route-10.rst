@@ -1,5 +1,5 @@
-route-10: the block of release 1.1
-==================================
+route-10: the tree to detailed routing of release 1.1's block
+==============================================================
 
 This run builds the block with the fixes that ``route-09``'s sign-off run
 called for (Foglia-CCP runs, ``route-09``; Foglia-CCP design review, L11 to

@@ -224,7 +224,8 @@ did not produce the figure.
    * - ``signoff-07``
      - ``make signoff`` at 5715853 on ``route-11``, every stage reused:
        ``signoff run`` PASS (27 passed, lock not applicable in the clone);
-       every other target passes but ``rc-check`` (21 of 500, listed)
+       every other target passes but ``rc-check`` (21 of 500, listed);
+       ``signoff run --release`` at 493609a PASS (29 passed)
      - +20.7 (extracted)
      - 0
      - +17.0 (FF, extracted)

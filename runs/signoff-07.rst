@@ -119,10 +119,24 @@ Views and clock window::
    clock-window: TT axi_clk may arrive from -59.2 ps to +51.5 ps after clk
    clock-window: FF axi_clk may arrive from -40.9 ps to +32.3 ps after clk
 
+The release run
+---------------
+
+The documents of release 1.1 were then committed as 493609a, which changes
+no stage input, and ``signoff run signoff/foglia_ccp.toml --release -j 8
+--out build/signoff/release`` ran there in main on the same build folder,
+with one CI run beside it for its first 7 minutes. It took 27 min 0 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 922 s
+   PASS  rtl          7 of 7 items passed, 1605 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS foglia_ccp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What the run decides
 --------------------
 
 ``make signoff`` passed end to end on ``route-11`` apart from the RC check,
 which stays listed after its fourth attempt, so the block is the block of
-release 1.1. The figures equal those of the parts of ``route-11``'s
+release 1.1, and 493609a is the release commit. The figures equal those of the parts of ``route-11``'s
 ``make signoff`` that ran separately. The run showed no new finding.

@@ -16,9 +16,9 @@ south edges, the datapath in the band between them.
 
 ## Status
 
-Release 1.1 is cut at this commit, the routed block of `route-11`
-(Foglia-CCP runs, `route-11`). To rebuild it, check out this commit and run
-`make signoff`. A clone of this repository carries no tags, so each
+Release 1.1 is commit 493609a, the routed block of `route-11` (Foglia-CCP
+runs, `route-11`), and it is the current release. To rebuild it, run
+`git checkout 493609a`, then `make signoff`. A clone of this repository carries no tags, so each
 release is named by its commit. Its sign-off run
 `signoff-07` is one `make signoff` at commit 5715853 in route-11's build
 folder, which reused every stage (Foglia-CCP runs, `signoff-07`). Its
@@ -26,11 +26,12 @@ folder, which reused every stage (Foglia-CCP runs, `signoff-07`). Its
 applicable in that clone, which has no locked copy beside it), and every
 other target of `make signoff` passes except the RC check, which misses on
 21 of the 500 worst paths and is listed after its fourth attempt (Open
-items). `signoff run signoff/foglia_ccp.toml --release` runs at this commit on
-the same databases as the last step of the release.
+items). `signoff run signoff/foglia_ccp.toml --release -j 8` at 493609a on the
+same databases ends `SIGNOFF PASS foglia_ccp: 29 passed` (lock and record
+among them, in 27 min 0 s).
 
 What is signed off: the block of `route-11`, by `signoff run` in
-`signoff-07`. Its
+`signoff-07` and by `signoff run --release` at 493609a. Its
 timing meets at SS, TT and FF in both modes (setup +20.7 ps at SS, hold
 +17.0 ps at FF), the port registers clock within the sign-off window at
 every corner (59.4 ps at SS against 60.2 ps), routing and DRC have no
@@ -133,7 +134,7 @@ kit's behavioural SRAM models.
 | layer RC estimate after global route | 500 worst paths within 5% | 30 of 500 over, from -7.04% to +6.85% (open) | 21 of 500 over, from -5.28% to +16.31% (listed after the fourth attempt; best figure 3 of 500 on `route-09`) |
 | stage margins | no stage loses more than its margin | the clock-tree stage lost 68.7 ps to global route against 60 ps (open) | every stage within its margin (80.6 of 90, 74.8 of 75, 40.2 of 60 ps) |
 | `signoff run --early` on the legal global placement | constraints and taps | PARTIAL, 5 passed (CI run of a332101) | PARTIAL, 4 passed, the lock not applicable in that clone (CI run of e9e9e73) |
-| CI time | about 20 minutes | 6 min 58 s (clean clone of 67c90ee, nothing else running) | 8 min 12 s (clean clone of 5715853, nothing else running) |
+| CI time | about 20 minutes | 6 min 58 s (clean clone of 67c90ee, nothing else running) | 7 min 24 s (clean clone of 493609a, beside `signoff run --release`) |
 
 ## What is closed and what is open
 
@@ -269,6 +270,8 @@ each at a lower priority beside `route-08`'s detailed route or its repair
 stage, 7 min 7 s in a clean clone of cb9aa00 at a lower priority beside the
 placement of `route-09`, 6 min 58 s in a clean clone of 67c90ee with
 nothing else running, 8 min 49 s in a clean clone of e32e7c8 beside the tree
-stage of `route-10` and the sign-off run of `route-09`, and 10 min 28 s in a
+stage of `route-10` and the sign-off run of `route-09`, 10 min 28 s in a
 clean clone of e9e9e73 at a lower priority beside the repair stage of
-`route-10`.
+`route-10`, 8 min 12 s in a clean clone of 5715853 with nothing else
+running, and 7 min 24 s in a clean clone of 493609a, the release 1.1
+commit, beside `signoff run --release`.
