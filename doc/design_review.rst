@@ -9,7 +9,7 @@ specification was written and the block was laid out.
 
 The RTL change after the first layout pass (the fixes of S1, D6 and D7) was
 reviewed in the same way, from the requirements and the changed specification
-alone. Its findings are E1 to E6. L1 to L15 came up in the layout flow's own
+alone. Its findings are E1 to E6. L1 to L17 came up in the layout flow's own
 results. Each row names the testbench run (``+test=``) or the flow check that
 covers it.
 
@@ -478,3 +478,35 @@ covers it.
        not hold the port registers to the window.
      - the sign-off run's clocks check on ``route-11`` (``signoff-07``:
        59.4 ps at SS, 0 of 329 over)
+   * - L16
+     - medium
+     - ``rebuild-02`` ran ``make signoff`` at the release 1.1 commit from an
+       empty build folder. Every database to the stitched block had the
+       hash of release 1.1's, but the cts stage's database differed in the
+       orientation of four buffers: ``optimize_mirroring`` had mirrored the
+       other buffer of two pairs of split tree buffers stacked in adjacent
+       rows on one net, where either gains the same wirelength. Global
+       route and every stage after it then differed from ``route-10``'s.
+       A third run of the same stage on the same input repeated release
+       1.1's database. Within a stage that has run the multithreaded
+       repairs, the tool breaks such ties in an order that changes from run
+       to run; ``rebuild-01`` (release 1.0's flow, without split buffers)
+       had repeated to the bit.
+     - Placement and the cts stage mirror in a child OpenROAD session that
+       only reads the stage's block (``mirror.tcl``), and take each cell's
+       orientation from its list. Two runs of the changed cts stage wrote
+       the same database; release 1.1 does not carry the change, and no
+       full run has used it.
+     - ``mirror-01``; no run of ``make signoff`` yet
+   * - L17
+     - high
+     - In ``rebuild-02`` detailed routing left 6 markers on 3 signal nets.
+       The repair stage rerouted them cleanly in its scratch session, but
+       each splice gave new corner-spacing markers with held nets (3, then
+       8, then 30), and the stage stopped after 3 rounds with 3 markers on
+       62 nets. ``route-10``'s first repair stage showed the same cascade.
+       A block whose detailed route leaves real markers does not reach a
+       GDS.
+     - Not fixed. The cause of the new markers, which the scratch session's
+       router does not report, was not found.
+     - ``rebuild-02`` (fails)

@@ -29,9 +29,10 @@ The release
        equal those of 006267a, and each stage's input hashes there equal
        those with which route-11's stages ran, so ``make signoff`` at the
        release commit reuses route-11's databases. From an empty build
-       folder it runs every stage on the same inputs (``rebuild-01`` showed
-       that the flow repeats a build to the bit at a fixed thread count; no
-       build from an empty folder has run at the release commit).
+       folder it runs every stage on the same inputs, but it does not
+       repeat the block: ``rebuild-02`` did so, its cts stage mirrored four
+       buffers otherwise, and its repair stage stopped with 3 markers left
+       (Foglia-CCP design review, L16 and L17)
    * - sign-off run
      - ``signoff-07``: ``make signoff`` at commit 5715853 in route-11's
        build folder, which reused every stage (Foglia-CCP runs,
@@ -47,7 +48,8 @@ The release
 
 A clone of this repository carries no tags, so each release is named by its
 commit. To rebuild release 1.1, run ``git checkout 493609a``, then ``make
-signoff``. To rebuild release 1.0, run ``git checkout 5ab4109``, then
+signoff``; from an empty build folder this does not repeat the released
+block (Foglia-CCP design review, L16 and L17). To rebuild release 1.0, run ``git checkout 5ab4109``, then
 ``make signoff``.
 
 Only a ``signoff run`` that ends ``SIGNOFF PASS`` signs the block off.

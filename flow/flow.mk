@@ -29,6 +29,8 @@ flow_session := $(flow_common) $(flow_scripts)/load.tcl $(FLOW_BUILD)/platform/p
 # Stages after placement also read the layout settings, which the earlier
 # stages source but never use.
 flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
+# Placement and the cts stage mirror their cells in a session of their own.
+flow_mirror := $(flow_scripts)/mirror.tcl $(flow_scripts)/mirror_run.tcl
 flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
@@ -127,7 +129,7 @@ $(FLOW_BUILD)/gplace_legal.odb: $(FLOW_BUILD)/gplace.odb ;
 gplace: $(FLOW_BUILD)/gplace.odb
 
 # Timing-driven placement, repair and legalization
-$(flow_hash)/place.sha256: $(FLOW_BUILD)/gplace.odb $(flow_scripts)/place.tcl $(flow_session) $(flow_sdc) FORCE
+$(flow_hash)/place.sha256: $(FLOW_BUILD)/gplace.odb $(flow_scripts)/place.tcl $(flow_mirror) $(flow_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/place.odb: $(flow_hash)/place.sha256
@@ -154,7 +156,7 @@ $(FLOW_BUILD)/stitch.odb: $(flow_hash)/stitch.sha256
 stitch: $(FLOW_BUILD)/stitch.odb
 
 # Repair against the propagated clocks
-$(flow_hash)/cts.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/cts.tcl $(flow_layout_session) $(flow_sdc) FORCE
+$(flow_hash)/cts.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/cts.tcl $(flow_mirror) $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/cts.odb: $(flow_hash)/cts.sha256

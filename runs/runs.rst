@@ -242,8 +242,39 @@ did not produce the figure.
      - -
      - 53.9%
      - 211.248 x 152.280
+   * - ``rebuild-02``
+     - ``make signoff`` at 493609a from an empty build folder: same
+       databases as release 1.1 to the stitched block, then another cts
+       mirroring (L16); the repair stage stopped with 3 markers (L17)
+     - +61.0 (global route)
+     - 0
+     - +18.0 (FF, global route)
+     - 0
+     - 13 after detailed route
+     - -
+     - 211.248 x 152.280
+   * - ``mirror-01``
+     - cts stage and placement with the mirroring in a child session
+     - +135.7 (cts)
+     - 0
+     - +15.7 (FF, cts)
+     - -
+     - -
+     - 56.9%
+     - 211.248 x 152.280
+   * - ``drc-01``
+     - five more drc draws on release 1.1's GDS: 194 of 352 windows
+       judged, all passed
+     - -
+     - -
+     - -
+     - -
+     - 0 judged
+     - 57.2%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
 route-01.rst to route-11.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
-ir-01.rst, rebuild-01.rst, signoff-06.rst and signoff-07.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+ir-01.rst, rebuild-01.rst, rebuild-02.rst, mirror-01.rst, drc-01.rst,
+signoff-06.rst and signoff-07.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

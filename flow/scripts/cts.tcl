@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join $scripts repair.tcl]
+source [file join $scripts mirror.tcl]
 read_kit_corners $tree_corners $vt_flavors
 read_db [file join $build stitch.odb]
 
@@ -59,7 +60,7 @@ check_slvt_share cts
 # Legalize
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells cts
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_slack cts "legal"

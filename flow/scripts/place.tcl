@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join $scripts mirror.tcl]
 read_kit $corner_setup $vt_flavors
 read_db [file join $build gplace.odb]
 read_mode_sdc func
@@ -49,7 +50,7 @@ global_connect
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells place
 check_placement -verbose
 puts "place: legal"
 

@@ -18,7 +18,8 @@ south edges, the datapath in the band between them.
 
 Release 1.1 is commit 493609a, the routed block of `route-11` (Foglia-CCP
 runs, `route-11`), and it is the current release. To rebuild it, run
-`git checkout 493609a`, then `make signoff`. A clone of this repository carries no tags, so each
+`git checkout 493609a`, then `make signoff`; such a build does not repeat
+the released block (below). A clone of this repository carries no tags, so each
 release is named by its commit. Its sign-off run
 `signoff-07` is one `make signoff` at commit 5715853 in route-11's build
 folder, which reused every stage (Foglia-CCP runs, `signoff-07`). Its
@@ -50,7 +51,7 @@ estimate failed the project's checks.
 | --- | --- | --- |
 | Foglia-CCP ports and registers | `doc/interface.rst` | ports, registers and the behaviour seen at them |
 | Foglia-CCP design specification | `doc/plan.rst` | arithmetic, pipeline, memories, calendar, configuration, resets, unit designs |
-| Foglia-CCP design review | `doc/design_review.rst` | the review table: R1 to R12, S1 to S4, D1 to D7, the change review's E1 to E6 and the layout findings L1 to L15 |
+| Foglia-CCP design review | `doc/design_review.rst` | the review table: R1 to R12, S1 to S4, D1 to D7, the change review's E1 to E6 and the layout findings L1 to L17 |
 | Foglia-CCP verification | `doc/verification.rst` | the testbench runs, coverage, the gate-level simulations and the project's own physical checks |
 | Calendar protocol models | `doc/models.rst` | the Murphi models of the calendar and what they decided |
 | Foglia-CCP integration | `doc/integration.rst` | the user guide for the chip top: pins, clocks, resets, budgets, power grid, scan and the hand-off views |
@@ -175,6 +176,21 @@ pin to the constraints' 60 ps at SS, TT and FF (findings L10 and L11), and
 the sign-off run's clocks check holds the port registers to the sign-off
 window (L15).
 
+`rebuild-02` ran `make signoff` at 493609a from an empty build folder. Its
+databases to the stitched block equal the release's, but the cts stage
+mirrored four tree buffers otherwise (finding L16), and from there the
+block differed. Its detailed route left 6 real markers, which the repair
+stage could not clear (finding L17): the command stopped after 4 h 36 min
+with no GDS (Foglia-CCP runs, `rebuild-02`). So the released block is the
+one in route-11's build folder, and a rebuild from its commit is not
+shown to reach it or to close.
+
+Main after release 1.1 mirrors the cells of placement and of the cts stage
+in a child session (`flow/scripts/mirror.tcl`, L16). Two runs of the
+changed cts stage wrote the same database, and the changed placement
+differs from the release's in one cell's orientation (Foglia-CCP runs,
+`mirror-01`). No full run has used it.
+
 ## From release 1.0 to release 1.1
 
 The commits after release 1.0 (5ab4109) change the flow for release 1.1:
@@ -247,9 +263,12 @@ with the repair stage of L15, and `signoff-07` is its `make signoff`
   before placement can move them along their edges; the pins of release 1.1
   lie elsewhere on their edges than those of release 1.0 (Foglia-CCP
   integration, Pins).
-- No build of the release 1.1 flow has run from an empty build folder in one
-  command: the released block's stages ran at three commits (Foglia-CCP
-  release 1.1, The release).
+- The build of release 1.1 from an empty build folder (`rebuild-02`) did
+  not repeat the released block (L16) and stopped in the repair stage
+  (L17). The fix of L16 on main has had no full run, and L17 is not fixed.
+- The drc check has judged 194 of the die's 352 windows of release 1.1's
+  GDS, in the release run's draw and five more draws, each with no judged
+  marker (Foglia-CCP runs, `drc-01`); 158 windows are unchecked.
 
 Every session that times the design warns that the generated clock `axi_clk`
 has no path from `core_clk` (STA-1062), because it is defined on its own port
@@ -273,5 +292,6 @@ nothing else running, 8 min 49 s in a clean clone of e32e7c8 beside the tree
 stage of `route-10` and the sign-off run of `route-09`, 10 min 28 s in a
 clean clone of e9e9e73 at a lower priority beside the repair stage of
 `route-10`, 8 min 12 s in a clean clone of 5715853 with nothing else
-running, and 7 min 24 s in a clean clone of 493609a, the release 1.1
-commit, beside `signoff run --release`.
+running, 7 min 24 s in a clean clone of 493609a, the release 1.1
+commit, beside `signoff run --release`, and 6 min 55 s in a clean clone of
+9136959 with nothing else running.
