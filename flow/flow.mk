@@ -31,7 +31,9 @@ flow_session := $(flow_common) $(flow_scripts)/load.tcl $(FLOW_BUILD)/platform/p
 flow_layout_session := $(flow_session) $(FLOW_LAYOUT_SETTINGS)
 # Placement and the cts stage mirror their cells in a session of their own.
 flow_mirror := $(flow_scripts)/mirror.tcl $(flow_scripts)/mirror_run.tcl
-flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc $(FLOW_CONSTRAINTS)/foglia_ccp_shift.sdc
+# The layout stages read the functional constraints only and free the test
+# pins themselves, so the shift constraints are an input of the views alone.
+flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid gplace place place-report \
@@ -156,7 +158,8 @@ $(FLOW_BUILD)/stitch.odb: $(flow_hash)/stitch.sha256
 stitch: $(FLOW_BUILD)/stitch.odb
 
 # Repair against the propagated clocks
-$(flow_hash)/cts.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/cts.tcl $(flow_mirror) $(flow_layout_session) $(flow_sdc) FORCE
+$(flow_hash)/cts.sha256: $(FLOW_BUILD)/stitch.odb $(flow_scripts)/cts.tcl $(flow_scripts)/repair.tcl $(flow_mirror) \
+  $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/cts.odb: $(flow_hash)/cts.sha256
