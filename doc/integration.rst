@@ -153,18 +153,21 @@ the top.
      - The core clears its memories for 256 cycles, then raises
        ``cmp_ready``.
    * - ``axi_rst_n`` alone
-     - 3 ``axi_clk`` cycles
+     - 4 ``axi_clk`` cycles
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A transfer in progress ends
-       without a response. The core keeps running.
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` low, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` from the fourth ``axi_clk`` edge after the pin falls.
+       A transfer in progress ends without a response. The core keeps running.
      - The readies rise and the AXI registers start from their reset values.
    * - both
      - the longer of the two
      - both of the above
      - both of the above
 
-The ready outputs fall one cycle before the logic enters reset, and no
-transfer is accepted on the edge at which a reset takes hold. What a reset
+The ready outputs fall one cycle before the logic enters reset. No completion
+and no AXI address or data is accepted on the edge at which a reset takes hold.
+A descriptor, a write response or read data that waits at its port can still
+be taken on that edge. What a reset
 clears, and what becomes of a commit in flight, is given in Foglia-CCP ports
 and registers, Resets.
 

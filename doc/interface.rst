@@ -200,6 +200,7 @@ The descriptors of one flow carry its completions in acceptance order, so the
 ``count`` fields of a flow's descriptors split its accepted, undropped
 completions into consecutive groups.
 
+A descriptor is released in the cycle in which ``desc_valid`` first shows it.
 No descriptor is released earlier than 2^``slot_shift`` cycles before the
 next-send time of its first segment, which is the next-send time computed by
 the completion that inserted the flow.
@@ -225,12 +226,15 @@ keeps up at a ``slot_shift`` of 4 or more while no flow is deferred and no slot
 holds more than 2^(``slot_shift`` - 2) - 2 flows, and with more flows in one
 slot the bound above can be exceeded.
 
-At a ``slot_shift`` of 0 and 1 the pointer moves at most one slot a cycle, so
-under load, and after a ``desc_ready`` stall at any load, it can fall behind
-the time. A flow that is deferred because the pointer lags is held until the
-pointer has moved 1,023 slots, so it can leave 1,023 cycles late or more, also
-with ``count`` of 1. No flow is released early in any of these cases. Use a
-``slot_shift`` of 2 or more where stalls are expected.
+At a ``slot_shift`` of 0 the pointer moves at most one slot a cycle, the rate
+of time, and an insertion can delay it by up to two cycles, so at any load it
+falls behind the time until the calendar empties. At a ``slot_shift`` of 1 it
+can fall behind under load and after a ``desc_ready`` stall, and it catches up.
+A flow that is deferred because the pointer lags is held until the pointer has
+moved 1,023 slots, so it can leave 1,023 cycles late or more, also with
+``count`` of 1. No flow is released early in any of these cases. Use a
+``slot_shift`` of 2 or more where stalls are expected. The release bound above
+needs a ``slot_shift`` of 1 or more.
 
 A flow is released at most once while it holds pending segments, and a flow
 with no pending segments is never released.
@@ -266,11 +270,13 @@ waiting in the block, ``desc_ready`` must be high, and every earlier slot must
 have been walked by T. The flow's ``desc_valid`` then rises on the edge that
 ends cycle T + 5, so ``desc_valid`` is first seen high in the cycle in which
 ``now`` is T + 6. It rises one cycle later when the background scrub takes the
-release engine's first edge. Flows that are placed again (see Observable rules)
-can hold the insertions of the slot, and then the rise can come up to 2 cycles
-for each such flow and 5 cycles more after T + 5. A slot that holds a single
-flow is left at the end of T + 1 at the earliest, so with ``slot_shift`` = 0
-two such flows in consecutive slots can be shown in consecutive cycles.
+release engine's first edge. At a ``slot_shift`` of 0 the flow's own insertion
+can delay the rise by up to 2 cycles. Flows that are placed again (see
+Observable rules) can hold the insertions of the slot, and then the rise can
+come up to 2 cycles for each such flow and 5 cycles more after T + 5. A slot
+that holds a single flow is left at the end of T + 1 at the earliest, so with
+``slot_shift`` = 0 two such flows in consecutive slots can be shown in
+consecutive cycles.
 
 When every flow lies in one bank of set B (equal ``flow_id[1:0]``), each
 completion needs two accesses of that bank, each flow released one more, each
@@ -321,12 +327,13 @@ AXI4-Lite slave
 ---------------
 
 The slave handles one write and one read at a time. It takes the write address
-and the write data independently, in either order, and performs the write once
-it has both. ``s_axi_bvalid`` rises in the cycle after the write, and
-``s_axi_awready`` and ``s_axi_wready`` stay low until the response has been
-taken. A read returns ``s_axi_rvalid`` with its data one cycle after the read
-address is taken, and ``s_axi_arready`` stays low until the data has been
-taken. All ready and valid outputs come from flip-flops.
+and the write data independently, in either order. It performs the write, and
+raises ``s_axi_bvalid``, on the first ``axi_clk`` edge after the edge that
+takes the later of the write address and the write data. ``s_axi_awready`` and
+``s_axi_wready`` stay low until the response has been taken. A read returns
+``s_axi_rvalid`` with its data one cycle after the read address is taken, and
+``s_axi_arready`` stays low until the data has been taken. All ready and
+valid outputs come from flip-flops.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 ``s_axi_wstrb`` selects the bytes written. An address outside the map returns
@@ -369,9 +376,10 @@ last written on the AXI side, not the active value.
      - RO
      - 
      - bit 0 active ``enable``, bit 1 ``empty`` (no completion in the pipeline,
-       no flow in the calendar, queues empty), bit 2 ``shift_pending`` (a
-       committed ``slot_shift`` is waiting), bit 3 ``core_reset`` (the core is
-       in reset or clearing its memories), bits 11:8 active ``slot_shift``
+       no flow in the calendar, release queue and output stage empty), bit 2
+       ``shift_pending`` (the ``slot_shift`` of a completed commit is waiting),
+       bit 3 ``core_reset`` (the core is in reset or clearing its memories),
+       bits 11:8 active ``slot_shift``
    * - 0x010
      - ``T_LOW``
      - RW
@@ -462,7 +470,9 @@ last written on the AXI side, not the active value.
 
 The counters are 32 bits, wrap, are cleared by a core reset and are not
 changed by an AXI reset. A register that takes a rate saturates a written value
-in the way its row says, and reads back the value that it holds.
+in the way its row says, and reads back the value that it holds. Saturation
+applies to the field after the byte merge, and bits outside the listed fields
+read 0 and ignore writes.
 
 If ``MIN_RATE`` is above ``MAX_RATE``, the rate is clamped to ``MAX_RATE`` last,
 so it equals ``MAX_RATE``.
@@ -489,11 +499,12 @@ has passed.
 completions already admitted and flows already in the calendar are still
 processed and released. ``slot_shift`` and ``scrub_shift`` take effect at the
 end of the pipeline. A new ``slot_shift`` is taken only while the active
-``enable`` is 0 and ``STATUS.empty`` is 1. Until then ``STATUS.shift_pending``
-reads 1, and a later commit replaces the waiting value. To change the slot
-width, you write ``CTRL.enable`` = 0 and the new ``SLOT_SHIFT``, commit, wait
-for ``STATUS.shift_pending`` to read 0, then write ``CTRL.enable`` = 1 and
-commit again.
+``enable`` is 0 and ``STATUS.empty`` is 1. From the end of the commit until
+then, ``STATUS.shift_pending`` reads 1, and a later commit replaces the waiting
+value. To change the slot width, you write ``CTRL.enable`` = 0 and the new
+``SLOT_SHIFT``, commit, wait for ``COMMIT.busy`` to read 0 and then for
+``STATUS.shift_pending`` to read 0, then write ``CTRL.enable`` = 1 and commit
+again.
 
 Resets
 ------
@@ -501,9 +512,10 @@ Resets
 Each reset is asserted asynchronously and released in any cycle. Inside the
 block it passes a two-stage synchronizer and one register, so it takes hold
 three cycles of its own clock after the port falls and ends three cycles after
-the port rises. The ready outputs drop one cycle before the logic enters reset,
-so no transfer is accepted on the edge at which a reset takes hold or while the
-logic is in reset.
+the port rises. The ready outputs drop one cycle before the logic enters reset.
+No completion and no AXI address or data is accepted on the edge at which a
+reset takes hold or while the logic is in reset. A descriptor, a write response
+or read data that waits at its port can still be taken on that edge.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +535,7 @@ logic is in reset.
        clearing its memories) is lost, and ``COMMIT.busy`` reads 0 after the
        core leaves reset.
    * - ``axi_rst_n`` alone
-     - 3 ``axi_clk`` cycles
+     - 4 ``axi_clk`` cycles
      - Clears the AXI registers to their reset values and ends any AXI
        transfer in progress without a response. The core keeps running with
        its active configuration, and a commit already taken by the core
@@ -570,5 +582,7 @@ What to expect where requests meet
    * - AXI read and write of one register on one edge
      - The read returns the old value.
    * - reset against a transfer
-     - No transfer is accepted on the edge at which the reset takes hold.
-       Transfers accepted earlier are discarded with the logic.
+     - No completion and no AXI address or data is accepted on the edge at
+       which the reset takes hold. A descriptor, a write response or read data
+       that waits at its port can still be taken on that edge. Transfers
+       accepted earlier are discarded with the logic.

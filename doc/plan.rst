@@ -180,8 +180,8 @@ completion is the flow's first: the new word is ``prev_rtt`` = ``rtt``,
 Region and normalization
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The region is decided once, in NRM: LOW if ``rtt`` < ``T_LOW``, HIGH if
-``rtt`` > ``T_HIGH``, MID otherwise. It travels with the completion as a tag.
+The region is decided once, in NRM: LOW if ``rtt`` < ``T_LOW``, else HIGH if
+``rtt`` > ``T_HIGH``, else MID. It travels with the completion as a tag.
 
 The reciprocal of a 20-bit value ``v`` >= 1 is read from a 128-entry table.
 With ``p`` the position of the leading one of ``v`` and ``i`` the seven bits
@@ -1728,8 +1728,11 @@ Limits
 ~~~~~~
 
 At ``slot_shift`` = 0 the pointer moves at most one slot a cycle, which is the
-rate of time. After a stall of the descriptor port under continued load it
-therefore stays behind until the calendar empties. A flow placed meanwhile
+rate of time. An insertion whose two set C edges fall on the bank of the next
+read-ahead of P + 1 to P + 3 delays the pointer by up to two cycles, since the
+read-ahead is that bank's third user and the pointer needs one every cycle, so
+at any load, and after a stall of the descriptor port under continued load, it
+stays behind until the calendar empties. A flow placed meanwhile
 with a distance plus lag above 1,023 slots goes to P + 1023 with ``deferred``
 = 1. The pointer reaches it after moving 1,023 slots, which takes at least
 1,023 cycles, so it leaves that late or later, also with a count of 1. At
@@ -1889,7 +1892,8 @@ Configuration commit
 A write of 1 to ``COMMIT`` bit 0 (with ``s_axi_wstrb[0]`` set) flips the commit
 toggle when ``busy`` is 0 and returns SLVERR when it is 1. The core copy of the
 toggle follows the AXI toggle in every cycle, and the cycle in which they
-differ is the take.
+differ is the take. A commit is lost when ``core_rst`` or ``sweep`` is high in
+cycle ``w`` + 1.
 
 .. list-table::
    :header-rows: 1
@@ -1983,8 +1987,8 @@ stops one that the core has already taken.
 
 A core reset loads the reset values into the committed and active copies,
 clears ``commit_req``, the marker age, ``shift_pending`` and the counters. It
-overrides a take in the same cycle, and a commit is lost when ``core_rst`` is
-high in cycle ``w`` + 1.
+overrides a take in the same cycle, and a commit is lost when ``core_rst`` or
+``sweep`` is high in cycle ``w`` + 1.
 
 Assertions
 ~~~~~~~~~~

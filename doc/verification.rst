@@ -1010,7 +1010,7 @@ Four-state reset
 Every flip-flop, latch and macro word starts unknown. ``scan_en``,
 ``test_mode`` and every valid input are low, and ``desc_ready``,
 ``s_axi_bready`` and ``s_axi_rready`` are high. Both resets are held low for 16
-``clk`` cycles (8 ``axi_clk`` cycles, against the minimum of 3 in Foglia-CCP
+``clk`` cycles (8 ``axi_clk`` cycles, against the minimum of 4 in Foglia-CCP
 ports and registers, Resets) and released together. The run goes on for 400
 cycles, past the 256-cycle memory clear, then writes ``T_LOW`` with its reset
 value and reads ``STATUS``. The outputs are sampled on every falling edge of
