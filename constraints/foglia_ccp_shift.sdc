@@ -31,6 +31,15 @@ set_case_analysis 1 [get_ports scan_en]
 # The reset ports bypass their synchronizers, so the tester controls resets.
 set_case_analysis 1 [get_ports test_mode]
 
+# Clock gates open for the timer
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every register behind a gate without a clock and untimed. The
+# gates' own SE pins are held at 0 instead, so that the clock reaches those
+# registers, with ENA timed as a gating check, while the flip-flops keep SE
+# at 1. The timer warns once a gate that 0 differs from the propagated 1
+# (STA-1521).
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

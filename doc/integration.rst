@@ -433,13 +433,15 @@ missing view fails. It checks the following:
   signal pins of the abstract in their directions, and has setup,
   clock-to-output and clock insertion arcs
 - each SPEF names ``foglia_ccp`` and closes each net that it opens
-- each SDC reads on the routed database without a warning, and both clocks
-  are propagated
+- each SDC reads on the routed database without a warning, both clocks are
+  propagated, ``check_setup`` is clean, and no port and no register or macro
+  data pin is in the unconstrained path group
 
 ``make views-check-detects`` damages a copy of the views (a cut GDS, Liberty
 and SPEF, a pin missing from the abstract, an unknown master in the LVS
-netlist, an unknown port in one SDC and a missing SDC) and passes only if
-``views-check`` fails on each.
+netlist, an unknown port in one SDC, a shift SDC that stops the clock at the
+clock gates, and a missing SDC) and passes only if ``views-check`` fails on
+each.
 
 Timing the block at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +452,11 @@ that the block does not read (bits 1:0 of both AXI addresses, the reserved
 bits of the completion word, ``s_axi_wdata[31:20]`` and ``s_axi_wstrb[3]``)
 nor the outputs held low (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``). Time the
 shift mode flat, with ``foglia_ccp.v``, the SPEF files and
-``foglia_ccp_shift.sdc``.
+``foglia_ccp_shift.sdc``. OpenSTA passes no clock edge through a clock gate
+whose SE is held at 1, so ``foglia_ccp_shift.sdc`` holds the SE pin of each of
+the 77 clock gates at 0 while ``scan_en`` is held at 1. The clock then reaches
+every register behind a gate, ENA is timed as a gating check, and the timer
+warns once a gate that the value differs from the propagated one (STA-1521).
 
 The arcs run from the ``clk`` and ``axi_clk`` pins through the clock trees of
 the block to its registers, and they contain its insertion delay. The

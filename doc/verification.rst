@@ -853,9 +853,9 @@ separately, at the twelve macro clock pins, the skew (maximum less minimum at
 the registers), and the offset between the two trees' register means. The
 worst slew over every pin of each tree is printed and compared with the
 clock-path maximum transition that the constraints set, as read back from
-the timer. A clock without one is a failure. In the shift mode the timer stops the clock at a clock
-gate whose SE is held high, so the gates' SE pins are held low for the
-measurement.
+the timer. A clock without one is a failure. In the shift mode the
+constraints hold the clock gates' SE pins low, so that the clock reaches the
+registers behind them (Foglia-CCP integration, Timing the block at the top).
 
 ``check-stage-margins`` reads the setup WNS lines of the stage reports in
 ``build/flow/reports`` for synth, floorplan, place, cts, groute and route, and

@@ -291,6 +291,13 @@ flow-ci-detects: $(flow_ci_db)
 	    'FAIL func placement:.*DPL' 'FAIL func supplies:.*VDD'; do \
 	    grep -q "$$expected" $(flow_logs)/ci_checks_faulty.log || { echo "flow: ci_checks missed '$$expected'"; exit 1; }; \
 	  done; echo "flow: ci_checks caught every planted fault"
+	@$(flow_env) FLOW_CONSTRAINTS=tests/cases/ci_constraints CHECK_DB=$(flow_ci_db) CHECK_MODE=shift \
+	  timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit $(flow_scripts)/ci_checks.tcl \
+	  > $(flow_logs)/ci_checks_gates_shut.log 2>&1; status=$$?; \
+	  grep -E '^ci_checks: (PASS|FAIL) shift (constrained|unconstrained)' $(flow_logs)/ci_checks_gates_shut.log; \
+	  if [ $$status -eq 0 ]; then echo "flow: ci_checks passed shift constraints that stop the clock at the gates"; exit 1; fi; \
+	  grep -q 'FAIL shift unconstrained:' $(flow_logs)/ci_checks_gates_shut.log || { echo "flow: ci_checks missed the registers behind the gates"; exit 1; }; \
+	  echo "flow: ci_checks caught the registers behind the gates left without a clock"
 
 # Hold a database to the floorplan and scan targets
 # $(1) database, $(2) log name, $(3) 1 where the chains must be stitched

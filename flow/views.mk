@@ -150,9 +150,9 @@ views-check-detects: $(views_files)
 	@( $(call views_check_shell,$(views_damaged),damaged) ) > $(views_logs)/damaged.log 2>&1; status=$$?; \
 	  grep -E '^views_check: FAIL' $(views_logs)/damaged.log; \
 	  if [ $$status -eq 0 ]; then echo "views: views-check passed damaged views"; exit 1; fi; \
-	  for expected in 'FAIL missing .*foglia_ccp_shift.sdc' 'FAIL lef foglia_ccp.gds' 'FAIL lef pins: .*cmp_valid' \
+	  for expected in 'FAIL missing .*foglia_ccp_func.sdc' 'FAIL lef foglia_ccp.gds' 'FAIL lef pins: .*cmp_valid' \
 	    'FAIL liberty foglia_ccp_SS.lib' 'FAIL liberty foglia_ccp_TT.spef' 'FAIL phys foglia_ccp_phys.v' \
-	    'FAIL sdc foglia_ccp_func.sdc: .*cmp_vaild'; do \
+	    'FAIL sdc foglia_ccp_shift.sdc: .*cmp_vaild' 'FAIL sdc shift endpoints: '; do \
 	    grep -q -E "$$expected" $(views_logs)/damaged.log || { echo "views: views-check missed '$$expected'"; exit 1; }; \
 	  done; echo "views: views-check caught every damaged view"
 

@@ -20,8 +20,10 @@ proc verdict {check ok detail} {
   }
 }
 
+# The shift constraints draw STA-1521 once a clock gate (endpoints.tcl).
 proc warnings_in {text} {
-  return [lsearch -all -inline -regexp [split $text \n] {(?i)warning|not found|error}]
+  set lines [lsearch -all -inline -regexp [split $text \n] {(?i)warning|not found|error}]
+  return [lsearch -all -inline -not $lines {*STA-1521*/SE.}]
 }
 
 # Read the constraints, with any warning counted as a failure
@@ -38,49 +40,12 @@ if {!$sdc_ok} {
 set_flow_rc
 estimate_parasitics -placement
 
-# Open the clock gates for the timer in shift mode
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed. Holding the gates' own SE pins at 0
-# here lets ENA decide instead, so the clock reaches those registers while
-# the flip-flops keep SE at 1. The timer then warns once a gate (STA-1521).
-set gate_pins {}
-if {$mode eq "shift"} {
-  foreach cell [get_cells *] {
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      lappend gate_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    }
-  }
-  set_case_analysis 0 $gate_pins
-  puts "ci_checks: shift clock gates opened for the timer on [llength $gate_pins] ICG SE pins"
-}
-
 # Find unconstrained endpoints and other timing setup faults
-tee -variable setup_log -quiet {check_setup -verbose}
-set setup_lines [lsearch -all -inline -not [split [string trim $setup_log] \n] {*STA-1521*/SE.}]
-set setup_lines [lsearch -all -inline -not $setup_lines {}]
+source [file join $scripts endpoints.tcl]
+set setup_lines [setup_faults]
 verdict constrained [expr {![llength $setup_lines]}] \
   [expr {[llength $setup_lines] ? [join [lrange $setup_lines 0 9] "; "] : "check_setup is clean"}]
-
-# check_setup misses an output port without a delay, so list the
-# unconstrained path group too. Register clock pins in it are paths through
-# the clock gates, which are timed as gating checks. Macro outputs that drive
-# nothing, and gate inputs where a case value stops a path, end a path
-# without being an endpoint.
-tee -variable open_log -quiet {report_checks -unconstrained -path_group unconstrained -group_path_count 1000000 -format end}
-set open_ends {}
-foreach text [split $open_log \n] {
-  if {![regexp {^(\S+) .*\sINF\s} $text -> name]} continue
-  if {[string first / $name] < 0} {
-    lappend open_ends $name
-    continue
-  }
-  set pin [sta::find_pin $name]
-  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-  if {![$master isSequential] && ![$master isBlock]} continue
-  if {[get_property $pin direction] ne "output" && ![get_property $pin is_register_clock]} {
-    lappend open_ends $name
-  }
-}
+set open_ends [open_endpoints]
 verdict unconstrained [expr {![llength $open_ends]}] \
   [expr {[llength $open_ends] ? "[llength $open_ends] endpoints: [join [lrange $open_ends 0 9] {, }]" : "every data endpoint is constrained"}]
 

@@ -20,6 +20,8 @@ proc read_problems {script} {
     lappend problems "stopped: $message"
   }
   foreach line [split $log \n] {
+    # The shift constraints draw STA-1521 once a clock gate (endpoints.tcl).
+    if {[string match {*STA-1521*/SE.} $line]} continue
     if {[regexp {WARNING|ERROR|Error} $line]} { lappend problems $line }
   }
   return $problems
@@ -262,6 +264,15 @@ switch $part {
         if {[llength $object] && [get_property $object is_propagated]} { lappend clocks $clock }
       }
       verdict clocks [expr {[llength $clocks] == 2}] "propagated: [expr {[llength $clocks] ? $clocks : "none"}]"
+
+      # Every register has a clock and every endpoint a constraint
+      source [file join $scripts endpoints.tcl]
+      set setup_lines [setup_faults]
+      verdict "$mode setup" [expr {![llength $setup_lines]}] \
+        [expr {[llength $setup_lines] ? [join [lrange $setup_lines 0 4] "; "] : "check_setup is clean"}]
+      set open_ends [open_endpoints]
+      verdict "$mode endpoints" [expr {![llength $open_ends]}] [expr {[llength $open_ends] ? \
+        "[llength $open_ends] unconstrained: [join [lrange $open_ends 0 4] {, }]" : "every port and register data pin is timed"}]
     }
   }
 

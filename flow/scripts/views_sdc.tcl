@@ -34,11 +34,27 @@ proc first_word {command} {
   return $word
 }
 
-# Name an exception by its command and the objects that it names
+# Name an exception by its command and the objects that its queries find on
+# the block, so that a query in the committed file and the names that
+# write_sdc gives for it meet
+proc object_name {object} {
+  if {[catch {get_full_name $object} name]} { set name [get_name $object] }
+  return $name
+}
+
 proc exception_key {command} {
   set names {}
-  foreach {all list} [regexp -all -inline {get_(?:ports|pins|cells|clocks|nets|lib_cells)\s+(\{[^{}]*\}|[^\s\]]+)} $command] {
-    lappend names {*}[string trim $list "{}"]
+  set start 0
+  while {[regexp -start $start -indices {\[get_(?:ports|pins|cells|clocks|nets|lib_cells)\s} $command match]} {
+    set from [lindex $match 0]
+    set to $from
+    while {[incr to] < [string length $command]} {
+      if {[string index $command $to] eq "\]" && [info complete [string range $command $from $to]]} break
+    }
+    foreach object [uplevel #0 [string range $command [expr {$from + 1}] [expr {$to - 1}]]] {
+      lappend names [object_name $object]
+    }
+    set start [expr {$to + 1}]
   }
   return [list [first_word $command] {*}[lsort -unique $names]]
 }
@@ -46,7 +62,7 @@ proc exception_key {command} {
 # Collect the reasons in the committed file
 # An exception's reason is the nearest comment block above it within its
 # paragraph, as the constraints are written.
-set reasons {}
+set reasoned {}
 set block {}
 set paragraph {}
 foreach command [commands_of [read_file $source_sdc]] {
@@ -61,12 +77,11 @@ foreach command [commands_of [read_file $source_sdc]] {
   } else {
     set paragraph command
     if {[first_word $trimmed] in $exceptions && [llength $block]} {
-      set key [exception_key $trimmed]
-      if {![dict exists $reasons $key]} { dict set reasons $key $block }
+      lappend reasoned $trimmed $block
     }
   }
 }
-puts "views_sdc: [dict size $reasons] exceptions with reasons in $source_sdc"
+puts "views_sdc: [expr {[llength $reasoned] / 2}] exceptions with reasons in $source_sdc"
 
 # Read the committed constraints on the routed block
 # The SPEF comes first, so that each port budget takes its reference pin
@@ -76,6 +91,26 @@ read_db $::env(VIEWS_DB)
 read_spef [file join $out foglia_ccp_$corner_setup.spef]
 set ::clock_tree_built 1
 read_mode_sdc $mode
+set reasons {}
+foreach {command block} $reasoned {
+  set key [exception_key $command]
+  if {![dict exists $reasons $key]} { dict set reasons $key $block }
+}
+
+# Find the reason of a written exception: the committed exception of the same
+# command that names all of its objects
+proc reason_of {key} {
+  if {[llength $key] < 2} { return {} }
+  foreach {known block} $::reasons {
+    if {[lindex $known 0] ne [lindex $key 0]} continue
+    set missing 0
+    foreach name [lrange $key 1 end] {
+      if {$name ni [lrange $known 1 end]} { incr missing }
+    }
+    if {!$missing} { return $block }
+  }
+  return {}
+}
 
 # Write them resolved
 # Port budgets leave here as numbers against a reference pin, so the file
@@ -83,21 +118,27 @@ read_mode_sdc $mode
 set written [file join $out foglia_ccp_$mode.sdc.written]
 write_sdc -no_timestamp $written
 
-# Put each exception's reason above it
+# Put each exception's reason above it, once above a run of exceptions
+# with the same reason
 set lines {}
 set missing 0
 set count 0
+set last {}
 foreach command [commands_of [string trimright [read_file $written]]] {
   set name [first_word $command]
   if {$name in $exceptions} {
     incr count
     set key [exception_key $command]
-    if {[dict exists $reasons $key]} {
-      lappend lines {*}[dict get $reasons $key]
-    } else {
+    set block [reason_of $key]
+    if {![llength $block]} {
       puts "views_sdc: no reason for '$key' in $source_sdc"
       incr missing
+    } elseif {$block ne $last} {
+      lappend lines {*}$block
     }
+    set last $block
+  } else {
+    set last {}
   }
   lappend lines $command
 }

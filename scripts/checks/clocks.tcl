@@ -56,20 +56,6 @@ if {$spef ne ""} {
     because no foglia_ccp_$corner.spef is in $::env(CHECK_PARASITICS)"
 }
 
-# Open the clock gates for the timer in shift mode
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the
-# gated registers would have no clock arrival at all. Holding the gates' own
-# SE pins at 0 lets the clock through while the flip-flops keep SE at 1.
-if {$mode eq "shift"} {
-  set gate_pins {}
-  foreach cell [get_cells *] {
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      lappend gate_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    }
-  }
-  set_case_analysis 0 $gate_pins
-  say "clock gates opened for the timer on [llength $gate_pins] ICG SE pins"
-}
 sta::worst_slack_cmd max
 
 # Clock-path transition limits as loaded

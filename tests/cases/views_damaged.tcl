@@ -51,12 +51,18 @@ file delete [file join $out foglia_ccp_phys.v]
 write_file [file join $out foglia_ccp_phys.v] $text
 puts "case: one tap of foglia_ccp_phys.v renamed to TAPCELL_ASAP7_75t_X"
 
-# Name a port that the block lacks in the functional constraints
-set text [read_file [file join $in foglia_ccp_func.sdc]]
+# Leave out the functional constraints
 file delete [file join $out foglia_ccp_func.sdc]
-write_file [file join $out foglia_ccp_func.sdc] "$text\nset_load 5 \[get_ports cmp_vaild\]\n"
-puts "case: foglia_ccp_func.sdc sets a load on cmp_vaild"
+puts "case: foglia_ccp_func.sdc left out"
 
-# Leave out the shift constraints
+# Name a port that the block lacks in the shift constraints, and take the
+# clock gates' SE pins back to the propagated 1 of scan_en, which stops the
+# clock at every gate
+set text [read_file [file join $in foglia_ccp_shift.sdc]]
+set gates [regsub -all -line {^set_case_analysis 0 \[get_pins \{[^\}]*/SE\}\]\n} $text "" text]
+if {!$gates} {
+  error "case: no clock gate SE pin held at 0 in [file join $in foglia_ccp_shift.sdc]"
+}
 file delete [file join $out foglia_ccp_shift.sdc]
-puts "case: foglia_ccp_shift.sdc left out"
+write_file [file join $out foglia_ccp_shift.sdc] "$text\nset_load 5 \[get_ports cmp_vaild\]\n"
+puts "case: foglia_ccp_shift.sdc sets a load on cmp_vaild and holds no clock gate SE pin at 0 ($gates dropped)"
