@@ -507,6 +507,15 @@ covers it.
        62 nets. ``route-10``'s first repair stage showed the same cascade.
        A block whose detailed route leaves real markers does not reach a
        GDS.
-     - Not fixed. The cause of the new markers, which the scratch session's
-       router does not report, was not found.
-     - ``rebuild-02`` (fails)
+     - The scratch session held each other net as special boxes of shape
+       type NONE, which the router reads as wires running half their width
+       further at both ends, so a held wire's real corner lay inside its
+       phantom end and the corner-spacing rule never saw it; after the
+       splice the tiled check saw the real corners. The held boxes are now
+       of type STRIPE, which the router reads as drawn
+       (``flow/scripts/eco_route.tcl``). ``make eco-hold-corner`` holds one
+       of two M3 wires on adjacent tracks whose corners are 18.1 nm apart
+       and expects ``check_drc`` to report the corner spacing: it fails
+       with type NONE and passes with STRIPE. No repair stage with markers
+       on real nets has run with the change.
+     - ``rebuild-02`` (fails), ``make eco-hold-corner``

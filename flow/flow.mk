@@ -37,7 +37,7 @@ flow_sdc := $(FLOW_CONSTRAINTS)/foglia_ccp_func.sdc
 flow_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: stitch tree cts cts-report groute route eco final gds layout-image synth scan floorplan tapcell pdn grid gplace place place-report \
-  flow-ci flow-ci-checks flow-ci-checks-func flow-ci-checks-shift check-floorplan check-floorplan-detects check-stitched check-stitched-detects flow-ci-detects FORCE
+  flow-ci flow-ci-checks flow-ci-checks-func flow-ci-checks-shift check-floorplan check-floorplan-detects check-stitched check-stitched-detects flow-ci-detects eco-hold-corner FORCE
 FORCE:
 
 # Write a stage's input hash only when it differs from the last one, so that a
@@ -216,6 +216,14 @@ eco-route-detects: $(FLOW_BUILD)/route.odb
 	  grep -q '^eco_planted: the tiled check caught the planted short' $(flow_logs)/eco_planted.log || { echo "flow: the planted short was not caught"; exit 1; }; \
 	  rm -rf $(FLOW_BUILD)/tests/eco_route; echo "flow: the held-wiring check caught the planted change, and the tiled check the planted short"
 
+# Show that the scratch router sees a held wire's corner (finding L17)
+eco-hold-corner: $(FLOW_BUILD)/platform/platform.tcl
+	@mkdir -p $(FLOW_BUILD)/tests $(flow_logs)
+	@$(flow_env) CASE_OUT=$(FLOW_BUILD)/tests/eco_hold_corner timeout $(FLOW_TIMEOUT_STAGE) $(OPENROAD) -no_init -exit \
+	  tests/cases/eco_hold_corner.tcl > $(flow_logs)/eco_hold_corner.log 2>&1; status=$$?; \
+	  grep -E '^eco_hold_corner: ' $(flow_logs)/eco_hold_corner.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(flow_logs)/eco_hold_corner.log; echo "flow: eco-hold-corner failed"; exit 1; fi
+
 # Fill, netlist and GDS
 $(flow_hash)/final.sha256: $(FLOW_BUILD)/eco.odb $(flow_scripts)/final.tcl $(flow_scripts)/gds.py $(flow_layout_session) FORCE
 	$(flow_update_hash)
@@ -347,4 +355,4 @@ check-stitched-detects: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/floorplan.odb
 	$(call flow_check_floorplan_detects,$(FLOW_BUILD)/stitch.odb,misplaced_stitched,1,'orientation of' 'cmp_valid is on the north edge' 'without a lock-up latch')
 
 # CI stops after global placement
-flow-ci: gplace flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects
+flow-ci: gplace flow-ci-checks check-floorplan check-floorplan-detects flow-ci-detects eco-hold-corner

@@ -124,7 +124,10 @@ proc eco_wire_width {block layer rule} {
 
 # Turn one held net into special wiring
 # A segment of regular wiring reaches half its width past either point unless
-# the point gives its own extension, as DEF defines it.
+# the point gives its own extension, as DEF defines it. The boxes are of shape
+# type STRIPE, which the router reads as drawn: it reads a box of type NONE
+# as a wire that runs half its width further at both ends, which hides the
+# held wire's corners from its corner-spacing rule (finding L17).
 proc eco_hold_net {block net text} {
   set tech [[$block getDataBase] getTech]
   set wire [$net getWire]
@@ -171,7 +174,7 @@ proc eco_hold_net {block net text} {
             } else {
               error "eco_route: diagonal wire on [$net getName]"
             }
-            odb::dbSBox_create $swire $layer {*}$box NONE
+            odb::dbSBox_create $swire $layer {*}$box STRIPE
             incr shapes
           }
           set last [list $x $y $ext]
@@ -192,7 +195,7 @@ proc eco_hold_net {block net text} {
         R {
           lassign $step - x1 y1 x2 y2
           lassign $last x y
-          odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+          odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
           incr shapes
         }
       }
@@ -308,10 +311,11 @@ proc eco_check_tiles {text size} {
 }
 
 # Check tiles of two DEFs with the router's rules, in sessions of their own
-# The scratch router sees held nets as special wiring, and on route-09 it
-# left 7 corner-spacing markers on M2 and M3 between rerouted and held nets
-# that it had not reported and that sign-off's deck found. check_drc on the
-# block, where every net is regular wiring, finds them. On the whole block it
+# The scratch router sees held nets as special wiring. On route-09 it left 7
+# corner-spacing markers on M2 and M3 between rerouted and held nets that it
+# had not reported and that sign-off's deck found, because the held boxes
+# were then of type NONE (eco_hold_net). check_drc on the block, where every
+# net is regular wiring, finds such markers. On the whole block it
 # took 9.7 GB for a 35 x 45 um box, and 1.8 GB for a 10 x 10 um one, so each
 # DEF is checked tile by tile in two sessions. The result maps each DEF to
 # its markers, each marker's text (type, nets and box) to its nets.
