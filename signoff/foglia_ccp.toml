@@ -44,13 +44,20 @@ registers = ["u_regs.aw_address"]
 reason = "synthesis keeps the MAPPED lookup of the write address in a flip-flop loaded with the next address's decode"
 
 # Reset ports
-# In the shift mode test_mode bypasses the synchronizers and the SDC times
-# both resets as inputs, so they cross only in the functional mode.
+# In the functional mode each reset enters its domain through ccp_sync. In
+# the shift mode test_mode bypasses the synchronizers, and the reset ports
+# drive the reset registers and, through them, the ready outputs directly.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously by the chip's reset controller and enters its domain through ccp_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset ports bypass their synchronizers under the tester's control, which holds each reset steady through the shift cycles; the shift SDC bounds each port's wire by one shift period with no hold check"
 
 [power]
 workload = "test=workload"
