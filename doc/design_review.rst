@@ -495,9 +495,10 @@ covers it.
      - Placement and the cts stage mirror in a child OpenROAD session that
        only reads the stage's block (``mirror.tcl``), and take each cell's
        orientation from its list. Two runs of the changed cts stage wrote
-       the same database; release 1.1 does not carry the change, and no
-       full run has used it.
-     - ``mirror-01``; no run of ``make signoff`` yet
+       the same database, and ``route-12``, from an empty build folder on
+       another machine, wrote the same placement and cts databases again.
+       Release 1.1 does not carry the change.
+     - ``mirror-01``, ``route-12``
    * - L17
      - high
      - In ``rebuild-02`` detailed routing left 6 markers on 3 signal nets.
@@ -516,6 +517,7 @@ covers it.
        (``flow/scripts/eco_route.tcl``). ``make eco-hold-corner`` holds one
        of two M3 wires on adjacent tracks whose corners are 18.1 nm apart
        and expects ``check_drc`` to report the corner spacing: it fails
-       with type NONE and passes with STRIPE. No repair stage with markers
-       on real nets has run with the change.
-     - ``rebuild-02`` (fails), ``make eco-hold-corner``
+       with type NONE and passes with STRIPE. On ``route-12`` the repair
+       stage rerouted 9 markers on 6 signal nets in one round, and the
+       tiled check found no new marker.
+     - ``rebuild-02`` (fails), ``make eco-hold-corner``, ``route-12``

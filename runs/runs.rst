@@ -272,9 +272,30 @@ did not produce the figure.
      - 0 judged
      - 57.2%
      - 211.248 x 152.280
+   * - ``route-12``
+     - ``make layout`` on main from an empty build folder: the shift
+       constraints that time every register, L16 and L17 fixed; the
+       repair stage cleared 9 markers in one round
+     - +36.9 (extracted)
+     - 0
+     - +16.1 (FF, extracted)
+     - 0
+     - 19 after detailed route, 0 after repair
+     - 57.2%
+     - 211.248 x 152.280
+   * - ``signoff-08``
+     - ``make signoff`` on ``route-12``; crossings failed in the shift
+       mode, then passed with the reset ports listed there
+     - +36.9
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0 judged
+     - 57.2%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
-route-01.rst to route-11.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
+route-01.rst to route-12.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst, rebuild-02.rst, mirror-01.rst, drc-01.rst,
-signoff-06.rst and signoff-07.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+signoff-06.rst to signoff-08.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

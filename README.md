@@ -39,6 +39,26 @@ every corner (59.4 ps at SS against 60.2 ps), routing and DRC have no
 violation, and the project's own checks pass, the stage margins among them,
 but for the RC check. What stays open is listed under Open items.
 
+Main after release 1.1 carries the layout of `route-12` (Foglia-CCP runs,
+`route-12`), which `make layout` built from an empty build folder at
+commits 46147c7 and 2e0cec1 in 3 h 21 min. Its shift constraints time every
+register: they hold the SE pins of the 77 clock gates at 0, because the
+timer passes no clock through a gate whose SE is held at 1 (Foglia-CCP
+integration, Timing the block at the top). Its sign-off run `signoff-08` is
+one `make signoff` at 2e0cec1 in route-12's build folder
+(Foglia-CCP runs, `signoff-08`). Its first sign-off run failed one item,
+crossings: with the gated registers timed, the reset ports reach the reset
+and ready flip-flops in the shift mode without the synchronizers, and the
+configuration listed that crossing for the functional mode only. With the
+shift entry added (fa98828), `make signoff-run` at fa98828 on the same
+databases ends `SIGNOFF PASS foglia_ccp: 27 passed` (the lock is not
+applicable in that clone), with setup +36.9 ps at SS and hold +16.1 ps at
+FF. Every other target of `make signoff` at 2e0cec1 passed except the RC
+check (23 of 500 paths beyond 5%, listed as for release 1.1). The repair
+stage cleared its 9 routing markers in one round, and the stage margins
+hold (80.6 of 90, 74.7 of 75, 24.1 of 60 ps). To rebuild it, run `make
+signoff` on main. Main's layout is not a release.
+
 Release 1.0 is commit 5ab4109, the routed block of `route-05`. To rebuild
 it, run `git checkout 5ab4109`, then `make signoff`. Its sign-off run
 `signoff-06` ended `SIGNOFF PASS` and `signoff run --release` there ended
@@ -90,7 +110,9 @@ OpenROAD, Verilator, the ASAP7 platform of the OpenROAD flow scripts in
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything that `.ci/run` runs |
 
-Every stage redoes itself when the content of its inputs changes. Make
+Every stage redoes itself when the content of its inputs changes: its hash
+names every script that it sources, and the layout stages hash the
+functional constraints, the only ones that they read. Make
 `build/` a link to a folder outside the checkout to keep results between
 checkouts. Each own check, simulation and the views check has a `-detects`
 target that runs it on a damaged input from `tests/cases` and expects it to
@@ -189,7 +211,11 @@ Main after release 1.1 mirrors the cells of placement and of the cts stage
 in a child session (`flow/scripts/mirror.tcl`, L16). Two runs of the
 changed cts stage wrote the same database, and the changed placement
 differs from the release's in one cell's orientation (Foglia-CCP runs,
-`mirror-01`). No full run has used it.
+`mirror-01`); `route-12` wrote the same two databases on another machine.
+The repair stage holds the other nets as STRIPE boxes, which the router
+reads as drawn, where the boxes of type NONE had hidden the held wires'
+corners from it (L17, `make eco-hold-corner`). On `route-12` it cleared 9
+markers on 6 signal nets in one round with no new marker.
 
 ## From release 1.0 to release 1.1
 
@@ -263,9 +289,11 @@ with the repair stage of L15, and `signoff-07` is its `make signoff`
   before placement can move them along their edges; the pins of release 1.1
   lie elsewhere on their edges than those of release 1.0 (Foglia-CCP
   integration, Pins).
-- The build of release 1.1 from an empty build folder (`rebuild-02`) did
-  not repeat the released block (L16) and stopped in the repair stage
-  (L17). The fix of L16 on main has had no full run, and L17 is not fixed.
+- The build of release 1.1 from its commit and an empty build folder
+  (`rebuild-02`) did not repeat the released block (L16) and stopped in the
+  repair stage (L17). Both are fixed on main, where `route-12` ran from an
+  empty build folder; a second full build of main has not been run to show
+  that it repeats `route-12` to the bit.
 - The drc check has judged 194 of the die's 352 windows of release 1.1's
   GDS, in the release run's draw and five more draws, each with no judged
   marker (Foglia-CCP runs, `drc-01`); 158 windows are unchecked.
