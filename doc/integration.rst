@@ -522,7 +522,11 @@ buffer drives ``clk`` with another slew than the block was closed with.
 Release figures
 ---------------
 
-The figures below are those of ``route-11``, the block of release 1.1
+The layout that main builds, ``route-12``, has the pins, the chains and the
+stitched database of ``route-11``, and hands off the shift SDC described in
+Timing the block at the top; its figures are in Foglia-CCP runs,
+``route-12`` and ``signoff-08`` (setup +36.9 ps at SS, hold +16.1 ps at
+FF). The figures below are those of ``route-11``, the block of release 1.1
 (commit 493609a), and
 of its sign-off run ``signoff-07`` (``make signoff`` at commit 5715853 in
 route-11's build folder). All timing, power and IR figures rest on the
