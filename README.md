@@ -322,5 +322,6 @@ clean clone of e9e9e73 at a lower priority beside the repair stage of
 `route-10`, 8 min 12 s in a clean clone of 5715853 with nothing else
 running, 7 min 24 s in a clean clone of 493609a, the release 1.1
 commit, beside `signoff run --release`, and 6 min 55 s in a clean clone of
-9136959 with nothing else running, and 7 min 49 s in a clean clone of
-550de67 with nothing else running.
+9136959 with nothing else running, 7 min 49 s in a clean clone of
+550de67 with nothing else running, and 7 min 12 s in a clean clone of
+bcc6b8c with nothing else running.
