@@ -529,7 +529,10 @@ Timing the block at the top; its figures are in Foglia-CCP runs,
 FF). The figures below are those of ``route-11``, the block of release 1.1
 (commit 493609a), and
 of its sign-off run ``signoff-07`` (``make signoff`` at commit 5715853 in
-route-11's build folder). All timing, power and IR figures rest on the
+route-11's build folder). The ``foglia_ccp_shift.sdc`` of release 1.1 does not
+hold the clock gates' SE pins, so add
+``set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]``
+to it before you time its shift mode. All timing, power and IR figures rest on the
 single, typical-only Liberty view of the SRAMs and are estimates. Times are
 extracted, with 5% OCV.
 
