@@ -191,7 +191,7 @@ route: $(FLOW_BUILD)/route.odb
 
 $(flow_hash)/eco.sha256: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/reports/groute_timing.txt $(flow_scripts)/eco.tcl $(flow_scripts)/grid_repair.tcl \
   $(flow_scripts)/eco_timing.tcl $(flow_scripts)/eco_hold.tcl $(flow_scripts)/eco_skew.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/eco_route.tcl \
-  $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(flow_layout_session) FORCE
+  $(flow_scripts)/repair.tcl $(flow_scripts)/stage_report.tcl $(flow_layout_session) $(flow_sdc) FORCE
 	$(flow_update_hash)
 
 $(FLOW_BUILD)/eco.odb: $(flow_hash)/eco.sha256
