@@ -525,7 +525,7 @@ Release figures
 The layout that main builds, ``route-12``, has the pins, the chains and the
 stitched database of ``route-11``, and hands off the shift SDC described in
 Timing the block at the top; its figures are in Foglia-CCP runs,
-``route-12`` and ``signoff-08`` (setup +36.9 ps at SS, hold +16.1 ps at
+``route-12`` and ``signoff-09`` (setup +36.9 ps at SS, hold +16.1 ps at
 FF). The figures below are those of ``route-11``, the block of release 1.1
 (commit 493609a), and
 of its sign-off run ``signoff-07`` (``make signoff`` at commit 5715853 in

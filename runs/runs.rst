@@ -293,9 +293,20 @@ did not produce the figure.
      - 0 judged
      - 57.2%
      - 211.248 x 152.280
+   * - ``signoff-09``
+     - the repair stage and ``make signoff`` again on ``route-12``, with
+       the repair stage hash that names the constraints; the same DEF and
+       netlist, SIGNOFF PASS
+     - +36.9
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0 judged
+     - 57.2%
+     - 211.248 x 152.280
 
 Each run has its record in this folder (place-01.rst to place-04.rst,
 route-01.rst to route-12.rst, rcfit-01.rst to rcfit-08.rst, groute-01.rst, eco-01.rst,
 hold-01.rst, clock-01.rst, rtl-01.rst,
 ir-01.rst, rebuild-01.rst, rebuild-02.rst, mirror-01.rst, drc-01.rst,
-signoff-06.rst to signoff-08.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.
+signoff-06.rst to signoff-09.rst), and the bench runs are in bench-01.rst. From the clock tree on, hold is given at FF after repair.

@@ -40,24 +40,18 @@ violation, and the project's own checks pass, the stage margins among them,
 but for the RC check. What stays open is listed under Open items.
 
 Main after release 1.1 carries the layout of `route-12` (Foglia-CCP runs,
-`route-12`), which `make layout` built from an empty build folder at
-commits 46147c7 and 2e0cec1 in 3 h 21 min. Its shift constraints time every
-register: they hold the SE pins of the 77 clock gates at 0, because the
-timer passes no clock through a gate whose SE is held at 1 (Foglia-CCP
-integration, Timing the block at the top). Its sign-off run `signoff-08` is
-one `make signoff` at 2e0cec1 in route-12's build folder
-(Foglia-CCP runs, `signoff-08`). Its first sign-off run failed one item,
-crossings: with the gated registers timed, the reset ports reach the reset
-and ready flip-flops in the shift mode without the synchronizers, and the
-configuration listed that crossing for the functional mode only. With the
-shift entry added (fa98828), `make signoff-run` at fa98828 on the same
-databases ends `SIGNOFF PASS foglia_ccp: 27 passed` (the lock is not
-applicable in that clone), with setup +36.9 ps at SS and hold +16.1 ps at
-FF. Every other target of `make signoff` at 2e0cec1 passed except the RC
-check (23 of 500 paths beyond 5%, listed as for release 1.1). The repair
-stage cleared its 9 routing markers in one round, and the stage margins
-hold (80.6 of 90, 74.7 of 75, 24.1 of 60 ps). To rebuild it, run `make
-signoff` on main. Main's layout is not a release.
+`route-12`), which `make layout` built from an empty build folder. Its shift
+constraints time every register: they hold the SE pins of the 77 clock
+gates at 0 (Foglia-CCP integration, Timing the block at the top). Its
+sign-off run `signoff-09` is one `make signoff` at commit 4d59f92 in a copy
+of route-12's build folder, which ran the repair stage and every later
+stage again under the repair stage hash that names the functional
+constraints, and wrote the same DEF and netlist (Foglia-CCP runs,
+`signoff-09`). Its `signoff run` ends `SIGNOFF PASS foglia_ccp: 27 passed`
+(the lock is not applicable in that clone), with setup +36.9 ps at SS and
+hold +16.1 ps at FF, and every other target of `make signoff` passes except
+the RC check (23 of 500 paths beyond 5%; Open items). To rebuild it, run
+`make signoff` on main. Main's layout is not a release.
 
 Release 1.0 is commit 5ab4109, the routed block of `route-05`. To rebuild
 it, run `git checkout 5ab4109`, then `make signoff`. Its sign-off run
@@ -261,12 +255,13 @@ with the repair stage of L15, and `signoff-07` is its `make signoff`
 ## Open items
 
 - The layer RC estimate, after its fourth attempt, stays listed with its
-  best figure: 3 of 500 paths beyond 5% on `route-09`. The released block
-  (`route-11`, whose global route is `route-10`'s), which `rcfit-08` was
-  not fitted on, has 21 of 500 beyond 5% (from -5.28% to +16.31%), each with at least
-  21 ps of extracted slack (`signoff/pending`; Foglia-CCP runs, `route-10`
-  and `signoff-07`). `make signoff` therefore exits with this one target
-  failed.
+  best figure: 3 of 500 paths beyond 5% on `route-09`. Main's layout
+  (`route-12`) has 23 of 500 beyond 5% (from -4.81% to +15.94%,
+  `signoff-09`), and the released block (`route-11`, whose global route is
+  `route-10`'s) 21 of 500 (from -5.28% to +16.31%, `signoff-07`), each path
+  of the latter with at least 21 ps of extracted slack; `rcfit-08` was
+  fitted on neither (`signoff/pending`; Foglia-CCP runs). `make signoff`
+  therefore exits with this one target failed, on main and at the release.
 - The port registers' clock arrival at SS is 0.9 ps inside the sign-off
   window on the released block. No stage holds the port registers to the
   window; the repair stage's delay buffer names one branch of this block
