@@ -429,8 +429,12 @@ The table shows where a change takes effect.
      - ``synth``
    * - ``flow/settings.tcl`` or a ``FLOW_OVERRIDE`` file
      - the platform lists and all stages
-   * - ``constraints/*.sdc``
-     - ``gplace``, and the views
+   * - ``constraints/foglia_ccp_func.sdc``
+     - ``gplace``, each later stage that reads it (``place``, ``tree``,
+       ``cts``, ``groute``, ``eco`` and the timing reports) whatever the
+       database before it, and the views
+   * - ``constraints/foglia_ccp_shift.sdc``
+     - the views
    * - ``flow/settings_layout.tcl``
      - ``tree``
    * - ``flow/layer_rc.tcl``
